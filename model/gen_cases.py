@@ -1,0 +1,1079 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_cases.py  Test-vector files for the predecoder testbench
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+import time
+from collections import Counter
+
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+REPO_DIR = os.path.dirname(MODEL_DIR)
+sys.path.insert(0, MODEL_DIR)
+
+import ild_model as model
+from ild_model import MODE_16, MODE_32, MODE_64
+
+DEFAULT_SEED      = 1
+RANDOM_LINES      = 2600
+MAX_GROUP_LINES   = 6
+DIRECTED_NAME     = "lines_directed.hex"
+RANDOM_NAME       = "lines.hex"
+FILE_LIMIT_BYTES  = 1 << 20
+NOP               = 0x90
+INT3              = 0xCC
+
+MODE_NAMES = {MODE_16: "16-bit", MODE_32: "32-bit", MODE_64: "64-bit"}
+
+
+# =============================================================================
+# Encoding helpers
+# =============================================================================
+
+def operand_bytes(mode, p66, rex_w=False):
+    if mode == MODE_64 and rex_w:
+        return 4
+    if mode == MODE_16:
+        return 4 if p66 else 2
+    return 2 if p66 else 4
+
+
+def address_bits(mode, p67):
+    if mode == MODE_16:
+        return 32 if p67 else 16
+    if mode == MODE_32:
+        return 16 if p67 else 32
+    return 32 if p67 else 64
+
+
+def random_bytes(rng, count):
+    return [rng.randrange(256) for _ in range(count)]
+
+
+MEMORY_FORMS_16 = [("register", 35), ("base", 12), ("direct", 5), ("disp8", 30),
+                   ("disp16", 18)]
+MEMORY_FORMS_32 = [("register", 35), ("base", 10), ("direct", 6), ("disp8", 22),
+                   ("disp32", 7), ("sib", 8), ("sib_disp8", 8), ("sib_disp32", 2),
+                   ("sib_nobase", 2)]
+
+
+def pick(rng, weighted):
+    names = [name for name, _ in weighted]
+    weights = [weight for _, weight in weighted]
+    return rng.choices(names, weights)[0]
+
+
+def operand(rng, bits, reg, form=None):
+    """ModRM, SIB and displacement bytes of one r/m operand."""
+    reg = (reg & 0x7) << 3
+    if bits == 16:
+        form = form or pick(rng, MEMORY_FORMS_16)
+        rm = rng.randrange(8)
+        if form == "register":
+            return [0xC0 | reg | rm]
+        if form == "base":
+            return [reg | rng.choice([0, 1, 2, 3, 4, 5, 7])]
+        if form == "direct":
+            return [reg | 6] + random_bytes(rng, 2)
+        if form == "disp8":
+            return [0x40 | reg | rm] + random_bytes(rng, 1)
+        return [0x80 | reg | rm] + random_bytes(rng, 2)
+
+    form = form or pick(rng, MEMORY_FORMS_32)
+    plain_rm = rng.choice([0, 1, 2, 3, 6, 7])
+    index_base = rng.randrange(256) & 0xF8 | rng.choice([0, 1, 2, 3, 4, 6, 7])
+    if form == "register":
+        return [0xC0 | reg | rng.randrange(8)]
+    if form == "base":
+        return [reg | plain_rm]
+    if form == "direct":
+        return [reg | 5] + random_bytes(rng, 4)
+    if form == "disp8":
+        return [0x40 | reg | rng.choice([0, 1, 2, 3, 5, 6, 7])] + random_bytes(rng, 1)
+    if form == "disp32":
+        return [0x80 | reg | rng.choice([0, 1, 2, 3, 5, 6, 7])] + random_bytes(rng, 4)
+    if form == "sib":
+        return [reg | 4, index_base]
+    if form == "sib_disp8":
+        return [0x44 | reg, rng.randrange(256)] + random_bytes(rng, 1)
+    if form == "sib_disp32":
+        return [0x84 | reg, rng.randrange(256)] + random_bytes(rng, 4)
+    return [reg | 4, rng.randrange(256) & 0xF8 | 5] + random_bytes(rng, 4)
+
+
+def memory_operand(rng, bits, reg):
+    form = None
+    while form in (None, "register"):
+        form = pick(rng, MEMORY_FORMS_16 if bits == 16 else MEMORY_FORMS_32)
+    return operand(rng, bits, reg, form)
+
+
+# =============================================================================
+# Instruction stream encoder
+# =============================================================================
+
+class Encoded:
+    def __init__(self, data, kind, overflow=False):
+        self.data = list(data)
+        self.kind = kind
+        self.overflow = overflow
+
+
+class StreamEncoder:
+    """Builds common instructions of one mode from their encodings."""
+
+    def __init__(self, rng, mode):
+        self.rng = rng
+        self.mode = mode
+        self.templates = [
+            (self.alu_register_memory, 22), (self.alu_imm8, 8), (self.alu_immz, 5),
+            (self.accumulator, 3), (self.move_immediate, 5), (self.push_pop, 6),
+            (self.branch, 8), (self.one_byte, 5), (self.shift, 3),
+            (self.group3, 3), (self.increment, 3), (self.x87, 2),
+            (self.two_byte, 8), (self.sse, 8), (self.vex, 7), (self.evex, 3),
+            (self.long_nop, 3), (self.moffs, 1), (self.enter_far, 1),
+            (self.locked, 2), (self.segment, 1), (self.endbranch, 1),
+        ]
+
+    # Prefix frame
+    def frame(self, p66=0.08, p67=0.03, segment=0.02, rex=0.45, rex_w=None):
+        rng = self.rng
+        prefixes = []
+        has66 = rng.random() < p66
+        has67 = rng.random() < p67
+        if rng.random() < segment:
+            prefixes.append(rng.choice([0x26, 0x2E, 0x36, 0x3E, 0x64, 0x65]))
+        if has66:
+            prefixes.append(0x66)
+        if has67:
+            prefixes.append(0x67)
+        rng.shuffle(prefixes)
+        w = False
+        if self.mode == MODE_64 and rng.random() < rex:
+            w = rng.random() < 0.6 if rex_w is None else rex_w
+            prefixes.append(0x40 | (0x08 if w else 0) | rng.randrange(8))
+        z = operand_bytes(self.mode, has66, w)
+        bits = address_bits(self.mode, has67)
+        return prefixes, z, bits, w
+
+    def imm(self, count):
+        return random_bytes(self.rng, count)
+
+    def rm(self, bits, reg=None):
+        return operand(self.rng, bits, self.rng.randrange(8) if reg is None else reg)
+
+    # Templates
+    def alu_register_memory(self):
+        opcodes = [0x00, 0x01, 0x02, 0x03, 0x08, 0x09, 0x0A, 0x0B, 0x11, 0x13, 0x19,
+                   0x1B, 0x20, 0x21, 0x22, 0x23, 0x28, 0x29, 0x2A, 0x2B, 0x30, 0x31,
+                   0x32, 0x33, 0x38, 0x39, 0x3A, 0x3B, 0x63, 0x84, 0x85, 0x86, 0x87,
+                   0x88, 0x89, 0x8A, 0x8B, 0x8B, 0x89, 0x8D]
+        prefixes, _, bits, _ = self.frame()
+        return Encoded(prefixes + [self.rng.choice(opcodes)] + self.rm(bits), "alu")
+
+    def alu_imm8(self):
+        opcode = self.rng.choice([0x83, 0x83, 0x83, 0x80, 0xC0, 0xC1, 0x6B, 0xC6])
+        prefixes, _, bits, _ = self.frame()
+        reg = 0 if opcode == 0xC6 else None
+        return Encoded(prefixes + [opcode] + self.rm(bits, reg) + self.imm(1), "alu_imm")
+
+    def alu_immz(self):
+        opcode = self.rng.choice([0x81, 0x69, 0xC7])
+        prefixes, z, bits, _ = self.frame()
+        reg = 0 if opcode == 0xC7 else None
+        return Encoded(prefixes + [opcode] + self.rm(bits, reg) + self.imm(z), "alu_imm")
+
+    def accumulator(self):
+        prefixes, z, _, _ = self.frame(p67=0)
+        row = self.rng.randrange(8) << 3
+        choice = self.rng.randrange(4)
+        if choice == 0:
+            return Encoded(prefixes + [row | 0x04] + self.imm(1), "alu_imm")
+        if choice == 1:
+            return Encoded(prefixes + [row | 0x05] + self.imm(z), "alu_imm")
+        if choice == 2:
+            return Encoded(prefixes + [0xA8] + self.imm(1), "alu_imm")
+        return Encoded(prefixes + [0xA9] + self.imm(z), "alu_imm")
+
+    def move_immediate(self):
+        prefixes, z, _, w = self.frame(p67=0)
+        register = self.rng.randrange(8)
+        if self.rng.random() < 0.3:
+            return Encoded(prefixes + [0xB0 | register] + self.imm(1), "mov_imm")
+        size = 8 if w else z
+        return Encoded(prefixes + [0xB8 | register] + self.imm(size), "mov_imm")
+
+    def push_pop(self):
+        rng = self.rng
+        choice = rng.randrange(5)
+        if choice <= 1:
+            rex = [0x41] if self.mode == MODE_64 and rng.random() < 0.3 else []
+            return Encoded(rex + [rng.randrange(0x50, 0x60)], "stack")
+        if choice == 2:
+            return Encoded([0x6A] + self.imm(1), "stack")
+        if choice == 3:
+            prefixes, z, _, _ = self.frame(p66=0.05, p67=0, segment=0, rex=0)
+            return Encoded(prefixes + [0x68] + self.imm(z), "stack")
+        prefixes, _, bits, _ = self.frame(p66=0, rex=0.2, rex_w=False)
+        return Encoded(prefixes + [0xFF] + self.rm(bits, 6), "stack")
+
+    def branch(self):
+        rng = self.rng
+        choice = rng.randrange(8)
+        if choice == 0:
+            return Encoded([rng.randrange(0x70, 0x80)] + self.imm(1), "branch")
+        if choice == 1:
+            return Encoded([0xEB] + self.imm(1), "branch")
+        if choice in (2, 3):
+            prefixes, z, _, _ = self.frame(p66=0.05, p67=0, segment=0, rex=0)
+            size = 4 if self.mode == MODE_64 else z
+            return Encoded(prefixes + [rng.choice([0xE8, 0xE9])] + self.imm(size), "branch")
+        if choice == 4:
+            prefixes, z, _, _ = self.frame(p66=0.05, p67=0, segment=0.05, rex=0)
+            size = 4 if self.mode == MODE_64 else z
+            return Encoded(prefixes + [0x0F, rng.randrange(0x80, 0x90)] + self.imm(size),
+                           "branch")
+        if choice == 5:
+            return Encoded(rng.choice([[0xC3], [0xC2] + self.imm(2), [0xF3, 0xC3]]),
+                           "branch")
+        if choice == 6:
+            return Encoded([rng.randrange(0xE0, 0xE4)] + self.imm(1), "branch")
+        prefixes, _, bits, _ = self.frame(p66=0, rex=0.1, rex_w=False)
+        return Encoded(prefixes + [0xFF] + self.rm(bits, rng.choice([2, 4])), "branch")
+
+    def one_byte(self):
+        rng = self.rng
+        simple = [0x90, 0x90, 0x99, 0x98, 0xC9, 0xCC, 0xF4, 0x9C, 0x9D, 0xF8, 0xF9,
+                  0xFA, 0xFB, 0xFC, 0xFD, 0xD7, 0x9B]
+        choice = rng.randrange(4)
+        if choice == 0:
+            return Encoded([rng.choice(simple)], "one_byte")
+        if choice == 1:
+            return Encoded([0xCD] + self.imm(1), "one_byte")
+        if choice == 2:
+            rep = rng.choice([[], [0xF3], [0xF3], [0xF2]])
+            rex = [0x48] if self.mode == MODE_64 and rng.random() < 0.3 else []
+            strings = [0xA4, 0xA5, 0xA6, 0xA7, 0xAA, 0xAB, 0xAC, 0xAD, 0xAE, 0xAF]
+            return Encoded(rep + rex + [rng.choice(strings)], "string")
+        return Encoded([rng.choice([0xE4, 0xE5, 0xE6, 0xE7])] + self.imm(1), "one_byte")
+
+    def shift(self):
+        prefixes, _, bits, _ = self.frame()
+        return Encoded(prefixes + [self.rng.randrange(0xD0, 0xD4)] + self.rm(bits), "shift")
+
+    def group3(self):
+        opcode = self.rng.choice([0xF6, 0xF7])
+        reg = self.rng.randrange(8)
+        prefixes, z, bits, _ = self.frame()
+        immediate = []
+        if reg in (0, 1):
+            immediate = self.imm(1 if opcode == 0xF6 else z)
+        return Encoded(prefixes + [opcode] + self.rm(bits, reg) + immediate, "group3")
+
+    def increment(self):
+        if self.mode != MODE_64 and self.rng.random() < 0.5:
+            prefix = [0x66] if self.rng.random() < 0.1 else []
+            return Encoded(prefix + [self.rng.randrange(0x40, 0x50)], "inc_dec")
+        prefixes, _, bits, _ = self.frame()
+        opcode = self.rng.choice([0xFE, 0xFF])
+        return Encoded(prefixes + [opcode] + self.rm(bits, self.rng.randrange(2)), "inc_dec")
+
+    def x87(self):
+        prefixes, _, bits, _ = self.frame(p66=0, rex=0.05, rex_w=False)
+        return Encoded(prefixes + [self.rng.randrange(0xD8, 0xE0)] + self.rm(bits), "x87")
+
+    def two_byte(self):
+        rng = self.rng
+        choice = rng.randrange(6)
+        if choice <= 3:
+            prefixes, _, bits, _ = self.frame()
+        if choice <= 2:
+            opcode = rng.choice([0xB6, 0xB7, 0xBE, 0xBF, 0xAF, 0xA3, 0xAB, 0xB3, 0xBB,
+                                 0xBC, 0xBD, 0xB0, 0xB1, 0xC0, 0xC1, 0x1F, 0x18, 0x0D,
+                                 0xAE, 0xC7, 0xB8]
+                                + list(range(0x40, 0x50)) + list(range(0x90, 0xA0)))
+            return Encoded(prefixes + [0x0F, opcode] + self.rm(bits), "two_byte")
+        if choice == 3:
+            opcode = rng.choice([0xBA, 0xA4, 0xAC])
+            reg = rng.randrange(4, 8) if opcode == 0xBA else None
+            return Encoded(prefixes + [0x0F, opcode] + self.rm(bits, reg) + self.imm(1),
+                           "two_byte")
+        if choice == 4:
+            return Encoded([0x0F, rng.choice([0x05, 0xA2, 0x31, 0x0B, 0xA0, 0xA1, 0xA8,
+                                              0xA9, 0x06, 0x08, 0x09, 0x77])],
+                           "two_byte")
+        rex = [0x48] if self.mode == MODE_64 and rng.random() < 0.5 else []
+        return Encoded(rex + [0x0F, rng.randrange(0xC8, 0xD0)], "two_byte")
+
+    def sse(self):
+        rng = self.rng
+        mandatory = rng.choice([[], [0x66], [0xF2], [0xF3]])
+        segment = [0x2E] if rng.random() < 0.02 else []
+        address = [0x67] if rng.random() < 0.03 else []
+        bits = address_bits(self.mode, bool(address))
+        rex = []
+        if self.mode == MODE_64 and rng.random() < 0.35:
+            rex = [0x40 | rng.randrange(16)]
+        head = segment + address + mandatory + rex
+        choice = rng.randrange(6)
+        if choice <= 2:
+            opcode = rng.choice([0x10, 0x11, 0x12, 0x13, 0x14, 0x16, 0x28, 0x29, 0x2A,
+                                 0x2C, 0x2D, 0x2E, 0x2F, 0x51, 0x54, 0x57, 0x58, 0x59,
+                                 0x5A, 0x5C, 0x5D, 0x5E, 0x5F, 0x60, 0x62, 0x66, 0x6E,
+                                 0x6F, 0x74, 0x7E, 0x7F, 0xD4, 0xD6, 0xDB, 0xEF, 0xFE])
+            return Encoded(head + [0x0F, opcode] + self.rm(bits), "sse")
+        if choice == 3:
+            opcode = rng.choice([0x70, 0xC2, 0xC4, 0xC5, 0xC6])
+            return Encoded(head + [0x0F, opcode] + self.rm(bits) + self.imm(1), "sse")
+        if choice == 4:
+            opcode = rng.choice([0x00, 0x04, 0x10, 0x17, 0x1C, 0x20, 0x2B, 0x37, 0x38,
+                                 0x3D, 0x40, 0xDC, 0xDE, 0xF0, 0xF1])
+            return Encoded(head + [0x0F, 0x38, opcode] + self.rm(bits), "sse")
+        opcode = rng.choice([0x08, 0x0A, 0x0C, 0x0F, 0x14, 0x16, 0x20, 0x21, 0x22,
+                             0x40, 0x44, 0x63, 0xCC, 0xDF])
+        return Encoded(head + [0x0F, 0x3A, opcode] + self.rm(bits) + self.imm(1), "sse")
+
+    def vex_operand(self, address):
+        bits = address_bits(self.mode, bool(address))
+        return self.rm(bits)
+
+    def vex(self):
+        rng = self.rng
+        address = [0x67] if rng.random() < 0.03 else []
+        top = 0xC0 if self.mode != MODE_64 else rng.choice([0x00, 0x40, 0x80, 0xC0])
+        kind = rng.randrange(5)
+        if kind == 0:
+            byte1 = top | rng.randrange(0x40)
+            if rng.random() < 0.15:
+                return Encoded(address + [0xC5, byte1 | 0x80, 0x77], "vex2")
+            opcode = rng.choice([0x10, 0x11, 0x28, 0x29, 0x54, 0x57, 0x58, 0x59, 0x5C,
+                                 0x5E, 0x6F, 0x7F, 0xD4, 0xDB, 0xEF, 0xFE, 0x2E, 0x51])
+            return Encoded(address + [0xC5, byte1, opcode] + self.vex_operand(address),
+                           "vex2")
+        if kind == 1:
+            opcode = rng.choice([0x70, 0x71, 0x72, 0x73, 0xC2, 0xC4, 0xC5, 0xC6])
+            return Encoded(address + [0xC5, top | rng.randrange(0x40), opcode]
+                           + self.vex_operand(address) + self.imm(1), "vex2")
+        select = rng.choice([1, 2, 2, 3, 3])
+        byte1 = top | rng.choice([0x00, 0x20]) | select
+        byte2 = rng.randrange(256)
+        if select == 1:
+            opcode = rng.choice([0x10, 0x28, 0x58, 0x59, 0x6F, 0x7F, 0xEF])
+            tail = self.vex_operand(address)
+        elif select == 2:
+            opcode = rng.choice([0x00, 0x18, 0x19, 0x36, 0x45, 0x58, 0x78, 0x98, 0xA8,
+                                 0xB8, 0xF2, 0xF7])
+            tail = self.vex_operand(address)
+        else:
+            opcode = rng.choice([0x06, 0x0F, 0x18, 0x19, 0x38, 0x39, 0x44, 0x46, 0x4A,
+                                 0xF0])
+            tail = self.vex_operand(address) + self.imm(1)
+        return Encoded(address + [0xC4, byte1, byte2, opcode] + tail, "vex3")
+
+    def evex(self):
+        rng = self.rng
+        top = 0xC0 if self.mode != MODE_64 else rng.choice([0x00, 0x40, 0x80, 0xC0])
+        select = rng.choice([1, 1, 2, 2, 3])
+        p0 = top | (rng.randrange(0x40) & 0x30) | select
+        p1 = rng.randrange(256) | 0x04
+        p2 = rng.randrange(256)
+        if select == 1:
+            opcode = rng.choice([0x10, 0x11, 0x28, 0x58, 0x59, 0x6F, 0x7F, 0xEF])
+            tail = self.vex_operand([])
+        elif select == 2:
+            opcode = rng.choice([0x18, 0x58, 0x59, 0x64, 0x7C, 0xA8, 0xB8, 0xC8])
+            tail = self.vex_operand([])
+        else:
+            opcode = rng.choice([0x03, 0x18, 0x1B, 0x1E, 0x25, 0x3F])
+            tail = self.vex_operand([]) + self.imm(1)
+        return Encoded([0x62, p0, p1, p2, opcode] + tail, "evex")
+
+    def long_nop(self):
+        rng = self.rng
+        size = rng.choices(range(2, 16), [6] * 11 + [2, 1, 1])[0]
+        if self.mode == MODE_16:
+            prefixes = [0x66] * rng.randrange(0, 3)
+            return Encoded(prefixes + [0x0F, 0x1F] + self.rm(16, 0), "nop")
+        forms = {2: [0x66, 0x90], 3: [0x0F, 0x1F, 0x00], 4: [0x0F, 0x1F, 0x40, 0x00],
+                 5: [0x0F, 0x1F, 0x44, 0x00, 0x00], 6: [0x66, 0x0F, 0x1F, 0x44, 0x00, 0x00],
+                 7: [0x0F, 0x1F, 0x80, 0, 0, 0, 0], 8: [0x0F, 0x1F, 0x84, 0, 0, 0, 0, 0],
+                 9: [0x66, 0x0F, 0x1F, 0x84, 0, 0, 0, 0, 0]}
+        if size in forms:
+            return Encoded(forms[size], "nop")
+
+        # Assemblers pad 11 to 15 bytes with repeated 66 prefixes, and from
+        # five legacy prefixes on the calculator flags more than it decodes.
+        repeat = size - 10
+        data = [0x66] * (repeat + 1) + [0x2E, 0x0F, 0x1F, 0x84, 0, 0, 0, 0, 0]
+        return Encoded(data, "nop", overflow=repeat + 2 > 4)
+
+    def moffs(self):
+        prefixes, _, bits, _ = self.frame(p66=0.1, p67=0.1, segment=0.2, rex=0.4)
+        opcode = self.rng.randrange(0xA0, 0xA4)
+        return Encoded(prefixes + [opcode] + self.imm(bits // 8), "moffs")
+
+    def enter_far(self):
+        rng = self.rng
+        choice = rng.randrange(4)
+        if choice == 0:
+            return Encoded([0xC8] + self.imm(3), "enter_far")
+        if choice == 1:
+            return Encoded([rng.choice([0xCA, 0xC2])] + self.imm(2), "enter_far")
+        if choice == 2 and self.mode != MODE_64:
+            p66 = rng.random() < 0.2
+            z = operand_bytes(self.mode, p66)
+            return Encoded(([0x66] if p66 else []) + [rng.choice([0x9A, 0xEA])]
+                           + self.imm(2 + z), "enter_far")
+        return Encoded([rng.choice([0xCB, 0xCF, 0xC3])], "enter_far")
+
+    def locked(self):
+        rng = self.rng
+        prefixes, z, bits, _ = self.frame(p66=0.1, p67=0, segment=0.05)
+        choice = rng.randrange(4)
+        if choice == 0:
+            body = [rng.choice([0x01, 0x09, 0x21, 0x29, 0x31, 0x87])] + memory_operand(
+                rng, bits, rng.randrange(8))
+        elif choice == 1:
+            body = [0xFF] + memory_operand(rng, bits, rng.randrange(2))
+        elif choice == 2:
+            body = [0x0F, rng.choice([0xB0, 0xB1, 0xC0, 0xC1])] + memory_operand(
+                rng, bits, rng.randrange(8))
+        else:
+            body = [0x83] + memory_operand(rng, bits, rng.randrange(8)) + self.imm(1)
+        return Encoded([0xF0] + prefixes + body, "locked")
+
+    def segment(self):
+        rng = self.rng
+        override = rng.choice([0x64, 0x65])
+        if self.mode == MODE_64:
+            return Encoded([override, 0x48, 0x8B, 0x04, 0x25] + self.imm(4), "segment")
+        if self.mode == MODE_32:
+            return Encoded([override, 0xA1] + self.imm(4), "segment")
+        return Encoded([override, 0x8B, 0x1E] + self.imm(2), "segment")
+
+    def endbranch(self):
+        return Encoded([0xF3, 0x0F, 0x1E, self.rng.choice([0xFA, 0xFB])], "endbranch")
+
+    def instruction(self):
+        templates = [template for template, _ in self.templates]
+        weights = [weight for _, weight in self.templates]
+        return self.rng.choices(templates, weights)[0]()
+
+
+# =============================================================================
+# Opcode-table sweep
+# =============================================================================
+
+def sweep_instruction(rng, mode, no_vex):
+    """Any opcode of any map with random prefixes and operand bytes."""
+    head = []
+    for _ in range(rng.choices([0, 1, 2, 3, 4, 5], [50, 20, 10, 8, 6, 3])[0]):
+        head.append(rng.choice(sorted(model.LEGACY_PREFIXES)))
+    if mode == MODE_64 and rng.random() < 0.3:
+        head.append(rng.randrange(0x40, 0x50))
+    lead = rng.randrange(8)
+    if lead == 0:
+        head += [0x0F]
+    elif lead == 1:
+        head += [0x0F, rng.choice([0x38, 0x3A])]
+    elif lead == 2:
+        head += [rng.choice([0xC4, 0xC5, 0x62])] + random_bytes(rng, 3)
+    head.append(rng.randrange(256))
+    tail = [rng.randrange(256)] + random_bytes(rng, 14)
+    data = head + tail
+    decoded = model.decode_length(data, 0, mode, no_vex)
+    size = decoded.step if decoded.overflow else decoded.code
+    return Encoded(data[:min(size, len(data))], "sweep", overflow=decoded.overflow)
+
+
+# =============================================================================
+# Random lines
+# =============================================================================
+
+GROUP_SIZES = [(1, 20), (2, 20), (3, 18), (4, 15), (5, 14), (6, 13)]
+MODE_WEIGHTS = [(MODE_64, 50), (MODE_32, 30), (MODE_16, 20)]
+STREAM_KINDS = [("stream", 72), ("sweep", 14), ("uniform", 14)]
+
+
+def check_encoded(encoded, mode):
+    """An encoder instruction must decode to exactly its own size."""
+    decoded = model.decode_length(encoded.data, 0, mode)
+    if encoded.overflow:
+        ok = decoded.overflow
+    else:
+        ok = not decoded.far and decoded.length == len(encoded.data)
+    if not ok:
+        raise AssertionError("{} {} in {}: model length {} code {}".format(
+            encoded.kind, bytes(encoded.data).hex(" "), MODE_NAMES[mode],
+            decoded.length, decoded.code))
+
+
+def build_stream(rng, mode, no_vex, kind, size):
+    """Bytes of an instruction stream and its instruction boundaries."""
+    if kind == "uniform":
+        return random_bytes(rng, size), []
+    encoder = StreamEncoder(rng, mode)
+    data = []
+    boundaries = []
+    while len(data) < size:
+        if kind == "sweep" or rng.random() < 0.08:
+            encoded = sweep_instruction(rng, mode, no_vex)
+        else:
+            encoded = encoder.instruction()
+            check_encoded(encoded, mode)
+        boundaries.append(len(data))
+        data.extend(encoded.data)
+    return data[:size], boundaries
+
+
+def random_groups(rng, target_lines):
+    groups = []
+    total = 0
+    while total < target_lines:
+        count = min(pick(rng, GROUP_SIZES), target_lines - total)
+        mode = pick(rng, MODE_WEIGHTS)
+        no_line_chain = rng.random() < 0.12
+        no_vex = rng.random() < 0.12
+        kind = pick(rng, STREAM_KINDS)
+        data, boundaries = build_stream(rng, mode, no_vex, kind,
+                                        count * model.LINE_BYTES)
+
+        records = []
+        for index in range(count):
+            start = index * model.LINE_BYTES
+            inside = [b - start for b in boundaries if start <= b < start + model.LINE_BYTES]
+            draw = rng.random()
+            if index == 0 and draw < 0.35:
+                entry = 0
+            elif (index == 0 or no_line_chain) and inside and draw < 0.75:
+                entry = rng.choice(inside)
+            else:
+                entry = rng.randrange(model.LINE_BYTES)
+            records.append(model.LineRecord(
+                data=bytes(data[start:start + model.LINE_BYTES]), mode=mode,
+                fill_entry=entry, no_line_chain=no_line_chain, no_vex=no_vex))
+        model.fill_group(records)
+        groups.append(records)
+        total += count
+    return groups
+
+
+# =============================================================================
+# Directed lines
+# =============================================================================
+
+class Op:
+    """Directed instruction with the code the calculator must give."""
+
+    def __init__(self, data, code=None):
+        self.data = list(data)
+        self.code = min(len(self.data), 15) if code is None else code
+
+
+class DirectedCases:
+    def __init__(self, rng):
+        self.rng = rng
+        self.groups = []
+
+    def imm(self, count):
+        return random_bytes(self.rng, count)
+
+    def check(self, op, mode, no_vex):
+        decoded = model.decode_length(op.data, 0, mode, no_vex)
+        if decoded.far or decoded.code != op.code:
+            raise AssertionError("directed {} in {}{}: model code {}, expected {}".format(
+                bytes(op.data).hex(" "), MODE_NAMES[mode], " NO_VEX" if no_vex else "",
+                decoded.code, op.code))
+
+    def layout(self, placed, size, filler=NOP):
+        data = [filler] * size
+        taken = [False] * size
+        for position, item in placed:
+            for offset, value in enumerate(item):
+                if taken[position + offset]:
+                    raise AssertionError("directed bytes overlap at {}".format(position))
+                data[position + offset] = value
+                taken[position + offset] = True
+        return data
+
+    def add(self, mode, data, entries, no_vex=False, no_line_chain=False):
+        count = len(entries)
+        data = list(data)
+        assert len(data) == count * model.LINE_BYTES and count <= MAX_GROUP_LINES
+        records = [model.LineRecord(
+            data=bytes(data[i * model.LINE_BYTES:(i + 1) * model.LINE_BYTES]),
+            mode=mode, fill_entry=entries[i], no_line_chain=no_line_chain,
+            no_vex=no_vex) for i in range(count)]
+        model.fill_group(records)
+        self.groups.append(records)
+
+    def sequence(self, mode, ops, entry=0, no_vex=False, lines=None, no_line_chain=False):
+        """Ops back to back from an entry byte, NOP filled behind."""
+        body = []
+        for op in ops:
+            self.check(op, mode, no_vex)
+            body += op.data
+        count = lines or -(-(entry + len(body)) // model.LINE_BYTES)
+        size = count * model.LINE_BYTES
+        if entry + len(body) > size:
+            raise AssertionError("directed sequence longer than its lines")
+        data = [INT3] * entry + body + [NOP] * (size - entry - len(body))
+        self.add(mode, data, [entry] + [0] * (count - 1), no_vex, no_line_chain)
+
+    def packed(self, mode, ops, no_vex=False, lines_per_group=4):
+        """Long op lists split into groups that start on an op."""
+        size = lines_per_group * model.LINE_BYTES
+        current = []
+        used = 0
+        for op in ops:
+            if used + len(op.data) > size - 1:
+                self.sequence(mode, current, 0, no_vex)
+                current, used = [], 0
+            current.append(op)
+            used += len(op.data)
+        if current:
+            self.sequence(mode, current, 0, no_vex)
+
+
+def sib_memory(bits):
+    return [0x44, 0x24, 0x08] if bits != 16 else [0x46, 0x08]
+
+
+def directed_groups(rng):
+    cases = DirectedCases(rng)
+    imm = cases.imm
+    modes = (MODE_16, MODE_32, MODE_64)
+
+    # Every legacy prefix
+    for mode in modes:
+        for prefix in sorted(model.LEGACY_PREFIXES):
+            p66, p67 = prefix == 0x66, prefix == 0x67
+            z = operand_bytes(mode, p66)
+            bits = address_bits(mode, p67)
+            memory = sib_memory(bits)
+            ops = [Op([prefix, 0x89, 0xC0]),
+                   Op([prefix, 0x05] + imm(z)),
+                   Op([prefix, 0x8B] + memory),
+                   Op([prefix, 0xC7] + memory + imm(z)),
+                   Op([prefix, 0xA1] + imm(bits // 8)),
+                   Op([prefix, 0x0F, 0x10, 0xC1]),
+                   Op([prefix, 0x90])]
+            cases.sequence(mode, ops)
+
+    # Operand and address size on immediates, displacements and moffs
+    for mode in modes:
+        for p66, p67 in ((False, False), (True, False), (False, True), (True, True)):
+            prefixes = ([0x66] if p66 else []) + ([0x67] if p67 else [])
+            z = operand_bytes(mode, p66)
+            bits = address_bits(mode, p67)
+            direct = [0x05] + imm(4) if bits != 16 else [0x06] + imm(2)
+            ops = [Op(prefixes + [0x81, 0xC0] + imm(z)),
+                   Op(prefixes + [0x69, 0xC1] + imm(z)),
+                   Op(prefixes + [0x68] + imm(z)),
+                   Op(prefixes + [0xB8] + imm(z)),
+                   Op(prefixes + [0x8B] + direct),
+                   Op(prefixes + [0xC7] + direct + imm(z)),
+                   Op(prefixes + [0xA1] + imm(bits // 8)),
+                   Op(prefixes + [0xA2] + imm(bits // 8)),
+                   Op(prefixes + [0xE8] + imm(4 if mode == MODE_64 else z)),
+                   Op(prefixes + [0x0F, 0x85] + imm(4 if mode == MODE_64 else z))]
+            if mode != MODE_64:
+                ops.append(Op(prefixes + [0x9A] + imm(2 + z)))
+                ops.append(Op(prefixes + [0xEA] + imm(2 + z)))
+            cases.sequence(mode, ops)
+
+    # REX, REX.W and B8-BF
+    ops = []
+    for register in range(8):
+        ops.append(Op([0x48 | (register & 1), 0xB8 | register] + imm(8)))
+        ops.append(Op([0x40 | (register & 6), 0xB8 | register] + imm(4)))
+    cases.packed(MODE_64, ops, lines_per_group=2)
+    cases.sequence(MODE_64, [Op([0x66, 0x48, 0xB8] + imm(8)),
+                             Op([0x66, 0xB8] + imm(2)),
+                             Op([0x66, 0x48, 0x81, 0xC0] + imm(4)),
+                             Op([0x66, 0x48, 0xC7, 0x00] + imm(4)),
+                             Op([0x66, 0x41, 0x81, 0xC0] + imm(2)),
+                             Op([0x48, 0xA1] + imm(8)),
+                             Op([0x67, 0x48, 0xA1] + imm(4)),
+                             Op([0x4C, 0x8B, 0x04, 0x25] + imm(4)),
+                             Op([0x48, 0x89, 0xE5]),
+                             Op([0x41, 0x50]),
+                             Op([0x48, 0x0F, 0xC8])])
+    cases.sequence(MODE_32, [Op([byte]) for byte in range(0x40, 0x50)]
+                   + [Op([0x48]), Op([0x89, 0xE5]),
+                      Op([0x66, 0x40]), Op([0x4F]), Op([0xB8] + imm(4))])
+    cases.sequence(MODE_16, [Op([byte]) for byte in range(0x40, 0x50)]
+                   + [Op([0x48]), Op([0xB8] + imm(2)), Op([0x66, 0x48]),
+                      Op([0x66, 0xB8] + imm(4))])
+
+    # VEX, EVEX and the LES, LDS and BOUND forms
+    for no_vex in (False, True):
+        vex64 = [Op([0xC5, 0xF8, 0x77]),
+                 Op([0xC5, 0xF9, 0x6F, 0xC1]),
+                 Op([0xC5, 0x7D, 0x6F, 0x05] + imm(4)),
+                 Op([0xC4, 0xE2, 0x79, 0x18, 0x05] + imm(4)),
+                 Op([0xC4, 0x63, 0x79, 0x0F, 0xC1, 0x08]),
+                 Op([0xC4, 0xE1, 0xF9, 0x6F, 0x44, 0x24, 0x10]),
+                 Op([0xC4, 0xE0, 0x79, 0x18, 0xC0]),
+                 Op([0xC4, 0xE5, 0x79, 0x18, 0xC0]),
+                 Op([0xC4, 0xE1, 0x7C, 0xC2, 0xC1, 0x01]),
+                 Op([0x62, 0xF1, 0x7C, 0x48, 0x10, 0xC1]),
+                 Op([0x62, 0xF2, 0x7D, 0x48, 0x18, 0x44, 0x24, 0x01]),
+                 Op([0x62, 0xF3, 0x7D, 0x48, 0x03, 0xC1, 0x05]),
+                 Op([0x62, 0xF5, 0x7C, 0x48, 0x58, 0xC1]),
+                 Op([0x66, 0xC5, 0xF9, 0x6F, 0xC1]),
+                 Op([0xF3, 0x2E, 0xC4, 0xE2, 0x79, 0x18, 0xC0])]
+        if no_vex:
+            vex64 = [Op(op.data, code=model.decode_length(op.data, 0, MODE_64, True).code)
+                     for op in vex64]
+        vex64 += [Op([0x48, 0xC5, 0x05] + imm(4)),
+                  Op([0x41, 0xC4, 0xC0]),
+                  Op([0x48, 0x62])]
+        cases.packed(MODE_64, vex64, no_vex=no_vex, lines_per_group=2)
+
+        for mode in (MODE_16, MODE_32):
+            bits = address_bits(mode, False)
+            direct = [0x05] + imm(4) if bits == 32 else [0x06] + imm(2)
+            register_forms = [Op([0xC5, 0xF8, 0x77]),
+                              Op([0xC5, 0xF9, 0x6F, 0xC1]),
+                              Op([0xC4, 0xE2, 0x79, 0x18, 0xC0]),
+                              Op([0xC4, 0xC3, 0x79, 0x0F, 0xC1, 0x08]),
+                              Op([0x62, 0xF1, 0x7C, 0x48, 0x10, 0xC1]),
+                              Op([0x62, 0xF3, 0x7D, 0x48, 0x03, 0xC1, 0x05])]
+            memory_forms = [Op([0xC5] + direct), Op([0xC4] + direct),
+                            Op([0x62] + direct), Op([0xC5, 0x46, 0x08]),
+                            Op([0xC4, 0x00]), Op([0x62] + sib_memory(bits))]
+            if no_vex:
+                register_forms = [Op(op.data, code=model.decode_length(
+                    op.data, 0, mode, True).code) for op in register_forms]
+            cases.packed(mode, register_forms + memory_forms, no_vex=no_vex,
+                         lines_per_group=2)
+
+    # Opcode maps, swept with a memory operand
+    def sweep_ops(mode, lead, opcodes, prefixes=(), no_vex=False):
+        bits = address_bits(mode, False)
+        ops = []
+        for opcode in opcodes:
+            data = list(prefixes) + list(lead) + [opcode] + sib_memory(bits) + imm(8)
+            decoded = model.decode_length(data, 0, mode, no_vex)
+            ops.append(Op(data[:decoded.code], decoded.code))
+        return ops
+
+    map0 = [op for op in range(256) if op not in model.LEGACY_PREFIXES and op != 0x0F]
+    for mode in modes:
+        usable = [op for op in map0 if not (mode == MODE_64 and op in model.REX_BYTES)]
+        cases.packed(mode, sweep_ops(mode, [], usable, no_vex=True), no_vex=True)
+    usable = [op for op in range(256) if op not in (0x38, 0x3A)]
+    cases.packed(MODE_64, sweep_ops(MODE_64, [0x0F], usable))
+    for mode in modes:
+        cases.packed(mode, sweep_ops(mode, [0x0F, 0x38], range(0x00, 0x100, 13))
+                     + sweep_ops(mode, [0x0F, 0x3A], range(0x00, 0x100, 17), [0x66]))
+    cases.packed(MODE_64, sweep_ops(MODE_64, [0xC5, 0xF8], range(0, 256, 3)))
+    cases.packed(MODE_64, sweep_ops(MODE_64, [0xC4, 0xE3, 0x79], range(0, 256, 9))
+                 + sweep_ops(MODE_64, [0x62, 0xF2, 0x7D, 0x48], range(0, 256, 9)))
+
+    # ModRM, SIB and displacement forms
+    for mode in modes:
+        for p67 in (False, True):
+            bits = address_bits(mode, p67)
+            prefix = [0x67] if p67 else []
+            ops = []
+            for mod in range(4):
+                for rm in range(8):
+                    modrm = mod << 6 | rm
+                    if bits == 16:
+                        disp = {0: 2 if rm == 6 else 0, 1: 1, 2: 2, 3: 0}[mod]
+                        ops.append(Op(prefix + [0x8B, modrm] + imm(disp)))
+                        continue
+                    disp = {0: 4 if rm == 5 else 0, 1: 1, 2: 4, 3: 0}[mod]
+                    if rm == 4 and mod != 3:
+                        for base in (0, 5):
+                            sib = rng.randrange(256) & 0xF8 | base
+                            extra = 4 if mod == 0 and base == 5 else disp
+                            ops.append(Op(prefix + [0x8B, modrm, sib] + imm(extra)))
+                    else:
+                        ops.append(Op(prefix + [0x8B, modrm] + imm(disp)))
+            cases.packed(mode, ops, lines_per_group=3)
+
+    # F6 and F7 with every ModRM.reg
+    for mode in modes:
+        ops = []
+        for p66 in (False, True):
+            prefix = [0x66] if p66 else []
+            for reg in range(8):
+                for opcode in (0xF6, 0xF7):
+                    size = (1 if opcode == 0xF6 else operand_bytes(mode, p66)) if reg < 2 else 0
+                    ops.append(Op(prefix + [opcode, 0xC0 | reg << 3] + imm(size)))
+                    ops.append(Op(prefix + [opcode, 0x40 | reg << 3 | 1] + imm(1 + size)))
+        cases.packed(mode, ops, lines_per_group=3)
+
+    # C8, far pointers, moffs, relative branches
+    for mode in modes:
+        ops = [Op([0xC8] + imm(3)), Op([0xC2] + imm(2)), Op([0xCA] + imm(2)),
+               Op([0xCD, 0x80]), Op([0xEB] + imm(1)), Op([0x74] + imm(1))]
+        for p66 in (False, True):
+            prefix = [0x66] if p66 else []
+            relative = 4 if mode == MODE_64 else operand_bytes(mode, p66)
+            ops += [Op(prefix + [0xE8] + imm(relative)), Op(prefix + [0xE9] + imm(relative))]
+            ops += [Op(prefix + [0x0F, opcode] + imm(relative))
+                    for opcode in range(0x80, 0x90, 5)]
+            pointer = 2 + operand_bytes(mode, p66)
+            ops += [Op(prefix + [opcode] + imm(pointer)) for opcode in (0x9A, 0xEA)]
+        for p67 in (False, True):
+            prefix = [0x67] if p67 else []
+            ops += [Op(prefix + [opcode] + imm(address_bits(mode, p67) // 8))
+                    for opcode in range(0xA0, 0xA4)]
+        cases.packed(mode, ops, lines_per_group=3)
+
+    # Shortest and longest, clamped above 15
+    cases.sequence(MODE_64, [
+        Op([0xC3]), Op([0x90]),
+        Op([0x2E, 0x2E, 0x2E, 0x48, 0x81, 0x84, 0x24] + imm(8)),
+        Op([0x66, 0x67, 0xF0, 0x2E, 0x48, 0x81, 0x84, 0x24] + imm(8), code=15),
+        Op([0x66, 0x67, 0xF0, 0x2E, 0x4C, 0x0F, 0x3A, 0x0F, 0x84, 0x24] + imm(5)),
+        Op([0xF0, 0xF2, 0x2E, 0x67, 0x62, 0xF3, 0x7D, 0x48, 0x03, 0x84, 0x24] + imm(5),
+           code=15)], lines=2)
+    cases.sequence(MODE_16, [
+        Op([0x66, 0x67, 0x26, 0x2E, 0x81, 0x84, 0x24] + imm(8)),
+        Op([0x66, 0x67, 0x26, 0x2E, 0xC7, 0x84, 0x25] + imm(8)),
+        Op([0x62, 0xC3, 0x7D, 0x48, 0x03, 0xC1, 0x05]),
+        Op([0x66, 0x67, 0xF3, 0x2E, 0x62, 0xF3, 0x7D, 0x48, 0x03, 0x84, 0x24] + imm(5),
+           code=15)],
+        lines=2)
+    cases.sequence(MODE_32, [
+        Op([0x66, 0x67, 0x2E, 0x3E, 0xC7, 0x86] + imm(4)),
+        Op([0xF2, 0xF0, 0x2E, 0x3E, 0x81, 0x84, 0x24] + imm(8)),
+        Op([0xF2, 0xF0, 0x2E, 0x3E, 0x62, 0xF3, 0x7D, 0x48, 0x03, 0x84, 0x24] + imm(5),
+           code=15),
+        Op([0x3E, 0x2E, 0x36, 0x26, 0x69, 0x84, 0x24] + imm(8), code=15)], lines=2)
+
+    # More prefixes than decoded
+    for mode in modes:
+        five = [0x66, 0x66, 0x66, 0x66, 0x66, 0x90]
+        gnu = [0x66] * 5 + [0x2E, 0x0F, 0x1F, 0x84, 0, 0, 0, 0, 0]
+        cases.sequence(mode, [Op(five, code=0), Op([0xC3])], entry=0, lines=1)
+        cases.sequence(mode, [Op(gnu, code=0), Op([0x31, 0xC0]), Op([0xC3])], entry=20,
+                       lines=2)
+    cases.sequence(MODE_64, [Op([0x48, 0x66, 0x89, 0xC0], code=0),
+                             Op([0x48, 0x48, 0x89, 0xC0], code=0),
+                             Op([0xF3, 0xF3, 0xF3, 0xF3, 0x48, 0x48, 0xA5], code=0),
+                             Op([0x66, 0x41, 0xF0, 0x01, 0x00], code=0)], entry=3, lines=2)
+
+    # Overflow with resync in the B stepping
+    for mode, position in ((MODE_32, 40), (MODE_64, 20), (MODE_16, 58)):
+        data = cases.layout([(position, [0x26, 0x2E, 0x36, 0x3E, 0x64, 0x8B, 0xC0]),
+                             (64 + 5, [0x31, 0xC0, 0xC3])], 3 * 64)
+        cases.add(mode, data, [0, 5, 9])
+
+    # Instructions split at byte 31 and byte 63
+    long_ops = {MODE_64: [0x48, 0xC7, 0x84, 0x24] + imm(8),
+                MODE_32: [0xC7, 0x84, 0x24] + imm(8),
+                MODE_16: [0x66, 0xC7, 0x86] + imm(6)}
+    for mode in modes:
+        op = long_ops[mode]
+        cases.check(Op(op), mode, False)
+        for shift in (1, 4, 7, len(op) - 1):
+            tail = len(op) - shift
+            placed = [(32 - tail, op), (64 - tail, op), (96 - tail, op)]
+            data = cases.layout(placed, 128)
+            cases.add(mode, data, [0, 0])
+        placed = [(64 - len(op) + 2, op)]
+        data = cases.layout(placed, 128)
+        cases.add(mode, data[:64], [0])
+        cases.add(mode, data[64:], [0])
+        cases.add(mode, data, [0, 0], no_line_chain=True)
+
+    # Entry bytes
+    for mode in modes:
+        for entry in (0, 31, 32, 33, 63):
+            data = cases.layout([(entry, [0x31, 0xC0])], 64) if entry < 63 else None
+            if data is None:
+                data = cases.layout([(63, [0xC3])], 64)
+            cases.add(mode, data, [entry])
+        data = cases.layout([(32, [0xEB, 0x10]), (63, [0x66])], 128)
+        cases.add(mode, data, [32, 17])
+        cases.add(mode, data, [33, 17], no_line_chain=True)
+
+    # Bytes past the line, on a beat 1 sent without fill_seq
+    far_cases = [
+        (MODE_64, [(61, [0x66, 0x66, 0x66])]),
+        (MODE_64, [(60, [0x66, 0x66, 0x66, 0x66])]),
+        (MODE_64, [(63, [0x0F])]),
+        (MODE_64, [(62, [0x0F, 0x38])]),
+        (MODE_64, [(63, [0x89])]),
+        (MODE_64, [(62, [0x0F, 0xAF])]),
+        (MODE_64, [(62, [0x8B, 0x04])]),
+        (MODE_64, [(63, [0x48])]),
+        (MODE_64, [(62, [0xF3, 0x48])]),
+        (MODE_64, [(63, [0xC4])]),
+        (MODE_64, [(61, [0xC4, 0xE2, 0x79])]),
+        (MODE_32, [(63, [0xC4])]),
+        (MODE_32, [(63, [0x62])]),
+        (MODE_32, [(62, [0xC5, 0xC0])]),
+        (MODE_32, [(62, [0xC5, 0x05])]),
+        (MODE_32, [(62, [0x8B, 0x04])]),
+        (MODE_16, [(62, [0x8B, 0x04])]),
+        (MODE_16, [(63, [0xC5])]),
+        (MODE_64, [(61, [0xC7, 0x45, 0xF8])]),
+        (MODE_64, [(63, [0xE8])]),
+        (MODE_64, [(60, [0x48, 0xB8])]),
+        (MODE_32, [(59, [0x81, 0x84, 0x24, 0x00, 0x01])]),
+    ]
+    for index, (mode, placed) in enumerate(far_cases):
+        data = cases.layout(placed, 64)
+        cases.add(mode, data, [placed[0][0]])
+        if index % 2 == 0:
+            cases.add(mode, data, [0])
+    data = cases.layout([(63, [0xC4])], 64)
+    cases.add(MODE_32, data, [63], no_vex=True)
+
+    # Prefix bytes across byte 31 and byte 63
+    crossing = [
+        (MODE_64, 31, [0xF3, 0x48, 0x0F, 0xB8, 0xC1]),
+        (MODE_64, 30, [0x66, 0x66, 0x66, 0x05, 0x34, 0x12]),
+        (MODE_64, 30, [0xC4, 0xE2, 0x79, 0x18, 0x05] + imm(4)),
+        (MODE_64, 29, [0x62, 0xF1, 0x7C, 0x48, 0x10, 0x44, 0x24, 0x01]),
+        (MODE_32, 30, [0x2E, 0x3E, 0x64, 0x65, 0x8B, 0xC0]),
+        (MODE_16, 31, [0x66, 0x67, 0x8B, 0x04, 0x24]),
+    ]
+    for mode, position, op in crossing:
+        cases.check(Op(op), mode, False)
+        data = cases.layout([(position, op), (position + 32, op)], 128)
+        cases.add(mode, data, [0, 0])
+        cases.add(mode, data, [position, 3], no_line_chain=True)
+        data = cases.layout([(position, op)], 64)
+        cases.add(mode, data, [position])
+
+    # Review case: C7 at byte 63, chained
+    first = cases.layout([(0, [0x55]), (1, [0x48, 0x89, 0xE5]), (63, [0xC7])], 64)
+    second = [0x45, 0xF8, 0x01, 0x00, 0x00, 0x00, 0x8B, 0x45, 0xF8, 0x48, 0x83, 0xC4,
+              0x10, 0x5D, 0xC3]
+    second = second + [NOP] * (64 - len(second))
+    cases.add(MODE_64, first + second, [0, 0])
+    cases.add(MODE_64, first + second, [0, 6])
+    cases.add(MODE_64, first + second, [0, 0], no_line_chain=True)
+    cases.add(MODE_64, first, [0])
+    cases.add(MODE_64, second, [0])
+
+    # Review case: same carry, prefix only after F3 48
+    for lead in (0xF3, 0xB8):
+        data = cases.layout([(31, [lead, 0x48, 0x0F, 0xB8, 0xC1])], 64)
+        cases.add(MODE_64, data, [31])
+        data = cases.layout([(31, [lead, 0x48, 0x0F, 0xB8, 0xC1]),
+                             (63, [lead, 0x48, 0x0F, 0xB8, 0xC1])], 128)
+        cases.add(MODE_64, data, [0, 0])
+
+    # Review case: 48 89 E5 in 32-bit and 64-bit mode
+    data = cases.layout([(0, [0x48, 0x89, 0xE5]), (3, [0x48, 0x83, 0xEC, 0x20]),
+                         (7, [0xC3])], 64)
+    cases.add(MODE_32, data, [0])
+    cases.add(MODE_64, data, [0])
+    return cases.groups
+
+
+# =============================================================================
+# Files and figures
+# =============================================================================
+
+def write_case_file(path, seed, groups):
+    lines = ["// generated by model/gen_cases.py --seed {}, do not edit".format(seed)]
+    for group in groups:
+        for record in group:
+            lines.append(model.format_record(model.pack_record(record)))
+    lines.append(model.format_record(model.TERMINATOR))
+    text = "\n".join(lines) + "\n"
+    if len(text) > FILE_LIMIT_BYTES:
+        raise AssertionError("{} would be {} bytes".format(path, len(text)))
+    with open(path, "w") as handle:
+        handle.write(text)
+    return len(text)
+
+
+def figures(groups):
+    """Instruction classes over the marked starts, and line shares."""
+    classes = Counter()
+    lines = Counter()
+    for group in groups:
+        base = model.mark_group(group, model.STEPPING_A)
+        for record, marks in zip(group, base):
+            lines["lines"] += 1
+            lines["mode " + MODE_NAMES[record.mode]] += 1
+            lines["NO_LINE_CHAIN"] += record.no_line_chain
+            lines["NO_VEX"] += record.no_vex
+            lines["B marks differ"] += record.b_words != record.base_words
+            seen = set()
+            for decoded in marks.decodes:
+                classes["instructions"] += 1
+                if decoded.overflow:
+                    classes["overflow"] += 1
+                    seen.add("overflow")
+                    continue
+                if decoded.far:
+                    classes["far"] += 1
+                    seen.add("far")
+                    continue
+                classes["map " + decoded.opmap] += 1
+                classes["legacy prefix"] += decoded.legacy > 0
+                classes["REX"] += decoded.rex
+                classes["REX.W"] += decoded.rex_w
+                if decoded.vex:
+                    classes[{2: "VEX2", 3: "VEX3", 4: "EVEX"}[decoded.vex]] += 1
+                    seen.add("vex")
+                classes["ModRM"] += decoded.modrm
+                classes["SIB"] += decoded.sib
+                if decoded.disp:
+                    classes["disp{}".format(8 * decoded.disp)] += 1
+                if decoded.imm:
+                    classes["imm{}".format(8 * decoded.imm)] += 1
+                classes["length 1"] += decoded.length == 1
+                classes["length 15"] += decoded.length == 15
+                classes["length above 15"] += decoded.length > 15
+            for name in seen:
+                lines["with " + name] += 1
+    return classes, lines
+
+
+def print_figures(name, groups, size):
+    classes, lines = figures(groups)
+    total = lines["lines"]
+    print("{}: {} lines in {} groups, {} bytes".format(name, total, len(groups), size))
+    for key in ("with overflow", "with far", "with vex", "NO_LINE_CHAIN", "NO_VEX",
+                "B marks differ"):
+        print("  {:<18} {:5d} lines  {:5.1f}%".format(key, lines[key],
+                                                      100.0 * lines[key] / total))
+    for key in sorted(k for k in lines if k.startswith("mode ")):
+        print("  {:<18} {:5d} lines".format(key, lines[key]))
+    for key in sorted(classes):
+        print("  {:<18} {:6d}".format(key, classes[key]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the predecoder test vectors.")
+    parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
+    parser.add_argument("--out", default=os.path.join(REPO_DIR, "tests", "cases"))
+    parser.add_argument("--lines", type=int, default=RANDOM_LINES,
+                        help="lines in the random file")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+
+    started = time.time()
+    os.makedirs(args.out, exist_ok=True)
+    directed = directed_groups(random.Random("{}:directed".format(args.seed)))
+    random_set = random_groups(random.Random("{}:random".format(args.seed)), args.lines)
+    directed_size = write_case_file(os.path.join(args.out, DIRECTED_NAME), args.seed,
+                                    directed)
+    random_size = write_case_file(os.path.join(args.out, RANDOM_NAME), args.seed,
+                                  random_set)
+    elapsed = time.time() - started
+
+    if not args.quiet:
+        print_figures(DIRECTED_NAME, directed, directed_size)
+        print_figures(RANDOM_NAME, random_set, random_size)
+        print("generated in {:.1f} s".format(elapsed))
+
+
+if __name__ == "__main__":
+    main()

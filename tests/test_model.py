@@ -1,0 +1,580 @@
+# -----------------------------------------------------------------------------
+# test_model.py  Self-checks of the reference model and vectors
+# -----------------------------------------------------------------------------
+
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+TESTS_DIR = os.path.dirname(os.path.abspath(__file__))
+REPO_DIR = os.path.dirname(TESTS_DIR)
+MODEL_DIR = os.path.join(REPO_DIR, "model")
+CASES_DIR = os.path.join(TESTS_DIR, "cases")
+sys.path.insert(0, MODEL_DIR)
+
+import gen_cases
+import ild_model as model
+from ild_model import MODE_16, MODE_32, MODE_64, STEPPING_A, STEPPING_B
+
+NOP = 0x90
+ALL = (1 << 32) - 1
+
+
+def mask(positions):
+    value = 0
+    for position in positions:
+        value |= 1 << position
+    return value
+
+
+def hexbytes(text):
+    return list(bytes.fromhex(text))
+
+
+def line_of(placed, filler=NOP):
+    data = [filler] * 64
+    for position, text in placed:
+        values = hexbytes(text)
+        data[position:position + len(values)] = values
+    return data
+
+
+# =============================================================================
+# Lengths of well-known encodings
+# =============================================================================
+
+KNOWN_LENGTHS = [
+    # 64-bit mode
+    (MODE_64, "55", 1),                                  # push rbp
+    (MODE_64, "c3", 1),                                  # ret
+    (MODE_64, "48 89 e5", 3),                            # mov rbp, rsp
+    (MODE_64, "48 83 ec 20", 4),                         # sub rsp, 0x20
+    (MODE_64, "48 81 ec 00 01 00 00", 7),                # sub rsp, 0x100
+    (MODE_64, "c7 45 f8 01 00 00 00", 7),                # mov dword [rbp-8], 1
+    (MODE_64, "48 b8 01 02 03 04 05 06 07 08", 10),      # movabs rax, imm64
+    (MODE_64, "49 bf 01 02 03 04 05 06 07 08", 10),      # movabs r15, imm64
+    (MODE_64, "41 b8 01 00 00 00", 6),                   # mov r8d, 1
+    (MODE_64, "66 b8 34 12", 4),                         # mov ax, 0x1234
+    (MODE_64, "0f 1f 44 00 00", 5),                      # nop dword [rax+rax]
+    (MODE_64, "66 0f 1f 44 00 00", 6),
+    (MODE_64, "0f 1f 84 00 00 00 00 00", 8),
+    (MODE_64, "66 2e 0f 1f 84 00 00 00 00 00", 10),
+    (MODE_64, "c4 e2 79 18 05 00 00 00 00", 9),          # vbroadcastss xmm0, [rip]
+    (MODE_64, "c5 f8 77", 3),                            # vzeroupper
+    (MODE_64, "c5 fd 6f 05 00 00 00 00", 8),             # vmovdqa ymm0, [rip]
+    (MODE_64, "c4 e3 79 0f c1 08", 6),                   # vpalignr
+    (MODE_64, "62 f1 7c 48 10 c1", 6),                   # vmovups zmm0, zmm1
+    (MODE_64, "62 f1 fd 48 6f 44 24 01", 8),             # vmovdqa64 zmm0, [rsp+64]
+    (MODE_64, "e8 00 00 00 00", 5),                      # call rel32
+    (MODE_64, "66 e8 00 00 00 00", 6),                   # 66 ignored in 64-bit mode
+    (MODE_64, "0f 84 00 00 00 00", 6),                   # je rel32
+    (MODE_64, "eb fe", 2),
+    (MODE_64, "74 05", 2),
+    (MODE_64, "48 8b 04 25 00 10 00 00", 8),             # mov rax, [0x1000]
+    (MODE_64, "64 48 8b 04 25 28 00 00 00", 9),          # mov rax, fs:0x28
+    (MODE_64, "48 8d 05 00 00 00 00", 7),                # lea rax, [rip]
+    (MODE_64, "8b 44 24 08", 4),                         # mov eax, [rsp+8]
+    (MODE_64, "8b 04 24", 3),                            # mov eax, [rsp]
+    (MODE_64, "8b 84 24 00 01 00 00", 7),                # mov eax, [rsp+0x100]
+    (MODE_64, "67 8b 00", 3),                            # mov eax, [eax]
+    (MODE_64, "f3 0f 1e fa", 4),                         # endbr64
+    (MODE_64, "0f 05", 2),                               # syscall
+    (MODE_64, "0f a2", 2),                               # cpuid
+    (MODE_64, "f0 48 0f b1 0f", 5),                      # lock cmpxchg [rdi], rcx
+    (MODE_64, "66 0f 3a 0f c1 08", 6),                   # palignr xmm0, xmm1, 8
+    (MODE_64, "66 0f 38 00 c1", 5),                      # pshufb xmm0, xmm1
+    (MODE_64, "f3 a4", 2),                               # rep movsb
+    (MODE_64, "48 a1 00 00 00 00 00 00 00 00", 10),      # movabs rax, [moffs64]
+    (MODE_64, "cd 80", 2),
+    (MODE_64, "c2 08 00", 3),                            # ret 8
+    (MODE_64, "c8 10 00 00", 4),                         # enter 16, 0
+    (MODE_64, "f6 c0 01", 3),                            # test al, 1
+    (MODE_64, "f7 c0 00 01 00 00", 6),                   # test eax, 0x100
+    (MODE_64, "f7 d8", 2),                               # neg eax
+    (MODE_64, "f6 d0", 2),                               # not al
+    (MODE_64, "69 c0 10 27 00 00", 6),                   # imul eax, eax, 10000
+    (MODE_64, "6b c0 05", 3),                            # imul eax, eax, 5
+    (MODE_64, "0f b6 c0", 3),                            # movzx eax, al
+    (MODE_64, "48 0f af c1", 4),                         # imul rax, rcx
+    (MODE_64, "66 89 c0", 3),                            # mov ax, ax
+    (MODE_64, "66 48 81 c0 00 01 00 00", 8),             # REX.W wins over 66
+    (MODE_64, "66 48 c7 c0 00 01 00 00", 8),
+    # 32-bit mode
+    (MODE_32, "66 b8 34 12", 4),                         # mov ax, 0x1234
+    (MODE_32, "b8 78 56 34 12", 5),
+    (MODE_32, "48", 1),                                  # dec eax
+    (MODE_32, "8b 05 00 10 00 00", 6),                   # mov eax, [0x1000]
+    (MODE_32, "9a 00 00 00 00 08 00", 7),                # call far ptr16:32
+    (MODE_32, "66 9a 00 00 08 00", 6),                   # call far ptr16:16
+    (MODE_32, "ea 00 00 00 00 08 00", 7),
+    (MODE_32, "a1 00 10 00 00", 5),                      # mov eax, [moffs32]
+    (MODE_32, "67 a1 00 10", 4),                         # mov eax, [moffs16]
+    (MODE_32, "67 8b 46 08", 4),                         # mov eax, [bp+8]
+    (MODE_32, "c5 05 00 10 00 00", 6),                   # lds eax, [0x1000]
+    (MODE_32, "c5 f8 77", 3),                            # vzeroupper
+    (MODE_32, "62 05 00 10 00 00", 6),                   # bound eax, [0x1000]
+    (MODE_32, "e8 00 00 00 00", 5),
+    (MODE_32, "66 e8 00 00", 4),                         # call rel16
+    (MODE_32, "0f 84 00 00 00 00", 6),
+    (MODE_32, "cd 80", 2),
+    # 16-bit mode
+    (MODE_16, "b8 34 12", 3),                            # mov ax, 0x1234
+    (MODE_16, "66 b8 78 56 34 12", 6),                   # mov eax, imm32
+    (MODE_16, "8b 46 fe", 3),                            # mov ax, [bp-2]
+    (MODE_16, "8b 06 34 12", 4),                         # mov ax, [0x1234]
+    (MODE_16, "8b 86 34 12", 4),                         # mov ax, [bp+0x1234]
+    (MODE_16, "8b 04", 2),                               # mov ax, [si]
+    (MODE_16, "67 8b 04 24", 4),                         # mov ax, [esp]
+    (MODE_16, "e8 00 00", 3),                            # call rel16
+    (MODE_16, "0f 84 00 00", 4),                         # je rel16
+    (MODE_16, "9a 00 00 00 f0", 5),                      # call far ptr16:16
+    (MODE_16, "a1 00 10", 3),                            # mov ax, [moffs16]
+    (MODE_16, "cd 21", 2),                               # int 0x21
+    (MODE_16, "c4 1e 00 10", 4),                         # les bx, [0x1000]
+]
+
+
+@pytest.mark.parametrize("mode,text,length", KNOWN_LENGTHS)
+def test_known_length(mode, text, length):
+    data = hexbytes(text) + [0x00] * 16
+    code, npfx, far = model.instruction_length(data, 0, mode)
+    assert (code, far) == (length, False)
+
+
+def test_prefix_counts():
+    assert model.instruction_length(hexbytes("f3 48 0f b8 c1"), 0, MODE_64) == (5, 2, False)
+    assert model.instruction_length(hexbytes("b8 48 0f b8 c1"), 0, MODE_64) == (5, 0, False)
+    data = hexbytes("c4 e2 79 18 05 00 00 00 00")
+    assert model.instruction_length(data, 0, MODE_64) == (9, 3, False)
+    data = hexbytes("66 67 62 f1 7c 48 10 c1")
+    assert model.instruction_length(data, 0, MODE_64) == (8, 6, False)
+
+
+def test_rex_only_counts_in_64_bit_mode():
+    data = hexbytes("48 89 e5")
+    assert model.instruction_length(data, 0, MODE_32) == (1, 0, False)
+    assert model.instruction_length(data, 0, MODE_16) == (1, 0, False)
+    assert model.instruction_length(data, 0, MODE_64) == (3, 1, False)
+
+
+def test_rex_w_widens_mov_immediate_only_in_64_bit_mode():
+    data = hexbytes("66 48 b8") + [0] * 12
+    assert model.instruction_length(data, 0, MODE_64)[0] == 11
+    data = hexbytes("48 b8") + [0] * 12
+    assert model.instruction_length(data, 1, MODE_32)[0] == 5
+
+
+def test_vex_needs_mod_11_outside_64_bit_mode():
+    register = hexbytes("c4 e2 79 18 c0")
+    memory = hexbytes("c4 00")
+    assert model.instruction_length(register, 0, MODE_32) == (5, 3, False)
+    assert model.instruction_length(memory, 0, MODE_32) == (2, 0, False)
+    assert model.instruction_length(register, 0, MODE_32, no_vex=True) == (2, 0, False)
+    assert model.instruction_length(register, 0, MODE_64, no_vex=True) == (2, 0, False)
+
+
+def test_vex_map_select():
+    tail = [0xC0, 0x00, 0x00]
+    assert model.instruction_length(hexbytes("c4 e1 79 73") + tail, 0, MODE_64)[0] == 6
+    assert model.instruction_length(hexbytes("c4 e2 79 73") + tail, 0, MODE_64)[0] == 5
+    assert model.instruction_length(hexbytes("c4 e3 79 73") + tail, 0, MODE_64)[0] == 6
+    assert model.instruction_length(hexbytes("c4 e0 79 73") + tail, 0, MODE_64)[0] == 5
+    assert model.instruction_length(hexbytes("c4 e7 79 73") + tail, 0, MODE_64)[0] == 5
+    assert model.instruction_length(hexbytes("62 f3 7d 48 73") + tail, 0, MODE_64)[0] == 7
+    assert model.instruction_length(hexbytes("62 f6 7d 48 73") + tail, 0, MODE_64)[0] == 6
+    assert model.instruction_length(hexbytes("c5 f8 77") + tail, 0, MODE_64)[0] == 3
+
+
+def test_vex_is_not_taken_after_rex():
+    assert model.instruction_length(hexbytes("48 c5 f8 77"), 0, MODE_64) == (3, 1, False)
+
+
+def test_opcode_62_has_no_modrm_in_64_bit_mode():
+    data = hexbytes("62 05 00 10 00 00")
+    assert model.instruction_length(data, 0, MODE_64, no_vex=True) == (1, 0, False)
+    assert model.instruction_length([0x48] + data, 0, MODE_64) == (2, 1, False)
+    assert model.instruction_length(data, 0, MODE_32, no_vex=True) == (6, 0, False)
+
+
+def test_group3_immediate_follows_modrm_reg():
+    for reg in range(8):
+        f6 = hexbytes("f6") + [0xC0 | reg << 3] + [0] * 4
+        f7 = hexbytes("f7") + [0xC0 | reg << 3] + [0] * 4
+        assert model.instruction_length(f6, 0, MODE_32)[0] == (3 if reg < 2 else 2)
+        assert model.instruction_length(f7, 0, MODE_32)[0] == (6 if reg < 2 else 2)
+
+
+def test_moffs_follow_address_size():
+    data = hexbytes("a1") + [0] * 8
+    assert model.instruction_length(data, 0, MODE_16)[0] == 3
+    assert model.instruction_length(data, 0, MODE_32)[0] == 5
+    assert model.instruction_length(data, 0, MODE_64)[0] == 9
+    data = hexbytes("67 a1") + [0] * 8
+    assert model.instruction_length(data, 0, MODE_16)[0] == 6
+    assert model.instruction_length(data, 0, MODE_32)[0] == 4
+    assert model.instruction_length(data, 0, MODE_64)[0] == 6
+
+
+def test_long_instructions_are_clamped():
+    data = hexbytes("2e 2e 2e 48 81 84 24") + [0] * 8
+    assert model.decode_length(data, 0, MODE_64).length == 15
+    data = hexbytes("66 67 f0 2e 48 81 84 24") + [0] * 8
+    decoded = model.decode_length(data, 0, MODE_64)
+    assert (decoded.length, decoded.code, decoded.npfx) == (16, 15, 5)
+
+
+def test_overflow():
+    assert model.instruction_length(hexbytes("66 66 66 66 66 90"), 0, MODE_32) == (0, 4, False)
+    assert model.instruction_length(hexbytes("66 66 66 66 90"), 0, MODE_32) == (5, 4, False)
+    assert model.instruction_length(hexbytes("48 66 89 c0"), 0, MODE_64) == (0, 1, False)
+    assert model.instruction_length(hexbytes("48 48 89 c0"), 0, MODE_64) == (0, 1, False)
+    assert model.instruction_length(hexbytes("f3 f3 f3 f3 48 48 a5"), 0, MODE_64) == (0, 5, False)
+    assert model.instruction_length(hexbytes("48 48"), 0, MODE_32) == (1, 0, False)
+
+
+def test_far_decisions_past_the_line():
+    def far_at(text, mode, no_vex=False):
+        window = [NOP] * 32
+        values = hexbytes(text)
+        window[32 - len(values):] = values
+        return model.instruction_length(window, 32 - len(values), mode, no_vex, 32)
+
+    assert far_at("66 66 66", MODE_64) == (15, 3, True)
+    assert far_at("66 66 66 66", MODE_64) == (15, 4, True)
+    assert far_at("0f", MODE_64)[2]
+    assert far_at("0f 38", MODE_64)[2]
+    assert far_at("89", MODE_64)[2]
+    assert far_at("8b 04", MODE_64)[2]
+    assert far_at("8b 04", MODE_16) == (2, 0, False)
+    assert far_at("48", MODE_64)[2]
+    assert far_at("c4", MODE_32)[2]
+    assert far_at("c4", MODE_32, no_vex=True)[2]
+    assert far_at("c5 05", MODE_32) == (6, 0, False)
+    assert far_at("c5 c0", MODE_32)[2]
+    assert far_at("c7 45 f8", MODE_64) == (7, 0, False)
+    assert far_at("e8", MODE_64) == (5, 0, False)
+    assert far_at("48 b8", MODE_64) == (10, 1, False)
+
+
+# =============================================================================
+# Chain and marks on hand-worked lines
+# =============================================================================
+
+def test_simple_line_marks():
+    data = line_of([(0, "55"), (1, "48 89 e5"), (4, "c7 45 f8 01 00 00 00"), (11, "c3")])
+    marks = model.mark_line(data, MODE_64, 0)
+    beat0, beat1 = marks.beats
+    tail = mask(range(12, 32))
+    assert beat0.begin == mask([0, 1, 4, 11]) | tail
+    assert beat0.end == mask([0, 3, 10, 11]) | tail
+    assert beat0.prefix == mask([1])
+    assert beat0.parity == beat0.begin ^ beat0.end ^ beat0.prefix
+    assert (beat0.carry_out, beat0.prefix_carry) == (0, 0)
+    assert (beat1.begin, beat1.end, beat1.prefix) == (ALL, ALL, 0)
+
+
+def test_instruction_across_byte_31():
+    data = line_of([(20, "2e 2e 2e 48 81 84 24 00 01 00 00 78 56 34 12")])
+    beat0, beat1 = model.mark_line(data, MODE_64, 0).beats
+    assert beat0.begin == mask(range(21))
+    assert beat0.end == mask(range(20))
+    assert beat0.prefix == mask([20, 21, 22, 23])
+    assert (beat0.carry_out, beat0.prefix_carry) == (3, 0)
+    assert beat1.begin == mask(range(3, 32))
+    assert beat1.end == mask(range(2, 32))
+    assert beat1.prefix == 0
+
+
+def test_entry_point_gets_no_end_before_it():
+    data = line_of([(5, "31 c0")])
+    beat0 = model.mark_line(data, MODE_32, 5).beats[0]
+    assert beat0.begin == mask([5]) | mask(range(7, 32))
+    assert beat0.end == mask([6]) | mask(range(7, 32))
+
+
+def test_entry_in_beat_1():
+    data = line_of([(33, "31 c0")])
+    marks = model.mark_line(data, MODE_32, 33)
+    assert marks.words[0] == 0 and marks.words[1] == 0
+    beat1 = marks.beats[1]
+    assert beat1.begin == mask([1]) | mask(range(3, 32))
+    assert beat1.end == mask([2]) | mask(range(3, 32))
+
+
+def test_review_c7_at_byte_63_chained():
+    first = line_of([(0, "55"), (1, "48 89 e5"), (63, "c7")])
+    second = hexbytes("45 f8 01 00 00 00 8b 45 f8 48 83 c4 10 5d c3") + [NOP] * 49
+    records = [model.LineRecord(bytes(first), MODE_64, 0),
+               model.LineRecord(bytes(second), MODE_64, 0)]
+    base, _ = model.fill_group(records)
+
+    line0_beat1 = base[0].beats[1]
+    assert line0_beat1.begin >> 31 & 1
+    assert not line0_beat1.end >> 31 & 1
+    assert (base[0].carry_out, base[0].prefix_carry) == (6, 0)
+
+    beat0 = base[1].beats[0]
+    assert beat0.begin & mask(range(16)) == mask([6, 9, 13, 14, 15])
+    assert beat0.end & mask(range(16)) == mask([5, 8, 12, 13, 14, 15])
+    assert beat0.prefix == mask([9])
+
+    # Sent alone from byte 0, the second line is marked at 0, 2 and 4.
+    alone = model.mark_line(second, MODE_64, 0).beats[0]
+    assert alone.begin & mask(range(8)) == mask([0, 2, 4, 6])
+
+    # Sent unchained, byte 63 needs its ModRM from past the line.
+    unchained = model.mark_line(first, MODE_64, 0).beats[1]
+    assert unchained.begin >> 31 & 1 and not unchained.end >> 31 & 1
+
+
+@pytest.mark.parametrize("lead,prefix_carry", [(0xF3, 1), (0xB8, 0)])
+def test_review_prefix_carry_from_byte_31(lead, prefix_carry):
+    data = line_of([(31, "{:02x} 48 0f b8 c1".format(lead))])
+    beat0, beat1 = model.mark_line(data, MODE_64, 31).beats
+    assert (beat0.carry_out, beat0.prefix_carry) == (4, prefix_carry)
+    assert beat1.begin & 0x1F == mask([4])
+    assert beat1.end & 0x1F == mask([3, 4])
+    assert beat1.prefix == (1 if lead == 0xF3 else 0)
+    assert beat0.prefix == (1 << 31 if lead == 0xF3 else 0)
+
+
+def test_review_48_89_e5_by_mode():
+    data = line_of([(0, "48 89 e5"), (3, "c3")])
+    begin32 = model.mark_line(data, MODE_32, 0).beats[0].begin
+    begin64 = model.mark_line(data, MODE_64, 0).beats[0].begin
+    assert begin32 & 0xF == mask([0, 1, 3])
+    assert begin64 & 0xF == mask([0, 3])
+
+
+def test_prefix_carry_across_lines_only_when_chained():
+    first = line_of([(62, "66 66")])
+    second = line_of([(0, "66 05 34 12")])
+    records = [model.LineRecord(bytes(first), MODE_32, 0),
+               model.LineRecord(bytes(second), MODE_32, 0)]
+    base, _ = model.fill_group(records)
+    assert (base[0].carry_out, base[0].prefix_carry) == (4, 1)
+    beat0 = base[1].beats[0]
+    assert beat0.prefix == mask([0])
+    assert beat0.begin & 0xFF == mask([4, 5, 6, 7])
+    assert beat0.end & 0xFF == mask([3, 4, 5, 6, 7])
+
+    for record in records:
+        record.no_line_chain = True
+    base, _ = model.fill_group(records)
+    beat0 = base[1].beats[0]
+    assert beat0.prefix == mask([0])
+    assert beat0.begin & 0xFF == mask([0, 4, 5, 6, 7])
+
+
+def test_far_start_gets_begin_only():
+    data = line_of([(62, "f3 48")])
+    for stepping in (STEPPING_A, STEPPING_B):
+        beat1 = model.mark_line(data, MODE_64, 0, stepping=stepping).beats[1]
+        assert beat1.begin == mask(range(31))
+        assert beat1.end == mask(range(30))
+        assert beat1.prefix == 0
+
+
+def test_overflow_in_base_and_b_stepping():
+    data = line_of([(0, "66 66 66 66 66 90")])
+    base = model.mark_line(data, MODE_32, 0).beats[0]
+    assert base.begin == mask([0]) | mask(range(16, 32))
+    assert base.end == mask(range(15, 32))
+    assert base.prefix == mask(range(4))
+
+    marks = model.mark_line(data, MODE_32, 0, stepping=STEPPING_B)
+    for beat in marks.beats:
+        assert (beat.begin, beat.end, beat.prefix, beat.parity) == (ALL, ALL, ALL, ALL)
+    assert not marks.carry_known
+
+
+def test_b_stepping_stops_and_resyncs():
+    first = line_of([(40, "26 2e 36 3e 64 8b c0")])
+    second = line_of([(5, "31 c0 c3")], filler=0xCC)
+    records = [model.LineRecord(bytes(first), MODE_32, 0),
+               model.LineRecord(bytes(second), MODE_32, 5)]
+    base, stepping_b = model.fill_group(records)
+
+    beat1 = stepping_b[0].beats[1]
+    stop = mask(range(8, 32))
+    assert beat1.begin == mask(range(8)) | stop
+    assert beat1.end == mask(range(8)) | stop
+    assert beat1.prefix == stop
+
+    beat0 = stepping_b[1].beats[0]
+    assert beat0.begin & 0xFF == mask([5, 7])
+    assert beat0.end & 0xFF == mask([6, 7])
+    assert (base[0].carry_out, base[0].carry_known) == (0, True)
+    assert base[1].beats[0].begin & 0xFF == mask([0, 1, 2, 3, 4, 5, 7])
+
+
+def test_parity_inject_flips_bytes_0_and_16():
+    data = line_of([(0, "31 c0")])
+    plain = model.mark_line(data, MODE_32, 0)
+    injected = model.mark_line(data, MODE_32, 0, parity_inject=True)
+    flipped = 1 << 48
+    assert [a ^ b for a, b in zip(plain.words, injected.words)] == [flipped] * 4
+    for half in (0, 32):
+        answer = model.fetch_answer(*model.window_words(injected.words, half), 0)
+        assert answer.parity_err
+
+
+# =============================================================================
+# Fetch answer and word packing
+# =============================================================================
+
+def test_mark_word_packing():
+    word = model.pack_mark_word(0x0001, 0x8000, 0x00F0, 0x1234)
+    assert word == 0x1234_00F0_8000_0001
+    assert model.unpack_mark_word(word) == (0x0001, 0x8000, 0x00F0, 0x1234)
+
+
+def fetch_words(begin, end, prefix):
+    parity = begin ^ end ^ prefix
+    low = model.pack_mark_word(begin, end, prefix, parity)
+    high = model.pack_mark_word(begin >> 16, end >> 16, prefix >> 16, parity >> 16)
+    return low, high
+
+
+def test_fetch_starts_from_offset():
+    begin = mask([0, 3, 7, 20, 25, 30])
+    end = mask([2, 6, 19, 24, 29, 31])
+    word_e, word_o = fetch_words(begin, end, 0)
+    answer = model.fetch_answer(word_e, word_o, 5)
+    assert answer.starts == [7, 20, 25, 30]
+    assert answer.start_field == 7 | 20 << 5 | 25 << 10 | 30 << 15
+    assert answer.start_valid == 0xF
+    assert not answer.parity_err
+
+    answer = model.fetch_answer(word_e, word_o, 32 + 26)
+    assert answer.starts == [30]
+    assert (answer.start_field, answer.start_valid) == (30, 0x1)
+
+    answer = model.fetch_answer(word_e, word_o, 31)
+    assert (answer.starts, answer.start_field, answer.start_valid) == ([], 0, 0)
+
+
+def test_fetch_skips_unresolved_code():
+    begin = mask([1, 4]) | mask(range(10, 32))
+    end = mask([3, 9]) | mask(range(10, 32))
+    prefix = mask(range(10, 32))
+    word_e, word_o = fetch_words(begin, end, prefix)
+    answer = model.fetch_answer(word_e, word_o, 0)
+    assert answer.starts == [1, 4]
+    assert not answer.parity_err
+
+
+def test_fetch_parity_error():
+    word_e, word_o = fetch_words(mask([0, 17]), mask([16, 31]), 0)
+    assert not model.fetch_answer(word_e, word_o, 0).parity_err
+    assert model.fetch_answer(word_e, word_o ^ (1 << 63), 0).parity_err
+    assert model.fetch_answer(word_e ^ (1 << 40), word_o, 0).parity_err
+
+
+def test_window_words_by_offset():
+    words = [10, 11, 12, 13]
+    assert model.window_words(words, 0) == (10, 11)
+    assert model.window_words(words, 31) == (10, 11)
+    assert model.window_words(words, 32) == (12, 13)
+    assert model.window_words(words, 63) == (12, 13)
+
+
+def test_record_layout():
+    record = model.LineRecord(data=bytes([0xAB] + [0] * 62 + [0xCD]), mode=MODE_64,
+                              fill_entry=63, no_line_chain=True, no_vex=False,
+                              fill_seq=True, first=True, last=False,
+                              base_words=[1, 2, 3, 4], b_words=[5, 6, 7, 8])
+    value = model.pack_record(record)
+    assert value & 0x3FFF == 0b01_1_111111_0_1_0_10
+    assert (value >> 32) & 0xFF == 0xAB
+    assert (value >> (32 + 8 * 63)) & 0xFF == 0xCD
+    assert (value >> 544) & ((1 << 64) - 1) == 1
+    assert (value >> (544 + 64 * 3)) & ((1 << 64) - 1) == 4
+    assert (value >> 800) & ((1 << 64) - 1) == 5
+    assert value >> (800 + 64 * 3) == 8
+    text = model.format_record(value)
+    assert len(text) == 264
+    assert model.unpack_record(int(text, 16)) == record
+
+
+# =============================================================================
+# Generator and generated files
+# =============================================================================
+
+@pytest.mark.parametrize("mode", [MODE_16, MODE_32, MODE_64])
+def test_encoder_lengths_agree_with_model(mode):
+    encoder = gen_cases.StreamEncoder(random.Random("encoder:{}".format(mode)), mode)
+    for _ in range(3000):
+        gen_cases.check_encoded(encoder.instruction(), mode)
+
+
+def load(name):
+    path = os.path.join(CASES_DIR, name)
+    with open(path) as handle:
+        header = handle.readline().strip()
+    return path, header, model.read_case_file(path)
+
+
+@pytest.mark.parametrize("name,low,high", [("lines_directed.hex", 100, 400),
+                                           ("lines.hex", 1500, 3000)])
+def test_case_file_matches_model(name, low, high):
+    path, header, groups = load(name)
+    assert header == "// generated by model/gen_cases.py --seed {}, do not edit".format(
+        gen_cases.DEFAULT_SEED)
+    assert os.path.getsize(path) < 1 << 20
+    count = sum(len(group) for group in groups)
+    assert low <= count <= high
+
+    for group in groups:
+        assert 1 <= len(group) <= 6
+        stored = [(r.base_words, r.b_words, r.fill_seq) for r in group]
+        for record in group:
+            assert record.mode in (MODE_16, MODE_32, MODE_64)
+            assert not record.parity_inject
+            assert (record.mode, record.no_line_chain, record.no_vex) == (
+                group[0].mode, group[0].no_line_chain, group[0].no_vex)
+        model.fill_group(group)
+        assert stored == [(r.base_words, r.b_words, r.fill_seq) for r in group]
+
+
+def find_group(groups, mode, pattern, position):
+    found = []
+    for group in groups:
+        for index, record in enumerate(group):
+            if record.mode == mode and record.data[position:position + len(pattern)] == pattern:
+                found.append((group, index))
+    return found
+
+
+def test_directed_file_holds_review_cases():
+    _, _, groups = load("lines_directed.hex")
+
+    second = bytes.fromhex("45f8010000008b45f8")
+    chained = [(g, i) for g, i in find_group(groups, MODE_64, second, 0)
+               if i == 1 and g[0].data[63] == 0xC7 and not g[0].no_line_chain]
+    assert chained
+    for group, index in chained:
+        begin = group[index].base_words[0] & 0xFFFF
+        assert begin & 0x7F == 1 << 6
+
+    for lead in (0xF3, 0xB8):
+        hits = find_group(groups, MODE_64, bytes([lead, 0x48, 0x0F, 0xB8, 0xC1]), 31)
+        assert hits
+        for group, index in hits:
+            prefix_byte32 = group[index].base_words[2] >> 32 & 1
+            assert prefix_byte32 == (lead == 0xF3)
+
+    for mode in (MODE_32, MODE_64):
+        assert find_group(groups, mode, bytes.fromhex("4889e5"), 0)
+
+
+def test_regeneration_is_exact(tmp_path):
+    subprocess.run([sys.executable, os.path.join(MODEL_DIR, "gen_cases.py"), "--quiet",
+                    "--out", str(tmp_path)], check=True)
+    for name in ("lines_directed.hex", "lines.hex"):
+        with open(os.path.join(CASES_DIR, name), "rb") as committed:
+            with open(os.path.join(tmp_path, name), "rb") as fresh:
+                assert committed.read() == fresh.read(), name
