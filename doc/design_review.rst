@@ -1,0 +1,134 @@
+=============================
+Sandnes-ILD design review
+=============================
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation,
+limits and mode changes, and budgets. Each row below gives the failing case, its severity, the fix now in
+the plan and ``doc/interface.rst`` (or the reason for none), and the test or run that covers it. Bench runs
+are named by their plusargs in ``designs/sandnes_ild.json``.
+
+1 Findings
+==========
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - Line (set 9, way 2) has beat 1 at the head of the write buffer. A fetch (set 9, way 2, offset 40)
+       reads the old quarters 2 and 3, beat 1 is written one cycle later, and a compare made in F3 finds
+       nothing in flight, so the decoders get old marks with good parity.
+     - high
+     - The compare is made in F1 against every beat from acceptance to its write, and carried to F4
+       (interface 7.3).
+     - ``test=stale``
+   * - 2
+     - A stale fetch replayed every cycle wins its way every cycle, so its write never drains. With
+       in-order draining, a head beat for a way fetched every cycle blocks fills to idle ways, and array
+       init never starts.
+     - high
+     - A stale fetch does not read, so its way stays free. The buffer writes the oldest beat whose way is
+       free and keeps order only within a way. The wait of a fill to a way fetched every cycle is stated
+       (interface 4.5 and 8).
+     - ``test=stale`` (fill rate with one way fetched every cycle, stale replay until fresh)
+   * - 3
+     - Line L is accepted in cycles 10 and 11 and reset falls in cycle 12. L never reaches the arrays, a
+       later fetch of L gets old marks with no flag, packets in flight are never answered, and fetches right
+       after reset vanish without a sign.
+     - high
+     - Synchronous reset with a fixed two-cycle latency. Reset clears MARKS_VALID, so every fetch is stale
+       until an array init. Dropped packets and fetches are specified. The block is out of reset from the
+       first cycle with ``fill_ready`` high (interface 1.2).
+     - ``test=reset``
+   * - 4
+     - With one beat a cycle and stages that do not stall, a four-beat buffer whose head way is fetched
+       every cycle overflows, or, held by credits, sustains one line every four cycles.
+     - high
+     - Eight credits cover a beat's seven cycles from acceptance to write plus the registered
+       ``fill_ready`` (interface 4.5).
+     - ``test=workload`` (``fill_cycles_per_line``, goal 2.0) and ``test=stale`` (no beat lost with the
+       head blocked)
+   * - 5
+     - A spare flip-flop on a leaf gated by the fetch stage sees no edge for a PARERR clear sent with no fetch
+       in flight. The stop needs about 35 cells in the loop and 200 to 250 in all.
+     - medium
+     - Spare flip-flops on ungated leaves, at least 300 spares over the resolver and P5, the change counted
+       gate by gate, and a trial ECO on the first routed base before the spare map is frozen (plan 6.2, 7).
+     - Trial ECO run, and ``test=parity`` with ``+stepping=b``
+   * - 6
+     - In 64-bit code, byte 63 of line k is C7 and line k+1 begins 45 F8 01 00 00 00 8B 45 F8. The length
+       needs the ModRM byte, the carry is lost, and line k+1 marks bytes 0, 2 and 4 wrongly.
+     - high
+     - ``fill_seq`` on beat 1 makes the next line take the carry, and beat 1 waits for the next line's
+       first 14 bytes (interface 4.2, 4.3).
+     - Model test and ``lines_directed.hex``, run by ``test=directed``
+   * - 7
+     - A MODE write to 64-bit takes effect in P2 while the next line's beat 0 (48 89 E5) is predecoded in P1
+       in 32-bit mode, so 48 is taken as an opcode.
+     - medium
+     - MODE and CHICKEN are attached to each beat as it leaves P0 and travel with it (interface 4.4).
+     - ``test=config`` (MODE write between two lines starting 48 89 E5)
+   * - 8
+     - From byte 31, F3 48 0F B8 C1 and B8 48 0F B8 C1 both give carry 4 and the same beat-1 bytes, but
+       byte 32 is a prefix only in the first.
+     - medium
+     - The prefix bytes of the last instruction that run into the next beat are passed on beside the carry,
+       outside the loop (interface 6.3).
+     - Model test and ``lines_directed.hex``
+   * - 9
+     - Counted with the arrays, the planned core is 74.7% utilized.
+     - high
+     - Not adopted as stated. At 53% with the arrays counted, the arrays could hold less than half the
+       outline for any logic, which the requirements rule out. Utilization is defined as cells over the
+       core outside the arrays, and the channels and east band take the write buffer, P5 and the fetch back
+       end so that every band starts near the average (plan 5.1, 5.2).
+     - The floorplan check reports utilization by this definition and the density of each band
+   * - 10
+     - Rows shorter than 14 um beside macros were blocked, a rule from another kit, which removed every row
+       in the channels and the east band.
+     - high
+     - Rows there are kept and tapped. The arrays are clocked about 50 ps ahead of their drivers so that hold
+       needs few buffers (plan 3, 5.2).
+     - Sign-off placement and tap checks, hold at FF with the hold-buffer count
+   * - 11
+     - Full 16-entry tables at every node of a five-level prefix take 41,000 to 56,000 cells.
+     - medium
+     - Only reachable rows are built (plan 2.2), and cells are budgeted by unit.
+     - First synthesis report by unit
+   * - 12
+     - 128 mark and 32 parity bits crossing the arrays do not fit two 64-bit words.
+     - medium
+     - 96 mark and 32 parity bits per beat (interface 3.2).
+     - The bench's check of written marks through the fetch port
+   * - 13
+     - A line whose ``fill_entry`` is 32 or more gives beat 1 a first start between 0 and 31, outside the
+       sixteen carry rows of the resolver table.
+     - medium
+     - Beat 1 then starts at its own entry point, selected from the entry row as for beat 0 (interface
+       6.2).
+     - ``lines_directed.hex`` entries 32, 33 and 63
+   * - 14
+     - A beat 1 without ``fill_seq`` ends in an instruction whose ModRM byte lies past the line. Its length
+       is unknown, and a guessed length could place a start inside the beat.
+     - medium
+     - The calculator reports far, the start gets its begin mark only, and the chain leaves the beat
+       (interface 6.1, 6.3).
+     - ``lines_directed.hex`` far cases
+   * - 15
+     - ``fill_ready`` is registered, so one more transfer can be accepted right behind an array-init packet,
+       which must not be written before the init clears the arrays.
+     - medium
+     - That transfer is held at the input until the init has answered (interface 5.4).
+     - ``test=config``
+   * - 16
+     - A beat 1 with ``fill_seq`` waits for the next line. If the source never sends it, the line stays
+       stale.
+     - low
+     - No change. The promise of ``fill_seq`` is the source's, and the wait is stated (interface 4.2). A
+       packet after the beat releases it.
+     - ``test=random`` (groups end without ``fill_seq``)

@@ -1,0 +1,571 @@
+==============================
+Sandnes-ILD interface
+==============================
+
+Sandnes-ILD finds the instruction boundaries of every 64-byte line filled into the core's 64 KB, 8-way
+instruction cache, stores begin, end, prefix and parity marks for each byte in sixteen arrays, and answers
+each fetch with the marks of a 32-byte window and its first four instruction starts. This document specifies
+what is seen at the ports and in the configuration registers, cycle by cycle where it matters, so that the
+block can be verified from it alone. The plan, floorplan and budgets are in ``doc/plan.rst``.
+
+1 Clock, reset and modes
+========================
+
+1.1 Clock
+---------
+
+The block has one clock, ``clk``. Every register is clocked on its rising edge. The functional mode ``func``
+runs it at 1.25 ns (800 MHz) with ``scan_en`` low. The scan shift mode ``shift`` runs it at 10 ns with
+``scan_en`` high.
+
+1.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is registered at its pin and then by one distribution stage,
+so it acts on the control registers two cycles after it is sampled. The timing is exact and is specified
+in edges of ``clk`` below.
+
+* If ``rst_n`` is sampled low at rising edge *k*, every control register is cleared at edge *k+2*.
+  ``fill_ready``, ``dec_valid`` and ``rsp_valid`` are low from edge *k+2* until the block is active again.
+* If ``rst_n`` is sampled high at edge *j* after a reset, control registers run from edge *j+2*, and
+  ``fill_ready`` can first be high in the cycle that follows edge *j+2*.
+* The block is out of reset from the first cycle in which ``fill_ready`` is high. A fill transfer, a
+  configuration packet and a fetch request are all accepted from that cycle on. A fetch presented earlier
+  is dropped without an answer.
+
+Reset clears MARKS_VALID and returns MODE and CHICKEN to their reset values. It drops every fill beat and
+configuration packet in flight, including a running array init, without a response. It drops every fetch
+in flight, so no ``dec_valid`` is given for it. The arrays keep their contents. Because MARKS_VALID is
+clear, every fetch after a reset is answered stale until an array init completes.
+
+1.3 Test
+--------
+
+``scan_en`` selects scan shift in the 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) and enables every
+clock gate. The chains are inserted after synthesis and their order is given by the layout database.
+
+2 Ports
+=======
+
+Every input is captured in a register at its pin, and every output is driven straight from a register.
+The ports are listed below by group and edge.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - west
+     - Clock
+   * - ``rst_n``
+     - in
+     - west
+     - Synchronous reset, active low
+   * - ``fill_valid``
+     - in
+     - west
+     - A transfer is offered
+   * - ``fill_ready``
+     - out
+     - west
+     - The block accepts a transfer this cycle (registered)
+   * - ``fill_cfg``
+     - in
+     - west
+     - The transfer is a configuration packet
+   * - ``fill_beat``
+     - in
+     - west
+     - Beat of the line (0: bytes 0 to 31, 1: bytes 32 to 63)
+   * - ``fill_seq``
+     - in
+     - west
+     - On beat 1: the next transfer is beat 0 of the next line in address order
+   * - ``fill_set[6:0]``
+     - in
+     - west
+     - Cache set of the line
+   * - ``fill_way[2:0]``
+     - in
+     - west
+     - Cache way of the line
+   * - ``fill_entry[5:0]``
+     - in
+     - west
+     - On beat 0: byte of the line at which decoding starts
+   * - ``fill_data[255:0]``
+     - in
+     - west
+     - Byte *i* of the beat at bits 8i+7 to 8i, or a configuration packet
+   * - ``rsp_valid``
+     - out
+     - west
+     - A configuration response is given this cycle
+   * - ``rsp_data[15:0]``
+     - out
+     - west
+     - Response data, 0 while ``rsp_valid`` is low
+   * - ``fetch_valid``
+     - in
+     - west
+     - A fetch request is presented
+   * - ``fetch_set[6:0]``
+     - in
+     - west
+     - Set of the fetched line
+   * - ``fetch_way[2:0]``
+     - in
+     - west
+     - Way of the fetched line (the hit way)
+   * - ``fetch_offset[5:0]``
+     - in
+     - west
+     - Fetch address within the line
+   * - ``dec_valid``
+     - out
+     - east
+     - A fetch answer is given this cycle
+   * - ``dec_begin[31:0]``
+     - out
+     - east
+     - Begin marks of the 32 window bytes
+   * - ``dec_end[31:0]``
+     - out
+     - east
+     - End marks of the window bytes
+   * - ``dec_prefix[31:0]``
+     - out
+     - east
+     - Prefix marks of the window bytes
+   * - ``dec_start[19:0]``
+     - out
+     - east
+     - Four 5-bit window positions of the first instruction starts
+   * - ``dec_start_valid[3:0]``
+     - out
+     - east
+     - Which of the four positions are valid
+   * - ``dec_parity_err``
+     - out
+     - east
+     - A window byte has bad mark parity
+   * - ``dec_stale``
+     - out
+     - east
+     - The marks of this line are not available yet
+   * - ``scan_en``
+     - in
+     - south
+     - Scan shift enable and clock-gate test enable
+   * - ``scan_in[15:0]``
+     - in
+     - south
+     - Scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - Scan chain outputs
+
+The west edge carries 313 pins and the east edge 123. Inputs are specified as driven by a
+BUFx4_ASAP7_75t_R and outputs as loaded by 5 fF.
+
+3 Marks
+=======
+
+3.1 Byte marks
+--------------
+
+Each byte of a line has four mark bits. The begin mark is set on the first byte of an instruction and the
+end mark on its last byte. The prefix mark is set on each legacy, REX, VEX or EVEX prefix byte of a marked
+instruction, and every byte of a VEX or EVEX prefix counts. The parity bit is the exclusive OR of the other
+three, so the four bits have even parity.
+
+One combination is reserved as the unresolved code: begin, end and prefix all set, with parity 1. No
+instruction produces it, because a prefix byte is never the last byte of an instruction. The base stepping
+never writes it. The fetch port treats a byte with this code as carrying no start. The B stepping writes it
+where the start chain stops (section 6.4).
+
+3.2 Mark word
+-------------
+
+A 16-byte quarter of a line is one 64-bit mark word. Bit *k* of each field belongs to byte *k* of the
+quarter, as the following table shows.
+
+.. list-table:: Mark word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Begin marks of bytes 0 to 15
+   * - 31:16
+     - End marks
+   * - 47:32
+     - Prefix marks
+   * - 63:48
+     - Parity bits
+
+A beat therefore carries 96 mark bits and 32 parity bits in two words.
+
+3.3 Arrays
+----------
+
+Way *w* has two arrays of 256 words. E(w) holds quarters 0 and 2 of every line of the way, and O(w) holds
+quarters 1 and 3. Both are addressed by {set, beat}. A fill beat writes one word to each at the same
+address in one cycle, and a fetch reads both.
+
+4 Fill channel
+==============
+
+4.1 Transfers
+-------------
+
+A transfer is accepted in every cycle in which ``fill_valid`` and ``fill_ready`` are both high at the rising
+edge. ``fill_ready`` is registered, so a source sees it one cycle before it may use it. A transfer with
+``fill_cfg`` low is a data beat and one with ``fill_cfg`` high is a configuration packet (section 5).
+
+A line is two data transfers with the same set and way, beat 0 and then beat 1, with no other transfer
+between them. Idle cycles between them are allowed. On beat 0, ``fill_entry`` gives the byte of the line at
+which decoding starts (0 to 63). On beat 1, ``fill_seq`` high promises that the next transfer is beat 0 of
+the next line in address order.
+
+4.2 Decoding window
+-------------------
+
+Each beat is decoded with the 14 bytes that follow it, so every instruction that starts in the beat is
+decoded whole. Beat 0 uses bytes 0 to 13 of its beat 1, so it is decoded only when beat 1 has arrived. A
+beat 1 with ``fill_seq`` high uses bytes 0 to 13 of the next line and waits until that line's beat 0 has
+arrived. A beat 1 with ``fill_seq`` low is decoded with nothing past byte 63. If a beat 1 with ``fill_seq``
+high is followed by a configuration packet or by anything other than a beat 0, it is decoded as if
+``fill_seq`` were low.
+
+Note that the marks of a line whose beat 1 carries ``fill_seq`` are not written until the next line
+arrives, and until then every fetch of it is answered stale.
+
+4.3 Chaining across lines
+-------------------------
+
+When a line's beat 1 has ``fill_seq`` high and the next line's beat 0 is decoded with CHICKEN.NO_LINE_CHAIN
+clear, the next line takes the carry and the prefix carry of this line (section 6) in place of its
+``fill_entry``. Otherwise every line starts at its ``fill_entry``.
+
+4.4 Configuration applied to a beat
+-----------------------------------
+
+MODE and the CHICKEN bits are sampled for each data beat as it leaves the input register. A configuration
+write accepted before a beat therefore applies to it, and one accepted after it never does.
+
+4.5 Flow control and throughput
+-------------------------------
+
+The block keeps eight credits for data beats. A beat holds a credit from the cycle it is accepted until it
+is written to its arrays. ``fill_ready`` is high only while fewer than eight beats would be held after the
+current cycle, no configuration packet blocks the channel (section 5.4), and the block is out of reset. A
+beat that is not delayed by fetches is written seven cycles after it is accepted, so eight credits sustain
+one beat per cycle, which is one line every two cycles.
+
+Written beats leave a write buffer of eight entries. Each cycle the buffer writes the oldest beat whose way
+is not read by a fetch in that cycle. Order is kept only within a way. A beat for a way that is read by a
+fetch in every cycle waits for as long as those fetches go on, while beats for other ways are written past
+it, and ``fill_ready`` falls once eight beats are held.
+
+5 Configuration
+===============
+
+5.1 Packets
+-----------
+
+A configuration packet uses only ``fill_data``. Its fields are given below. The other ``fill_*`` inputs are
+ignored for a packet.
+
+.. list-table:: Packet fields
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Values
+   * - 1:0
+     - OP
+     - 0 write, 1 read, 2 array init, 3 reserved
+   * - 7:4
+     - ADDR
+     - Register address
+   * - 31:16
+     - WDATA
+     - Write data
+
+5.2 Responses
+-------------
+
+Every packet is answered by exactly one response, and responses come in packet order. A response is one
+cycle of ``rsp_valid`` high with ``rsp_data``. For a write, ``rsp_data`` is the register's value after the
+write. For a read it is the register's value. For an array init it is STATUS after the init has completed.
+A reserved OP or an unused ADDR gives ``rsp_data`` = 0 and changes nothing. A write or read packet accepted
+at edge *a* is answered in the cycle after edge *a+2*, so ``rsp_valid`` is sampled high at edge *a+3*.
+
+5.3 Registers
+-------------
+
+The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 8 14 18 12 48
+
+   * - ADDR
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0
+     - MODE
+     - [1:0] CODE_SIZE
+     - 2
+     - 0: 16-bit code, 1: 32-bit, 2: 64-bit, 3: 64-bit (reads back 3)
+   * - 1
+     - CHICKEN
+     - [0] PARITY_INJECT
+     - 0
+     - Beats decoded with it set have the parity bit of bytes 0 and 16 inverted, so both quarters read with a
+       parity error
+   * - 1
+     - CHICKEN
+     - [1] NO_LINE_CHAIN
+     - 0
+     - Every line starts at its ``fill_entry``
+   * - 1
+     - CHICKEN
+     - [2] NO_VEX
+     - 0
+     - C4, C5 and 62 always decode as LES, LDS and BOUND, never as VEX or EVEX
+   * - 2
+     - STATUS
+     - [0] MARKS_VALID
+     - 0
+     - Read only. Cleared by reset and at the start of an array init, set when the init completes
+   * - 3
+     - PARERR
+     - [5:0]
+     - 0
+     - Base stepping: reads 0, writes ignored. B stepping: section 7.4
+
+5.4 Array init
+--------------
+
+An array-init packet waits until every data beat accepted before it has been written, then clears
+MARKS_VALID and writes the zero mark word to all sixteen arrays at once at addresses 0 to 255, one address
+per cycle. The zero word has good parity. No fetch reads an array during the init, because every fetch is
+answered stale while MARKS_VALID is clear. After the last address the init sets MARKS_VALID and answers.
+
+``fill_ready`` is low from the cycle after the packet is accepted until the cycle after its response. Since
+``fill_ready`` is registered, one transfer can be accepted in the cycle right after the packet. That
+transfer is held at the input and processed after the init has answered.
+
+6 Length decoding and marks
+===========================
+
+6.1 Length rules
+----------------
+
+A length calculator at each byte offset *j* of a beat decodes the instruction that would start there. It
+reports a length code (1 to 15, or 0 for more prefixes than it decodes), the number of prefix bytes it
+decoded (0 to 8), and a far flag, set when a byte that decides the length lies past the data available.
+The rules follow the x86 encoding as summarised in A. Fog, *The microarchitecture of Intel, AMD and VIA
+CPUs*, chapter "The Pentium Pro, II and III pipeline", sections "Instruction length decoding" and
+"Instruction prefixes", with the choices below where the block differs from a processor's decoder.
+
+* Legacy prefixes are 26, 2E, 36, 3E, 64, 65, 66, 67, F0, F2 and F3. 66 overrides the operand size and 67
+  the address size.
+* At most four legacy prefixes are decoded. If the four bytes at *j* to *j+3* are legacy prefixes and the
+  byte at *j+4* is one as well, the code is 0 with four prefix bytes.
+* In 64-bit code one REX byte (40 to 4F) may follow the legacy prefixes. If the byte after it is a legacy
+  prefix or another REX, the code is 0. REX.W is its bit 3.
+* Without a REX, C5, C4 or 62 right after the legacy prefixes starts a VEX2, VEX3 or EVEX prefix of 2, 3 or
+  4 bytes, in 64-bit code always and in 16 and 32-bit code only when bits 7:6 of the next byte are 11, and
+  never while CHICKEN.NO_VEX is set. VEX2 selects map 0F. VEX3 takes its map from bits 4:0 of its second
+  byte and EVEX from bits 2:0, where 1 is 0F, 2 is 0F38, 3 is 0F3A and other values decode as 0F38.
+* Without VEX or EVEX, 0F selects map 0F, 0F 38 map 0F38 and 0F 3A map 0F3A, and the opcode follows.
+* The operand size for the size-dependent immediates (z below) is 2 bytes in 16-bit code and 4 with 66,
+  and 4 bytes in 32 and 64-bit code and 2 with 66. The address size is 16 in 16-bit code (32 with 67), 32 in
+  32-bit code (16 with 67) and 64 in 64-bit code (32 with 67).
+* With 16-bit addressing, ModRM mod 00 with rm 110 and mod 10 add 2 bytes of displacement and mod 01 adds
+  1. With 32 or 64-bit addressing, rm 100 with mod other than 11 adds a SIB byte, mod 00 with rm 101 or with
+  SIB base 101 adds 4 bytes, mod 01 adds 1 and mod 10 adds 4.
+* The length is the prefix bytes, escape bytes, opcode, ModRM, SIB, displacement and immediate. A length
+  above 15 is reported as 15.
+
+The opcode properties of each map are given in the following table.
+
+.. list-table:: Opcode properties
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Map
+     - ModRM present
+     - Immediate
+   * - one-byte
+     - 00-03, 08-0B, 10-13, 18-1B, 20-23, 28-2B, 30-33, 38-3B, 62, 63, 69, 6B, 80-8F, C0, C1, C4-C7,
+       D0-D3, D8-DF, F6, F7, FE, FF
+     - 1 byte: 04, 0C, 14, 1C, 24, 2C, 34, 3C, 6A, 6B, 70-7F, 80, 82, 83, A8, B0-B7, C0, C1, C6, CD, D4,
+       D5, E0-E7, EB. 2 bytes: C2, CA. 3 bytes: C8. z: 05, 0D, 15, 1D, 25, 2D, 35, 3D, 68, 69, 81, A9,
+       C7, E8, E9 (E8 and E9 always 4 bytes in 64-bit code). B8-BF: z, or 8 with REX.W. A0-A3: the address
+       size. 9A and EA: 2 + z. F6 and F7 with ModRM.reg 0 or 1: 1 byte and z
+   * - 0F
+     - all but 05-0B, 0E, 30-37, 77, 80-8F, A0-A2, A8-AA, C8-CF
+     - 1 byte: 0F, 70-73, A4, AC, BA, C2, C4-C6. z: 80-8F (always 4 bytes in 64-bit code)
+   * - 0F38
+     - all
+     - none
+   * - 0F3A
+     - all
+     - 1 byte
+
+VEX and EVEX opcodes follow the same table for their map. 40 to 4F are one-byte opcodes with no operand in
+16 and 32-bit code.
+
+A byte past the end of the line is never taken as a prefix. The far flag is set when the prefix scan, an
+escape byte, the opcode, the ModRM or SIB byte, or the byte that tells VEX from LES, LDS or BOUND lies past
+the available data. Displacement and immediate bytes past the line do not set it. With far set the length
+code is 15.
+
+6.2 Start chain
+---------------
+
+The carry of a beat is the distance from its first byte to the first instruction start in it, 0 to 15. A
+line that is not chained starts at its ``fill_entry`` *e*. If *e* is below 32, byte *e* of beat 0 is the
+first start. If *e* is 32 or more, beat 0 gets no marks and byte *e*-32 of beat 1 is the first start.
+Bytes before an entry point are not marked.
+
+From a start at *j* with length *L* the next start is *j+L*. The base stepping takes code 0 as a 16-byte
+step, and a far start as a 15-byte step. The carry out of a beat is the first chain position past byte 31,
+minus 32. Beat 1 takes the carry of beat 0 unless beat 0 had no start, and beat 0 takes the carry of the
+previous line's beat 1 when chained (section 4.3).
+
+6.3 Marks
+---------
+
+The marks follow from the chain.
+
+* Begin is set on every start.
+* End is set on byte *i* below 31 when byte *i+1* is a start, except where *i+1* is an entry point. End is
+  set on byte 31 when the carry out is 0, unless the last start of the beat is far or the beat has no start.
+* Prefix is set on bytes *j* to *j+n-1* of a start *j* with *n* decoded prefix bytes, unless the start is
+  far. The prefix bytes that run past byte 31 are passed on as the prefix carry, and the first bytes of the
+  next beat are marked as prefixes up to that count when the next beat is chained.
+* A far start gets its begin mark only.
+* Parity is set as in section 3.1, and inverted on bytes 0 and 16 when PARITY_INJECT applies to the beat.
+
+6.4 B stepping: chain stop
+--------------------------
+
+In the B stepping, a start whose code is 0 stops the chain. Its byte and all later bytes of the beat are
+written with the unresolved code (PARITY_INJECT then applies as usual), the carry out is unknown and the
+prefix carry is 0. A beat 1 whose carry is unknown is written unresolved in full. A beat 0 whose chained
+carry is unknown starts at its ``fill_entry``.
+
+7 Fetch port
+============
+
+7.1 Requests and answers
+------------------------
+
+A fetch request is presented with ``fetch_valid`` high for one cycle. There is no ready signal: every
+request presented while the block is out of reset is accepted, one per cycle. A request presented in cycle
+*n* is answered in cycle *n+5* with ``dec_valid`` high for one cycle, and answers come in request order.
+All ``dec_*`` outputs are 0 while ``dec_valid`` is low.
+
+The window is the 32-byte aligned half of the line selected by ``fetch_offset[5]``. Bit *i* of
+``dec_begin``, ``dec_end`` and ``dec_prefix`` is the mark of byte *i* of the window, so bits 0 to 15 come
+from E(way) and bits 16 to 31 from O(way).
+
+7.2 Starts and parity
+---------------------
+
+A window byte is a start when its begin mark is set and it does not carry the unresolved code.
+``dec_start[5k+4:5k]`` is the window position of the *k*-th start at or after byte ``fetch_offset[4:0]``
+(*k* = 0 to 3), and ``dec_start_valid[k]`` is set when that start exists. Unused positions are 0.
+``dec_parity_err`` is set when any of the 32 window bytes has odd parity over its four mark bits.
+
+7.3 Stale answers
+-----------------
+
+A fetch is answered stale when MARKS_VALID is clear, or when a beat of its line (either beat, the same set
+and way) has been accepted on the fill channel and not yet written to the arrays. The comparison is made
+one cycle after the request is registered, against every beat from its acceptance to its write. A stale
+answer has ``dec_valid`` and ``dec_stale`` high and every mark, start and parity output 0. A stale fetch
+does not read the arrays, so its way stays free for the write.
+
+The outcome of a fetch and a fill meeting on one line is therefore exact. A fetch presented in cycle *n* is
+stale if a beat of its line was accepted in cycle *n* or earlier and is still unwritten at the end of cycle
+*n*. Otherwise it returns the marks written by the end of cycle *n*. A fetch that is not stale wins its way
+over the write buffer in the cycle after it is registered.
+
+7.4 B stepping: PARERR
+----------------------
+
+In the B stepping, PARERR holds the first mark-parity error seen at the fetch port. When an answer has
+``dec_parity_err`` set and PARERR.VALID is clear, PARERR takes VALID = 1, WAY = the fetch way and QUARTER =
+the quarter of the line that holds the lowest bad byte of the window. VALID stays set until a write to
+PARERR with WDATA bit 0 set, which clears the register. A clear takes effect whether or not a fetch is in
+flight.
+
+.. list-table:: PARERR in the B stepping
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - VALID
+     - A parity error has been captured
+   * - 3:1
+     - WAY
+     - Way of the first error
+   * - 5:4
+     - QUARTER
+     - Quarter of the line holding the first bad byte
+
+8 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one address or resource.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Fetch and fill on one way in one cycle
+     - The fetch reads, the fill beat waits in the write buffer. Beats for other ways are written past it.
+   * - Fetch of a line in flight
+     - Answered stale without reading (section 7.3)
+   * - Fill to a way fetched every cycle
+     - Waits while those fetches go on. Once eight beats are held ``fill_ready`` falls.
+   * - Stale fetch replayed every cycle
+     - It does not take the way, so the write drains and a later replay is answered fresh
+   * - MODE or CHICKEN write between lines
+     - Applies to every beat accepted after the packet and to none before (section 4.4)
+   * - Array init against fills
+     - Beats accepted before the packet are written first and then cleared by the init. The one transfer
+       accepted right behind the packet is held and processed after the response.
+   * - Array init against fetches
+     - Every fetch from the start of the init to its response is answered stale
+   * - Reset in mid-traffic
+     - Section 1.2. Beats and packets in flight are dropped, fetches in flight get no answer, MARKS_VALID is
+       cleared and the arrays keep their contents
+   * - First cycle after reset
+     - A fill transfer, a packet and a fetch presented in the first cycle with ``fill_ready`` high are
+       accepted. The fetch is answered stale.
+   * - Two packets
+     - Executed and answered in order, one response each
+   * - Parity-error injection
+     - Windows written with PARITY_INJECT report ``dec_parity_err``. Others do not.

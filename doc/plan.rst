@@ -1,0 +1,279 @@
+==========================
+Sandnes-ILD plan
+==========================
+
+Sandnes-ILD is the x86 instruction predecoder of one server core. It decodes the length of the
+instructions in every 64-byte line filled into the 64 KB, 8-way instruction cache, keeps begin, end, prefix
+and parity marks for every byte in sixteen fakeram_256x64 arrays beside the cache data arrays, and returns
+the marks and the first four instruction starts of each 32-byte fetch window to the decoders five cycles
+after the request. It is one flat level in ASAP7 at 800 MHz, about 50,000 cells. The B stepping is a
+metal-only change of the routed base database that uses spare cells. Ports, registers and behaviour are
+specified in ``doc/interface.rst``.
+
+1 Targets
+=========
+
+The block is held to the targets below. Those that sign-off measures stand in
+``signoff/sandnes_ild.limits.toml``, which is the specification's and is never edited.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clock ``clk``, mode ``func``
+     - 1.25 ns at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+   * - Clock ``clk``, mode ``shift``
+     - 10 ns, every port 5 ns outside
+   * - Uncertainty
+     - 38 ps setup, 8 ps hold
+   * - Port budgets in ``func``
+     - fill and configuration in 560 ps, ``fill_ready`` and ``rsp_*`` out 560 ps, fetch request in 620 ps,
+       decoder outputs out 500 ps
+   * - Fetch latency
+     - five cycles from the west pins to the east pins
+   * - Start-chain loop
+     - one cycle per beat
+   * - Fill and fetch rates
+     - one line every two cycles, one window per cycle
+   * - Threshold voltage mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - Outline
+     - rectangle of height 1.3 times width, west and east the long edges, 53% starting utilization
+   * - Layers
+     - M1 to M7 signal, M8 and M9 power
+   * - Static IR drop
+     - 3% per rail, with 3 mW on every array
+   * - Spares
+     - about 3% of instances, six types each within 15 um of any logic cell
+
+2 Architecture
+==============
+
+2.1 Data flow
+-------------
+
+Fill beats enter at the west edge, pass through the length calculators and the start-chain resolver, and
+leave as two mark words for the arrays. Fetch requests also enter at the west edge, read both arrays of the
+hit way, and leave as marks and starts at the east edge. The stages of the fill path are listed below.
+
+.. list-table:: Fill path
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - Input registers at the west pins
+   * - P1
+     - The beat waits in the window register for the 14 bytes that follow it. Per-byte predecode of the 46
+       window bytes (prefix classes, REX, VEX and EVEX leads, escapes, opcode and ModRM classes) is shared
+       by all calculators. MODE and CHICKEN are attached to the beat as it enters this stage
+   * - P2
+     - ``CALCS_PER_PASS`` length calculators. Each gives a 4-bit length code, its prefix-byte count and the
+       far flag
+   * - P3
+     - Resolver composition. For every carry-in from 0 to 15, and for the beat's entry point, the start
+       vector and the carry out
+   * - P4
+     - Resolver loop. The registered carry selects one row of the P3 result and gives the next carry
+   * - P5
+     - Begin, end, prefix and parity marks and the prefix carry, written as two words into the write buffer
+   * - WB
+     - Eight-entry write buffer, which writes the oldest beat whose way is not being read
+
+The stages of the fetch path are listed below.
+
+.. list-table:: Fetch path
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - F0
+     - Input registers at the west pins
+   * - F1
+     - Compare against every beat in flight and MARKS_VALID, way arbitration, array address and enable
+   * - F2
+     - Array read (218 ps typical), way multiplexer, read register
+   * - F3
+     - Parity check and extraction of the first four starts at or after the fetch offset
+   * - F4
+     - Output registers at the east pins
+
+2.2 Start-chain resolver
+------------------------
+
+The resolver composes per-segment tables in a parallel prefix of five levels. A segment of *m* bytes has a
+row for every entry offset *r* from 0 to 15: the start bits inside the segment and its exit, the first chain
+position past the segment less *m*. Two halves combine by selecting the right half's row with the left
+half's exit. Rows with *r* of *m*/2 or more only skip the left half and are wires, so each level needs
+sixteen-way selections for *r* below *m*/2 only. The beat's table for carry-in 0 to 15 and its entry row are
+registered in P3. A full table at every node (sixteen entries at each of 80 compositions) would take over
+40,000 cells, which is why only reachable rows are built.
+
+The loop in P4 is the registered carry, one sixteen-way selection of a 4-bit exit and the carry register.
+The B stepping adds its stop (an OR over 32 offsets of start and overflow and a carry select) inside this
+loop, so the loop is timed with room for about 35 more cells from the first synthesis.
+
+2.3 Calculators per pass
+------------------------
+
+``CALCS_PER_PASS`` is 32 or 16. With 16 calculators a beat takes two passes, and the fill rate falls to one
+line every four cycles. The choice is made at the first synthesis to come nearest 50,000 cells and is
+recorded in section 6.
+
+3 Clocking and reset
+====================
+
+The block has one clock. Clock gates (``ild_clock_gate`` around an ICGx1_ASAP7_75t_R) enable the data
+registers of each pipeline stage by its valid bit, the write buffer entries by their write enable, and the
+configuration registers by their write strobe. Their test enable is ``scan_en``. Valid bits and control
+state stay on the free clock.
+
+The arrays' clock pins are tapped about 50 ps ahead of the registers that drive them, so that their 50 ps
+hold needs few buffers and the read path gains the same time.
+
+``rst_n`` is registered at its pin and by one distribution stage, so its latency is fixed at two cycles.
+Only control registers are reset.
+
+All flip-flops become mux-D scan flip-flops (SDFH, which has no asynchronous reset) in 16 chains stitched by
+placement. The shift mode runs the same clock at 10 ns.
+
+The block is one flat level, so no separate flat timing run across a hierarchy is needed: sign-off times the
+whole block at once.
+
+4 Timing budget
+===============
+
+Of the 1,250 ps period, 38 ps go to setup uncertainty and about 60 ps to the 5% derate, so about 1,150 ps
+remain for a register-to-register path. Every port is registered at its pin, so the budgets below are for
+the pin-to-register and register-to-pin paths.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Outside
+     - Left for the block
+   * - fill and configuration pin to P0
+     - 560 ps
+     - 690 ps, less uncertainty and setup
+   * - fetch pin to F0
+     - 620 ps
+     - 630 ps, less uncertainty and setup
+   * - F4 to decoder pin
+     - 500 ps
+     - 750 ps, clock-to-output and wire
+   * - response and ``fill_ready`` to pin
+     - 560 ps
+     - 690 ps
+
+The arrays have a typical view only, so their 218 ps clock-to-output is timed with a 10% derate.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+Starting utilization is the standard-cell area of the scan netlist over the core area outside the arrays.
+Counted with the arrays, 53% would leave the arrays less than half the outline for any logic. The core is
+therefore the array area plus the standard-cell area over 0.53, with a height of 1.3 times the width. With
+16 x 702.24 um2 of arrays and about 7,000 um2 of cells that is about 24,400 um2, or 137 um wide and 178 um
+high. The figure from the first synthesis is given in section 6.
+
+5.2 Bands
+---------
+
+The data flow runs west to east in three bands.
+
+.. list-table:: Bands
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Band
+     - Contents
+   * - West
+     - Fill and fetch input registers at their pins, predecode and calculators in byte order from north to
+       south, the resolver beside them, configuration
+   * - Arrays
+     - Four columns of four arrays, ways 0 to 3 in the first pair of columns and 4 to 7 in the second. The
+       west column of each pair is mirrored so that both face the channel between them. The channels hold
+       the write buffer, P5, address and enable logic and the first stage of the way multiplexer
+   * - East
+     - Final way multiplexer, read registers, parity, extraction and output registers at their pins
+
+Rows in the channels and the east band are kept and tapped like any other row. ASAP7 needs a tap within
+30 um of every cell. The arrays obstruct M1 to M4 only, so the write data and read data cross them on M5 to
+M7.
+
+5.3 Power grid
+--------------
+
+M1 and M2 carry the cell rails. M5 straps join the rails and also strap the arrays' M4 supply pins. An M8
+and M9 mesh carries the supply and its straps are the block's supply pins. The static drop is held to 3% on
+each rail with 3 mW on every array, since array init writes all sixteen at once.
+
+6 Size
+======
+
+6.1 Cell budget
+---------------
+
+The cells are planned by unit. The first synthesis reports each unit against these figures.
+
+.. list-table:: Cell budget
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Plan
+     - First synthesis
+   * - 32 length calculators
+     - 25,000
+     - see ``runs/``
+   * - Resolver
+     - 12,000
+     - see ``runs/``
+   * - Predecode and windows
+     - 4,000
+     - see ``runs/``
+   * - Write buffer, fetch path and configuration
+     - 9,000
+     - see ``runs/``
+
+6.2 Spares
+----------
+
+Spare cells are about 3% of instances, about 1,500 at 50,000 cells, in clusters of NAND2, NOR2, inverter,
+AO22 (the 2:1 multiplexer, which the library lacks), XOR2 and scan flip-flop. Every type lies within 15 um
+of any logic cell, so clusters stand at most about 21 um apart on a grid, and at least 300 spares lie over
+the resolver and P5. Spare flip-flops hang on ungated clock leaves, so that they see every edge, and sit in
+the scan chains.
+
+7 B stepping
+============
+
+The B stepping adds two changes to the routed base database, using spares where they sit.
+
+* Chain stop. When the loop reaches a start whose length code is 0, the chain stops there, the rest of the
+  beat is written unresolved and the next beat gets no carry.
+* PARERR. A sticky flag with the way and quarter of the first mark-parity error, six flip-flops, read and
+  cleared by configuration packet.
+
+The base provides for both. The overflow flags are registered into P4 under stable names, the carry and
+start-vector nets that the stop reads survive synthesis, and PARERR has its address decode. The change is
+an RTL patch in ``eco/`` for the reference, and a script on the routed base database that changes V1 and
+above only. The gate-by-gate count of the change stands in ``eco/README.rst``.
+
+8 Verification
+==============
+
+A reference model in Python (``model/``) gives the marks of every line, and its generator writes the test
+lines in ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and
+``doc/interface.rst``. Its workload run fills and fetches together and prints ``FIGURE
+fill_cycles_per_line``, ``FIGURE fetch_cycles_per_window`` and ``FIGURE fetch_latency_cycles``. Sign-off
+is the ``signoff`` command on ``sandnes_ild`` and ``sandnes_ild_b``.
