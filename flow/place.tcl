@@ -1,0 +1,427 @@
+# -----------------------------------------------------------------------------
+# place.tcl  Scan insertion, spares and placement
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/spares.tcl
+stage_begin place
+
+read_stage pdn
+read_libraries
+set_dont_use $dont_use
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# A pattern in the constraints that matches nothing is recorded and stops the flow
+set sdc_misses   {}
+set sdc_queries  {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set sdc_valued   {-of_objects -filter -hsc}
+
+foreach query $sdc_queries {
+    rename ::$query ::sdc_inner_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+        set found [::sdc_inner_QUERY {*}$args]
+        if {"-quiet" in $args} { return $found }
+        set options {}
+        set patterns {}
+        for {set i 0} {$i < [llength $args]} {incr i} {
+            set word [lindex $args $i]
+            if {$word in $::sdc_valued} {
+                lappend options $word [lindex $args [incr i]]
+            } elseif {[string match -* $word]} {
+                lappend options $word
+            } else {
+                lappend patterns {*}$word
+            }
+        }
+        if {$patterns eq {}} {
+            if {$found eq {}} { lappend ::sdc_misses "QUERY $args" }
+        } else {
+            foreach pattern $patterns {
+                if {[::sdc_inner_QUERY {*}$options -quiet $pattern] eq {}} { lappend ::sdc_misses "QUERY $pattern" }
+            }
+        }
+        return $found
+    }]
+}
+read_sdc $::env(SDC)
+foreach query $sdc_queries {
+    rename ::$query {}
+    rename ::sdc_inner_$query ::$query
+}
+foreach miss $sdc_misses { puts "constraint matches nothing: $miss" }
+
+# =============================================================================
+# Scan flops
+# =============================================================================
+
+proc replace_master {inst master} {
+    set name   [$inst getName]
+    set orient [$inst getOrient]
+    set conns  {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend conns [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create [block] $master $name]
+    $inst setOrient $orient
+    foreach {pin net} $conns {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "$name has no pin $pin on [$master getName]" }
+        $iterm connect $net
+    }
+    return $inst
+}
+
+set scan_en_net [[[block] findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+    set scan_en_net [odb::dbNet_create [block] scan_en]
+    [[block] findBTerm scan_en] connect $scan_en_net
+}
+
+set flops {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_flop $master] && ![is_scan_flop $master]} { lappend flops $inst }
+}
+set inverted 0
+foreach inst $flops {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq {}} { error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin" }
+    lassign $twin twin_name output
+    set q_net [expr {$output eq "Q" ? [[$inst findITerm Q] getNet] : "NULL"}]
+    set inst [replace_master $inst [[ord::get_db] findMaster $twin_name]]
+
+    # The twin drives QN only, so a Q output is restored by an inverter
+    if {$output eq "Q" && $q_net ne "NULL"} {
+        set name [$inst getName]
+        set qn_net [odb::dbNet_create [block] ${name}_qn]
+        [$inst findITerm QN] connect $qn_net
+        set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster [regsub {^SDFHx4} $twin_name INVx2]] ${name}_q]
+        [$inverter findITerm A] connect $qn_net
+        [$inverter findITerm Y] connect $q_net
+        incr inverted
+    }
+}
+global_connect
+stage_figure scan_swapped   [llength $flops]
+stage_figure scan_inverters $inverted
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : "uniform"}]
+global_placement -timing_driven -density $density
+
+# =============================================================================
+# Spares, chains and the enable tree
+# =============================================================================
+
+insert_spares
+
+# The cells that drove a net left without loads go, back through their inputs
+proc sweep_dangling {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        set outputs [llength [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]]
+        if {$outputs != 1 || [$inst isDoNotTouch]} return
+    }
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { sweep_dangling $input }
+}
+
+# Chains in strips of equal length from west to east, each up the strip's west half
+# and back down its east half to the south pins
+proc stitch_chains {count} {
+    set cells {}
+    foreach inst [[block] getInsts] {
+        if {![is_scan_flop [$inst getMaster]]} continue
+        lassign [center $inst] x y
+        lappend cells [list $x $y $inst]
+    }
+    set cells [lsort -integer -index 0 $cells]
+    set total [llength $cells]
+    set lengths {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        set strip [lrange $cells $first $last]
+        set half  [expr {[llength $strip] / 2}]
+        set order [concat \
+            [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+
+        set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [block] "scan_in\[$chain\]"]
+            [[block] findBTerm "scan_in\[$chain\]"] connect $net
+        }
+        foreach cell $order {
+            set inst [lindex $cell 2]
+            [$inst findITerm SI] connect $net
+            set qn [$inst findITerm QN]
+            set net [$qn getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create [block] "[$inst getName]_qn"]
+                $qn connect $net
+            }
+        }
+
+        # The output port leaves its tie-off for the chain's last flop
+        set port [[block] findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        $port disconnect
+        $port connect $net
+        sweep_dangling $old
+        lappend lengths [llength $order]
+    }
+    return $lengths
+}
+
+# Loads split by location into groups of up to fanout, a buffer for each group,
+# level by level up to the port
+proc split_groups {loads count} {
+    if {$count <= 1} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set first [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $first / $count}]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+           [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+proc buffer_tree {net fanout} {
+    set master [[ord::get_db] findMaster $::buffer_cell]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+    }
+    set level 0
+    set buffers 0
+    set built {}
+    while {[llength $loads] > $fanout} {
+        set next {}
+        set index 0
+        foreach group [split_groups $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
+            set name "[$net getName]_tree_${level}_$index"
+            set buffer [odb::dbInst_create [block] $master $name]
+            set branch [odb::dbNet_create [block] $name]
+            set sx 0
+            set sy 0
+            foreach load $group {
+                lassign $load x y iterm
+                $iterm disconnect
+                $iterm connect $branch
+                incr sx $x
+                incr sy $y
+            }
+            [$buffer findITerm Y] connect $branch
+            [$buffer findITerm A] connect $net
+            set bx [expr {$sx / [llength $group]}]
+            set by [expr {$sy / [llength $group]}]
+            $buffer setLocation $bx $by
+            $buffer setPlacementStatus PLACED
+            lappend built $buffer $branch
+            lappend next [list $bx $by [$buffer findITerm A]]
+            incr index
+            incr buffers
+        }
+        set loads $next
+        incr level
+    }
+    foreach object $built { $object setDoNotTouch 1 }
+    return [list $buffers $level]
+}
+
+set lengths [stitch_chains [llength [lsearch -all -inline -glob [lmap bterm [[block] getBTerms] { $bterm getName }] {scan_in*}]]]
+stage_figure scan_chains     [llength $lengths]
+stage_figure scan_chain_min  [tcl::mathfunc::min {*}$lengths]
+stage_figure scan_chain_max  [tcl::mathfunc::max {*}$lengths]
+
+# The enable joins the flops only now, so that placement does not buffer it. Its tree
+# is built here because repair leaves a port held by case analysis unbuffered.
+foreach inst [[block] getInsts] {
+    if {![is_scan_flop [$inst getMaster]]} continue
+    set enable [$inst findITerm SE]
+    if {[$enable getNet] eq "NULL"} { $enable connect $scan_en_net }
+}
+lassign [buffer_tree $scan_en_net 32] buffers levels
+stage_figure scan_en_buffers $buffers
+stage_figure scan_en_levels  $levels
+global_connect
+
+# =============================================================================
+# Gate checks
+# =============================================================================
+
+set faults {}
+if {[llength $sdc_misses]} { lappend faults "[llength $sdc_misses] constraint patterns match nothing" }
+
+# Unconstrained endpoints
+estimate_parasitics -placement
+check_setup -unconstrained_endpoints -verbose > $stage_dir/unconstrained.rpt
+set report [open $stage_dir/unconstrained.rpt]
+set unconstrained [llength [regexp -all -inline -line {^\s+\S+.*$} [read $report]]]
+close $report
+stage_figure unconstrained_endpoints $unconstrained
+if {$unconstrained} { lappend faults "$unconstrained unconstrained endpoints" }
+
+# Macros: inside the core, on the grid, apart, fixed, upright or mirrored
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [[block] getCoreArea]
+set boxes {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "macro $name is off the manufacturing grid" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { lappend faults "macro $name is not fixed" }
+    if {[$inst getOrient] ni {R0 MY}} { lappend faults "macro $name is turned [$inst getOrient]" }
+    foreach other $boxes {
+        lassign $other other_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend faults "macros $name and $other_name overlap"
+        }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Supplies: every supply pin on a net of its kind, and each grid joined
+set unconnected 0
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [$iterm getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $kind} { incr unconnected }
+    }
+}
+stage_figure unconnected_supply_pins $unconnected
+if {$unconnected} { lappend faults "$unconnected supply pins are unconnected" }
+
+proc check_grids {mode} {
+    set faults {}
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$mode -error_file $::stage_dir/grid_$net.rpt} message]} {
+            lappend faults "supply $net: $message"
+        }
+    }
+    return $faults
+}
+
+# Cells are not on their rails before legalization, so only the grid itself is checked here
+lappend faults {*}[check_grids -floorplanning]
+
+proc stop_on {faults} {
+    foreach fault $faults { puts "fault: $fault" }
+    if {[llength $faults]} {
+        stage_save
+        error "placement stopped on [llength $faults] faults"
+    }
+}
+stop_on $faults
+
+if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
+    stage_save
+    stage_end
+    exit
+}
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $stage_dir/placement.rpt
+
+stop_on [check_grids {}]
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+# Density by band, the bands bounded by the array columns
+set columns {}
+foreach inst [array_instances] {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+}
+set edges [list [$core xMin]]
+foreach column [lsort -unique -integer -index 0 $columns] { lappend edges {*}$column }
+lappend edges [$core xMax]
+set bands {}
+foreach name {west arrays_e0 channel_0 arrays_o0 middle arrays_e4 channel_1 arrays_o4 east} \
+        x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    if {$x1 > $x0} { lappend bands $name [list $x0 $x1] }
+}
+set rows  [row_boxes]
+foreach {band span} $bands {
+    lassign $span x0 x1
+    set row_area 0.0
+    foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1
+        set overlap [expr {min($x1, $rx1) - max($x0, $rx0)}]
+        if {$overlap > 0} { set row_area [expr {$row_area + double($overlap) * ($ry1 - $ry0)}] }
+    }
+    set cell_area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [string match TAPCELL* [$master getName]]} continue
+        lassign [center $inst] x y
+        if {$x < $x0 || $x >= $x1} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    if {$row_area > 0} {
+        stage_figure density_${band}_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]
+    }
+}
+
+set arrays_area 0.0
+foreach inst [array_instances] {
+    set box [$inst getBBox]
+    set arrays_area [expr {$arrays_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+stage_figure utilization_pct [format %.1f [expr {100.0 * [std_cell_area [list $tap_cell]] / ($core_area - $arrays_area)}]]
+stage_figure instances       [llength [[block] getInsts]]
+
+# Spares
+if {![report_spares]} { puts "warning: spares miss their coverage targets" }
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 1 > $stage_dir/timing_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $stage_dir/limits_slow.rpt
+stage_figure setup_slack_slow_ps [format %.1f [worst_slack -max -corner slow]]
+stage_figure setup_tns_slow_ps   [format %.1f [total_negative_slack -max -corner slow]]
+
+stage_save
+write_verilog -remove_cells $tap_cell $stage_dir/$design.v
+
+# Congestion, from a trial global route that is not kept
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
+stage_end
