@@ -8,7 +8,11 @@
 SYNTHESIS    := gatesyn
 EQUIVALENCE  := eqcheck
 SIMULATOR    := poppy
-export OPENROAD_EXE ?= $(shell command -v laypnr)
+PLACE_ROUTE  := laypnr
+export OPENROAD_EXE ?= $(shell command -v $(PLACE_ROUTE))
+
+# The layout stages run their OpenROAD scripts in this command
+PNR ?= $(PLACE_ROUTE)
 
 SYNTHESIS_VERSION   = $(shell $(SYNTHESIS) --version)
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version)
