@@ -35,6 +35,11 @@ LIB_FILES := $(foreach vt,LVT SLVT, \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
              $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
+# Layout resizes cells into any flavour, so equivalence reads all three
+EQUIV_LIB_FILES := $(LIB_FILES) \
+                   $(foreach kind,SIMPLE AO OA, \
+                     $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_RVT_SS_nldm_211120.lib.gz)
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
@@ -82,12 +87,12 @@ EQUIV_BUDGET ?= 3600
 # equivalence_rules(STAGE, NETLIST)
 define equivalence_rules
 $(BUILD)/equivalence/$(1)/inputs.sha256: $(2) $(REFERENCE) $(SYNTH_NETLIST) FORCE
-	$$(call content_stamp,$(2) $(REFERENCE) $(SYNTH_NETLIST) tools/eqcheck_job.py,$$(EQUIVALENCE_VERSION))
+	$$(call content_stamp,$(2) $(REFERENCE) $(SYNTH_NETLIST) tools/eqcheck_job.py $(EQUIV_LIB_FILES),$$(EQUIVALENCE_VERSION))
 
 $(BUILD)/equivalence/$(1)/verdict.txt: $(BUILD)/equivalence/$(1)/inputs.sha256
 	rm -f $$@
 	python3 tools/eqcheck_job.py --top $(DESIGN) --reference $(REFERENCE) --netlist $(2) \
-	  --hints $(SYNTH_DIR)/stages $(addprefix --lib ,$(LIB_FILES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	  --hints $(SYNTH_DIR)/stages $(addprefix --lib ,$(EQUIV_LIB_FILES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  --constant scan_en=0 --clock clk --threads $(THREADS) --budget $(EQUIV_BUDGET) --out $(BUILD)/equivalence/$(1)
 	cd $$$$(realpath $(BUILD)/equivalence/$(1)) && $(TIMED) runtime.txt $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 5 eqcheck.out; exit 1; }
