@@ -3,12 +3,13 @@
 # -----------------------------------------------------------------------------
 
 DESIGN         := sandnes_ild
-BUILD          := build/$(DESIGN)
+BUILD          ?= build/$(DESIGN)
+RTL_DIR        ?= rtl
 THREADS        ?= 4
 CALCS_PER_PASS ?= 32
 
 # Package first
-RTL       := rtl/ild_pkg.sv $(filter-out rtl/ild_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL       := $(RTL_DIR)/ild_pkg.sv $(filter-out $(RTL_DIR)/ild_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC  := constraints/$(DESIGN).func.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 
@@ -48,3 +49,48 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(BUILD)/equivalence/synth/verdict.txt
 
 equivalence-place: $(BUILD)/equivalence/place/verdict.txt
+
+# -----------------------------------------------------------------------------
+# B stepping RTL
+# -----------------------------------------------------------------------------
+# The base RTL stays as frozen; the B stepping's RTL is the patch applied to a
+# copy, so that both steppings build from one checkout.
+B_DESIGN := $(DESIGN)_b
+B_SOURCE := build/$(B_DESIGN)/source
+
+.PHONY: eco-rtl
+eco-rtl: $(B_SOURCE)/applied.stamp
+
+$(B_SOURCE)/applied.stamp: $(wildcard rtl/*.sv) eco/b_stepping.patch
+	rm -rf $(B_SOURCE)
+	mkdir -p $(B_SOURCE)
+	cp -r rtl $(B_SOURCE)/rtl
+	cd $(B_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/b_stepping.patch
+	touch $@
+
+# The B stepping's synthesized netlist, for its early sign-off and equivalence
+.PHONY: synth-b
+synth-b: eco-rtl
+	$(MAKE) synth BUILD=build/$(B_DESIGN) RTL_DIR=$(B_SOURCE)/rtl
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Model tests, the function checks of both steppings, the flow through global
+# placement with its checks, equivalence of the placed netlist and the early
+# sign-off of both levels. Each sign-off run gets a folder of its own.
+SIGNOFF  ?= signoff
+CI_PLACE := $(BUILD)/place
+
+.PHONY: ci
+ci:
+	$(PYTHON) -m pytest -q tests
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_$(DESIGN)
+	$(MAKE) eco-rtl
+	$(SIGNOFF) run signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
+	$(MAKE) synth place
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
+	$(MAKE) synth-b
+	$(SIGNOFF) run signoff/$(B_DESIGN).toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)

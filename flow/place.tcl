@@ -345,6 +345,7 @@ stop_on $faults
 
 if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
     stage_save
+    write_verilog -remove_cells $tap_cell $stage_dir/$design.v
     stage_end
     exit
 }

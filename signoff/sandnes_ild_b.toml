@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# sandnes_ild_b.toml  Sign-off configuration of the B stepping
+# -----------------------------------------------------------------------------
+include = "signoff/sandnes_ild.limits.toml"
+name    = "sandnes_ild_b"
+design  = "designs/sandnes_ild_b.json"
+
+[files]
+synth = "build/sandnes_ild_b/synth/sandnes_ild.v"
+def   = "build/sandnes_ild_b/final/sandnes_ild.def"
+gds   = "build/sandnes_ild_b/final/sandnes_ild.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sandnes_ild.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sandnes_ild.shift.sdc"]
+
+# Arrays
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# Power
+[power]
+workload = "test=workload +stepping=b"
