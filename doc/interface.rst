@@ -27,6 +27,7 @@ in edges of ``clk`` below.
 
 * If ``rst_n`` is sampled low at rising edge *k*, every control register is cleared at edge *k+2*.
   ``fill_ready``, ``dec_valid`` and ``rsp_valid`` are low from edge *k+2* until the block is active again.
+  Every transfer and fetch accepted at edge *k+2* or earlier that has not completed is dropped.
 * If ``rst_n`` is sampled high at edge *j* after a reset, control registers run from edge *j+2*, and
   ``fill_ready`` can first be high in the cycle that follows edge *j+2*.
 * The block is out of reset from the first cycle in which ``fill_ready`` is high. A fill transfer, a
@@ -364,9 +365,10 @@ MARKS_VALID and writes the zero mark word to all sixteen arrays at once at addre
 per cycle. The zero word has good parity. No fetch reads an array during the init, because every fetch is
 answered stale while MARKS_VALID is clear. After the last address the init sets MARKS_VALID and answers.
 
-``fill_ready`` is low from the cycle after the packet is accepted until the cycle after its response. Since
-``fill_ready`` is registered, one transfer can be accepted in the cycle right after the packet. That
-transfer is held at the input and processed after the init has answered.
+For a packet accepted at edge *a*, ``fill_ready`` is low from edge *a+1* until the response has been given,
+and can be high again in the cycle after the response. Since ``fill_ready`` is registered, one transfer can
+be accepted at edge *a+1*, right behind the packet. That transfer is held at the input and processed after
+the init has answered.
 
 6 Length decoding and marks
 ===========================
@@ -515,6 +517,9 @@ In the B stepping, PARERR holds the first mark-parity error seen at the fetch po
 the quarter of the line that holds the lowest bad byte of the window. VALID stays set until a write to
 PARERR with WDATA bit 0 set, which clears the register. A clear takes effect whether or not a fetch is in
 flight.
+
+The error is captured at the edge that ends F3, one cycle before the answer reaches the pins. A clear
+executed at that same edge wins, and the error is not captured.
 
 .. list-table:: PARERR in the B stepping
    :header-rows: 1
