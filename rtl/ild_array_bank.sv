@@ -64,10 +64,10 @@ module ild_array_bank
   // Port conflicts
   // ---------------------------------------------------------------------------
   read_write_conflict : assert property (
-    @(posedge clk) disable iff (!rst_n) !(rd_en && wr_valid && rd_way == wr_way));
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(rd_en && wr_valid && rd_way == wr_way));
 
   read_init_conflict : assert property (
-    @(posedge clk) disable iff (!rst_n) !(rd_en && init_en));
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(rd_en && init_en));
 
   // ---------------------------------------------------------------------------
   // Arrays
