@@ -224,7 +224,7 @@ proc buffer_tree {net fanout} {
         set index 0
         foreach group [split_groups $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
             set name "[$net getName]_tree_${level}_$index"
-            set buffer [odb::dbInst_create [block] $master $name]
+            set buffer [odb::dbInst_create [block] $master ${name}_buffer]
             set branch [odb::dbNet_create [block] $name]
             set sx 0
             set sy 0
