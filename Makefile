@@ -43,6 +43,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 include tools/tools.mk
 -include flow/layout.mk
+include scripts/checks.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -1,0 +1,234 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Scan, four-state, Vt, spare and clock tree checks
+# -----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+DESIGN          ?= sandnes_ild
+BUILD           ?= build/$(DESIGN)
+PYTHON          ?= python3
+OPENROAD        ?= openroad
+YOSYS           ?= yosys
+VERILATOR       ?= verilator
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+TIMED           ?= /usr/bin/time -f '%e s, %M KB peak' -o
+
+CHECKS_DIR      ?= $(BUILD)/checks
+FAULTY_DIR      ?= $(CHECKS_DIR)/faulty
+CHECK_THREADS   ?= 2
+
+KIT_VERILOG      := $(PLATFORM_DIR)/verilog
+KIT_CELL_MODELS  := $(sort $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+ARRAY_MODEL      := $(KIT_VERILOG)/fakeram_256x64.v
+CLOCK_GATE_MODEL := tb/kit_models/ICGx1_ASAP7_75t_R.sv
+CHECK_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# The checks judge the design data that exists and never rebuild it
+# $(call require,FILE,HOW)
+require = test -f $(1) || { echo "$(1) is missing: $(2)"; exit 1; }
+
+# $(call update,FILE): replace FILE by FILE.new only when the content differs
+update = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+.PHONY: checks checks-faulty CHECK_FORCE check-scan-shift check-four-state check-four-state-netlist check-vt-share \
+        check-spares check-clock-skew faulty-scan-shift faulty-four-state faulty-vt-share faulty-spares \
+        faulty-clock-skew
+
+checks: check-scan-shift check-four-state check-four-state-netlist check-vt-share check-spares
+
+CHECK_FORCE:
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+# The chains are traced from the netlist, then a testbench shifts random bits
+# through all of them at once in Verilator, with cell models made from Liberty.
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SCAN_DIR     ?= $(CHECKS_DIR)/scan_shift
+SCAN_SEED    ?= 1
+
+MODEL_LIBS := $(foreach vt,LVT RVT SLVT, \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+LIBERTY_MODELS := $(CHECKS_DIR)/models/liberty_cells.v
+SCAN_BINARY     = $(SCAN_DIR)/obj/Vscan_shift_tb
+
+$(LIBERTY_MODELS): scripts/liberty_models.tcl
+	mkdir -p $(@D)
+	MODEL_LIBS="$(MODEL_LIBS)" MODEL_OUT=$@ $(YOSYS) -q -l $(@D)/liberty_models.log -c scripts/liberty_models.tcl \
+	  > /dev/null || { tail -n 20 $(@D)/liberty_models.log; exit 1; }
+
+# The trace runs every time, and its outputs change only with their content
+$(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh &: CHECK_FORCE
+	@$(call require,$(SCAN_NETLIST),run make place)
+	mkdir -p $(@D)
+	$(TIMED) $(@D)/trace_runtime.txt $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) \
+	  --header $(@D)/scan_chains.svh.new --simulation-copy $(@D)/netlist.v.new > $(@D)/chains.txt; \
+	  status=$$?; cat $(@D)/chains.txt; echo "trace: $$(tail -n 1 $(@D)/trace_runtime.txt)"; exit $$status
+	@$(call update,$(@D)/netlist.v)
+	@$(call update,$(@D)/scan_chains.svh)
+
+$(SCAN_BINARY): $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh $(LIBERTY_MODELS) $(CLOCK_GATE_MODEL) tests/scan_shift_tb.sv
+	$(TIMED) $(SCAN_DIR)/build_runtime.txt \
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --x-initial unique \
+	  --top-module scan_shift_tb -I$(SCAN_DIR) -Mdir $(SCAN_DIR)/obj \
+	  $(SCAN_DIR)/netlist.v $(LIBERTY_MODELS) $(CLOCK_GATE_MODEL) $(ARRAY_MODEL) tests/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/build.log 2>&1 || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
+	@echo "build: $$(tail -n 1 $(SCAN_DIR)/build_runtime.txt)"
+
+# Flops start from random values, so nothing before the first full shift is judged
+check-scan-shift: $(SCAN_BINARY)
+	$(TIMED) $(SCAN_DIR)/shift_runtime.txt $(SCAN_BINARY) +seed=$(SCAN_SEED) +verilator+rand+reset+2 \
+	  > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	  grep -E '^(chain|SCAN SHIFT)' $(SCAN_DIR)/shift.log; echo "shift: $$(tail -n 1 $(SCAN_DIR)/shift_runtime.txt)"; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log
+
+# -----------------------------------------------------------------------------
+# Four-state reset and idle check
+# -----------------------------------------------------------------------------
+# From power-up X, through reset and idle inputs, a stale fetch and a
+# configuration read, then a scan flush. The RTL and the synthesized netlist
+# run the same testbench.
+FOUR_STATE_RTL      ?= $(RTL)
+FOUR_STATE_NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
+FOUR_STATE_DIR      ?= $(CHECKS_DIR)/four_state
+FOUR_STATE_PLUSARGS ?=
+
+# $(call four_state,NAME,SOURCES)
+define four_state
+	mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(2) tests/four_state_tb.sv > $(FOUR_STATE_DIR)/$(1).f
+	$(TIMED) $(FOUR_STATE_DIR)/$(1)_runtime.txt \
+	  $(call simulate,$(FOUR_STATE_DIR)/$(1).f,four_state_tb,$(KIT_CELL_MODELS) $(ARRAY_MODEL),$(FOUR_STATE_PLUSARGS),$(FOUR_STATE_DIR)/$(1).log); \
+	  status=$$?; grep -v -i 'warning' $(FOUR_STATE_DIR)/$(1).log | head -n 40; \
+	  echo "$(1): $$(tail -n 1 $(FOUR_STATE_DIR)/$(1)_runtime.txt)"; \
+	  test $$status -eq 0 || echo "$(1): the simulator exited with status $$status"; \
+	  test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/$(1).log
+endef
+
+check-four-state:
+	$(call four_state,rtl,$(FOUR_STATE_RTL))
+
+# The kit models RVT cells only, so LVT and SLVT cells get wrappers around them
+$(FOUR_STATE_DIR)/vt_models.v: scripts/vt_aliases.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/vt_aliases.py --models $(KIT_CELL_MODELS) --out $@
+
+check-four-state-netlist: $(FOUR_STATE_DIR)/vt_models.v
+	@$(call require,$(FOUR_STATE_NETLIST),run make synth)
+	$(call four_state,netlist,$(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)/vt_models.v)
+
+# -----------------------------------------------------------------------------
+# Threshold-voltage mix
+# -----------------------------------------------------------------------------
+VT_DESIGN    ?= $(BUILD)/place/$(DESIGN).def
+MAX_SLVT_PCT ?= 35
+
+check-vt-share:
+	@$(call require,$(VT_DESIGN),run make place)
+	mkdir -p $(CHECKS_DIR)
+	$(TIMED) $(CHECKS_DIR)/vt_share_runtime.txt $(PYTHON) scripts/vt_share.py $(VT_DESIGN) \
+	  --max-slvt-pct $(MAX_SLVT_PCT); status=$$?; echo "runtime: $$(tail -n 1 $(CHECKS_DIR)/vt_share_runtime.txt)"; \
+	  exit $$status
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+SPARE_DEF      ?= $(BUILD)/place/$(DESIGN).def
+SPARE_REACH_UM ?= 15
+
+check-spares:
+	@$(call require,$(SPARE_DEF),run make place)
+	mkdir -p $(CHECKS_DIR)
+	$(TIMED) $(CHECKS_DIR)/spares_runtime.txt $(PYTHON) scripts/spare_coverage.py --def $(SPARE_DEF) \
+	  --lef $(CHECK_LEFS) --types-from flow/spares.tcl --reach-um $(SPARE_REACH_UM); \
+	  status=$$?; echo "runtime: $$(tail -n 1 $(CHECKS_DIR)/spares_runtime.txt)"; exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock tree skew and insertion delay
+# -----------------------------------------------------------------------------
+# MAX_SKEW_PS has no default and must be given, e.g. make check-clock-skew MAX_SKEW_PS=70.
+# CLOCK_SPEF takes the parasitics of a routed DEF; without it they are estimated.
+CLOCK_DEF        ?= $(BUILD)/cts/$(DESIGN).def
+CLOCK_SPEF       ?=
+CLOCK_SDC        ?= constraints/$(DESIGN).func.sdc
+MAX_INSERTION_PS ?=
+CLOCK_LOG        ?= $(CHECKS_DIR)/clock_skew.log
+
+check-clock-skew:
+	@$(call require,$(CLOCK_DEF),run make cts)
+	@test -n "$(MAX_SKEW_PS)" || { echo "check-clock-skew: give the skew bound, e.g. MAX_SKEW_PS=70"; exit 1; }
+	mkdir -p $(dir $(CLOCK_LOG))
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_INSERTION_PS=$(MAX_INSERTION_PS) THREADS=$(CHECK_THREADS) \
+	$(TIMED) $(CLOCK_LOG).runtime $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/clock_skew.tcl \
+	  > $(CLOCK_LOG) 2>&1; status=$$?; sed -n '/^design /,$$p' $(CLOCK_LOG); \
+	  grep -E '^\[ERROR|^Error' $(CLOCK_LOG); echo "runtime: $$(tail -n 1 $(CLOCK_LOG).runtime)"; exit $$status
+
+# -----------------------------------------------------------------------------
+# Self-tests on faulty copies
+# -----------------------------------------------------------------------------
+# Each check is run on a copy of its input with one fault made here, and must
+# fail on it with its own verdict. The copies live under FAULTY_DIR only.
+checks-faulty: faulty-scan-shift faulty-four-state faulty-vt-share faulty-spares
+
+# $(call expect_failure,NAME,VERDICT,MAKE_ARGUMENTS)
+define expect_failure
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(3) > $(FAULTY_DIR)/$(1).log 2>&1; then \
+	  cat $(FAULTY_DIR)/$(1).log; echo "$(1): the check passed its faulty input"; exit 1; \
+	elif ! grep -q -E '$(2)' $(FAULTY_DIR)/$(1).log; then \
+	  cat $(FAULTY_DIR)/$(1).log; echo "$(1): the check stopped without its verdict"; exit 1; \
+	else \
+	  grep -E '$(2)' $(FAULTY_DIR)/$(1).log; echo "$(1): fault caught"; \
+	fi
+endef
+
+# One scan flop with its scan enable tied low
+faulty-scan-shift:
+	@$(call require,$(SCAN_NETLIST),run make place)
+	mkdir -p $(FAULTY_DIR)
+	$(PYTHON) scripts/make_faulty.py tie-scan-enable --netlist $(SCAN_NETLIST) --out $(FAULTY_DIR)/scan_enable.v
+	$(call expect_failure,faulty-scan-shift,SCAN SHIFT FAIL|chain +[0-9]+: FAIL,check-scan-shift \
+	  SCAN_NETLIST=$(FAULTY_DIR)/scan_enable.v SCAN_DIR=$(FAULTY_DIR)/scan_shift)
+
+# The reset of dec_stale dropped from a copy of the RTL
+FAULTY_RTL := $(patsubst rtl/%,$(FAULTY_DIR)/rtl/%,$(RTL))
+
+faulty-four-state:
+	mkdir -p $(FAULTY_DIR)
+	$(PYTHON) scripts/make_faulty.py drop-reset --rtl rtl --file ild_fetch.sv --register dec_stale_q \
+	  --out $(FAULTY_DIR)/rtl
+	$(call expect_failure,faulty-four-state,FOUR-STATE FAIL|FAIL edge,check-four-state \
+	  FOUR_STATE_RTL="$(FAULTY_RTL)" FOUR_STATE_DIR=$(FAULTY_DIR)/four_state)
+
+# Every RVT cell swapped to SLVT
+faulty-vt-share:
+	@$(call require,$(VT_DESIGN),run make place)
+	mkdir -p $(FAULTY_DIR)
+	$(PYTHON) scripts/make_faulty.py swap-to-slvt --design $(VT_DESIGN) --out $(FAULTY_DIR)/slvt$(suffix $(VT_DESIGN))
+	$(call expect_failure,faulty-vt-share,FAIL: SLVT share,check-vt-share \
+	  VT_DESIGN=$(FAULTY_DIR)/slvt$(suffix $(VT_DESIGN)))
+
+# The XOR2 spares of a 40 um square at the die centre removed
+faulty-spares:
+	@$(call require,$(SPARE_DEF),run make place)
+	mkdir -p $(FAULTY_DIR)
+	$(PYTHON) scripts/make_faulty.py remove-spares --def $(SPARE_DEF) --type xor2 --square-um 40 \
+	  --out $(FAULTY_DIR)/spares.def
+	$(call expect_failure,faulty-spares,FAIL: .* spare within,check-spares SPARE_DEF=$(FAULTY_DIR)/spares.def)
+
+# One leaf buffer of the clock tree moved to the far corner of the die
+faulty-clock-skew:
+	@$(call require,$(CLOCK_DEF),run make cts)
+	mkdir -p $(FAULTY_DIR)
+	$(PYTHON) scripts/make_faulty.py move-clock-buffer --def $(CLOCK_DEF) --pattern clkbuf_leaf_ \
+	  --out $(FAULTY_DIR)/clock.def
+	$(call expect_failure,faulty-clock-skew,FAIL: .*skew,check-clock-skew CLOCK_DEF=$(FAULTY_DIR)/clock.def \
+	  CLOCK_LOG=$(FAULTY_DIR)/clock_skew.log)
