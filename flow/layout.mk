@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# layout.mk  Layout targets from the netlist to placement
+# layout.mk  Layout targets from the netlist to the hand-off views
 # -----------------------------------------------------------------------------
 # PNR, the place-and-route command with OpenROAD's command line, is set in tools/tools.mk.
 
@@ -12,6 +12,9 @@ THREADS        ?= 4
 OPENROAD       ?= openroad
 PYTHON         ?= python3
 
+# Options of the router beyond OpenROAD's, kept with the tool settings
+LAYOUT_HOOKS   ?= $(wildcard tools/layout_hooks.tcl)
+
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -20,17 +23,27 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 layout_tool  = $(if $(PNR),$(PNR),$(error PNR is not set; include tools/tools.mk))
 layout_stage = mkdir -p $(2)/logs && $(3) \
                PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(2) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
-               THREADS=$(THREADS) $(layout_tool) -exit -no_init -log $(2)/logs/$(1).log flow/$(1).tcl
+               THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+               $(layout_tool) -exit -no_init -log $(2)/logs/$(1).log flow/$(1).tcl
 
 LAYOUT_FLOORPLAN := $(LAYOUT_BUILD)/floorplan/$(LAYOUT_DESIGN).odb
 LAYOUT_PDN       := $(LAYOUT_BUILD)/pdn/$(LAYOUT_DESIGN).odb
 LAYOUT_PLACE     := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).odb
+LAYOUT_CTS       := $(LAYOUT_BUILD)/cts/$(LAYOUT_DESIGN).odb
+LAYOUT_ROUTE     := $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).odb
+LAYOUT_FINAL     := $(LAYOUT_BUILD)/final
+LAYOUT_GDS       := $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).gds
+LAYOUT_HANDOFF   := $(LAYOUT_BUILD)/handoff
 
-.PHONY: floorplan pdn place check-floorplan picture ci-place
+.PHONY: floorplan pdn place cts route final handoff check-floorplan picture layout-picture ci-place
 
 floorplan: $(LAYOUT_FLOORPLAN)
 pdn: $(LAYOUT_PDN)
 place: $(LAYOUT_PLACE)
+cts: $(LAYOUT_CTS)
+route: $(LAYOUT_ROUTE)
+final: $(LAYOUT_GDS)
+handoff: $(LAYOUT_HANDOFF)/logs/views.done
 
 $(LAYOUT_FLOORPLAN): $(LAYOUT_NETLIST) flow/setup.tcl flow/floorplan.tcl
 	$(call layout_stage,floorplan,$(LAYOUT_BUILD))
@@ -43,6 +56,58 @@ $(LAYOUT_PLACE): $(LAYOUT_PDN) $(LAYOUT_SDC) flow/place.tcl flow/spares.tcl
 
 # The placed DEF and the scan-stitched netlist come with the database
 $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).v: $(LAYOUT_PLACE) ;
+
+$(LAYOUT_CTS): $(LAYOUT_PLACE) $(LAYOUT_SDC) flow/cts.tcl flow/reports.tcl $(LAYOUT_HOOKS)
+	$(call layout_stage,cts,$(LAYOUT_BUILD))
+
+$(LAYOUT_ROUTE): $(LAYOUT_CTS) flow/route.tcl flow/reports.tcl $(LAYOUT_HOOKS)
+	$(call layout_stage,route,$(LAYOUT_BUILD))
+
+$(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).v: $(LAYOUT_ROUTE) ;
+
+# -----------------------------------------------------------------------------
+# Final layout and hand-off views
+# -----------------------------------------------------------------------------
+# The final folder holds the database that sign-off reads and the GDS, merged
+# with the kit's cells. The arrays have no layout in the kit and stay empty.
+LAYOUT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_GDS): $(LAYOUT_ROUTE) flow/stream_gds.py
+	rm -rf $(LAYOUT_FINAL) && mkdir -p $(LAYOUT_FINAL)
+	cp $(addprefix $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).,odb def v) $(LAYOUT_FINAL)/
+	$(TIMED) $(LAYOUT_FINAL)/stream_runtime.txt $(PYTHON) flow/stream_gds.py \
+	    --def $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(LAYOUT_LEFS) --gds $(LAYOUT_CELL_GDS) --allow-empty 'fakeram.*' \
+	    --top $(LAYOUT_DESIGN) --out $@.part > $(LAYOUT_FINAL)/stream.log 2>&1 \
+	  || { cat $(LAYOUT_FINAL)/stream.log; exit 1; }
+	mv $@.part $@
+	cat $(LAYOUT_FINAL)/stream.log $(LAYOUT_FINAL)/stream_runtime.txt
+
+# One session for each corner's timing view and parasitics
+LAYOUT_VIEW_CORNERS := slow typical fast
+
+$(LAYOUT_HANDOFF)/logs/%.done: $(LAYOUT_GDS) $(LAYOUT_SDC) flow/handoff.tcl
+	mkdir -p $(LAYOUT_HANDOFF)/logs
+	VIEW_CORNER=$* VIEW_DIR=$(LAYOUT_HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) \
+	SDC=$(LAYOUT_SDC) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	$(TIMED) $(LAYOUT_HANDOFF)/logs/$*.runtime $(layout_tool) -exit -no_init \
+	    -log $(LAYOUT_HANDOFF)/logs/$*.log flow/handoff.tcl
+	touch $@
+
+# The abstract is written in the slow corner's session
+$(LAYOUT_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(LAYOUT_HANDOFF)/logs/$(corner).done) \
+		constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN).shift.sdc
+	cp $(LAYOUT_GDS) $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).v $(LAYOUT_HANDOFF)/
+	cp constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN).shift.sdc $(LAYOUT_HANDOFF)/
+	touch $@
+	ls -l $(LAYOUT_HANDOFF)
+
+layout-picture: $(LAYOUT_FINAL)/layout.png
+
+$(LAYOUT_FINAL)/layout.png: $(LAYOUT_GDS) flow/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	PICTURE_DEF=$(LAYOUT_FINAL)/$(LAYOUT_DESIGN).def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_picture.tcl
 
 check-floorplan: $(LAYOUT_PLACE)
 	$(PYTHON) flow/check_floorplan.py --lef $(LAYOUT_LEFS) \

@@ -29,9 +29,13 @@ proc read_lefs {} {
     read_lef $::array_lef
 }
 
-proc read_libraries {} {
-    define_corners {*}[dict keys $::corner_tags]
-    dict for {corner tag} $::corner_tags {
+# Clock tree and later stages also report at the typical corner
+set report_corner_tags {slow SS typical TT fast FF}
+
+proc read_libraries {{corners {}}} {
+    if {$corners eq {}} { set corners $::corner_tags }
+    define_corners {*}[dict keys $corners]
+    dict for {corner tag} $corners {
         foreach vt $::vt_tags {
             dict for {group date} $::lib_groups {
                 read_liberty -corner $corner $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
@@ -53,6 +57,16 @@ proc set_wire_values {} {
 
     # Clock wires are estimated as M5 (19 ohm/um), not at the platform's 51 ohm/um
     set_wire_rc -clock -layer M5
+}
+
+# Router options beyond OpenROAD's own come from a hook file, if one is given
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+proc hook {name args} {
+    if {[info commands ::hook_$name] eq ""} { return {} }
+    return [::hook_$name {*}$args]
 }
 
 # Cells
