@@ -50,7 +50,10 @@ set core_h    [expr {$row_height * ceil($aspect * $core_w / $row_height)}]
 # Four arrays must stack in a column; a core too short for them is made taller at
 # the same area, and the aspect gives way
 set stack_grid 2.16
-set stack_h [expr {4 * $array_h}]
+# An array's lowest pin lies 0.048 um from its edge, closer than M4's wide-metal
+# spacing to the obstruction of an array abutted below, so arrays stand one grid
+# step apart
+set stack_h [expr {4 * $array_h + 3 * $stack_grid}]
 if {$core_h < $stack_h} {
     puts [format "note: the array stack needs %.2f um of height, not %.2f; the core is made taller" $stack_h $core_h]
     set core_h [expr {$row_height * ceil($stack_h / $row_height)}]
@@ -148,7 +151,7 @@ set column_x [list \
     [expr {$x0 + 3 * $array_w + 2 * $channel_w}]]
 
 # Way 0 of each pair at the north; equal gaps, on a grid common to rows and M4 tracks
-set gap [expr {$stack_grid * floor(($core_h - 4 * $array_h) / 5 / $stack_grid)}]
+set gap [expr {$stack_grid * floor(($core_h - 4 * $array_h) / 3 / $stack_grid)}]
 set spare_h [expr {$core_h - 4 * $array_h - 3 * $gap}]
 set y_bottom [expr {$core_margin + $stack_grid * floor($spare_h / 2 / $stack_grid)}]
 
