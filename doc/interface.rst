@@ -309,7 +309,9 @@ Every packet is answered by exactly one response, and responses come in packet o
 cycle of ``rsp_valid`` high with ``rsp_data``. For a write, ``rsp_data`` is the register's value after the
 write. For a read it is the register's value. For an array init it is STATUS after the init has completed.
 A reserved OP or an unused ADDR gives ``rsp_data`` = 0 and changes nothing. A write or read packet accepted
-at edge *a* is answered in the cycle after edge *a+2*, so ``rsp_valid`` is sampled high at edge *a+3*.
+at edge *a* is answered in the cycle after edge *a+1*, so ``rsp_valid`` is sampled high at edge *a+2*. A
+packet that follows a beat still waiting in the window register (a protocol violation, section 4.2) waits
+until that beat has been decoded, and is answered later by the same number of cycles.
 
 5.3 Registers
 -------------

@@ -1,0 +1,1410 @@
+// -----------------------------------------------------------------------------
+// sandnes_ild_tb.sv  Self-checking top-level testbench
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module sandnes_ild_tb;
+
+  import ild_tb_pkg::*;
+  import ild_tb_scoreboard_pkg::*;
+  import ild_tb_drivers_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Settings
+  // ---------------------------------------------------------------------------
+  localparam longint MAX_CYCLES  = 150000;
+  localparam int     ERROR_LIMIT = 20;
+
+  localparam real GOAL_FILL_CYCLES_PER_LINE    = 2.0;
+  localparam real GOAL_FETCH_CYCLES_PER_WINDOW = 1.0;
+  localparam int  GOAL_FETCH_LATENCY           = 5;
+
+  real   period_ns;
+  string test_name;
+  string cases_dir;
+  int    seed;
+  int    random_groups;
+  bit    stepping_b;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic         clk;
+  logic         rst_n;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic         fill_cfg;
+  logic         fill_beat;
+  logic         fill_seq;
+  logic [6:0]   fill_set;
+  logic [2:0]   fill_way;
+  logic [5:0]   fill_entry;
+  logic [255:0] fill_data;
+  logic         rsp_valid;
+  logic [15:0]  rsp_data;
+  logic         fetch_valid;
+  logic [6:0]   fetch_set;
+  logic [2:0]   fetch_way;
+  logic [5:0]   fetch_offset;
+  logic         dec_valid;
+  logic [31:0]  dec_begin;
+  logic [31:0]  dec_end;
+  logic [31:0]  dec_prefix;
+  logic [19:0]  dec_start;
+  logic [3:0]   dec_start_valid;
+  logic         dec_parity_err;
+  logic         dec_stale;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  sandnes_ild dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fill_valid      (fill_valid),
+    .fill_ready      (fill_ready),
+    .fill_cfg        (fill_cfg),
+    .fill_beat       (fill_beat),
+    .fill_seq        (fill_seq),
+    .fill_set        (fill_set),
+    .fill_way        (fill_way),
+    .fill_entry      (fill_entry),
+    .fill_data       (fill_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_data        (rsp_data),
+    .fetch_valid     (fetch_valid),
+    .fetch_set       (fetch_set),
+    .fetch_way       (fetch_way),
+    .fetch_offset    (fetch_offset),
+    .dec_valid       (dec_valid),
+    .dec_begin       (dec_begin),
+    .dec_end         (dec_end),
+    .dec_prefix      (dec_prefix),
+    .dec_start       (dec_start),
+    .dec_start_valid (dec_start_valid),
+    .dec_parity_err  (dec_parity_err),
+    .dec_stale       (dec_stale),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+  ild_scoreboard   sb;
+  ild_fill_driver  fill_drv;
+  ild_fetch_driver fetch_drv;
+  ild_line_builder builder;
+
+  logic [RECORD_W-1:0] record_mem [MAX_RECORDS];
+
+  longint cycle       = -1;
+  bit     rst_request = 0;
+  bit     rst_state   = 0;
+
+  // Register values after every queued packet
+  int     queued_mode    = MODE_RESET;
+  int     queued_chicken = 0;
+
+  // Lines written since the last init. The kit's array model ORs a write into
+  // the old word, so no line is filled twice between inits.
+  bit     line_used [NUM_SETS][NUM_WAYS];
+  int     placed_lines[$];
+
+  // Fill statistics
+  longint beats_accepted   = 0;
+  longint first_beat_cycle = -1;
+  longint last_beat_cycle  = -1;
+  longint way_last_accept [NUM_WAYS];
+  int     last_fill_way    = 0;
+
+  // Beats accepted in the cycle right after an init packet
+  longint last_init_cycle   = -10;
+  int     beats_behind_init = 0;
+
+  // Fetch statistics
+  bit     measure_fetch      = 0;
+  longint fresh_windows      = 0;
+  longint first_window_cycle = -1;
+  longint last_window_cycle  = -1;
+
+  // Fetches that must be checked are presented again while answered stale
+  longint retries = 0;
+
+  // No fetch is presented from a PARERR packet's acceptance to its response
+  bit     quiet_hold = 0;
+
+  // Background fetch traffic
+  typedef enum {FETCH_NONE, FETCH_WORKLOAD, FETCH_RANDOM, FETCH_HAMMER} policy_t;
+  policy_t    policy      = FETCH_NONE;
+  int         policy_rate = 100;
+  fetch_req_t hammer_targets[$];
+  int         hammer_next = 0;
+
+  // Windows of filled lines that the random traffic checks
+  fetch_req_t check_queue[$];
+
+  // ---------------------------------------------------------------------------
+  // Cycle step
+  // ---------------------------------------------------------------------------
+  function automatic outputs_t sample_outputs();
+    outputs_t o;
+    o.fill_ready      = fill_ready;
+    o.rsp_valid       = rsp_valid;
+    o.rsp_data        = rsp_data;
+    o.dec_valid       = dec_valid;
+    o.dec_begin       = dec_begin;
+    o.dec_end         = dec_end;
+    o.dec_prefix      = dec_prefix;
+    o.dec_start       = dec_start;
+    o.dec_start_valid = dec_start_valid;
+    o.dec_parity_err  = dec_parity_err;
+    o.dec_stale       = dec_stale;
+    return o;
+  endfunction
+
+  task automatic finish_bench();
+    $display("summary: test %s, %0d cycles, %0d fetch answers (%0d stale), %0d responses, %0d beats, %0d retries",
+             test_name, cycle, sb.answers, sb.stale_answers, sb.responses_seen, beats_accepted, retries);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  function automatic void note_accept(fill_item_t item);
+    if (item.packet) begin
+      if (item.quiet)
+        quiet_hold = 1;
+      if (item.op == OP_INIT)
+        last_init_cycle = cycle;
+      return;
+    end
+    if (cycle == last_init_cycle + 1)
+      beats_behind_init++;
+    beats_accepted++;
+    if (first_beat_cycle < 0)
+      first_beat_cycle = cycle;
+    last_beat_cycle           = cycle;
+    way_last_accept[item.way] = cycle;
+    last_fill_way             = item.way;
+  endfunction
+
+  // Inputs change at the falling edge and outputs are sampled there, so
+  // each step is one cycle: outputs of the cycle, then inputs for its edge.
+  task automatic step();
+    outputs_t    o;
+    fill_pins_t  fill_pins;
+    fetch_pins_t fetch_pins;
+    fill_item_t  item;
+    fetch_req_t  req;
+    bit          accepted;
+    bit          presented;
+    bit          quiet_ok;
+
+    @(negedge clk);
+    cycle++;
+    bench_cycle = cycle;
+
+    // Outputs of this cycle
+    o = sample_outputs();
+    if (cycle >= 3)
+      sb.check_cycle(cycle, o);
+    if (o.dec_valid && measure_fetch && !o.dec_stale) begin
+      fresh_windows++;
+      if (first_window_cycle < 0)
+        first_window_cycle = cycle;
+      last_window_cycle = cycle;
+    end
+    if (o.dec_valid && o.dec_stale && sb.last_answer_cycle == cycle && sb.last_answer.must_check &&
+        sb.last_answer.marks_valid != MV_CLEAR) begin
+      retries++;
+      fetch_drv.push(sb.last_answer.set, sb.last_answer.way, sb.last_answer.offset, cycle + 4);
+    end
+    if (quiet_hold && sb.responses.size() == 0)
+      quiet_hold = 0;
+    if (error_count >= ERROR_LIMIT)
+      finish_bench();
+    if (cycle >= MAX_CYCLES) begin
+      bench_error("cycle limit reached");
+      finish_bench();
+    end
+
+    // Reset pin
+    if (rst_request != rst_state) begin
+      if (!rst_request)
+        sb.reset_asserted(cycle);
+      else
+        sb.reset_released(cycle);
+      rst_state = rst_request;
+    end
+
+    // Fill channel
+    quiet_ok = sb.quiet() && cycle - sb.last_answer_cycle >= 3;
+    fill_drv.drive(o.fill_ready, quiet_ok, fill_pins, accepted, item);
+    if (fill_pins.valid && !o.fill_ready)
+      bench_note("transfer waits for fill_ready");
+    if (accepted) begin
+      if (item.packet)
+        sb.accept_packet(item, cycle);
+      else if (!sb.accept_data(item, cycle))
+        accepted = 0;
+      if (accepted)
+        note_accept(item);
+    end
+
+    // Fetch port
+    background_fetch();
+    fetch_drv.drive(cycle, quiet_hold || fill_drv.head_quiet(), fetch_pins, presented, req);
+    if (presented)
+      void'(sb.fetch_presented(req, cycle));
+
+    rst_n        = rst_state;
+    fill_valid   = fill_pins.valid;
+    fill_cfg     = fill_pins.cfg;
+    fill_beat    = fill_pins.beat;
+    fill_seq     = fill_pins.seq;
+    fill_set     = fill_pins.set;
+    fill_way     = fill_pins.way;
+    fill_entry   = fill_pins.entry;
+    fill_data    = fill_pins.data;
+    fetch_valid  = fetch_pins.valid;
+    fetch_set    = fetch_pins.set;
+    fetch_way    = fetch_pins.way;
+    fetch_offset = fetch_pins.offset;
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count)
+      step();
+  endtask
+
+  task automatic wait_fill_idle(int limit = 20000);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!fill_drv.idle()) begin
+      step();
+      if (cycle > deadline) begin
+        bench_error($sformatf("fill channel stalled with %0d transfers queued", fill_drv.pending()));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Waits for every queued transfer, request, answer and response, and for
+  // the last beat to be written
+  task automatic drain(int limit = 20000);
+    longint deadline;
+    policy   = FETCH_NONE;
+    deadline = cycle + longint'(limit);
+    while (!(fill_drv.idle() && fetch_drv.idle() && sb.idle() && cycle - last_beat_cycle > 40)) begin
+      step();
+      if (cycle > deadline) begin
+        bench_error($sformatf("bench stalled: %0d transfers, %0d requests, %0d answers, %0d responses pending",
+                              fill_drv.pending(), fetch_drv.pending(), sb.fetches.size(), sb.responses.size()));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fill channel tasks
+  // ---------------------------------------------------------------------------
+  function automatic void send_packet(int op, int addr, int wdata, int gap = 0, bit quiet = 0);
+    fill_item_t item;
+    item        = '{default: 0};
+    item.packet = 1;
+    item.op     = op;
+    item.addr   = addr;
+    item.wdata  = 16'(wdata);
+    item.gap    = gap;
+    item.quiet  = quiet;
+    fill_drv.push(item);
+    if (op == OP_WRITE && addr == REG_MODE)
+      queued_mode = wdata & 3;
+    if (op == OP_WRITE && addr == REG_CHICKEN)
+      queued_chicken = wdata & 7;
+    if (op == OP_INIT) begin
+      foreach (line_used[s, w])
+        line_used[s][w] = 0;
+    end
+  endfunction
+
+  // Bits above the register's field are written with random values
+  function automatic void write_register(int addr, int value, bit quiet = 0);
+    int upper;
+    int junk;
+    upper = (addr == REG_MODE) ? 2 : (addr == REG_CHICKEN) ? 3 : (addr == REG_PARERR) ? 1 : 0;
+    junk  = int'($urandom_range(65535)) << upper;
+    send_packet(OP_WRITE, addr, value | (junk & 'hFFFF), 0, quiet);
+  endfunction
+
+  function automatic void read_register(int addr, bit quiet = 0);
+    send_packet(OP_READ, addr, $urandom, 0, quiet);
+  endfunction
+
+  function automatic void send_init();
+    send_packet(OP_INIT, 0, $urandom);
+  endfunction
+
+  // PARERR may change with every answer, so it is accessed with no fetch in flight
+  function automatic bit needs_quiet(int addr);
+    return addr == REG_PARERR;
+  endfunction
+
+  function automatic int chicken_for(line_t line, bit inject);
+    return (line.no_vex ? CHICKEN_NO_VEX : 0) | (line.no_line_chain ? CHICKEN_NO_LINE_CHAIN : 0) |
+           (inject ? CHICKEN_PARITY_INJECT : 0);
+  endfunction
+
+  function automatic void configure_for(line_t line, bit inject);
+    int queued;
+    queued = (queued_mode == 3) ? 2 : queued_mode;
+    if (queued != line.mode)
+      write_register(REG_MODE, (line.mode == 2 && $urandom_range(3) == 0) ? 3 : line.mode);
+    if (queued_chicken != chicken_for(line, inject))
+      write_register(REG_CHICKEN, chicken_for(line, inject));
+  endfunction
+
+  function automatic int free_lines(int ways);
+    int count;
+    count = 0;
+    foreach (line_used[s, w])
+      if (ways[w] && !line_used[s][w])
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit allocate_line(int ways, output int set, output int way);
+    int s;
+    int w;
+    for (int tries = 0; tries < 32; tries++) begin
+      s = $urandom_range(NUM_SETS - 1);
+      w = $urandom_range(NUM_WAYS - 1);
+      if (ways[w] && !line_used[s][w]) begin
+        set = s;
+        way = w;
+        return 1;
+      end
+    end
+    foreach (line_used[s2, w2])
+      if (ways[w2] && !line_used[s2][w2]) begin
+        set = s2;
+        way = w2;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void queue_line(line_t line, int set, int way, int gap0, int gap1);
+    fill_item_t item;
+    item               = '{default: 0};
+    item.set           = set;
+    item.way           = way;
+    item.mode          = line.mode;
+    item.no_line_chain = line.no_line_chain;
+    item.no_vex        = line.no_vex;
+
+    item.beat   = 0;
+    item.gap    = gap0;
+    item.entry  = line.entry;
+    item.data   = line.bytes[255:0];
+    item.word_e = quarter_word(line.marks, 0);
+    item.word_o = quarter_word(line.marks, 1);
+    fill_drv.push(item);
+
+    item.beat   = 1;
+    item.gap    = gap1;
+    item.seq    = line.seq;
+    item.data   = line.bytes[511:256];
+    item.word_e = quarter_word(line.marks, 2);
+    item.word_o = quarter_word(line.marks, 3);
+    fill_drv.push(item);
+
+    if (line_used[set][way])
+      bench_error($sformatf("bench: line (%0d,%0d) filled twice between inits", set, way));
+    line_used[set][way] = 1;
+    placed_lines.push_back(set * NUM_WAYS + way);
+  endfunction
+
+  // Queues a group back to back on lines of the given ways. max_gap > 0 puts
+  // random idle cycles before some transfers.
+  function automatic void send_group(line_t lines[$], int ways, int max_gap, bit inject,
+                                     ref int placed[$]);
+    int set;
+    int way;
+    int gap0;
+    int gap1;
+
+    placed.delete();
+    configure_for(lines[0], inject);
+    foreach (lines[i]) begin
+      if (!allocate_line(ways, set, way)) begin
+        bench_error("bench: no free line left");
+        return;
+      end
+      gap0 = (max_gap > 0 && $urandom_range(3) == 0) ? $urandom_range(max_gap) : 0;
+      gap1 = (max_gap > 0 && $urandom_range(3) == 0) ? $urandom_range(max_gap) : 0;
+      queue_line(lines[i], set, way, gap0, gap1);
+      placed.push_back(set * NUM_WAYS + way);
+    end
+  endfunction
+
+  // One line of known instructions at a chosen place
+  function automatic void send_built_line(int mode, bit no_vex, int set, int way, string forced[$],
+                                          int entry = 0, bit inject = 0);
+    line_t lines[$];
+    foreach (forced[i])
+      builder.forced.push_back(builder.find(forced[i]));
+    builder.build_group(mode, no_vex, 1, entry, lines);
+    configure_for(lines[0], inject);
+    queue_line(lines[0], set, way, 0, 0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fetch tasks
+  // ---------------------------------------------------------------------------
+  function automatic void fetch_line(int line_id, int offsets[$], longint earliest = 0);
+    foreach (offsets[i])
+      fetch_drv.push(line_id / NUM_WAYS, line_id % NUM_WAYS, offsets[i], earliest);
+  endfunction
+
+  function automatic void fetch_every_offset(int line_id, longint earliest = 0);
+    for (int offset = 0; offset < 64; offset++)
+      fetch_drv.push(line_id / NUM_WAYS, line_id % NUM_WAYS, offset, earliest);
+  endfunction
+
+  function automatic void hammer(int line_id, int offset);
+    fetch_req_t req;
+    req.set        = line_id / NUM_WAYS;
+    req.way        = line_id % NUM_WAYS;
+    req.offset     = offset;
+    req.earliest   = 0;
+    req.must_check = 0;
+    hammer_targets.push_back(req);
+  endfunction
+
+  // A fetch this cycle from the background traffic when nothing is queued
+  function automatic void background_fetch();
+    int set;
+    int way;
+    int ways;
+    int pick;
+    int recent;
+
+    if (policy == FETCH_NONE || !fetch_drv.idle() || quiet_hold || fill_drv.head_quiet())
+      return;
+    if ($urandom_range(99) >= policy_rate)
+      return;
+
+    case (policy)
+      // The half of the ways that is not being filled, on settled lines
+      FETCH_WORKLOAD: begin
+        ways = (last_fill_way < 4) ? 'hF0 : 'h0F;
+        for (int tries = 0; tries < 16; tries++) begin
+          set = $urandom_range(NUM_SETS - 1);
+          way = $urandom_range(NUM_WAYS - 1);
+          if (ways[way] && cycle - way_last_accept[way] > 32 && sb.settled(set, way, cycle)) begin
+            fetch_drv.push(set, way, $urandom_range(63), 0, 0);
+            return;
+          end
+        end
+      end
+
+      // Queued checks, filled lines, lines in flight and lines never filled
+      FETCH_RANDOM: begin
+        if (check_queue.size() != 0 && check_queue[0].earliest <= cycle && $urandom_range(99) < 60) begin
+          fetch_drv.queue.push_back(check_queue.pop_front());
+          return;
+        end
+        pick   = $urandom_range(99);
+        recent = (placed_lines.size() < 4) ? placed_lines.size() : 4;
+        if (pick < 40 && recent != 0)
+          pick = placed_lines[$urandom_range(placed_lines.size() - 1)];
+        else if (pick < 70 && recent != 0)
+          pick = placed_lines[placed_lines.size() - 1 - $urandom_range(recent - 1)];
+        else
+          pick = $urandom_range(NUM_SETS * NUM_WAYS - 1);
+        fetch_drv.push(pick / NUM_WAYS, pick % NUM_WAYS, $urandom_range(63), 0, 0);
+      end
+
+      FETCH_HAMMER: begin
+        if (hammer_targets.size() == 0)
+          return;
+        hammer_next = (hammer_next + 1) % hammer_targets.size();
+        fetch_drv.push(hammer_targets[hammer_next].set, hammer_targets[hammer_next].way,
+                       hammer_targets[hammer_next].offset < 0 ? $urandom_range(63)
+                                                                : hammer_targets[hammer_next].offset,
+                       0, 0);
+      end
+
+      default: ;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Line files
+  // ---------------------------------------------------------------------------
+  function automatic bit load_lines(string file_name, ild_line_file file);
+    string path;
+    int    fd;
+
+    path = {cases_dir, "/", file_name};
+    fd   = $fopen(path, "r");
+    if (fd == 0) begin
+      bench_error({"cannot read ", path, ": the test cannot run"});
+      return 0;
+    end
+    $fclose(fd);
+    foreach (record_mem[i])
+      record_mem[i] = '0;
+    $readmemh(path, record_mem);
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      if (&record_mem[i]) begin
+        if (!file.complete()) begin
+          bench_error({path, ": ends inside a group"});
+          return 0;
+        end
+        $display("%s: %0d lines in %0d groups", path, file.lines.size(), file.num_groups());
+        return 1;
+      end
+      if (!file.add_record(record_mem[i], stepping_b))
+        return 0;
+    end
+    bench_error({path, ": no terminator record"});
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Common sequences
+  // ---------------------------------------------------------------------------
+  task automatic wait_active(int limit = 64);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!sb.active) begin
+      step();
+      if (cycle > deadline) begin
+        bench_error("the block did not come out of reset");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Transfers queued after this returns are presented from the cycle in
+  // which rst_n rises, so at least three low cycles keep them from being
+  // accepted before the reset acts.
+  // Queued transfers and requests are dropped with the traffic in flight
+  task automatic apply_reset(int cycles_low);
+    rst_request = 0;
+    run_cycles(cycles_low);
+    rst_request    = 1;
+    queued_mode    = MODE_RESET;
+    queued_chicken = 0;
+    fill_drv.flush();
+    fetch_drv.flush();
+  endtask
+
+  task automatic bring_up();
+    apply_reset(8);
+    wait_active();
+  endtask
+
+  task automatic init_arrays();
+    send_init();
+    drain(2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: workload
+  // ---------------------------------------------------------------------------
+  // Lines fill ways 0 to 3 and then 4 to 7, way by way, while a fetch reads
+  // a settled line of the other half every cycle.
+  task automatic test_workload();
+    line_t  lines[$];
+    int     count;
+    int     lines_sent;
+    real    fill_figure;
+    real    fetch_figure;
+
+    bring_up();
+    init_arrays();
+
+    first_beat_cycle = -1;
+    beats_accepted   = 0;
+    lines_sent       = 0;
+    measure_fetch    = 1;
+    policy           = FETCH_WORKLOAD;
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      for (int set = 0; set < NUM_SETS; set += count) begin
+        count = $urandom_range(4, 1);
+        if (count > NUM_SETS - set)
+          count = NUM_SETS - set;
+        builder.build_group(2, 0, count, $urandom_range(3) == 0 ? $urandom_range(63) : 0, lines);
+        foreach (lines[k])
+          queue_line(lines[k], set + k, way, 0, 0);
+        lines_sent += count;
+        while (fill_drv.pending() > 8)
+          step();
+      end
+    end
+    wait_fill_idle();
+    run_cycles(40);
+    measure_fetch = 0;
+    drain();
+
+    fill_figure  = real'(last_beat_cycle - first_beat_cycle + 1) / real'(lines_sent);
+    fetch_figure = fresh_windows == 0 ? 99.0 :
+                   real'(last_window_cycle - first_window_cycle + 1) / real'(fresh_windows);
+    $display("workload: %0d lines in cycles %0d to %0d, %0d windows in cycles %0d to %0d",
+             lines_sent, first_beat_cycle, last_beat_cycle, fresh_windows, first_window_cycle,
+             last_window_cycle);
+    $display("FIGURE fill_cycles_per_line %0.3f", fill_figure);
+    $display("FIGURE fetch_cycles_per_window %0.3f", fetch_figure);
+    $display("FIGURE fetch_latency_cycles %0d", sb.max_latency);
+    if (beats_accepted != 2 * lines_sent)
+      bench_error($sformatf("workload: %0d beats accepted for %0d lines", beats_accepted, lines_sent));
+    if (fill_figure > GOAL_FILL_CYCLES_PER_LINE)
+      bench_error($sformatf("fill_cycles_per_line %0.3f above the goal %0.1f", fill_figure,
+                            GOAL_FILL_CYCLES_PER_LINE));
+    if (fetch_figure > GOAL_FETCH_CYCLES_PER_WINDOW)
+      bench_error($sformatf("fetch_cycles_per_window %0.3f above the goal %0.1f", fetch_figure,
+                            GOAL_FETCH_CYCLES_PER_WINDOW));
+    if (sb.max_latency > longint'(GOAL_FETCH_LATENCY) || sb.max_latency == 0)
+      bench_error($sformatf("fetch_latency_cycles %0d, goal %0d", sb.max_latency, GOAL_FETCH_LATENCY));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: directed
+  // ---------------------------------------------------------------------------
+  // Every record of the directed file in its own MODE and CHICKEN, each line
+  // fetched back at all 64 offsets until answered fresh.
+  task automatic test_directed();
+    ild_line_file file;
+    line_t        lines[$];
+    int           placed[$];
+
+    bring_up();
+    init_arrays();
+    file = new("lines_directed.hex");
+    if (!load_lines("lines_directed.hex", file))
+      return;
+
+    for (int g = 0; g < file.num_groups(); g++) begin
+      file.get_group(g, lines);
+      if (free_lines('hFF) < lines.size()) begin
+        drain();
+        init_arrays();
+      end
+      send_group(lines, 'hFF, 0, 0, placed);
+      wait_fill_idle();
+      foreach (placed[i])
+        fetch_every_offset(placed[i], cycle + 30);
+      while (fetch_drv.pending() > 256)
+        step();
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: random
+  // ---------------------------------------------------------------------------
+  function automatic void random_register_traffic();
+    int kind;
+    int addr;
+    repeat ($urandom_range(3, 1)) begin
+      kind = $urandom_range(7);
+      addr = $urandom_range(15);
+      case (kind)
+        0:       write_register(REG_MODE, $urandom_range(3));
+        1:       write_register(REG_CHICKEN, $urandom_range(7));
+        2:       read_register(addr, needs_quiet(addr));
+        3:       send_packet(OP_RESERVED, addr, $urandom, 0, needs_quiet(addr));
+        4:       send_packet(OP_WRITE, addr | 4, $urandom);
+        5:       read_register(REG_PARERR, 1);
+        6:       write_register(REG_PARERR, $urandom_range(1), 1);
+        default: read_register(REG_STATUS);
+      endcase
+    end
+  endfunction
+
+  // Both windows of every line are checked once the line is written
+  function automatic void check_lines(int placed[$]);
+    fetch_req_t req;
+    foreach (placed[i])
+      for (int half = 0; half < 2; half++) begin
+        req.set        = placed[i] / NUM_WAYS;
+        req.way        = placed[i] % NUM_WAYS;
+        req.offset     = 32 * half + $urandom_range(31);
+        req.earliest   = cycle + 2 * fill_drv.pending() + 40;
+        req.must_check = 1;
+        check_queue.push_back(req);
+      end
+  endfunction
+
+  // Every group of the file in a random order, mixed with built groups
+  task automatic test_random();
+    ild_line_file file;
+    line_t        lines[$];
+    int           placed[$];
+    int           order[$];
+    int           swap;
+    int           other;
+
+    bring_up();
+    init_arrays();
+    file = new("lines.hex");
+    if (!load_lines("lines.hex", file))
+      return;
+
+    for (int g = 0; g < file.num_groups(); g++)
+      order.push_back(g);
+    for (int g = order.size() - 1; g > 0; g--) begin
+      other        = $urandom_range(g);
+      swap         = order[g];
+      order[g]     = order[other];
+      order[other] = swap;
+    end
+    if (random_groups < order.size())
+      order = order[0:random_groups-1];
+
+    policy      = FETCH_RANDOM;
+    policy_rate = 100;
+    foreach (order[i]) begin
+      file.get_group(order[i], lines);
+
+      // Lines filled before an init are cleared, so their checks go first
+      if ($urandom_range(49) == 0 || free_lines('hFF) < lines.size() + 8) begin
+        while (check_queue.size() != 0)
+          step();
+        send_init();
+      end
+      if ($urandom_range(3) == 0)
+        random_register_traffic();
+      send_group(lines, 'hFF, 3, $urandom_range(3) == 0, placed);
+      check_lines(placed);
+
+      // A group of known instructions after every other file group
+      if ($urandom_range(1) == 0) begin
+        builder.build_group($urandom_range(2), $urandom_range(3) == 0, $urandom_range(4, 1),
+                            $urandom_range(3) == 0 ? $urandom_range(63) : 0, lines);
+        if (free_lines('hFF) < lines.size() + 8) begin
+          while (check_queue.size() != 0)
+            step();
+          send_init();
+        end
+        send_group(lines, 'hFF, 3, $urandom_range(3) == 0, placed);
+        check_lines(placed);
+      end
+
+      // Idle stretches on the fill channel
+      if ($urandom_range(9) == 0) begin
+        wait_fill_idle();
+        run_cycles($urandom_range(30, 1));
+      end
+      while (fill_drv.pending() > 6)
+        step();
+    end
+    while (check_queue.size() != 0)
+      step();
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: config
+  // ---------------------------------------------------------------------------
+  task automatic test_config();
+    int    placed[$];
+    int    held_line;
+    int    set;
+    int    way;
+    int    cleared_lines[$];
+    string forced[$];
+    line_t lines[$];
+
+    bring_up();
+
+    // Reset values, then writes and read-back, back to back
+    read_register(REG_MODE);
+    read_register(REG_CHICKEN);
+    read_register(REG_STATUS);
+    read_register(REG_PARERR, 1);
+    for (int value = 0; value < 4; value++) begin
+      write_register(REG_MODE, value);
+      read_register(REG_MODE);
+    end
+    for (int value = 0; value < 8; value++) begin
+      write_register(REG_CHICKEN, value);
+      read_register(REG_CHICKEN);
+    end
+    write_register(REG_STATUS, $urandom_range(65535));
+    read_register(REG_STATUS);
+    write_register(REG_PARERR, 1, 1);
+    write_register(REG_PARERR, 0, 1);
+    read_register(REG_PARERR, 1);
+
+    // Reserved OP at every address and unused addresses change nothing
+    for (int addr = 0; addr < 16; addr++)
+      send_packet(OP_RESERVED, addr, $urandom, 0, needs_quiet(addr));
+    for (int addr = 4; addr < 16; addr++) begin
+      send_packet(OP_WRITE, addr, $urandom);
+      read_register(addr);
+    end
+    read_register(REG_MODE);
+    read_register(REG_CHICKEN);
+    read_register(REG_STATUS);
+    drain();
+
+    // First init, fetched every cycle: MARKS_VALID is still clear
+    write_register(REG_MODE, 2);
+    write_register(REG_CHICKEN, 0);
+    policy = FETCH_RANDOM;
+    policy_rate = 100;
+    send_init();
+    read_register(REG_STATUS);
+    wait_fill_idle();
+    run_cycles(20);
+    drain();
+
+    // Lines before an init are cleared by it. The line right behind the
+    // packet is held through the init and keeps its marks.
+    cleared_lines.delete();
+    for (int i = 0; i < 6; i++) begin
+      void'(allocate_line('hFF, set, way));
+      send_built_line(2, 0, set, way, forced);
+      cleared_lines.push_back(set * NUM_WAYS + way);
+    end
+    hammer_targets.delete();
+    foreach (cleared_lines[i])
+      hammer(cleared_lines[i], -1);
+    send_init();
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced);
+    held_line = set * NUM_WAYS + way;
+    hammer(held_line, -1);
+    policy = FETCH_HAMMER;
+    wait_fill_idle();
+    run_cycles(60);
+    policy = FETCH_NONE;
+    if (beats_behind_init != 1)
+      bench_error("config: the beat behind the init packet was not accepted in the next cycle");
+    foreach (cleared_lines[i])
+      fetch_line(cleared_lines[i], '{0, 7, 32, 50});
+    fetch_line(held_line, '{0, 7, 32, 50});
+    drain();
+
+    // A packet right behind an init is answered after it
+    send_init();
+    read_register(REG_STATUS);
+    write_register(REG_MODE, 1);
+    read_register(REG_MODE);
+    drain();
+
+    // MODE and NO_VEX change between lines sent back to back
+    placed_lines.delete();
+    forced.delete();
+    void'(allocate_line('hFF, set, way));
+    send_built_line(1, 0, set, way, forced);
+    forced = '{"48 89 E5"};
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced);
+    forced = '{"48", "89 E5"};
+    void'(allocate_line('hFF, set, way));
+    send_built_line(1, 0, set, way, forced);
+    forced = '{"C5 E8"};
+    void'(allocate_line('hFF, set, way));
+    send_built_line(1, 1, set, way, forced);
+    forced = '{"C5 F8 77"};
+    void'(allocate_line('hFF, set, way));
+    send_built_line(1, 0, set, way, forced);
+    forced = '{"48 89 E5"};
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced);
+    wait_fill_idle();
+    run_cycles(30);
+    foreach (placed_lines[i])
+      fetch_every_offset(placed_lines[i]);
+    drain();
+
+    // A packet right behind a beat 1 with fill_seq: that line is decoded as
+    // the last of its group, and the next one starts at its own entry
+    placed_lines.delete();
+    builder.build_group(2, 0, 1, 0, lines);
+    lines[0].seq = 1;
+    configure_for(lines[0], 0);
+    void'(allocate_line('hFF, set, way));
+    queue_line(lines[0], set, way, 0, 0);
+    read_register(REG_MODE);
+    builder.build_group(2, 0, 1, 5, lines);
+    void'(allocate_line('hFF, set, way));
+    queue_line(lines[0], set, way, 0, 0);
+    wait_fill_idle();
+    run_cycles(30);
+    foreach (placed_lines[i])
+      fetch_every_offset(placed_lines[i]);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: stale
+  // ---------------------------------------------------------------------------
+  task automatic test_stale();
+    string  forced[$];
+    int     line_id;
+    int     set;
+    int     way;
+    int     count;
+    int     way3_lines[$];
+    int     other_lines[$];
+    int     blocked[$];
+    int     way6_lines[$];
+    line_t  lines[$];
+    longint start;
+    longint accepted_before;
+    int     lines_sent;
+    int     stale_seen;
+    int     fresh_seen;
+    real    figure;
+
+    bring_up();
+    init_arrays();
+
+    // Refetch right after a demand fill, one request every cycle, so that
+    // some request is registered while its beat is written
+    for (int trial = 0; trial < 6; trial++) begin
+      set     = 9 + trial;
+      line_id = set * NUM_WAYS + 2;
+      hammer_targets.delete();
+      hammer(line_id, 40);
+      hammer(line_id, 8);
+      builder.build_group(2, 0, 1, 0, lines);
+      configure_for(lines[0], 0);
+      queue_line(lines[0], set, 2, 0, trial % 3);
+      policy     = FETCH_HAMMER;
+      stale_seen = 0;
+      fresh_seen = 0;
+      repeat (40) begin
+        step();
+        if (sb.last_answer_cycle == cycle && sb.last_answer.set == set) begin
+          if (sb.last_answer_stale)
+            stale_seen++;
+          else
+            fresh_seen++;
+        end
+      end
+      drain();
+      if (stale_seen == 0 || fresh_seen == 0)
+        bench_error($sformatf("stale: refetch of line (%0d,2) gave %0d stale and %0d fresh answers",
+                              set, stale_seen, fresh_seen));
+    end
+
+    // One way fetched every cycle while the other ways fill at full rate
+    way3_lines.delete();
+    for (int i = 0; i < 16; i++) begin
+      void'(allocate_line('h08, set, way));
+      send_built_line(2, 0, set, way, forced);
+      way3_lines.push_back(set * NUM_WAYS + way);
+    end
+    drain();
+    hammer_targets.delete();
+    foreach (way3_lines[i])
+      hammer(way3_lines[i], -1);
+    policy = FETCH_HAMMER;
+    run_cycles(10);
+    first_beat_cycle = -1;
+    beats_accepted   = 0;
+    lines_sent       = 0;
+    other_lines.delete();
+    while (lines_sent < 200) begin
+      count = $urandom_range(4, 1);
+      builder.build_group(2, 0, count, 0, lines);
+      foreach (lines[k]) begin
+        void'(allocate_line('hF7, set, way));
+        queue_line(lines[k], set, way, 0, 0);
+        other_lines.push_back(set * NUM_WAYS + way);
+      end
+      lines_sent += count;
+      while (fill_drv.pending() > 8)
+        step();
+    end
+    wait_fill_idle();
+    figure = real'(last_beat_cycle - first_beat_cycle + 1) / real'(lines_sent);
+    $display("stale: fill_cycles_per_line %0.3f with way 3 fetched every cycle", figure);
+    if (figure > GOAL_FILL_CYCLES_PER_LINE)
+      bench_error($sformatf("stale: fill_cycles_per_line %0.3f with way 3 fetched every cycle", figure));
+    run_cycles(30);
+    drain();
+    foreach (other_lines[i])
+      fetch_line(other_lines[i], '{$urandom_range(31), 32 + $urandom_range(31)});
+    drain();
+
+    // A stale fetch replayed every cycle is answered fresh once its line is
+    // written. Odd trials send a line with fill_seq, which waits for its
+    // successor.
+    for (int trial = 0; trial < 4; trial++) begin
+      builder.build_group(2, 0, (trial % 2 == 1) ? 2 : 1, 0, lines);
+      configure_for(lines[0], 0);
+      void'(allocate_line('h20, set, way));
+      line_id = set * NUM_WAYS + way;
+      queue_line(lines[0], set, way, 0, 0);
+      hammer_targets.delete();
+      hammer(line_id, trial * 16);
+      policy = FETCH_HAMMER;
+      start  = cycle;
+      fresh_seen = 0;
+      if (trial % 2 == 1) begin
+        // The successor arrives 20 cycles later
+        run_cycles(20);
+        if (sb.last_answer_stale !== 1'b1)
+          bench_error("stale: a line with fill_seq was answered fresh before its successor arrived");
+        void'(allocate_line('h20, set, way));
+        queue_line(lines[1], set, way, 0, 0);
+      end
+      while (fresh_seen == 0 && cycle < start + 200) begin
+        step();
+        if (sb.last_answer_cycle == cycle && !sb.last_answer_stale &&
+            sb.last_answer.set * NUM_WAYS + sb.last_answer.way == line_id)
+          fresh_seen = 1;
+      end
+      if (fresh_seen == 0)
+        bench_error($sformatf("stale: line (%0d,%0d) fetched every cycle never answered fresh",
+                              line_id / NUM_WAYS, line_id % NUM_WAYS));
+      else
+        $display("stale: replayed fetch answered fresh %0d cycles after the line was queued", cycle - start);
+      drain();
+    end
+
+    // Beats for a way read every cycle wait in the buffer and hold their
+    // credits: exactly eight are accepted, and none is lost.
+    blocked.delete();
+    way6_lines.delete();
+    for (int i = 0; i < 8; i++) begin
+      void'(allocate_line('h40, set, way));
+      send_built_line(2, 0, set, way, forced);
+      way6_lines.push_back(set * NUM_WAYS + way);
+    end
+    drain();
+    hammer_targets.delete();
+    foreach (way6_lines[i])
+      hammer(way6_lines[i], -1);
+    policy = FETCH_HAMMER;
+    run_cycles(10);
+    accepted_before = beats_accepted;
+    for (int i = 0; i < 8; i++) begin
+      void'(allocate_line('h40, set, way));
+      send_built_line(2, 0, set, way, forced);
+      blocked.push_back(set * NUM_WAYS + way);
+    end
+    run_cycles(80);
+    if (beats_accepted - accepted_before != 8)
+      bench_error($sformatf("stale: %0d beats accepted for a way read every cycle, credits allow 8",
+                            beats_accepted - accepted_before));
+    policy = FETCH_NONE;
+    wait_fill_idle();
+    drain();
+
+    // With part of the buffer blocked, beats for other ways still pass
+    hammer_targets.delete();
+    foreach (way6_lines[i])
+      hammer(way6_lines[i], -1);
+    policy = FETCH_HAMMER;
+    run_cycles(10);
+    for (int i = 0; i < 2; i++) begin
+      void'(allocate_line('h40, set, way));
+      send_built_line(2, 0, set, way, forced);
+      blocked.push_back(set * NUM_WAYS + way);
+    end
+    other_lines.delete();
+    for (int i = 0; i < 6; i++) begin
+      void'(allocate_line('h02, set, way));
+      send_built_line(2, 0, set, way, forced);
+      other_lines.push_back(set * NUM_WAYS + way);
+    end
+    start = cycle;
+    while (!fill_drv.idle() && cycle < start + 200)
+      step();
+    if (!fill_drv.idle())
+      bench_error("stale: lines for way 1 did not pass beats blocked in way 6");
+    foreach (other_lines[i])
+      fetch_line(other_lines[i], '{3, 35}, cycle + 40);
+    while (!fetch_drv.idle() && cycle < start + 600)
+      step();
+    policy = FETCH_NONE;
+    drain();
+    foreach (blocked[i])
+      fetch_line(blocked[i], '{0, 17, 32, 63});
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: reset
+  // ---------------------------------------------------------------------------
+  task automatic test_reset();
+    string  forced[$];
+    line_t  lines[$];
+    int     placed[$];
+    int     before_line;
+    int     first_line;
+    int     held_line;
+    int     set;
+    int     way;
+    longint rise_cycle;
+
+    bring_up();
+    init_arrays();
+
+    // Traffic on every port when the reset comes
+    policy      = FETCH_RANDOM;
+    policy_rate = 100;
+    for (int i = 0; i < 12; i++) begin
+      builder.build_group($urandom_range(2), 0, $urandom_range(3, 1), 0, lines);
+      send_group(lines, 'hFF, 1, 0, placed);
+    end
+    write_register(REG_MODE, 1);
+    write_register(REG_CHICKEN, 5);
+    read_register(REG_STATUS);
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced);
+    before_line = set * NUM_WAYS + way;
+    while (fill_drv.pending() != 0)
+      step();
+
+    // The last line was accepted in the last two cycles
+    apply_reset(4);
+
+    // In the first cycle out of reset: beat 0 of a line and a fetch of the
+    // line accepted before the reset, which is answered stale
+    rise_cycle = cycle + 1;
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced);
+    first_line = set * NUM_WAYS + way;
+    policy = FETCH_NONE;
+    fetch_line(before_line, '{5}, rise_cycle + 3);
+    wait_active();
+    if (fill_valid !== 1'b1)
+      bench_error("bench: no transfer presented in the first cycle out of reset");
+    read_register(REG_MODE);
+    read_register(REG_CHICKEN);
+    read_register(REG_STATUS);
+    read_register(REG_PARERR, 1);
+    fetch_line(first_line, '{0, 40}, cycle + 20);
+    drain();
+
+    // The line taken in the first cycle is written before the init clears it
+    init_arrays();
+    fetch_line(before_line, '{0, 33});
+    fetch_line(first_line, '{1, 40});
+    drain();
+
+    // Reset during an array init: no response, MARKS_VALID stays clear
+    policy = FETCH_RANDOM;
+    send_init();
+    run_cycles(60);
+    apply_reset(3);
+    policy = FETCH_NONE;
+
+    // A packet and a fetch in the first cycle
+    rise_cycle = cycle + 1;
+    read_register(REG_MODE);
+    fetch_drv.push(3, 3, 3, rise_cycle + 3);
+    wait_active();
+    if (fill_valid !== 1'b1 || fetch_valid !== 1'b1)
+      bench_error("bench: packet and fetch not presented in the first cycle out of reset");
+    read_register(REG_STATUS);
+    drain();
+
+    // Reset with the block idle, then an init in the first cycle and a line
+    // held behind it
+    apply_reset(3);
+    rise_cycle = cycle + 1;
+    send_init();
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced);
+    held_line = set * NUM_WAYS + way;
+    fetch_drv.push(held_line / NUM_WAYS, held_line % NUM_WAYS, 9, rise_cycle + 3);
+    beats_behind_init = 0;
+    wait_active();
+    drain();
+    if (beats_behind_init != 1)
+      bench_error("reset: the beat behind the init packet was not accepted in the next cycle");
+    fetch_line(held_line, '{0, 9, 32, 41});
+    read_register(REG_STATUS);
+    drain();
+
+    // One-cycle pulses in mid-traffic at different phases, each followed by
+    // an init and checked traffic
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      policy      = FETCH_RANDOM;
+      policy_rate = 100;
+      for (int i = 0; i < 4; i++) begin
+        builder.build_group($urandom_range(2), 0, $urandom_range(3, 1), 0, lines);
+        send_group(lines, 'hFF, 1, 0, placed);
+      end
+      read_register(REG_CHICKEN);
+      run_cycles(6 + 5 * pulse);
+      apply_reset(1);
+      wait_active();
+      init_arrays();
+      placed_lines.delete();
+      for (int i = 0; i < 3; i++) begin
+        builder.build_group($urandom_range(2), 0, $urandom_range(3, 1), 0, lines);
+        send_group(lines, 'hFF, 1, 0, placed);
+      end
+      wait_fill_idle();
+      run_cycles(30);
+      foreach (placed_lines[i])
+        fetch_line(placed_lines[i], '{$urandom_range(31), 32 + $urandom_range(31)});
+      drain();
+    end
+
+    // A reset pulse of one cycle with the block idle
+    apply_reset(1);
+    wait_active();
+    read_register(REG_STATUS);
+    fetch_line(held_line, '{9});
+    init_arrays();
+    fetch_line(held_line, '{9, 41});
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: parity
+  // ---------------------------------------------------------------------------
+  task automatic test_parity();
+    line_t  lines[$];
+    int     placed[$];
+    int     injected[$];
+    int     clean[$];
+    int     offsets[$];
+
+    bring_up();
+    init_arrays();
+
+    // PARERR starts clear
+    read_register(REG_PARERR, 1);
+    drain();
+
+    for (int i = 0; i < 12; i++) begin
+      builder.build_group(i % 3, 0, 1 + i % 2, 0, lines);
+      send_group(lines, 'hFF, 0, i % 2 == 1, placed);
+      foreach (placed[k])
+        if (i % 2 == 1)
+          injected.push_back(placed[k]);
+        else
+          clean.push_back(placed[k]);
+    end
+    send_packet(OP_WRITE, REG_CHICKEN, 0);
+    wait_fill_idle();
+    run_cycles(40);
+    drain();
+
+    // First error in beat 1 of an injected line, then others
+    fetch_line(clean[0], '{40});
+    fetch_line(injected[0], '{40});
+    fetch_line(injected[1], '{3});
+    fetch_line(clean[1], '{3});
+    drain();
+    read_register(REG_PARERR, 1);
+    write_register(REG_PARERR, 0, 1);
+    read_register(REG_PARERR, 1);
+
+    // Clear with no fetch in flight, then a new first error in beat 0
+    write_register(REG_PARERR, 1, 1);
+    read_register(REG_PARERR, 1);
+    drain();
+    fetch_line(injected[2], '{20});
+    fetch_line(injected[0], '{63});
+    drain();
+    read_register(REG_PARERR, 1);
+    drain();
+
+    // Every window reports parity errors exactly where injection applied
+    offsets = '{0, 5, 16, 31, 32, 40, 48, 63};
+    foreach (injected[i])
+      fetch_line(injected[i], offsets);
+    foreach (clean[i])
+      fetch_line(clean[i], offsets);
+    drain();
+    read_register(REG_PARERR, 1);
+    write_register(REG_PARERR, 1, 1);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    string stepping;
+
+    period_ns     = 1.25;
+    test_name     = "workload";
+    cases_dir     = "tests/cases";
+    seed          = 1;
+    random_groups = 100000;
+    stepping      = "a";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("groups=%d", random_groups));
+    void'($value$plusargs("stepping=%s", stepping));
+    verbose    = $test$plusargs("verbose");
+    stepping_b = (stepping == "b" || stepping == "B");
+    void'($urandom(seed));
+    $display("bench: test %s, seed %0d, stepping %s, period %0.3f ns%s", test_name, seed,
+             stepping_b ? "B" : "A", period_ns,
+             $test$plusargs("array_or_writes") ? ", arrays OR their writes" : "");
+
+    sb        = new(stepping_b, $test$plusargs("array_or_writes"));
+    fill_drv  = new();
+    fetch_drv = new();
+    builder   = new();
+    builder.allow_overflow = !stepping_b;
+    foreach (line_used[s, w])
+      line_used[s][w] = 0;
+    foreach (way_last_accept[w])
+      way_last_accept[w] = -1000;
+
+    clk          = 1'b0;
+    rst_n        = 1'b0;
+    fill_valid   = 1'b0;
+    fill_cfg     = 1'b0;
+    fill_beat    = 1'b0;
+    fill_seq     = 1'b0;
+    fill_set     = '0;
+    fill_way     = '0;
+    fill_entry   = '0;
+    fill_data    = '0;
+    fetch_valid  = 1'b0;
+    fetch_set    = '0;
+    fetch_way    = '0;
+    fetch_offset = '0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(period_ns * real'(MAX_CYCLES + 1000));
+        $display("BENCH FAIL: watchdog at %0t", $realtime);
+        $finish;
+      end
+    join_none
+
+    sb.reset_asserted(0);
+    case (test_name)
+      "workload": test_workload();
+      "directed": test_directed();
+      "random":   test_random();
+      "config":   test_config();
+      "stale":    test_stale();
+      "reset":    test_reset();
+      "parity":   test_parity();
+      default:    bench_error({"unknown test ", test_name});
+    endcase
+    finish_bench();
+  end
+
+endmodule
