@@ -19,23 +19,62 @@
     "rtl/sandnes_ild.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sandnes_ild_tb",
-    "files": ["tb/ild_tb_pkg.sv", "tb/ild_tb_scoreboard.sv", "tb/ild_tb_drivers.sv", "tb/sandnes_ild_tb.sv"],
+    "files": [
+      "tb/ild_tb_pkg.sv",
+      "tb/ild_tb_scoreboard.sv",
+      "tb/ild_tb_drivers.sv",
+      "tb/sandnes_ild_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=directed", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=config", "+test=stale", "+test=reset", "+test=parity"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=sweep",
+      "+test=config",
+      "+test=stale",
+      "+test=reset",
+      "+test=parity"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ild_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/sandnes_ild.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sandnes_ild.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,6 +50,7 @@
       "+test=directed +stepping=b",
       "+test=random +seed=1 +stepping=b",
       "+test=random +seed=2 +stepping=b",
+      "+test=sweep +stepping=b",
       "+test=config +stepping=b",
       "+test=stale +stepping=b",
       "+test=reset +stepping=b",

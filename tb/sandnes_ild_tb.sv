@@ -813,6 +813,43 @@ module sandnes_ild_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: sweep
+  // ---------------------------------------------------------------------------
+  // Every record of the offset sweep in file order, back to back, with both
+  // windows of every line checked once it is written.
+  task automatic test_sweep();
+    ild_line_file file;
+    line_t        lines[$];
+    int           placed[$];
+
+    bring_up();
+    init_arrays();
+    file = new("lines_sweep.hex");
+    if (!load_lines("lines_sweep.hex", file))
+      return;
+
+    policy      = FETCH_RANDOM;
+    policy_rate = 100;
+    for (int g = 0; g < file.num_groups(); g++) begin
+      file.get_group(g, lines);
+
+      // Lines filled before an init are cleared, so their checks go first
+      if (free_lines('hFF) < lines.size() + 8) begin
+        while (check_queue.size() != 0)
+          step();
+        send_init();
+      end
+      send_group(lines, 'hFF, 0, 0, placed);
+      check_lines(placed);
+      while (fill_drv.pending() > 6)
+        step();
+    end
+    while (check_queue.size() != 0)
+      step();
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: config
   // ---------------------------------------------------------------------------
   task automatic test_config();
@@ -1398,6 +1435,7 @@ module sandnes_ild_tb;
       "workload": test_workload();
       "directed": test_directed();
       "random":   test_random();
+      "sweep":    test_sweep();
       "config":   test_config();
       "stale":    test_stale();
       "reset":    test_reset();
