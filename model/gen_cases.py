@@ -975,17 +975,684 @@ def directed_groups(rng):
 
 
 # =============================================================================
+# Offset sweep
+# =============================================================================
+
+SWEEP_NAME        = "lines_sweep.hex"
+SWEEP_LINE_LIMIT  = 6000
+SWEEP_LIMIT_BYTES = 2 << 20
+SWEEP_SPLITS      = 5
+TEMPLATE_SHARE    = 0.4
+OVERFLOW          = 0
+
+
+class Piece:
+    """Bytes laid down as one unit and the chain starts inside them."""
+
+    def __init__(self, data, starts, template=None):
+        self.data = list(data)
+        self.starts = starts
+        self.template = template
+
+
+class Template:
+    """One instruction with its length and prefix count typed from the rules.
+
+    A length of OVERFLOW stands for len code 0.
+    """
+
+    def __init__(self, mode, text, length, npfx, no_vex=False):
+        self.mode = mode
+        self.text = text
+        self.data = list(bytes.fromhex(text))
+        self.length = length
+        self.npfx = npfx
+        self.no_vex = no_vex
+
+    @property
+    def overflow(self):
+        return self.length == OVERFLOW
+
+    @property
+    def code(self):
+        return 0 if self.overflow else min(self.length, model.MAX_LENGTH)
+
+    def piece(self):
+        # The chain steps 16 bytes over an overflow, so NOPs fill the rest of
+        # the step. Past 15 bytes it steps 15 and lands on the NOP that ends
+        # every such template.
+        if self.overflow:
+            return Piece(self.data + [NOP] * (16 - len(self.data)), [0], self)
+        if self.length > model.MAX_LENGTH:
+            return Piece(self.data, [0, model.MAX_LENGTH], self)
+        return Piece(self.data, [0], self)
+
+    def check(self):
+        decoded = model.decode_length(self.data + [0x00] * 16, 0, self.mode, self.no_vex)
+        if ((decoded.code, decoded.npfx, decoded.far) != (self.code, self.npfx, False)
+                or not (self.overflow or decoded.length == self.length == len(self.data))
+                or len(self.data) > 16
+                or self.length > model.MAX_LENGTH and self.data[15] != NOP):
+            raise AssertionError("template {}: model code {} npfx {}, typed {} npfx {}".format(
+                self, decoded.code, decoded.npfx, self.length, self.npfx))
+
+    def decision_bytes(self):
+        """Bytes up to the last one that the length depends on."""
+        decoded = model.decode_length(self.data, 0, self.mode, self.no_vex)
+        if decoded.overflow:
+            return decoded.npfx + 1
+        return (decoded.npfx + decoded.escapes + 1 + int(decoded.modrm)
+                + int(decoded.sib))
+
+    def __repr__(self):
+        return "{} {}{}".format(MODE_NAMES[self.mode], self.text,
+                                " NO_VEX" if self.no_vex else "")
+
+
+SWEEP_TEMPLATES = [
+    # Legacy prefixes and moffs
+    Template(MODE_64, "64 65 67 a3 78 56 34 12",                         8, 3),
+    Template(MODE_64, "26 36 64 66 c7 44 24 08 34 12",                  10, 4),
+    Template(MODE_64, "48 a1 88 77 66 55 44 33 22 11",                  10, 1),
+
+    # Overflow
+    Template(MODE_64, "66 66 66 66 66 2e 0f 1f 84 00 00 00 00 00", OVERFLOW, 4),
+    Template(MODE_64, "48 66 89 c0",                              OVERFLOW, 1),
+    Template(MODE_64, "f0 2e 48 4c 01 00",                        OVERFLOW, 3),
+    Template(MODE_64, "f3 f3 f3 f3 48 48 a5",                     OVERFLOW, 5),
+
+    # Longer than 15 bytes
+    Template(MODE_64, "66 67 f0 2e 48 81 84 25 00 01 00 00 78 56 34 90", 16, 5),
+
+    # REX after zero to four prefixes
+    Template(MODE_64, "48 b8 88 77 66 55 44 33 22 11",                  10, 1),
+    Template(MODE_64, "41 bf 78 56 34 12",                               6, 1),
+    Template(MODE_64, "66 48 c7 00 78 56 34 12",                         8, 2),
+    Template(MODE_64, "f0 2e 65 3e 4c 0f b1 0c 24",                      9, 5),
+    Template(MODE_64, "26 2e 36 48 b8 88 77 66 55 44 33 22 11",         13, 4),
+
+    # VEX and EVEX
+    Template(MODE_64, "c5 f8 77",                                        3, 2),
+    Template(MODE_64, "2e 3e c5 7d 6f 05 78 56 34 12",                  10, 4),
+    Template(MODE_64, "f2 2e 67 c5 fa 6f 04 24",                         8, 5),
+    Template(MODE_64, "2e 3e 64 65 c5 f9 73 d0 04",                      9, 6),
+    Template(MODE_64, "c4 e1 7c 77",                                     4, 3),
+    Template(MODE_64, "f2 2e 67 c4 e1 f9 6f 44 24 10",                  10, 6),
+    Template(MODE_64, "c4 e2 79 18 05 78 56 34 12",                      9, 3),
+    Template(MODE_64, "26 2e 36 3e c4 63 79 0f c1 08",                  10, 7),
+    Template(MODE_64, "67 c4 f3 79 73 c0",                               6, 4),
+    Template(MODE_64, "f3 2e 67 62 f1 7c 48 10 44 24 01",               11, 7),
+    Template(MODE_64, "62 f2 7d 48 58 84 24 00 01 00 00",               11, 4),
+    Template(MODE_64, "67 62 f3 7d 48 03 04 24 05",                      9, 5),
+    Template(MODE_64, "66 67 62 f5 7c 48 73 04 24",                      9, 6),
+    Template(MODE_64, "f0 f2 2e 67 62 f1 7c 48 10 84 24 00 01 00 00",   15, 8),
+    Template(MODE_64, "f2 f3 2e 3e 62 f3 7d 48 03 84 24 00 01 00 00 90", 16, 8),
+    Template(MODE_64, "48 c5 ed",                                        3, 1),
+
+    # Escapes and relative branches
+    Template(MODE_64, "0f 05",                                           2, 0),
+    Template(MODE_64, "0f ba e0 05",                                     4, 0),
+    Template(MODE_64, "66 0f 84 78 56 34 12",                            7, 1),
+    Template(MODE_64, "66 e8 78 56 34 12",                               6, 1),
+    Template(MODE_64, "0f 38 00 44 24 08",                               6, 0),
+    Template(MODE_64, "66 0f 3a 16 84 24 00 01 00 00 01",               11, 1),
+
+    # ModRM, SIB and displacement
+    Template(MODE_64, "8b 04 25 78 56 34 12",                            7, 0),
+    Template(MODE_64, "8b 44 25 08",                                     4, 0),
+    Template(MODE_64, "8b 85 00 ff ff ff",                               6, 0),
+    Template(MODE_64, "48 83 c4 08",                                     4, 1),
+
+    # F6 and F7 by ModRM.reg
+    Template(MODE_64, "f6 c1 01",                                        3, 0),
+    Template(MODE_64, "f7 4d f8 78 56 34 12",                            7, 0),
+    Template(MODE_64, "f6 5d f8",                                        3, 0),
+    Template(MODE_64, "48 f7 6d f8",                                     4, 1),
+
+    # Immediates of fixed size
+    Template(MODE_64, "c8 10 00 00",                                     4, 0),
+    Template(MODE_64, "c2 08 00",                                        3, 0),
+
+    # VEX leads as opcodes, 64-bit mode
+    Template(MODE_64, "c5 05 78 56 34 12",                               6, 0, True),
+    Template(MODE_64, "62",                                              1, 0, True),
+    Template(MODE_64, "c4 44 24 08",                                     4, 0, True),
+
+    # 32-bit mode: 66 and 67 at every position
+    Template(MODE_32, "66 67 c7 46 08 34 12",                            7, 2),
+    Template(MODE_32, "67 66 81 86 34 12 78 56",                         8, 2),
+    Template(MODE_32, "2e 3e 66 67 c7 06 34 12 78 56",                  10, 4),
+    Template(MODE_32, "f0 64 67 66 81 04 34 12",                         8, 4),
+    Template(MODE_32, "2e 3e 26 36 64 8b c0",                     OVERFLOW, 4),
+    Template(MODE_32, "48",                                              1, 0),
+
+    # 32-bit mode: VEX or LES, LDS and BOUND
+    Template(MODE_32, "c5 05 78 56 34 12",                               6, 0),
+    Template(MODE_32, "c4 e3 79 0f c1 08",                               6, 3),
+    Template(MODE_32, "c4 46 08",                                        3, 0),
+    Template(MODE_32, "62 f1 7c 48 10 44 24 01",                         8, 4),
+    Template(MODE_32, "62 44 24 08",                                     4, 0),
+    Template(MODE_32, "67 c5 f8 10 46 08",                               6, 3),
+    Template(MODE_32, "c5 f8",                                           2, 0, True),
+
+    # 32-bit mode: operand and address size
+    Template(MODE_32, "66 0f 85 34 12",                                  5, 1),
+    Template(MODE_32, "66 e8 34 12",                                     4, 1),
+    Template(MODE_32, "9a 78 56 34 12 08 00",                            7, 0),
+    Template(MODE_32, "67 a1 34 12",                                     4, 1),
+
+    # 16-bit mode: prefixes
+    Template(MODE_16, "66 67 c7 44 24 08 78 56 34 12",                  10, 2),
+    Template(MODE_16, "26 3e 67 66 81 04 24 78 56 34 12",               11, 4),
+    Template(MODE_16, "26 66 67 f2 65 8b 04",                     OVERFLOW, 4),
+    Template(MODE_16, "66 40",                                           2, 1),
+
+    # 16-bit mode: VEX or LES and BOUND
+    Template(MODE_16, "c5 f9 6f 46 08",                                  5, 2),
+    Template(MODE_16, "c4 1e 00 10",                                     4, 0),
+    Template(MODE_16, "62 f2 7d 48 18 06 34 12",                         8, 4),
+    Template(MODE_16, "c4 e3 79 0f 86 34 12 04",                         8, 3),
+    Template(MODE_16, "62 46 08",                                        3, 0),
+    Template(MODE_16, "62 f1",                                           2, 0, True),
+
+    # 16-bit mode: operand and address size
+    Template(MODE_16, "e8 34 12",                                        3, 0),
+    Template(MODE_16, "66 0f 8f 78 56 34 12",                            7, 1),
+    Template(MODE_16, "ea 34 12 00 f0",                                  5, 0),
+    Template(MODE_16, "67 a3 78 56 34 12",                               6, 1),
+    Template(MODE_16, "f7 05 34 12",                                     4, 0),
+]
+
+SWEEP_BLOCKS = [(MODE_64, False), (MODE_64, True), (MODE_32, False), (MODE_32, True),
+                (MODE_16, False), (MODE_16, True)]
+
+
+# =============================================================================
+# Length rules that the templates exercise
+# =============================================================================
+
+def modrm_form(decoded, data, mode):
+    at = decoded.npfx + decoded.escapes + 1
+    modrm = data[at]
+    mod = modrm >> 6
+    rm = modrm & 0x7
+    p67 = 0x67 in data[:decoded.legacy]
+    if address_bits(mode, p67) == 16:
+        if mod == 0 and rm == 6:
+            return "ModRM16 mod 0 rm 6"
+        return "ModRM16 mod {}".format(mod)
+    if mod == 3:
+        return "ModRM32 mod 3 rm {}".format(rm) if rm in (4, 5) else "ModRM32 mod 3"
+    if rm == 4:
+        base5 = " base 5" if data[at + 1] & 0x7 == 5 else ""
+        return "ModRM32 mod {} SIB{}".format(mod, base5)
+    if mod == 0 and rm == 5:
+        return "ModRM32 mod 0 rm 5"
+    return "ModRM32 mod {}".format(mod)
+
+
+def immediate_class(decoded, data, mode):
+    """Name of the immediate rule and whether its size follows the operand size."""
+    opcode = decoded.opcode
+    p66 = 0x66 in data[:decoded.legacy]
+    p67 = 0x67 in data[:decoded.legacy]
+    in64 = " in 64-bit mode" if mode == MODE_64 else ""
+    with66 = " with 66" if p66 and mode == MODE_64 else ""
+    if decoded.opmap == model.MAP_0F:
+        if opcode in model.MAP0F_IMMZ:
+            return "0F 8x{}{}".format(with66, in64), not in64
+        if opcode in model.MAP0F_IMM8:
+            return "0F imm8", False
+        return None, False
+    if decoded.opmap == model.MAP_0F3A:
+        return "0F3A imm8", False
+    if decoded.opmap != model.MAP_0:
+        return None, False
+    if opcode in (0xF6, 0xF7):
+        reg = data[decoded.npfx + 1] >> 3 & 0x7
+        return "F6/F7 reg {}/{}".format(reg & 6, reg | 1), opcode == 0xF7 and reg < 2
+    if opcode in (0xE8, 0xE9):
+        return "E8/E9{}{}".format(with66, in64), not in64
+    if opcode in model.MAP0_MOV_IMM:
+        return "B8-BF with REX.W" if decoded.rex_w else "B8-BF", True
+    if opcode in model.MAP0_MOFFS:
+        bits = address_bits(mode, p67)
+        return "A0-A3 {}-bit{}".format(bits, " with 67" if p67 else ""), False
+    if opcode in model.MAP0_FAR_PTR:
+        return "9A/EA", True
+    if opcode == 0xC8:
+        return "C8", False
+    if opcode in model.MAP0_IMM16:
+        return "imm16", False
+    if opcode in model.MAP0_IMMZ:
+        return "imm z", True
+    if opcode in model.MAP0_IMM8:
+        return "imm8", False
+    return None, False
+
+
+def template_decisions(template):
+    """Names of the length rules that one template exercises."""
+    data = template.data
+    mode = template.mode
+    decoded = model.decode_length(data, 0, mode, template.no_vex)
+    wide = "64-bit" if mode == MODE_64 else "16/32-bit"
+    names = set()
+
+    # Prefixes
+    legacy = data[:decoded.legacy]
+    names.update("prefix {:02x}".format(value) for value in legacy)
+    names.update("{:02x} at {}".format(value, index) for index, value in enumerate(legacy)
+                 if value in (0x66, 0x67))
+    names.add("legacy count {}".format(decoded.legacy))
+    if decoded.rex:
+        names.add("REX at {}".format(decoded.legacy))
+    if decoded.overflow:
+        if decoded.rex:
+            after = data[decoded.npfx]
+            names.add("overflow REX then {}".format(
+                "REX" if after in model.REX_BYTES else "prefix"))
+        else:
+            names.add("overflow fifth prefix")
+        return names
+    if decoded.rex:
+        names.add("REX.W" if decoded.rex_w else "REX without W")
+
+    # VEX and EVEX
+    lead = data[decoded.legacy + int(decoded.rex)]
+    if decoded.vex:
+        kind = {2: "VEX2", 3: "VEX3", 4: "EVEX"}[decoded.vex]
+        selector = data[decoded.legacy + 1]
+        names.add("{} at {}".format(kind, decoded.legacy))
+        names.add("{} {}".format(kind, wide))
+        if decoded.vex > 2:
+            field_value = selector & (0x1F if decoded.vex == 3 else 0x07)
+            listed = field_value in model.VEX_MAPS
+            names.add("{} map {}".format(kind, field_value if listed else "unlisted"))
+        if mode == MODE_64 and selector >> 6 != 3:
+            names.add("VEX byte 1 not 11 in 64-bit mode")
+        if decoded.opcode == 0x77 and decoded.opmap == model.MAP_0F:
+            names.add("VEX 77 without ModRM")
+    elif lead in model.VEX_SIZES:
+        if decoded.rex:
+            names.add("VEX lead after REX")
+        elif template.no_vex:
+            names.add("VEX lead with NO_VEX {}".format(wide))
+        else:
+            names.add("VEX lead as opcode, mod != 11")
+    if mode != MODE_64 and decoded.opmap == model.MAP_0 and 0x40 <= decoded.opcode <= 0x4F:
+        names.add("40-4F as opcode")
+
+    # Escapes, operand forms and immediates
+    if decoded.escapes:
+        names.add("escape " + decoded.opmap)
+    if decoded.opmap == model.MAP_0F and not decoded.modrm:
+        names.add("map 0F without ModRM")
+    if decoded.modrm:
+        names.add(modrm_form(decoded, data, mode))
+    immediate, sized = immediate_class(decoded, data, mode)
+    if immediate:
+        names.add(immediate)
+    if sized:
+        p66 = 0x66 in legacy
+        if decoded.rex_w:
+            names.add("operand size REX.W{}".format(" over 66" if p66 else ""))
+        else:
+            names.add("operand size {} {}".format(MODE_NAMES[mode], "66" if p66 else "default"))
+    if decoded.length > model.MAX_LENGTH:
+        names.add("length above 15")
+    if decoded.length == 1:
+        names.add("length 1")
+    names.add("npfx {}".format(decoded.npfx))
+    return names
+
+
+SWEEP_DECISIONS = (
+    ["prefix {:02x}".format(value) for value in sorted(model.LEGACY_PREFIXES)]
+    + ["{:02x} at {}".format(value, index) for value in (0x66, 0x67) for index in range(4)]
+    + ["legacy count {}".format(count) for count in range(5)]
+    + ["overflow fifth prefix", "overflow REX then prefix", "overflow REX then REX"]
+    + ["REX at {}".format(index) for index in range(5)]
+    + ["REX.W", "REX without W", "operand size REX.W over 66"]
+    + ["{} {}".format(kind, wide) for kind in ("VEX2", "VEX3", "EVEX")
+       for wide in ("64-bit", "16/32-bit")]
+    + ["{} map {}".format(kind, field_value) for kind in ("VEX3", "EVEX")
+       for field_value in (1, 2, 3, "unlisted")]
+    + ["VEX byte 1 not 11 in 64-bit mode", "VEX 77 without ModRM", "VEX lead after REX",
+       "VEX lead as opcode, mod != 11", "VEX lead with NO_VEX 64-bit",
+       "VEX lead with NO_VEX 16/32-bit", "40-4F as opcode"]
+    + ["escape 0F", "escape 0F38", "escape 0F3A", "map 0F without ModRM"]
+    + ["ModRM16 mod 0 rm 6"] + ["ModRM16 mod {}".format(mod) for mod in range(4)]
+    + ["ModRM32 mod {}".format(mod) for mod in range(4)]
+    + ["ModRM32 mod 0 rm 5", "ModRM32 mod 3 rm 4", "ModRM32 mod 3 rm 5"]
+    + ["ModRM32 mod {} SIB{}".format(mod, base) for mod in range(3) for base in ("", " base 5")]
+    + ["imm8", "imm16", "C8", "imm z", "B8-BF", "B8-BF with REX.W", "9A/EA", "0F imm8",
+       "0F3A imm8", "E8/E9", "E8/E9 with 66 in 64-bit mode", "0F 8x",
+       "0F 8x with 66 in 64-bit mode"]
+    + ["A0-A3 16-bit with 67", "A0-A3 32-bit with 67", "A0-A3 64-bit"]
+    + ["F6/F7 reg 0/1", "F6/F7 reg 2/3", "F6/F7 reg 4/5"]
+    + ["operand size 16-bit default", "operand size 16-bit 66", "operand size 32-bit 66",
+       "operand size 64-bit default", "operand size 64-bit 66", "operand size REX.W"]
+    + ["length 1", "length above 15"]
+    + ["npfx {}".format(count) for count in range(9)])
+
+
+# =============================================================================
+# Followers and table probes
+# =============================================================================
+
+SHORT_FILL = {1: [[0x50], [0x53], [0x55], [0x5B], [0x5D], [NOP]],
+              2: [[0x31, 0xC0], [0x85, 0xC0], [0x89, 0xC8], [0x01, 0xD0]],
+              3: [[0x83, 0xC0, 0x01], [0x83, 0xE8, 0x08], [0xC1, 0xE0, 0x02]]}
+
+
+def template_holds(template, no_vex):
+    decoded = model.decode_length(template.data, 0, template.mode, no_vex)
+    return (not decoded.far and decoded.code == template.code
+            and decoded.npfx == template.npfx)
+
+
+class SweepFollowers:
+    """Instructions that follow a template: common code and other templates."""
+
+    def __init__(self, rng, mode, no_vex, templates):
+        self.rng = rng
+        self.mode = mode
+        self.no_vex = no_vex
+        self.encoder = StreamEncoder(rng, mode)
+        self.templates = [template for template in templates
+                          if not template.overflow and template_holds(template, no_vex)]
+        self.turn = 0
+
+    def common(self):
+        while True:
+            encoded = self.encoder.instruction()
+            if encoded.overflow:
+                continue
+            decoded = model.decode_length(encoded.data, 0, self.mode, self.no_vex)
+            if not decoded.far and decoded.length == len(encoded.data):
+                return Piece(encoded.data, [0])
+
+    def next(self, room=None, templates=True):
+        """One follower of at most room bytes."""
+        tries = 12 if room is None or room > max(SHORT_FILL) else 2
+        for _ in range(tries):
+            if templates and self.rng.random() < TEMPLATE_SHARE:
+                template = self.templates[self.turn % len(self.templates)]
+                if room is None or len(template.piece().data) <= room:
+                    self.turn += 1
+                    return template.piece()
+                continue
+            piece = self.common()
+            if room is None or len(piece.data) <= room:
+                return piece
+        size = min(room, max(SHORT_FILL))
+        return Piece(self.rng.choice(SHORT_FILL[size]), [0])
+
+    def exact(self, size, templates=True):
+        pieces = []
+        while size > 0:
+            piece = self.next(size, templates)
+            pieces.append(piece)
+            size -= len(piece.data)
+        return pieces
+
+
+class TableProbes:
+    """Opcodes of the one-byte and 0F maps at window bytes past the beat.
+
+    Each probe starts in the beat and has its opcode at window byte 32 + d,
+    where d reaches 7 for map 0F and 4 for the one-byte map, the last bytes
+    that a calculator reads. Every (value, d) pair is placed once before any
+    pair repeats, and the two maps advance at the same rate.
+    """
+
+    PREFIXES = [0x66, 0x67, 0xF2, 0xF3, 0x2E, 0x3E, 0x26, 0x64, 0x65, 0xF0, 0x36]
+    VALUES = {model.MAP_0F: [value for value in range(256) if value not in (0x38, 0x3A)],
+              model.MAP_0: [value for value in range(256)
+                            if value not in model.LEGACY_PREFIXES and value != 0x0F]}
+    REACH = {model.MAP_0F: 8, model.MAP_0: model.MAX_LEGACY + 1}
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.mode = MODE_64
+        self.no_vex = False
+        self.pairs = {opmap: self.all_pairs(opmap) for opmap in self.VALUES}
+        self.totals = {opmap: len(pairs) for opmap, pairs in self.pairs.items()}
+        self.pending = None
+        self.placed = []
+
+    def all_pairs(self, opmap):
+        reach = self.REACH[opmap]
+        return [(value, (value + turn) % reach)
+                for turn in range(reach) for value in self.VALUES[opmap]]
+
+    def use(self, mode, no_vex):
+        self.mode = mode
+        self.no_vex = no_vex
+        self.pending = None
+
+    def opcode_reach(self, opmap):
+        rex = int(self.mode == MODE_64)
+        if opmap == model.MAP_0:
+            return model.MAX_LEGACY + rex
+        return 8 if not self.no_vex else model.MAX_LEGACY + rex + 1
+
+    def usable(self, opmap, value, ahead):
+        if opmap == model.MAP_0 and self.mode == MODE_64 and value in model.REX_BYTES:
+            return False
+        return ahead < self.opcode_reach(opmap)
+
+    def next_pair(self):
+        # The map with more of its pairs left goes first
+        order = sorted(self.pairs, key=lambda opmap: -len(self.pairs[opmap])
+                       / self.totals[opmap])
+        for opmap in order:
+            pairs = self.pairs[opmap]
+            for index, (value, ahead) in enumerate(pairs):
+                if self.usable(opmap, value, ahead):
+                    del pairs[index]
+                    return opmap, value, ahead
+        for opmap in order:
+            self.pairs[opmap] = self.all_pairs(opmap)
+        return self.next_pair()
+
+    def build(self):
+        opmap, value, ahead = self.next_pair()
+        reach = self.opcode_reach(opmap)
+        while True:
+            offset = min(reach, ahead + 1 + self.rng.choice([0, 0, 1, 2]))
+            data = self.encode(opmap, value, offset)
+            if data is not None:
+                return (model.BEAT_BYTES + ahead - offset, Piece(data, [0]),
+                        (self.mode, self.no_vex, opmap, value, ahead))
+
+    def encode(self, opmap, value, offset):
+        rng = self.rng
+        is64 = self.mode == MODE_64
+        vex_lead = opmap == model.MAP_0 and value in model.VEX_SIZES and not self.no_vex
+
+        # Lead bytes ahead of the opcode
+        forms = []
+        for rex in ((0, 1) if is64 else (0,)):
+            escape = 1 if opmap == model.MAP_0F else 0
+            forms.append((offset - rex - escape, rex, [0x0F] * escape))
+        if opmap == model.MAP_0F and not self.no_vex:
+            top = 0xC0 if not is64 else rng.choice([0x00, 0x40, 0x80, 0xC0])
+            forms.append((offset - 2, 0, [0xC5, top & 0x80 | 0x78 | rng.randrange(8)]))
+            forms.append((offset - 3, 0, [0xC4, top | 0x21, rng.randrange(256)]))
+            forms.append((offset - 4, 0, [0x62, top | 0x31, rng.randrange(256) | 0x04,
+                                          rng.randrange(256)]))
+        forms = [form for form in forms if 0 <= form[0] <= model.MAX_LEGACY]
+        if vex_lead and is64:
+            forms = [form for form in forms if form[1]]
+        if not forms:
+            return None
+        legacy, rex, lead = rng.choice(forms)
+        prefixes = [rng.choice(self.PREFIXES) for _ in range(legacy)]
+        if rex:
+            prefixes.append(0x40 | rng.randrange(16))
+
+        # Operand
+        # A memory form keeps C4, C5 and 62 from reading as a VEX prefix.
+        bits = address_bits(self.mode, 0x67 in prefixes)
+        form = None
+        if vex_lead and not is64:
+            form = pick(rng, [(name, weight) for name, weight in
+                              (MEMORY_FORMS_16 if bits == 16 else MEMORY_FORMS_32)
+                              if name != "register"])
+        for attempt in range(4):
+            tail = operand(rng, bits, rng.randrange(8), form if attempt < 3 else "register")
+            data = prefixes + lead + [value] + tail + random_bytes(rng, 8)
+            decoded = model.decode_length(data, 0, self.mode, self.no_vex)
+            if decoded.far or decoded.overflow or decoded.length > model.MAX_LENGTH:
+                continue
+            if (decoded.opmap != opmap or decoded.opcode != value
+                    or decoded.npfx + decoded.escapes != offset):
+                continue
+            return data[:decoded.length]
+        return None
+
+    def peek(self):
+        if self.pending is None:
+            self.pending = self.build()
+        return self.pending
+
+    def take(self):
+        probe = self.peek()
+        self.pending = None
+        self.placed.append(probe[2])
+        return probe[0], probe[1]
+
+
+# =============================================================================
+# Sweep lines
+# =============================================================================
+
+class SweepSet:
+    def __init__(self):
+        self.groups = []
+        self.placements = []
+        self.probes = []
+
+
+def crossing_splits(template):
+    """Bytes of the template left in the first line when it crosses into the next."""
+    size = len(template.piece().data)
+    splits = list(range(1, min(template.decision_bytes(), size - 1) + 1))
+    if len(splits) > SWEEP_SPLITS:
+        last = len(splits) - 1
+        splits = [splits[round(k * last / (SWEEP_SPLITS - 1))] for k in range(SWEEP_SPLITS)]
+    return splits
+
+
+def lay_out(followers, size, entry, anchors):
+    """Code from byte 0 to size with the chain from entry through the anchors.
+
+    Returns the bytes and the (position, piece) pairs that the chain takes.
+    """
+    data = []
+    for piece in followers.exact(entry, templates=False):
+        data += piece.data
+    chain = []
+    for position, piece in anchors:
+        assert position >= len(data)
+        for filler in followers.exact(position - len(data)):
+            chain.append((len(data), filler))
+            data += filler.data
+        chain.append((position, piece))
+        data += piece.data
+    while len(data) < size:
+        piece = followers.next()
+        chain.append((len(data), piece))
+        data += piece.data
+    return data[:size], chain
+
+
+def chain_starts(chain, size):
+    return [position + start for position, piece in chain for start in piece.starts
+            if position + start < size]
+
+
+def add_sweep_group(sweep, mode, no_vex, data, entries, chain, roles):
+    """Records of one group; the base marks must start exactly at the pieces."""
+    count = len(entries)
+    records = [model.LineRecord(
+        data=bytes(data[index * model.LINE_BYTES:(index + 1) * model.LINE_BYTES]),
+        mode=mode, fill_entry=entries[index], no_vex=no_vex) for index in range(count)]
+    base, _ = model.fill_group(records)
+
+    expected = chain_starts(chain, count * model.LINE_BYTES)
+    found = [index * model.LINE_BYTES + beat * model.BEAT_BYTES + start
+             for index, marks in enumerate(base)
+             for beat in range(2) for start in marks.beats[beat].starts]
+    if found != expected:
+        raise AssertionError("sweep group in {}{}: chain {} where the layout has {}".format(
+            MODE_NAMES[mode], " NO_VEX" if no_vex else "", found, expected))
+
+    number = len(sweep.groups)
+    sweep.groups.append(records)
+    for position, piece in chain:
+        if piece.template is not None:
+            sweep.placements.append((number, position, piece.template,
+                                     roles.get(position, "follower")))
+
+
+def sweep_groups(rng):
+    for template in SWEEP_TEMPLATES:
+        template.check()
+    sweep = SweepSet()
+    probes = TableProbes(rng)
+    entry_turn = 0
+    for mode, no_vex in SWEEP_BLOCKS:
+        followers = SweepFollowers(rng, mode, no_vex,
+                                   [template for template in SWEEP_TEMPLATES
+                                    if template.mode == mode])
+        probes.use(mode, no_vex)
+        for template in SWEEP_TEMPLATES:
+            if (template.mode, template.no_vex) != (mode, no_vex):
+                continue
+            piece = template.piece()
+
+            # Every entry byte, each line sent alone
+            for entry in range(model.LINE_BYTES):
+                anchors = [(entry, piece)]
+                if entry < model.BEAT_BYTES and entry + len(piece.data) <= probes.peek()[0]:
+                    anchors.append(probes.take())
+                data, chain = lay_out(followers, model.LINE_BYTES, entry, anchors)
+                add_sweep_group(sweep, mode, no_vex, data, [entry], chain, {entry: "entry"})
+
+            # Across the line end into a chained second line
+            for split in crossing_splits(template):
+                position = model.LINE_BYTES - split
+                anchors = [probes.take(), (position, piece)]
+                start = model.LINE_BYTES + probes.peek()[0]
+                if position + len(piece.data) <= start:
+                    anchors.append((start, probes.take()[1]))
+                # Entries stay below the earliest probe start, byte 24
+                entry = entry_turn % (model.BEAT_BYTES - 8)
+                entry_turn += 5
+                data, chain = lay_out(followers, 2 * model.LINE_BYTES, entry, anchors)
+                second = min(start for start in chain_starts(chain, 2 * model.LINE_BYTES)
+                             if start >= model.LINE_BYTES)
+                add_sweep_group(sweep, mode, no_vex, data, [entry, second - model.LINE_BYTES],
+                                chain, {position: "crossing"})
+    sweep.probes = probes.placed
+    return sweep
+
+
+# =============================================================================
 # Files and figures
 # =============================================================================
 
-def write_case_file(path, seed, groups):
+def write_case_file(path, seed, groups, limit=FILE_LIMIT_BYTES):
     lines = ["// generated by model/gen_cases.py --seed {}, do not edit".format(seed)]
     for group in groups:
         for record in group:
             lines.append(model.format_record(model.pack_record(record)))
     lines.append(model.format_record(model.TERMINATOR))
     text = "\n".join(lines) + "\n"
-    if len(text) > FILE_LIMIT_BYTES:
+    if len(text) > limit:
         raise AssertionError("{} would be {} bytes".format(path, len(text)))
     with open(path, "w") as handle:
         handle.write(text)
@@ -1050,6 +1717,51 @@ def print_figures(name, groups, size):
         print("  {:<18} {:6d}".format(key, classes[key]))
 
 
+def sweep_coverage(sweep):
+    """Calculator offsets at which each template starts, by window kind."""
+    coverage = {template: {"beat 0": set(), "beat 1 alone": set(), "beat 1 chained": set()}
+                for template in SWEEP_TEMPLATES}
+    for number, position, template, _ in sweep.placements:
+        line, byte = divmod(position, model.LINE_BYTES)
+        beat, offset = divmod(byte, model.BEAT_BYTES)
+        if beat == 0:
+            kind = "beat 0"
+        elif line == len(sweep.groups[number]) - 1:
+            kind = "beat 1 alone"
+        else:
+            kind = "beat 1 chained"
+        coverage[template][kind].add(offset)
+    return coverage
+
+
+def print_sweep_figures(sweep):
+    modes = Counter(MODE_NAMES[template.mode] for template in SWEEP_TEMPLATES)
+    no_vex = sum(template.no_vex for template in SWEEP_TEMPLATES)
+    print("  templates          {:5d}  ({}, NO_VEX {})".format(
+        len(SWEEP_TEMPLATES), ", ".join("{} {}".format(name, modes[name])
+                                        for name in sorted(modes)), no_vex))
+    covered = set()
+    for template in SWEEP_TEMPLATES:
+        covered |= template_decisions(template)
+    print("  length rules       {:5d}  of {} listed covered, {} named in all".format(
+        len(covered & set(SWEEP_DECISIONS)), len(SWEEP_DECISIONS), len(covered)))
+    roles = Counter(role for _, _, _, role in sweep.placements)
+    for role in ("entry", "crossing", "follower"):
+        print("  placed as {:<8} {:5d}".format(role, roles[role]))
+    for kind in ("beat 0", "beat 1 alone", "beat 1 chained"):
+        counts = [len(offsets[kind]) for offsets in sweep_coverage(sweep).values()]
+        print("  offsets {:<14} {:2d} to {:2d} of 32 per template".format(
+            kind, min(counts), max(counts)))
+    for opmap in (model.MAP_0, model.MAP_0F):
+        placed = [probe for probe in sweep.probes if probe[2] == opmap]
+        window_bytes = {}
+        for _, _, _, value, ahead in placed:
+            window_bytes.setdefault(value, set()).add(model.BEAT_BYTES + ahead)
+        counts = [len(found) for found in window_bytes.values()]
+        print("  map {:<4} probes     {:5d}  {} values, each at {} to {} window bytes".format(
+            opmap, len(placed), len(window_bytes), min(counts), max(counts)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the predecoder test vectors.")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
@@ -1067,11 +1779,19 @@ def main():
                                     directed)
     random_size = write_case_file(os.path.join(args.out, RANDOM_NAME), args.seed,
                                   random_set)
+    sweep = sweep_groups(random.Random("{}:sweep".format(args.seed)))
+    sweep_lines = sum(len(group) for group in sweep.groups)
+    if sweep_lines > SWEEP_LINE_LIMIT:
+        raise AssertionError("{} would hold {} lines".format(SWEEP_NAME, sweep_lines))
+    sweep_size = write_case_file(os.path.join(args.out, SWEEP_NAME), args.seed,
+                                 sweep.groups, SWEEP_LIMIT_BYTES)
     elapsed = time.time() - started
 
     if not args.quiet:
         print_figures(DIRECTED_NAME, directed, directed_size)
         print_figures(RANDOM_NAME, random_set, random_size)
+        print_figures(SWEEP_NAME, sweep.groups, sweep_size)
+        print_sweep_figures(sweep)
         print("generated in {:.1f} s".format(elapsed))
 
 

@@ -2,6 +2,7 @@
 # ild_model.py  Reference model of lengths, marks and fetch answers
 # -----------------------------------------------------------------------------
 
+import functools
 from dataclasses import dataclass, field
 
 
@@ -327,9 +328,16 @@ class BeatMarks:
     stopped_at:    int = -1
 
 
+# Both steppings decode the same windows, so recent results are kept. The
+# decodes are shared between callers and must not be changed.
+@functools.lru_cache(maxsize=4096)
+def _window_lengths(window, mode, no_vex, available):
+    return tuple(decode_length(window, offset, mode, no_vex, available)
+                 for offset in range(BEAT_BYTES))
+
+
 def beat_lengths(window, mode, no_vex, available):
-    return [decode_length(window, offset, mode, no_vex, available)
-            for offset in range(BEAT_BYTES)]
+    return list(_window_lengths(tuple(window), mode, no_vex, available))
 
 
 def mark_beat(lengths, first_start, is_entry, prefix_carry_in=0, resolved=True,
