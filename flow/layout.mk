@@ -35,7 +35,7 @@ LAYOUT_FINAL     := $(LAYOUT_BUILD)/final
 LAYOUT_GDS       := $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).gds
 LAYOUT_HANDOFF   := $(LAYOUT_BUILD)/handoff
 
-.PHONY: floorplan pdn place cts route final handoff check-floorplan picture layout-picture ci-place
+.PHONY: floorplan pdn place cts route final handoff check-floorplan picture layout-picture readme-picture ci-place
 
 floorplan: $(LAYOUT_FLOORPLAN)
 pdn: $(LAYOUT_PDN)
@@ -127,3 +127,7 @@ ci-place: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call layout_stage,floorplan,$(LAYOUT_BUILD)/ci)
 	$(call layout_stage,pdn,$(LAYOUT_BUILD)/ci)
 	$(call layout_stage,place,$(LAYOUT_BUILD)/ci,PLACE_UNTIL=global)
+
+# The README's picture: the routed layout, scaled down and reduced to 64 colours
+readme-picture: $(LAYOUT_FINAL)/layout.png
+	convert $< -resize 360x -colors 64 doc/layout.png

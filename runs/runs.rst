@@ -1,0 +1,75 @@
+=================
+Sandnes-ILD runs
+=================
+
+Every run that decided something is listed below with the commit it was made from. Timing is the flow's
+own report at the named stage (slow corner SS for setup, fast corner FF for hold, 5% derate, 38 ps and
+8 ps uncertainty) unless the row names sign-off. Area is the standard-cell area without taps and fillers.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 10 14 9 7 9 9 8 9 9
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - 635eb70
+     - synthesis
+     - -14.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,490
+     - 3,307
+   * - r02
+     - 2a017c0
+     - placement
+     - +49.6
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 25,931
+     - 3,603
+   * - r03
+     - 180c15b
+     - detailed route
+     - +118.2
+     - 0
+     - +4.7
+     - 0
+     - 12
+     - 31,951
+     - 4,270
+   * - r03s
+     - 180c15b
+     - sign-off slack
+     - +128.3
+     - 0
+     - +3.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r04
+     - 6db8d1a
+     - detailed route
+     - +54.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 32,661
+     - 4,330
+
+Run records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
+``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
