@@ -34,17 +34,21 @@ foreach bterm [[block] getBTerms] {
     }
     if {!$bare} continue
 
+    # The port keeps its net, whose name is the port's, so the netlist needs no
+    # assign between two names; the logic moves to a new inner net
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set buffer [odb::dbInst_create [block] $port_buffer port_buffer_$name]
-    set outer  [odb::dbNet_create [block] port_net_$name]
-    $bterm disconnect
-    $bterm connect $outer
+    set inner  [odb::dbNet_create [block] port_inner_$name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xMin]))}]
