@@ -44,6 +44,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -80,13 +81,13 @@ synth-b: eco-rtl
 # Model tests, the function checks of both steppings, the flow through global
 # placement with its checks, equivalence of the placed netlist and the early
 # sign-off of both levels. Each sign-off run gets a folder of its own.
-SIGNOFF  ?= signoff
+SIGNOFF  ?= signoff -j $(THREADS)
 CI_PLACE := $(BUILD)/place
 
 .PHONY: ci
 ci:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
 	$(SIGNOFF) run signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
 	$(MAKE) synth place
