@@ -44,7 +44,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
-include eco/eco.mk
+-include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
