@@ -81,18 +81,19 @@ synth-b: eco-rtl
 # Model tests, the function checks of both steppings, the flow through global
 # placement with its checks, equivalence of the placed netlist and the early
 # sign-off of both levels. Each sign-off run gets a folder of its own.
-SIGNOFF  ?= signoff -j $(THREADS)
+SIGNOFF  ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
 
 .PHONY: ci
 ci:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
-	$(SIGNOFF) run signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
 	$(MAKE) synth-b
-	$(SIGNOFF) run signoff/$(B_DESIGN).toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)
