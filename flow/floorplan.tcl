@@ -182,14 +182,17 @@ stage_figure array_gap_um [format %.3f $gap]
 # Rows are cut at the narrow keep-out, then shortened where they face an array's pins
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_y -row_min_width 0
 
+# Rows within the vertical keep-out above and below an array are shortened too,
+# since their ends would otherwise stand in front of its pins
 set reach [dbu $halo_pin]
+set above [dbu $halo_y]
 foreach row [[block] getRows] {
     set box [$row getBBox]
     set x0  [$box xMin]
     set x1  [$box xMax]
     foreach inst $arrays {
         set array [$inst getBBox]
-        if {[$box yMax] <= [$array yMin] || [$box yMin] >= [$array yMax]} continue
+        if {[$box yMax] <= [$array yMin] - $above || [$box yMin] >= [$array yMax] + $above} continue
         if {[$inst getOrient] eq "MY" && $x0 >= [$array xMax] && $x0 < [$array xMax] + $reach} {
             set x0 [expr {[$array xMax] + $reach}]
         }
