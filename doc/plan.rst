@@ -183,7 +183,12 @@ Starting utilization is the standard-cell area of the scan netlist over the core
 Counted with the arrays, 53% would leave the arrays less than half the outline for any logic. The core is
 therefore the array area plus the standard-cell area over 0.53, with a height of 1.3 times the width. With
 16 x 702.24 um2 of arrays and about 7,000 um2 of cells that is about 24,400 um2, or 137 um wide and 178 um
-high. The figure from the first synthesis is given in section 6.
+high. The first synthesis (section 6) gives 3,606 um2 of cells in the scan netlist, so 53% needs a core of about
+18,040 um2. At 1.3:1 that core is 118 x 153 um, lower than a column of four arrays (168 um, 175 um with
+the 2.16 um gaps between them that M4 spacing at the arrays' lowest pins needs). The floorplan therefore
+keeps 53% and raises the height to the column: the core is 103.3 x 174.7 um (aspect 1.69) and the die 107.6
+x 179.0 um. Keeping 1.3:1 instead would need a core about 134 x 175 um, 29% utilized outside the arrays. The
+aspect is the open target (``signoff/pending``).
 
 5.2 Bands
 ---------
@@ -206,6 +211,28 @@ The data flow runs west to east in three bands.
    * - East
      - Final way multiplexer, read registers, parity, extraction and output registers at their pins
 
+Band widths follow from the cells each band holds, so that every band starts near the same row density.
+The figures of the floorplan script on the first netlist are given below.
+
+.. list-table:: Band widths
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Cells placed there (um2)
+   * - West
+     - 21.6 um
+     - 2,745
+   * - Each channel
+     - 6.1 um
+     - 279, and 219 reserved for hold buffers at the array inputs
+   * - East
+     - 2.6 um
+     - 303
+   * - Array columns
+     - 4 x 16.72 um
+     - none
+
 Rows in the channels and the east band are kept and tapped like any other row. ASAP7 needs a tap within
 30 um of every cell. The arrays obstruct M1 to M4 only, so the write data and read data cross them on M5 to
 M7.
@@ -223,7 +250,10 @@ each rail with 3 mW on every array, since array init writes all sixteen at once.
 6.1 Cell budget
 ---------------
 
-The cells are planned by unit. The first synthesis reports each unit against these figures.
+The cells are planned by unit. The first synthesis (``runs/r01_first_synthesis.rst``) reports each unit
+against these figures. Predecode is done once per byte, so the calculators only select and add, and the
+resolver builds reachable rows only. The block is half the planned size. With 16 calculators per pass it
+is 22,508 cells, so ``CALCS_PER_PASS`` stays at 32, the setting nearest 50,000.
 
 .. list-table:: Cell budget
    :header-rows: 1
@@ -234,21 +264,24 @@ The cells are planned by unit. The first synthesis reports each unit against the
      - First synthesis
    * - 32 length calculators
      - 25,000
-     - see ``runs/``
+     - 7,589
    * - Resolver
      - 12,000
-     - see ``runs/``
+     - 5,357
    * - Predecode and windows
      - 4,000
-     - see ``runs/``
+     - 7,330
    * - Write buffer, fetch path and configuration
      - 9,000
-     - see ``runs/``
+     - 5,214
+   * - Total
+     - 50,000
+     - 25,490
 
 6.2 Spares
 ----------
 
-Spare cells are about 3% of instances, about 1,500 at 50,000 cells, in clusters of NAND2, NOR2, inverter,
+Spare cells are about 3% of instances (846 in 141 clusters at the first placement), in clusters of NAND2, NOR2, inverter,
 AO22 (the 2:1 multiplexer, which the library lacks), XOR2 and scan flip-flop. Every type lies within 15 um
 of any logic cell, so clusters stand at most about 21 um apart on a grid, and at least 300 spares lie over
 the resolver and P5. Spare flip-flops hang on ungated clock leaves, so that they see every edge, and sit in
