@@ -71,5 +71,16 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 32,661
      - 4,330
 
-Run records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
+   * - r05
+     - 79cf010
+     - sign-off, PASS
+     - +74.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 32,257
+     - 4,286
+
+Run records: ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
