@@ -88,9 +88,9 @@ CI_PLACE := $(BUILD)/place
 .PHONY: ci
 ci:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench,goals --out build/signoff/ci_$(B_DESIGN)
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
