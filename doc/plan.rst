@@ -310,3 +310,11 @@ lines in ``tests/cases/``. The self-checking testbench (``tb/``) is written from
 ``doc/interface.rst``. Its workload run fills and fetches together and prints ``FIGURE
 fill_cycles_per_line``, ``FIGURE fetch_cycles_per_window`` and ``FIGURE fetch_latency_cycles``. Sign-off
 is the ``signoff`` command on ``sandnes_ild`` and ``sandnes_ild_b``.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit 6ff32a3, after the first full sign-off's runs asked for no RTL change. From
+there an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the
+B stepping changes the frozen RTL only through ``eco/b_stepping.patch``. Coverage (100% of lines and
+branches) runs in continuous integration from the freeze on.
