@@ -1,0 +1,442 @@
+============================
+B stepping metal-only respin
+============================
+
+1 Design
+========
+
+The B stepping changes two things (``doc/plan.rst`` section 7). The start
+chain stops at a start whose length code is 0: the rest of the beat is written
+unresolved, a chained beat 0 behind it restarts at its entry and a chained
+beat 1 is written unresolved in full. PARERR holds the way and quarter of the
+first mark-parity error until a configuration write clears it. The RTL of the
+change is ``b_stepping.patch``; the respin builds the same logic on the routed
+base database from the spare cells that placement left there, so that only
+connections, V1 and the metals above it change.
+
+The spares stand in clusters of one NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1 and
+SDFHx1 each, inputs tied low, the flip-flop in a scan chain on the ungated
+clock. The AO22 serves as AND2 (B pins left on the tie) and as OR2 (A1 = A2,
+B1 = B2); the XOR2 serves as a buffer with B on the tie. The
+flip-flops of the kit store D and drive its complement on QN, so a register's
+value is the inverse of its QN net and every base register is read there.
+
+2 Logic on spares
+=================
+
+2.1 Base nets read
+------------------
+
+The change reads the following base signals. Registers are found by name;
+copies of a value in either polarity, the parity groups and the packet decode
+are found by their function on random register states.
+
+.. list-table:: Base nets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Base source
+   * - Start flags, 32
+     - QN of ``u_resolver.p4_start_q``
+   * - Overflow flags, 32
+     - QN of ``u_resolver.p4_ovf_q``
+   * - P3 entry, none and beat flags
+     - QN of ``u_resolver.p3_tag_q[11]``, ``[12]``, ``[10]``, and every
+       combinational pin of the row select that reads a copy of the first two
+   * - Late entry of P4
+     - QN of ``u_resolver.p4_tag_q[11]`` and ``[12]``
+   * - Parity inject
+     - QN of ``u_resolver.p4_tag_q[18]``
+   * - Mark-word bits, 128
+     - the nets that feed only one bit of the eight write-buffer slots
+       (``u_write_buffer.g_slot[*].word_e_q``, ``word_o_q``), taken as high
+       as buffers and inverters allow
+   * - Parity error of F2
+     - D of ``u_fetch.f3_parity_err_q``, a copy of ``u_fetch.f2_read_q``, and
+       the group ORs of bytes 0 to 7, 8 to 11 and 12 to 15 inside the parity
+       check
+   * - Way and window half of F2
+     - copies of ``u_fetch.f1_select_q[0..7]``, QN of ``u_fetch.f0_offset_q[5]``
+       and ``u_fetch.f0_valid_q``
+   * - Configuration packet
+     - QN of ``u_fill_front.p0_data_q[0]``, ``[4..7]``, ``[16]``, the write
+       strobe, the response load (reset and read or write) and the internal
+       reset
+   * - Registers re-driven
+     - D of ``u_resolver.p4_tag_q[11]``, ``p4_start_q[0]``, ``p4_ovf_q[0]``
+       and ``u_config.rsp_data_q[0..5]``
+
+2.2 Gate-by-gate count
+----------------------
+
+The count below is that of the first trial. The mark bits depend on how the
+base netlist drives the write-buffer slots, so their split by type follows
+the routed base.
+
+.. list-table:: Logic of the change by function
+   :header-rows: 1
+   :widths: 40 8 8 8 8 8 8 10
+
+   * - Function
+     - NAND2
+     - NOR2
+     - INV
+     - AO22
+     - XOR2
+     - Flop
+     - Total
+   * - Overflow starts (start and overflow of each byte)
+     - 0
+     - 32
+     - 0
+     - 0
+     - 0
+     - 0
+     - 32
+   * - Lost-carry tree (OR over 32, both polarities of the top)
+     - 10
+     - 21
+     - 0
+     - 1
+     - 0
+     - 0
+     - 32
+   * - Entry flags of the row select (use and none of P3)
+     - 2
+     - 0
+     - 0
+     - 5
+     - 0
+     - 0
+     - 7
+   * - P4 tag and byte 0 (restart, forced start and overflow)
+     - 0
+     - 1
+     - 1
+     - 3
+     - 0
+     - 0
+     - 5
+   * - Unresolved prefix (32 flags, from copies of the tree's nodes)
+     - 21
+     - 28
+     - 15
+     - 0
+     - 32
+     - 0
+     - 96
+   * - Mark bits (begin, end, prefix, parity of 32 bytes)
+     - 47
+     - 24
+     - 25
+     - 58
+     - 0
+     - 0
+     - 154
+   * - Flag polarity for the mark bits
+     - 0
+     - 0
+     - 28
+     - 0
+     - 0
+     - 0
+     - 28
+   * - PARERR capture (error, way, half, six registers)
+     - 4
+     - 13
+     - 1
+     - 2
+     - 12
+     - 6
+     - 38
+   * - PARERR clear and answer (decode, valid, response)
+     - 5
+     - 4
+     - 6
+     - 8
+     - 0
+     - 1
+     - 24
+   * - Total logic
+     - 89
+     - 123
+     - 76
+     - 77
+     - 44
+     - 7
+     - 416
+   * - Buffers on long nets
+     - 0
+     - 0
+     - 0
+     - 0
+     - 118
+     - 0
+     - 118
+   * - Total spares used
+     - 89
+     - 123
+     - 76
+     - 77
+     - 162
+     - 7
+     - 534
+
+The P4 loop takes the first three rows, 71 cells: the 32 NOR2 of the
+overflow starts, 32 in the tree and 7 on the entry flags. The chain stop
+reaches the row select through seven gates: the NOR2 of a byte, four tree
+levels, the top NOR2 and the NAND2 or AO22 of the entry flag. The total of
+416 cells is above the 286 of the RTL count, since every OR of more than two
+inputs, every polarity and every enable costs two-input cells here. The window half
+of F1 (``f1_offset_q[5]``, which the B RTL widens) is the seventh flip-flop.
+Its clock gate becomes a hold multiplexer, as do the enables of PARERR, since
+every spare flip-flop sees every edge.
+
+2.3 Mapping onto the spares
+---------------------------
+
+``map_spares.py`` builds the logic with the polarity of each signal tracked,
+inverting only where a gate needs the other one. Each mark bit is patched at
+its own point by whichever of these is nearest: a NAND2 on the input of the
+inverter that drives the point, an AO22 as OR2, or a NOR2 and an inverter.
+The gates of the loop are placed first, then the mark bits where they stand,
+then PARERR and the prefix, each at the centroid of what it joins and on the
+nearest free spare of its type, followed by swaps within a type. Nets longer
+than 60 um or with more than ten pins get XOR2 buffers at the centroids of
+their sinks. The script then simulates the patched base netlist
+against the B stepping's synthesized netlist on 1,024 random states, every
+register's next value, every output and every array input, and writes the
+connection list and the map of the seven new registers.
+
+3 Flow
+======
+
+The respin runs on the routed base as the base flow left it
+(``build/sandnes_ild/final``), which is never rebuilt from here. The targets
+are included from ``eco.mk``.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Output
+   * - ``eco``
+     - ``build/sandnes_ild_b/final/sandnes_ild.odb``, ``.def``, ``.v`` and
+       the spare report ``build/sandnes_ild_b/eco/spares.rpt``
+   * - ``eco-gds``
+     - ``build/sandnes_ild_b/final/sandnes_ild.gds``, streamed as the base's
+   * - ``xor``
+     - ``build/sandnes_ild_b/xor/report.txt``, the layer XOR against the base
+   * - ``xor-selftest``
+     - a copy of the base GDS with one M1 rectangle added must fail the XOR
+   * - ``eco-equivalence``
+     - ``build/sandnes_ild_b/equivalence/synth/verdict.txt`` and
+       ``.../respin/verdict.txt``
+
+``b_stepping.tcl`` reads the base from its DEF, applies the connection list
+(new nets and pins moved between nets, no cell added, moved or removed) and
+destroys the wiring of every net whose pins changed. Every other net is held:
+its wire is detached and its shapes stand as special wires of the same net,
+so that global and detailed routing see them as fixed and route only the
+changed nets. A pin that the held wires shut in, or a router violation, has
+the held nets around it released and routed with the changed ones, and the
+routing runs again, up to five rounds. The held wires are then put back as
+they were, and the database, DEF, netlist, parasitics and timing reports are
+written. ``audit_netlist.py`` compares the respun netlist with the base pin
+by pin and fails on any change that the connection list does not make.
+
+M1 must not change, although every new connection lands on an M1 pin. Vias
+are kept inside the pins where the router can, and after each clean round
+the M1 of every changed net (the enclosures of its vias down to M1 and any M1
+wire) is checked against the pin shapes of its own pins. A box outside them
+gets an M1 obstruction over it, the net is routed again, and the
+obstructions are removed at the end. The wires that the respin takes away
+are checked the same way before they go, since an old enclosure outside its
+pin would leave M1 changed too.
+
+``layer_xor.py`` merges and XORs every layer of the two GDS files. V1, M2 and
+the layers above may differ; every other layer, the front end and M1, must be
+identical, or it exits 1.
+
+Equivalence runs in two steps, because a single job from the B RTL to the
+respun netlist ends without an answer: the B RTL against its synthesized
+netlist by the base rules, then that netlist against the respun one, with the
+seven spare flip-flops named after the B registers they hold in the copy that
+the job reads (``tools/eco.mk``).
+
+4 First trial
+=============
+
+4.1 Result
+----------
+
+The trial ran on the routed base of 32,257 cells (setup slack +64.1 ps at the
+slow corner, no router violation) with 162 clusters of spares, the last of
+the routed bases it was repeated on. The figures
+come from ``build/sandnes_ild_b/final/figures.txt``, ``eco/spares.rpt``, the
+XOR report, the audit and the two verdicts.
+
+.. list-table:: First trial figures
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Spares used
+     - 534 of 972: NAND2 89, NOR2 123, INV 76, AO22 77, XOR2 162, flop 7
+       (416 logic, 118 buffers)
+   * - Pins moved, nets rerouted
+     - 2,305 pins; 1,140 nets, of which 967 changed and 173 held nets
+       released around two shut-in pins and four violations
+   * - Router violations
+     - 0 after five rounds
+   * - M1 outside the pins
+     - one via enclosure in the third round, rerouted under an obstruction;
+       none left, none among the removed wires
+   * - Layer XOR, front end and M1
+     - identical on all 19 fixed layers; V1 to M7 differ (M2 27.7 um2, M3
+       81.6, M4 90.4, M5 223.5, M6 383.2, M7 368.6, vias 1 to 3.5 each)
+   * - XOR self-test, one M1 rectangle added
+     - fails as it must: ``19/0 differs FAIL``, exit 1
+   * - Netlist audit
+     - 0 changes outside the connection list
+   * - Equivalence, B RTL to synthesized netlist
+     - EQUIVALENT
+   * - Equivalence, synthesized to respun netlist
+     - EQUIVALENT
+   * - Setup WNS, slow / typical / fast
+     - -896.4 / -223.4 / +146.2 ps
+   * - Hold WNS, slow / typical / fast
+     - +7.0 / +6.4 / +5.1 ps
+   * - Slew and capacitance limits
+     - 146 pins over the 320 ps slew limit at the slow corner (42 typical,
+       11 fast) and one over 46 fF, on the new nets and on base nets that
+       gained a far load
+   * - Run time
+     - about 4 minutes for the respin, 4 for the XOR
+
+Setup fails on two groups of paths, compared here with the base at the slow
+corner.
+
+.. list-table:: Setup slack by endpoint group, slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Endpoints
+     - Base
+     - Respin
+     - Failing
+   * - Write-buffer slots (mark words)
+     - +169.5 ps
+     - -896.4 ps
+     - 713 of 1,024
+   * - P4 start flags (loop)
+     - +325.6 ps
+     - -430.1 ps
+     - 32 of 32
+   * - P4 carry (loop)
+     - +454.9 ps
+     - -326.4 ps
+     - 4 of 4
+   * - P4 tag
+     - +955.3 ps
+     - -153.3 ps
+     - 1 of 19
+   * - PARERR flip-flops
+     - none
+     - -188.7 ps
+     - 5 of 7
+   * - Configuration response
+     - +540.0 ps
+     - +118.9 ps
+     - 0
+
+The spares were used as follows by band of the floorplan.
+
+.. list-table:: Spares used of those present, by band
+   :header-rows: 1
+   :widths: 25 12 12 12 12 12 12
+
+   * - Band
+     - NAND2
+     - NOR2
+     - INV
+     - AO22
+     - XOR2
+     - Flop
+   * - West
+     - 19/57
+     - 43/57
+     - 14/57
+     - 17/57
+     - 57/57
+     - 0/57
+   * - First channel
+     - 27/29
+     - 26/29
+     - 27/29
+     - 25/29
+     - 29/29
+     - 2/29
+   * - Second channel
+     - 22/34
+     - 23/34
+     - 16/34
+     - 16/34
+     - 34/34
+     - 1/34
+   * - East
+     - 2/19
+     - 10/19
+     - 0/19
+     - 0/19
+     - 19/19
+     - 0/19
+   * - Between arrays
+     - 19/23
+     - 21/23
+     - 19/23
+     - 19/23
+     - 23/23
+     - 4/23
+
+4.2 Open points
+---------------
+
+* Timing of the loop. Each spare stage costs 80 to 160 ps at the slow corner
+  with the wire between clusters, and the chain stop adds seven of them
+  between the P4 registers and the row select, which had about 330 ps to
+  spare. A respin of this change cannot close the loop at 1.25 ns with
+  two-input x1 spares. The spare map needs either the OR over the 32
+  start-and-overflow pairs prepared in the base (a registered copy of the
+  overflow flags in true polarity, so that an AO22 takes two bytes in one
+  stage) or wider spares near the resolver (NOR3, NAND4, AO222, x2 drive).
+* Timing of the mark words. The unresolved flags reach about 130 patch
+  points spread over both channels and the full height, through the prefix,
+  its buffers and the polarity inverters: the worst path has 14 gates,
+  where the 980 ps from the P4 registers to the slots allow about nine. The
+  slot D paths themselves take only the one patch gate.
+* Spares short. All 162 XOR2 are used, 118 of them as buffers, and 70 new
+  nets are still longer than 60 um; most slew failures lie on those nets,
+  the rest on base nets such as the way selects of F1, which gained loads
+  far from their drivers. By area, the first channel has 27 of 29 NAND2,
+  26 of 29 NOR2, 27 of 29 INV, 25 of 29 AO22 and all XOR2 in use, and its
+  gates reached into the array gaps and the west band; the longest span
+  from a gate to what it joins is 205 um.
+* Held routing. 173 held nets next to a shut-in pin, a violation or the M1
+  obstruction were released and rerouted with the changed nets; the other
+  32,351 kept their wires exactly.
+* Equivalence takes two steps: a single job from the B RTL to the respun
+  netlist ends INCONCLUSIVE (no register relation found), with or without
+  the seven new registers named. The respun netlist is proved against the
+  synthesized one, which is proved against the RTL.
+* The seven spare flip-flops keep their names and their places in the scan
+  chains; a chain now also shifts through the PARERR registers, and the
+  shift mode was not simulated.
+* Signoff's quick groups (slack, electrical, routing) on the respin:
+  routing passes (6 of 6 items); slack fails with setup at -0.856 ns slow
+  and -0.240 ns typical (745 and 215 of 9,529 endpoints), hold at +4.8 ps;
+  electrical fails on the slew and capacitance pins above
+  (``build/signoff/eco_quick``).
