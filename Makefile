@@ -97,3 +97,17 @@ ci:
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
 	$(MAKE) synth-b
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels
+# -----------------------------------------------------------------------------
+# Rebuilds the base to GDS with its hand-off views, the B stepping's respin and
+# its layer XOR, runs the project's own checks and then the sign-off command on
+# both steppings. Runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth final handoff
+	$(MAKE) eco eco-gds xor
+	$(MAKE) checks
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --out build/signoff/$(B_DESIGN)

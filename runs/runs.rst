@@ -82,5 +82,16 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 32,257
      - 4,286
 
-Run records: ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
+   * - r06
+     - b6976f1
+     - B respin, routed
+     - -896.4
+     - -303,187
+     - +5.1
+     - 0
+     - 0
+     - 32,257
+     - 4,286
+
+Run records: ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.

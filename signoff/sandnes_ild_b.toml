@@ -32,4 +32,10 @@ reason = "scan chains are stitched by placement after synthesis"
 
 # Power
 [power]
-workload = "test=workload +stepping=b"
+workload = "test=workload,stepping=b"
+
+# Metal-only respin of the routed base
+[frozen]
+start  = "build/sandnes_ild/final/sandnes_ild.def"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the B stepping changes V1 and the metals above it only, on spare cells where they sit; M1 is held by the layer XOR of make xor, since new V1 cuts on cell pins count as M1 changes here"
