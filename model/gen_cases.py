@@ -1089,6 +1089,10 @@ SWEEP_TEMPLATES = [
     Template(MODE_64, "f2 f3 2e 3e 62 f3 7d 48 03 84 24 00 01 00 00 90", 16, 8),
     Template(MODE_64, "48 c5 ed",                                        3, 1),
 
+    # VEX leads after four prefixes and a REX
+    Template(MODE_64, "f2 f3 2e 3e 48 c4 44 24 08",                      9, 5),
+    Template(MODE_64, "66 67 f0 2e 41 62",                               6, 5),
+
     # Escapes and relative branches
     Template(MODE_64, "0f 05",                                           2, 0),
     Template(MODE_64, "0f ba e0 05",                                     4, 0),
@@ -1117,6 +1121,7 @@ SWEEP_TEMPLATES = [
     Template(MODE_64, "c5 05 78 56 34 12",                               6, 0, True),
     Template(MODE_64, "62",                                              1, 0, True),
     Template(MODE_64, "c4 44 24 08",                                     4, 0, True),
+    Template(MODE_64, "26 36 64 65 4c c4 04 24",                         8, 5, True),
 
     # 32-bit mode: 66 and 67 at every position
     Template(MODE_32, "66 67 c7 46 08 34 12",                            7, 2),

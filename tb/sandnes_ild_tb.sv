@@ -1178,6 +1178,76 @@ module sandnes_ild_tb;
   // ---------------------------------------------------------------------------
   // Test: reset
   // ---------------------------------------------------------------------------
+  // A one-cycle pulse on rst_n in cycle k, with a fetch that reads the
+  // arrays presented in every cycle. When the reset acts at the edge that
+  // ends cycle k+2, the fetch of cycle k-3 is in F4 and completes, and those
+  // of cycles k-2 to k+1 in F3 down to F0 are dropped. The fetches of
+  // cycles k+2 and k+3 are not accepted, so the decoder outputs stay 0
+  // from cycle k+3 to k+8.
+  task automatic pulse_under_reads(int lead_cycles);
+    string  forced[$];
+    int     targets[$];
+    int     set;
+    int     way;
+    bit     target;
+    longint k;
+
+    init_arrays();
+    for (int i = 0; i < 4; i++) begin
+      void'(allocate_line('hFF, set, way));
+      send_built_line(2, 0, set, way, forced);
+      targets.push_back(set * NUM_WAYS + way);
+    end
+    drain();
+
+    hammer_targets.delete();
+    foreach (targets[i])
+      hammer(targets[i], -1);
+    policy = FETCH_HAMMER;
+    run_cycles(lead_cycles);
+
+    // Fetches from cycles k-5 to k-1 are all waiting for an answer
+    if (sb.fetches.size() != FETCH_LATENCY)
+      bench_error($sformatf("bench: %0d fetches in flight ahead of the pulse, expected %0d",
+                            sb.fetches.size(), FETCH_LATENCY));
+    foreach (sb.fetches[i]) begin
+      target = 0;
+      foreach (targets[t])
+        if (sb.fetches[i].set * NUM_WAYS + sb.fetches[i].way == targets[t])
+          target = 1;
+      if (!target || sb.fetches[i].marks_valid != MV_SET ||
+          !sb.settled(sb.fetches[i].set, sb.fetches[i].way, cycle))
+        bench_error($sformatf("bench: fetch of cycle %0d ahead of the pulse does not read a settled line",
+                              sb.fetches[i].cycle));
+    end
+
+    apply_reset(1);
+    k = sb.reset_cycle;
+    if (fetch_valid !== 1'b1)
+      bench_error("bench: no fetch presented in the cycle of the pulse");
+
+    for (int after = 1; after <= 8; after++) begin
+      step();
+      if (after <= 2) begin
+        if (fetch_valid !== 1'b1)
+          bench_error($sformatf("bench: no fetch presented in cycle k+%0d", after));
+        if (dec_valid !== 1'b1 || dec_stale !== 1'b0)
+          bench_error($sformatf("reset: no answer with marks in cycle k+%0d to the fetch of cycle %0d",
+                                after, cycle - FETCH_LATENCY));
+      end else if (dec_valid !== 1'b0 || dec_begin !== '0 || dec_end !== '0 || dec_prefix !== '0 ||
+                   dec_start !== '0 || dec_start_valid !== '0 || dec_parity_err !== 1'b0 ||
+                   dec_stale !== 1'b0)
+        bench_error($sformatf("reset: decoder outputs not 0 in cycle k+%0d after a one-cycle pulse in cycle %0d: %s",
+                              after, k, window_text(dec_begin, dec_end, dec_prefix, dec_start,
+                                                    dec_start_valid, dec_parity_err)));
+    end
+
+    // Fetches after the reset are answered stale until the next init
+    run_cycles(12);
+    policy = FETCH_NONE;
+    drain();
+  endtask
+
   task automatic test_reset();
     string  forced[$];
     line_t  lines[$];
@@ -1295,6 +1365,10 @@ module sandnes_ild_tb;
         fetch_line(placed_lines[i], '{$urandom_range(31), 32 + $urandom_range(31)});
       drain();
     end
+
+    // One-cycle pulses with a reading fetch in every fetch stage
+    for (int pulse = 0; pulse < 3; pulse++)
+      pulse_under_reads(8 + 3 * pulse);
 
     // A reset pulse of one cycle with the block idle
     apply_reset(1);
