@@ -187,9 +187,10 @@ instruction, and every byte of a VEX or EVEX prefix counts. The parity bit is th
 three, so the four bits have even parity.
 
 One combination is reserved as the unresolved code: begin, end and prefix all set, with parity 1. No
-instruction produces it, because a prefix byte is never the last byte of an instruction. The base stepping
-never writes it. The fetch port treats a byte with this code as carrying no start. The B stepping writes it
-where the start chain stops (section 6.4).
+instruction produces it, because a prefix byte is never the last byte of an instruction. It marks a byte
+that was never decoded. Both steppings write it on the bytes ahead of a line's entry point (section 6.2),
+and the B stepping also writes it where the start chain stops (section 6.4). The fetch port treats a byte
+with this code as carrying no start.
 
 3.2 Mark word
 -------------
@@ -255,6 +256,13 @@ arrives, and until then every fetch of it is answered stale.
 When a line's beat 1 has ``fill_seq`` high and the next line's beat 0 is decoded with CHICKEN.NO_LINE_CHAIN
 clear, the next line takes the carry and the prefix carry of this line (section 6) in place of its
 ``fill_entry``. Otherwise every line starts at its ``fill_entry``.
+
+The carry exists only while the two lines pass the channel back to back. A line whose last instruction runs
+past byte 63 shows this at the fetch port: in its upper window the last byte with a begin mark has no end
+mark at or after it. When the next line is filled on its own, its true first start depends on bytes that
+the source has not decoded, and a ``fill_entry`` of 0 would mark the interior of that instruction as a
+start. The source must therefore send such a line again with ``fill_seq`` high, directly followed by the
+next line, before fetch enters the next line. A line sent again replaces the marks of the first fill.
 
 4.4 Configuration applied to a beat
 -----------------------------------
@@ -362,10 +370,13 @@ The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
 5.4 Array init
 --------------
 
-An array-init packet waits until every data beat accepted before it has been written, then clears
-MARKS_VALID and writes the zero mark word to all sixteen arrays at once at addresses 0 to 255, one address
-per cycle. The zero word has good parity. No fetch reads an array during the init, because every fetch is
-answered stale while MARKS_VALID is clear. After the last address the init sets MARKS_VALID and answers.
+An array-init packet clears MARKS_VALID when it executes, which is at edge *a+1* for a packet accepted at
+edge *a* unless a beat is still waiting for its window (section 4.2). From then on every fetch is answered
+stale and reads no array, so beats accepted before the packet are written even to ways that software keeps
+fetching. The init waits until every data beat accepted before it has been written, then writes the zero
+mark word to all sixteen arrays at once at addresses 0 to 255, one address per cycle. The zero word has
+good parity. After the last address the init sets MARKS_VALID and answers. A fetch accepted at the edge at
+which the packet executes, or later, is stale until MARKS_VALID is set again.
 
 For a packet accepted at edge *a*, ``fill_ready`` is low from edge *a+1* until the response has been given,
 and can be high again in the cycle after the response. Since ``fill_ready`` is registered, one transfer can
@@ -444,8 +455,10 @@ code is 15.
 
 The carry of a beat is the distance from its first byte to the first instruction start in it, 0 to 15. A
 line that is not chained starts at its ``fill_entry`` *e*. If *e* is below 32, byte *e* of beat 0 is the
-first start. If *e* is 32 or more, beat 0 gets no marks and byte *e*-32 of beat 1 is the first start.
-Bytes before an entry point are not marked.
+first start. If *e* is 32 or more, beat 0 has no start and byte *e*-32 of beat 1 is the first start.
+
+Bytes ahead of an entry point are written with the unresolved code (section 3.1): bytes 0 to *e*-1 of
+beat 0 when *e* is below 32, and all of beat 0 and bytes 0 to *e*-33 of beat 1 when *e* is 32 or more.
 
 From a start at *j* with length *L* the next start is *j+L*. The base stepping takes code 0 as a 16-byte
 step, and a far start as a 15-byte step. The carry out of a beat is the first chain position past byte 31,
@@ -455,24 +468,27 @@ previous line's beat 1 when chained (section 4.3).
 6.3 Marks
 ---------
 
-The marks follow from the chain.
+The marks follow from the chain. A byte that carries the unresolved code has begin, end, prefix and
+parity set, and the rules below apply to the other bytes.
 
 * Begin is set on every start.
-* End is set on byte *i* below 31 when byte *i+1* is a start, except where *i+1* is an entry point. End is
-  set on byte 31 when the carry out is 0, unless the last start of the beat is far or the beat has no start.
+* End is set on byte *i* below 31 when byte *i+1* is a start. End is set on byte 31 when the carry out is 0,
+  unless the last start of the beat is far.
 * Prefix is set on bytes *j* to *j+n-1* of a start *j* with *n* decoded prefix bytes, unless the start is
   far. The prefix bytes that run past byte 31 are passed on as the prefix carry, and the first bytes of the
   next beat are marked as prefixes up to that count when the next beat is chained.
 * A far start gets its begin mark only.
-* Parity is set as in section 3.1, and inverted on bytes 0 and 16 when PARITY_INJECT applies to the beat.
+* Parity is set as in section 3.1, and inverted on bytes 0 and 16 when PARITY_INJECT applies to the beat,
+  unresolved bytes included.
 
 6.4 B stepping: chain stop
 --------------------------
 
 In the B stepping, a start whose code is 0 stops the chain. Its byte and all later bytes of the beat are
 written with the unresolved code (PARITY_INJECT then applies as usual), the carry out is unknown and the
-prefix carry is 0. A beat 1 whose carry is unknown is written unresolved in full. A beat 0 whose chained
-carry is unknown starts at its ``fill_entry``.
+prefix carry is 0. A beat 1 whose carry is unknown is written unresolved in full, because the stopped
+instruction can run into it, and its own carry out is unknown too. A beat 0 whose chained carry is unknown
+starts at its ``fill_entry`` as an unchained line does, with the bytes ahead of the entry unresolved.
 
 7 Fetch port
 ============
@@ -496,6 +512,13 @@ A window byte is a start when its begin mark is set and it does not carry the un
 ``dec_start[5k+4:5k]`` is the window position of the *k*-th start at or after byte ``fetch_offset[4:0]``
 (*k* = 0 to 3), and ``dec_start_valid[k]`` is set when that start exists. Unused positions are 0.
 ``dec_parity_err`` is set when any of the 32 window bytes has odd parity over its four mark bits.
+
+A window byte with the unresolved code was never decoded, and the starts after it do not tell where the
+instructions from that byte on begin. When the byte at ``fetch_offset`` carries the code, the decoders
+must not use the answer's starts. The line must be filled again with ``fill_entry`` equal to the fetch
+offset, and the fetch repeated. In the B stepping the byte can stay unresolved after that refill, when the
+instruction there has more prefixes than the calculators decode. That instruction is then left to the
+decoders.
 
 7.3 Stale answers
 -----------------
@@ -565,7 +588,14 @@ The table below gives the outcome wherever two requests can meet on one address 
      - Beats accepted before the packet are written first and then cleared by the init. The one transfer
        accepted right behind the packet is held and processed after the response.
    * - Array init against fetches
-     - Every fetch from the start of the init to its response is answered stale
+     - Every fetch accepted from the edge at which the packet executes until the response is answered stale
+       and reads nothing, so the init never waits for a fetched way (section 5.4)
+   * - Line sent directly behind an array init
+     - Its beat 0 is the transfer held behind the packet. Beat 1 is accepted after the response, and the
+       line is written after the init
+   * - Fetch at an unresolved byte
+     - The answer's starts skip the unresolved bytes. The decoders refill the line from that offset
+       (section 7.2)
    * - Reset in mid-traffic
      - Section 1.2. Beats and packets in flight are dropped, fetches in flight get no answer, MARKS_VALID is
        cleared and the arrays keep their contents

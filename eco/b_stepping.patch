@@ -69,55 +69,29 @@
 @@ -44,6 +41,7 @@
    logic                           chained;
  
-   logic [BEAT_BYTES-1:1]          entry_mask;
-+  logic [BEAT_BYTES-1:0]          unresolved;
+   logic [BEAT_BYTES-1:0]          before_entry;
++  logic [BEAT_BYTES-1:0]          stopped;
+   logic [BEAT_BYTES-1:0]          unresolved;
    logic [BEAT_BYTES+CARRY_W-1:0]  prefix_run;
    logic [CARRY_W-1:0]             prefix_carry_q;
- 
-@@ -66,16 +64,30 @@
+@@ -72,7 +70,16 @@
+     assign before_entry[i] = use_entry & (entry_none | (5'(i) < entry_pos));
    end
  
-   // ---------------------------------------------------------------------------
-+  // Unresolved tail
-+  // ---------------------------------------------------------------------------
+-  assign unresolved = before_entry;
 +  // Every byte from the first overflow start on carries the unresolved code.
 +  // The prefix carry of such a beat is never used, because the beat behind
 +  // it restarts at its entry or is unresolved in full.
-+  assign unresolved[0] = in_start[0] & in_ovf[0];
++  assign stopped[0] = in_start[0] & in_ovf[0];
 +
-+  for (genvar i = 1; i < BEAT_BYTES; i++) begin : g_unresolved
-+    assign unresolved[i] = unresolved[i-1] | (in_start[i] & in_ovf[i]);
++  for (genvar i = 1; i < BEAT_BYTES; i++) begin : g_stopped
++    assign stopped[i] = stopped[i-1] | (in_start[i] & in_ovf[i]);
 +  end
 +
-+  // ---------------------------------------------------------------------------
++  assign unresolved = before_entry | stopped;
+ 
+   // ---------------------------------------------------------------------------
    // Begin and end
-   // ---------------------------------------------------------------------------
--  assign begin_mark = in_start;
-+  assign begin_mark = in_start | unresolved;
- 
-   // The byte before an entry point belongs to no marked instruction
--  assign end_mark[BEAT_BYTES-2:0] = in_start[BEAT_BYTES-1:1] & ~entry_mask[BEAT_BYTES-1:1];
-+  assign end_mark[BEAT_BYTES-2:0] = (in_start[BEAT_BYTES-1:1] & ~entry_mask[BEAT_BYTES-1:1])
-+                                  | unresolved[BEAT_BYTES-2:0];
- 
-   // A far start lies at byte 22 or later and steps 15 bytes, so it never
-   // ends the chain at byte 31 and needs no term here.
--  assign end_mark[BEAT_BYTES-1] = (in_carry == 4'd0) & ~(use_entry & entry_none);
-+  assign end_mark[BEAT_BYTES-1] = ((in_carry == 4'd0) & ~(use_entry & entry_none))
-+                                | unresolved[BEAT_BYTES-1];
- 
-   // ---------------------------------------------------------------------------
-   // Prefix
-@@ -93,7 +105,8 @@
-   end
- 
-   assign prefix_mark = prefix_run[BEAT_BYTES-1:0]
--                     | {{(BEAT_BYTES-CARRY_W){1'b0}}, prefix_carry_q & {CARRY_W{chained}}};
-+                     | {{(BEAT_BYTES-CARRY_W){1'b0}}, prefix_carry_q & {CARRY_W{chained}}}
-+                     | unresolved;
- 
-   // Prefix carry
-   always_ff @(posedge clk) begin
 --- a/rtl/ild_fetch.sv
 +++ b/rtl/ild_fetch.sv
 @@ -41,7 +41,13 @@

@@ -136,8 +136,10 @@ module ild_config
   // ---------------------------------------------------------------------------
   // Array init
   // ---------------------------------------------------------------------------
-  // The init waits for every earlier beat to reach the arrays, then clears
-  // MARKS_VALID and writes one address of all 16 arrays per cycle.
+  // MARKS_VALID falls as soon as the packet executes. Every fetch is then
+  // stale and reads nothing, so the earlier beats drain even from ways that
+  // are fetched every cycle. The init then writes one address of all 16
+  // arrays per cycle.
   assign init_start = init_wait_q & drained;
   assign init_done  = init_write_q & (init_addr_q == ARRAY_AW'(INIT_WORDS - 1));
 
@@ -158,7 +160,7 @@ module ild_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marks_valid_q <= 1'b0;
-    end else if (init_start) begin
+    end else if (op_init) begin
       marks_valid_q <= 1'b0;
     end else if (init_done) begin
       marks_valid_q <= 1'b1;

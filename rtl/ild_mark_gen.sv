@@ -43,7 +43,8 @@ module ild_mark_gen
   logic [4:0]                     entry_pos;
   logic                           chained;
 
-  logic [BEAT_BYTES-1:1]          entry_mask;
+  logic [BEAT_BYTES-1:0]          before_entry;
+  logic [BEAT_BYTES-1:0]          unresolved;
   logic [BEAT_BYTES+CARRY_W-1:0]  prefix_run;
   logic [CARRY_W-1:0]             prefix_carry_q;
 
@@ -61,21 +62,30 @@ module ild_mark_gen
   assign entry_pos  = in_tag[TAG_ENTRY_POS_LSB +: TAG_ENTRY_POS_W];
   assign chained    = ~use_entry;
 
-  for (genvar i = 1; i < BEAT_BYTES; i++) begin : g_entry
-    assign entry_mask[i] = use_entry & (entry_pos == 5'(i));
+  // ---------------------------------------------------------------------------
+  // Unresolved bytes
+  // ---------------------------------------------------------------------------
+  // Bytes ahead of an entry point were never decoded. They carry the
+  // unresolved code, so that a later fetch there does not take them for the
+  // interior of an instruction.
+  for (genvar i = 0; i < BEAT_BYTES; i++) begin : g_entry
+    assign before_entry[i] = use_entry & (entry_none | (5'(i) < entry_pos));
   end
+
+  assign unresolved = before_entry;
 
   // ---------------------------------------------------------------------------
   // Begin and end
   // ---------------------------------------------------------------------------
-  assign begin_mark = in_start;
+  // The byte before an entry point is unresolved, so its end mark needs no
+  // exception here.
+  assign begin_mark = in_start | unresolved;
 
-  // The byte before an entry point belongs to no marked instruction
-  assign end_mark[BEAT_BYTES-2:0] = in_start[BEAT_BYTES-1:1] & ~entry_mask[BEAT_BYTES-1:1];
+  assign end_mark[BEAT_BYTES-2:0] = in_start[BEAT_BYTES-1:1] | unresolved[BEAT_BYTES-2:0];
 
   // A far start lies at byte 22 or later and steps 15 bytes, so it never
   // ends the chain at byte 31 and needs no term here.
-  assign end_mark[BEAT_BYTES-1] = (in_carry == 4'd0) & ~(use_entry & entry_none);
+  assign end_mark[BEAT_BYTES-1] = (in_carry == 4'd0) | unresolved[BEAT_BYTES-1];
 
   // ---------------------------------------------------------------------------
   // Prefix
@@ -93,7 +103,8 @@ module ild_mark_gen
   end
 
   assign prefix_mark = prefix_run[BEAT_BYTES-1:0]
-                     | {{(BEAT_BYTES-CARRY_W){1'b0}}, prefix_carry_q & {CARRY_W{chained}}};
+                     | {{(BEAT_BYTES-CARRY_W){1'b0}}, prefix_carry_q & {CARRY_W{chained}}}
+                     | unresolved;
 
   // Prefix carry
   always_ff @(posedge clk) begin
