@@ -638,6 +638,10 @@ class DirectedCases:
             self.sequence(mode, current, 0, no_vex)
 
 
+def typed(text):
+    return list(bytes.fromhex(text))
+
+
 def sib_memory(bits):
     return [0x44, 0x24, 0x08] if bits != 16 else [0x46, 0x08]
 
@@ -971,6 +975,42 @@ def directed_groups(rng):
                          (7, [0xC3])], 64)
     cases.add(MODE_32, data, [0])
     cases.add(MODE_64, data, [0])
+
+    # Entry inside beat 0 and inside beat 1
+    loads = [(0, typed("8b 44 24 08")), (4, typed("8b 4c 24 0c")), (8, typed("8b 54 24 10"))]
+    tail = typed("01 c8 01 d0 c3")
+    data = cases.layout(loads + [(12, tail)], 64)
+    cases.add(MODE_32, data, [12])
+    data = cases.layout(loads + [(32, typed("8b 44 24 08")), (36, typed("8b 4c 24 0c")),
+                                 (40, tail)], 64)
+    cases.add(MODE_32, data, [40])
+
+    # Instruction across byte 63, sent alone and then refilled
+    # The next line alone from byte 0 marks the interior of 81 05 as starts,
+    # so the pair is sent again chained, as the source must before fetching it.
+    first = cases.layout([(0, typed("55 48 89 e5 48 83 ec 20 89 7d ec")), (63, [0x81])], 64)
+    second = cases.layout([(0, typed("05 00 10 00 00 01 00 00 00")),
+                           (9, typed("48 89 c3 8b 45 f8 c9 c3"))], 64)
+    cases.add(MODE_64, first, [0])
+    cases.add(MODE_64, second, [0])
+    cases.add(MODE_64, first + second, [0, 0])
+
+    # B stepping: chain stop in beat 0
+    head = typed("55 89 e5 83 ec 10 8b 45 08 8b 4d 0c 31 d2 01 c8 8d 04 11 90")
+    five = typed("26 2e 36 3e 64 81 05 00 10 00 00 01 00 00 00")
+    stopped = cases.layout([(0, head), (20, five), (35, typed("89 45 fc c9 c3"))], 64)
+    restarted = cases.layout([(0, typed("b8 01 00 00 00 31 c0 c3"))], 64)
+    cases.add(MODE_32, stopped, [0])
+    cases.add(MODE_32, stopped + restarted, [0, 5])
+
+    # B stepping: chain stop in a chained beat 0, restart past beat 0
+    # The stopped line takes the carry of the line ahead and ignores its entry.
+    # The line behind it gets an unknown carry and restarts at its entry.
+    crossing = cases.layout([(0, typed("55 89 e5")), (61, typed("b8 78 56"))], 64)
+    stopped = cases.layout([(0, typed("34 12")), (2, five), (40, typed("31 c0 c3"))], 64)
+    restarted = cases.layout([(0, typed("8b 44 24 08 8b 4c 24 0c")),
+                              (40, typed("01 c8 c3"))], 64)
+    cases.add(MODE_32, crossing + stopped + restarted, [0, 40, 40])
     return cases.groups
 
 

@@ -326,6 +326,7 @@ class BeatMarks:
     carry_known:   bool = True
     starts:        list = field(default_factory=list)
     stopped_at:    int = -1
+    unresolved:    int = 0
 
 
 # Both steppings decode the same windows, so recent results are kept. The
@@ -344,18 +345,24 @@ def mark_beat(lengths, first_start, is_entry, prefix_carry_in=0, resolved=True,
               stepping=STEPPING_A, parity_inject=False):
     """Marks of one beat from its 32 calculator results.
 
-    first_start is the carry-in or the entry byte (is_entry), or None for a
-    beat without a start. resolved = False is the B stepping's beat that
-    follows an unknown carry.
+    first_start is the carry-in, or the entry byte when is_entry is set. An
+    entry of 32 or more lies past the beat, which then has no start. The
+    B stepping's beat that follows an unknown carry has resolved = False and
+    is written unresolved in full.
     """
     marks = BeatMarks()
     all_bits = (1 << BEAT_BYTES) - 1
-    unresolved_from = None
+    stopped_at = None
 
+    # Bytes ahead of the entry
+    unresolved = 0
     if not resolved:
-        unresolved_from = 0
+        unresolved = all_bits
+        stopped_at = 0
         first_start = None
         prefix_carry_in = 0
+    elif is_entry:
+        unresolved = (1 << min(first_start, BEAT_BYTES)) - 1
 
     # Start chain
     # A beat continues at the first start past its predecessor, as a fetch
@@ -370,7 +377,7 @@ def mark_beat(lengths, first_start, is_entry, prefix_carry_in=0, resolved=True,
         decoded = lengths[position]
         chain.append(position)
         if decoded.overflow and stepping == STEPPING_B:
-            unresolved_from = position
+            stopped_at = position
             break
         marks.starts.append(position)
         position += decoded.step
@@ -379,7 +386,7 @@ def mark_beat(lengths, first_start, is_entry, prefix_carry_in=0, resolved=True,
     for start in marks.starts:
         marks.begin |= 1 << start
     for start in chain:
-        if start > 0 and not (is_entry and start == first_start):
+        if start > 0:
             marks.end |= 1 << (start - 1)
 
     # Prefix
@@ -391,11 +398,12 @@ def mark_beat(lengths, first_start, is_entry, prefix_carry_in=0, resolved=True,
             marks.prefix |= (span << start) & all_bits
 
     # Carry out
-    if unresolved_from is not None:
+    if stopped_at is not None:
         marks.carry_known = False
         marks.carry_out = 0
         marks.prefix_carry = 0
-        marks.stopped_at = unresolved_from
+        marks.stopped_at = stopped_at
+        unresolved |= all_bits & ~((1 << stopped_at) - 1)
     elif marks.starts:
         last = lengths[marks.starts[-1]]
         marks.carry_out = position - BEAT_BYTES
@@ -406,12 +414,11 @@ def mark_beat(lengths, first_start, is_entry, prefix_carry_in=0, resolved=True,
             if marks.carry_out == 0:
                 marks.end |= 1 << (BEAT_BYTES - 1)
 
-    # Unresolved tail
-    if unresolved_from is not None:
-        tail = all_bits & ~((1 << unresolved_from) - 1)
-        marks.begin |= tail
-        marks.end |= tail
-        marks.prefix |= tail
+    # Unresolved code
+    marks.unresolved = unresolved
+    marks.begin |= unresolved
+    marks.end |= unresolved
+    marks.prefix |= unresolved
 
     # Parity
     marks.parity = marks.begin ^ marks.end ^ marks.prefix
@@ -486,14 +493,12 @@ def mark_line(line, mode, fill_entry, next_bytes=None, chained=False, carry_in=0
     take_carry = chained and not no_line_chain and carry_known
     if take_carry:
         first0, entry0, prefix0 = carry_in, False, prefix_carry_in
-    elif fill_entry < BEAT_BYTES:
-        first0, entry0, prefix0 = fill_entry, True, 0
     else:
-        first0, entry0, prefix0 = None, False, 0
+        first0, entry0, prefix0 = fill_entry, True, 0
     beat0 = mark_beat(lengths0, first0, entry0, prefix0, True, stepping, parity_inject)
 
     # Beat 1
-    if first0 is None:
+    if entry0 and fill_entry >= BEAT_BYTES:
         beat1 = mark_beat(lengths1, fill_entry - BEAT_BYTES, True, 0, True,
                           stepping, parity_inject)
     elif not beat0.carry_known:

@@ -30,6 +30,10 @@ def mask(positions):
     return value
 
 
+def span(first, last):
+    return mask(range(first, last + 1))
+
+
 def hexbytes(text):
     return list(bytes.fromhex(text))
 
@@ -288,20 +292,25 @@ def test_instruction_across_byte_31():
     assert beat1.prefix == 0
 
 
-def test_entry_point_gets_no_end_before_it():
+def test_bytes_ahead_of_entry_are_unresolved():
     data = line_of([(5, "31 c0")])
-    beat0 = model.mark_line(data, MODE_32, 5).beats[0]
-    assert beat0.begin == mask([5]) | mask(range(7, 32))
-    assert beat0.end == mask([6]) | mask(range(7, 32))
+    for stepping in (STEPPING_A, STEPPING_B):
+        beat0 = model.mark_line(data, MODE_32, 5, stepping=stepping).beats[0]
+        assert beat0.begin == span(0, 5) | span(7, 31)
+        assert beat0.end == span(0, 4) | span(6, 31)
+        assert beat0.prefix == span(0, 4)
+        assert beat0.parity == span(0, 6)
 
 
 def test_entry_in_beat_1():
     data = line_of([(33, "31 c0")])
-    marks = model.mark_line(data, MODE_32, 33)
-    assert marks.words[0] == 0 and marks.words[1] == 0
-    beat1 = marks.beats[1]
-    assert beat1.begin == mask([1]) | mask(range(3, 32))
-    assert beat1.end == mask([2]) | mask(range(3, 32))
+    for stepping in (STEPPING_A, STEPPING_B):
+        marks = model.mark_line(data, MODE_32, 33, stepping=stepping)
+        assert marks.words[0] == marks.words[1] == (1 << 64) - 1
+        beat1 = marks.beats[1]
+        assert beat1.begin == span(0, 1) | span(3, 31)
+        assert beat1.end == mask([0, 2]) | span(3, 31)
+        assert beat1.prefix == mask([0])
 
 
 def test_review_c7_at_byte_63_chained():
@@ -338,7 +347,8 @@ def test_review_prefix_carry_from_byte_31(lead, prefix_carry):
     assert beat1.begin & 0x1F == mask([4])
     assert beat1.end & 0x1F == mask([3, 4])
     assert beat1.prefix == (1 if lead == 0xF3 else 0)
-    assert beat0.prefix == (1 << 31 if lead == 0xF3 else 0)
+    assert beat0.prefix == span(0, 30) | (1 << 31 if lead == 0xF3 else 0)
+    assert beat0.begin == ALL and beat0.end == span(0, 30)
 
 
 def test_review_48_89_e5_by_mode():
@@ -405,8 +415,9 @@ def test_b_stepping_stops_and_resyncs():
     assert beat1.prefix == stop
 
     beat0 = stepping_b[1].beats[0]
-    assert beat0.begin & 0xFF == mask([5, 7])
-    assert beat0.end & 0xFF == mask([6, 7])
+    assert beat0.begin & 0xFF == mask([0, 1, 2, 3, 4, 5, 7])
+    assert beat0.end & 0xFF == mask([0, 1, 2, 3, 4, 6, 7])
+    assert beat0.prefix == span(0, 4)
     assert (base[0].carry_out, base[0].carry_known) == (0, True)
     assert base[1].beats[0].begin & 0xFF == mask([0, 1, 2, 3, 4, 5, 7])
 
@@ -420,6 +431,169 @@ def test_parity_inject_flips_bytes_0_and_16():
     for half in (0, 32):
         answer = model.fetch_answer(*model.window_words(injected.words, half), 0)
         assert answer.parity_err
+
+
+# =============================================================================
+# Entry points, refill and chain stops, typed marks
+# =============================================================================
+
+FIVE_PREFIXES = "26 2e 36 3e 64 81 05 00 10 00 00 01 00 00 00"
+
+ENTRY_12 = line_of([(0, "8b 44 24 08 8b 4c 24 0c 8b 54 24 10"), (12, "01 c8 01 d0 c3")])
+ENTRY_40 = line_of([(0, "8b 44 24 08 8b 4c 24 0c 8b 54 24 10"),
+                    (32, "8b 44 24 08 8b 4c 24 0c"), (40, "01 c8 01 d0 c3")])
+CROSS_FIRST = line_of([(0, "55 48 89 e5 48 83 ec 20 89 7d ec"), (63, "81")])
+CROSS_SECOND = line_of([(0, "05 00 10 00 00 01 00 00 00 48 89 c3 8b 45 f8 c9 c3")])
+STOP_BEAT0 = line_of([(0, "55 89 e5 83 ec 10 8b 45 08 8b 4d 0c 31 d2 01 c8 8d 04 11 90"),
+                      (20, FIVE_PREFIXES), (35, "89 45 fc c9 c3")])
+STOP_NEXT = line_of([(0, "b8 01 00 00 00 31 c0 c3")])
+CHAIN_INTO_STOP = line_of([(0, "55 89 e5"), (61, "b8 78 56")])
+STOP_CHAINED = line_of([(0, "34 12"), (2, FIVE_PREFIXES), (40, "31 c0 c3")])
+BEHIND_STOP = line_of([(0, "8b 44 24 08 8b 4c 24 0c"), (40, "01 c8 c3")])
+
+# Begin, end and prefix of beat 0 and beat 1
+UNRESOLVED = (ALL, ALL, ALL)
+NOPS = (ALL, ALL, 0)
+ENTRY_12_MARKS = ((span(0, 12) | mask([14]) | span(16, 31),
+                   span(0, 11) | mask([13]) | span(15, 31), span(0, 11)), NOPS)
+ENTRY_40_MARKS = (UNRESOLVED, (span(0, 8) | mask([10]) | span(12, 31),
+                               span(0, 7) | mask([9]) | span(11, 31), span(0, 7)))
+CROSS_FIRST_MARKS = (((mask([0, 1, 4, 8]) | span(11, 31), mask([0, 3, 7]) | span(10, 31),
+                       mask([1, 4])), (ALL, span(0, 30), 0)))
+CROSS_SECOND_ALONE = ((mask([0, 5, 7, 9, 12]) | span(15, 31),
+                       mask([4, 6, 8, 11]) | span(14, 31), mask([9])), NOPS)
+CROSS_SECOND_CHAINED = ((mask([9, 12]) | span(15, 31), mask([8, 11]) | span(14, 31),
+                         mask([9])), NOPS)
+STOP_HEAD = mask([0, 1, 3, 6, 9, 12, 14, 16, 19])
+STOP_HEAD_END = mask([0, 2, 5, 8, 11, 13, 15, 18, 19])
+STOP_BASE = ((STOP_HEAD | mask([20]), STOP_HEAD_END, span(20, 23)),
+             (span(4, 31), span(3, 31), 0))
+STOP_B = ((STOP_HEAD | span(20, 31), STOP_HEAD_END | span(20, 31), span(20, 31)), UNRESOLVED)
+STOP_NEXT_BASE = ((mask([0, 5]) | span(7, 31), mask([4]) | span(6, 31), 0), NOPS)
+STOP_NEXT_B = ((span(0, 5) | span(7, 31), span(0, 4) | span(6, 31), span(0, 4)), NOPS)
+CHAIN_INTO_STOP_MARKS = ((mask([0, 1]) | span(3, 31), mask([0]) | span(2, 31), 0),
+                         (span(0, 29), span(0, 28), 0))
+STOP_CHAINED_BASE = ((mask([2]) | span(18, 31), mask([1]) | span(17, 31), span(2, 5)),
+                     (span(0, 8) | span(10, 31), span(0, 7) | span(9, 31), 0))
+STOP_CHAINED_B = ((span(2, 31), span(1, 31), span(2, 31)), UNRESOLVED)
+BEHIND_STOP_BASE = ((mask([0, 4]) | span(8, 31), mask([3]) | span(7, 31), 0),
+                    (span(0, 8) | span(10, 31), span(0, 7) | span(9, 31), 0))
+BEHIND_STOP_B = (UNRESOLVED, (span(0, 8) | span(10, 31), span(0, 7) | span(9, 31), span(0, 7)))
+
+# Mode, lines with their entries, and the marks of each line in both steppings
+TYPED_GROUPS = {
+    "entry 12": (MODE_32, [(ENTRY_12, 12)], [ENTRY_12_MARKS], [ENTRY_12_MARKS]),
+    "entry 40": (MODE_32, [(ENTRY_40, 40)], [ENTRY_40_MARKS], [ENTRY_40_MARKS]),
+    "crossing line alone": (MODE_64, [(CROSS_FIRST, 0)], [CROSS_FIRST_MARKS],
+                            [CROSS_FIRST_MARKS]),
+    "next line alone": (MODE_64, [(CROSS_SECOND, 0)], [CROSS_SECOND_ALONE],
+                        [CROSS_SECOND_ALONE]),
+    "crossing line refilled": (MODE_64, [(CROSS_FIRST, 0), (CROSS_SECOND, 0)],
+                               [CROSS_FIRST_MARKS, CROSS_SECOND_CHAINED],
+                               [CROSS_FIRST_MARKS, CROSS_SECOND_CHAINED]),
+    "stop in beat 0": (MODE_32, [(STOP_BEAT0, 0)], [STOP_BASE], [STOP_B]),
+    "stop in beat 0, next line": (MODE_32, [(STOP_BEAT0, 0), (STOP_NEXT, 5)],
+                                  [STOP_BASE, STOP_NEXT_BASE], [STOP_B, STOP_NEXT_B]),
+    "stop in chained beat 0": (MODE_32, [(CHAIN_INTO_STOP, 0), (STOP_CHAINED, 40),
+                                         (BEHIND_STOP, 40)],
+                               [CHAIN_INTO_STOP_MARKS, STOP_CHAINED_BASE, BEHIND_STOP_BASE],
+                               [CHAIN_INTO_STOP_MARKS, STOP_CHAINED_B, BEHIND_STOP_B]),
+}
+
+
+def typed_words(marks, inject=False):
+    words = []
+    for begin, end, prefix in marks:
+        parity = begin ^ end ^ prefix
+        if inject:
+            parity ^= mask([0, 16])
+        for half in (0, 16):
+            words.append(model.pack_mark_word(begin >> half, end >> half, prefix >> half,
+                                              parity >> half))
+    return words
+
+
+def byte_marks(words):
+    """(begin, end, prefix, parity) of each of the 64 bytes."""
+    found = []
+    for word in words:
+        fields = model.unpack_mark_word(word)
+        found += [tuple(value >> k & 1 for value in fields) for k in range(16)]
+    return found
+
+
+def typed_records(mode, lines):
+    return [model.LineRecord(bytes(data), mode, entry) for data, entry in lines]
+
+
+@pytest.mark.parametrize("name", list(TYPED_GROUPS))
+def test_typed_group_marks(name):
+    mode, lines, base_marks, b_marks = TYPED_GROUPS[name]
+    base, stepping_b = model.fill_group(typed_records(mode, lines))
+    for found, expected in ((base, base_marks), (stepping_b, b_marks)):
+        assert len(found) == len(expected)
+        for index, (line, marks) in enumerate(zip(found, expected)):
+            got = byte_marks(line.words)
+            want = byte_marks(typed_words(marks))
+            wrong = [byte for byte in range(64) if got[byte] != want[byte]]
+            assert wrong == [], "line {}: bytes {}".format(index, wrong)
+
+
+def test_unresolved_bytes_carry_the_code():
+    for data, entry in ((ENTRY_12, 12), (ENTRY_40, 40)):
+        for stepping in (STEPPING_A, STEPPING_B):
+            got = byte_marks(model.mark_line(data, MODE_32, entry, stepping=stepping).words)
+            assert got[:entry] == [(1, 1, 1, 1)] * entry
+            assert got[entry][0] == 1 and got[entry][2] == 0
+
+
+def test_parity_inject_on_unresolved_bytes():
+    for stepping in (STEPPING_A, STEPPING_B):
+        marks = model.mark_line(ENTRY_12, MODE_32, 12, parity_inject=True, stepping=stepping)
+        assert marks.words == typed_words(ENTRY_12_MARKS, inject=True)
+        got = byte_marks(marks.words)
+        assert got[0] == (1, 1, 1, 0)
+        assert got[1] == (1, 1, 1, 1)
+        assert got[16] == (1, 1, 0, 1)
+        assert got[32] == (1, 1, 0, 1)
+        answer = model.fetch_answer(*model.window_words(marks.words, 0), 0)
+        assert answer.parity_err
+
+        marks = model.mark_line(ENTRY_40, MODE_32, 40, parity_inject=True, stepping=stepping)
+        assert marks.words == typed_words(ENTRY_40_MARKS, inject=True)
+        assert byte_marks(marks.words)[16] == (1, 1, 1, 0)
+
+
+def test_fetch_before_an_entry_skips_unresolved_bytes():
+    words = model.mark_line(ENTRY_12, MODE_32, 12).words
+    for offset in (0, 4, 11, 12):
+        answer = model.fetch_answer(*model.window_words(words, offset), offset)
+        assert answer.starts == [12, 14, 16, 17]
+        assert not answer.parity_err
+    words = model.mark_line(ENTRY_40, MODE_32, 40).words
+    assert model.fetch_answer(*model.window_words(words, 0), 0).starts == []
+    answer = model.fetch_answer(*model.window_words(words, 32), 32)
+    assert answer.starts == [8, 10, 12, 13]
+
+
+def test_b_stepping_carry_lost_behind_a_stop():
+    records = typed_records(MODE_32, [(STOP_BEAT0, 0), (STOP_NEXT, 5)])
+    base, stepping_b = model.fill_group(records)
+    assert [line.carry_known for line in base] == [True, True]
+    assert stepping_b[0].beats[0].stopped_at == 20
+    assert [beat.carry_known for beat in stepping_b[0].beats] == [False, False]
+    assert stepping_b[1].beats[0].starts[:3] == [5, 7, 8]
+    assert base[1].beats[0].starts[:3] == [0, 5, 7]
+
+    records = typed_records(MODE_32, [(CHAIN_INTO_STOP, 0), (STOP_CHAINED, 40),
+                                      (BEHIND_STOP, 40)])
+    base, stepping_b = model.fill_group(records)
+    assert (base[0].carry_out, stepping_b[0].carry_out) == (2, 2)
+    assert stepping_b[1].beats[0].stopped_at == 2
+    assert not stepping_b[1].carry_known
+    assert stepping_b[2].beats[0].starts == []
+    assert stepping_b[2].beats[1].starts[:3] == [8, 10, 11]
+    assert base[2].beats[1].starts[:3] == [0, 1, 2]
 
 
 # =============================================================================
@@ -574,6 +748,19 @@ def test_directed_file_holds_review_cases():
 
     for mode in (MODE_32, MODE_64):
         assert find_group(groups, mode, bytes.fromhex("4889e5"), 0)
+
+
+def test_directed_file_holds_typed_groups():
+    _, _, groups = load("lines_directed.hex")
+    for name, (mode, lines, base_marks, b_marks) in TYPED_GROUPS.items():
+        hits = [group for group in groups
+                if [(list(r.data), r.fill_entry) for r in group] == lines]
+        assert len(hits) == 1, name
+        for record, base, stepping_b in zip(hits[0], base_marks, b_marks):
+            assert record.mode == mode and not record.no_line_chain, name
+            assert record.base_words == typed_words(base), name
+            assert record.b_words == typed_words(stepping_b), name
+        assert [record.fill_seq for record in hits[0]] == [True] * (len(lines) - 1) + [False]
 
 
 @pytest.fixture(scope="module")
