@@ -565,8 +565,9 @@ def build_parerr(base, builder, signatures):
     read_p = register_positive("u_fetch.f2_read_q", fetch_point, "f2_read")
     error_n = builder.nand2(read_p, parity_any, "parity_error_n")
 
-    # Error in the lower half of the window: bytes 0 to 7, 8 to 11 and 12 to
-    # 15 are separate groups of the parity OR
+    # Error in the lower half of the window. The parity check ORs the bytes
+    # in groups whose split depends on synthesis, so the fewest groups of
+    # consecutive bytes that the base already carries are joined.
     word = [value(f"u_fetch.f2_word_e_q[{k}]") for k in range(64)]
     byte_error = [word[b] ^ word[16 + b] ^ word[32 + b] ^ word[48 + b] for b in range(HALF)]
 
@@ -576,11 +577,29 @@ def build_parerr(base, builder, signatures):
             result |= byte_error[index]
         return result
 
-    group_low = existing(any_of(0, 8), True, fetch_point, "the parity of bytes 0 to 7")
-    group_middle_n = existing(any_of(8, 12), False, fetch_point, "the parity of bytes 8 to 11")
-    group_high = existing(any_of(12, 16), True, fetch_point, "the parity of bytes 12 to 15")
-    clean_ends = builder.nor2(group_low, group_high, "parity_clean_ends")
-    upper = builder.ao22("parity_upper", clean_ends, group_middle_n)
+    groups = {}
+    for first in range(HALF):
+        for last in range(first + 1, HALF + 1):
+            for polarity in (True, False):
+                found = [net for net in signatures.nets(any_of(first, last), polarity)
+                         if net in netlist.driver and base.net_point(net)]
+                if found:
+                    nearest = min(found, key=lambda net: distance(base.net_point(net), fetch_point))
+                    groups.setdefault((first, last), {})[polarity] = nearest
+    cover = {0: []}
+    for last in range(1, HALF + 1):
+        options = [cover[first] + [(first, last)] for first in range(last)
+                   if first in cover and (first, last) in groups]
+        if options:
+            cover[last] = min(options, key=len)
+    if HALF not in cover:
+        raise SystemExit("map_spares: no base nets cover the parity of bytes 0 to 15")
+    lower = None
+    for first, last in cover[HALF]:
+        nets = groups[(first, last)]
+        signal = Signal(f"parity_{first}_{last - 1}", nets.get(True), nets.get(False))
+        lower = signal if lower is None else builder.or2(lower, signal, f"parity_0_{last - 1}")
+    upper = builder.net(lower, False)
 
     # Window half of F1, loaded whenever F0 holds a fetch
     offset_p = register_positive("u_fetch.f0_offset_q[5]", fetch_point, "f0_half")
