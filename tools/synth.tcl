@@ -43,7 +43,7 @@ set_design_rules -same_polarity
 # into their parents that way, so the calculator and the byte predecode keep
 # real borders, which sit at the P1 and P2 registers anyway.
 set_keep_hierarchy -all -across
-set_keep_hierarchy ild_length_calc ild_predecode
+set_keep_hierarchy ild_length_calc ild_predecode ild_row_pick ild_mark_force
 
 # -----------------------------------------------------------------------------
 # Design
