@@ -7,7 +7,9 @@
     "rtl/ild_predecode.sv",
     "rtl/ild_length_calc.sv",
     "rtl/ild_length_unit.sv",
+    "rtl/ild_row_pick.sv",
     "rtl/ild_resolver.sv",
+    "rtl/ild_mark_force.sv",
     "rtl/ild_mark_gen.sv",
     "rtl/ild_write_buffer.sv",
     "rtl/ild_fill_front.sv",

@@ -7,7 +7,9 @@
     "build/sandnes_ild_b/source/rtl/ild_predecode.sv",
     "build/sandnes_ild_b/source/rtl/ild_length_calc.sv",
     "build/sandnes_ild_b/source/rtl/ild_length_unit.sv",
+    "build/sandnes_ild_b/source/rtl/ild_row_pick.sv",
     "build/sandnes_ild_b/source/rtl/ild_resolver.sv",
+    "build/sandnes_ild_b/source/rtl/ild_mark_force.sv",
     "build/sandnes_ild_b/source/rtl/ild_mark_gen.sv",
     "build/sandnes_ild_b/source/rtl/ild_write_buffer.sv",
     "build/sandnes_ild_b/source/rtl/ild_fill_front.sv",

@@ -11,12 +11,12 @@
 +  logic                          entry_late;
 +  logic                          restart;
 +  logic                          unresolved;
-   logic [ROWS-1:0]               row_sel;
-   logic                          high_sel;
-   logic [BEAT_BYTES-1:0]         next_start;
-@@ -197,8 +201,20 @@
-   // and p4_tag_q and drives take_chain and take_entry, so synthesis must keep
-   // these names.
+   logic [ROWS-1:0]               chain_sel;
+   logic [ROWS-1:0]               entry_sel;
+   logic                          entry_high;
+@@ -202,8 +206,20 @@
+   // stepping's chain stop reads p4_start_q, p4_ovf_q and p4_tag_q and drives
+   // take_chain and take_entry, so those two enter the loop only at that gate.
    assign p3_entry_pos = p3_tag_q[TAG_ENTRY_POS_LSB +: TAG_ENTRY_POS_W];
 -  assign take_chain   = ~p3_tag_q[TAG_USE_ENTRY];
 -  assign take_entry   = p3_tag_q[TAG_USE_ENTRY] & ~p3_tag_q[TAG_ENTRY_NONE];
@@ -36,8 +36,8 @@
 +  assign take_entry   = (p3_tag_q[TAG_USE_ENTRY] | restart) & ~p3_tag_q[TAG_ENTRY_NONE];
  
    for (genvar k = 0; k < ROWS; k++) begin : g_sel
-     assign row_sel[k] = (take_chain & (carry_q == 4'(k)))
-@@ -237,12 +253,12 @@
+     assign chain_sel[k] = (carry_q == 4'(k));
+@@ -257,12 +273,12 @@
    end
  
    always_ff @(posedge p4_clk) begin
@@ -74,7 +74,7 @@
    logic [BEAT_BYTES-1:0]          unresolved;
    logic [BEAT_BYTES+CARRY_W-1:0]  prefix_run;
    logic [CARRY_W-1:0]             prefix_carry_q;
-@@ -72,7 +70,16 @@
+@@ -77,7 +75,16 @@
      assign before_entry[i] = use_entry & (entry_none | (5'(i) < entry_pos));
    end
  

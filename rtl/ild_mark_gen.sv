@@ -48,10 +48,15 @@ module ild_mark_gen
   logic [BEAT_BYTES+CARRY_W-1:0]  prefix_run;
   logic [CARRY_W-1:0]             prefix_carry_q;
 
+  logic [BEAT_BYTES-1:0]          decoded_begin;
+  logic [BEAT_BYTES-1:0]          decoded_end;
+  logic [BEAT_BYTES-1:0]          decoded_prefix;
+  logic [BEAT_BYTES-1:0]          decoded_parity;
+  logic [BEAT_BYTES-1:0]          parity_flip;
+
   logic [BEAT_BYTES-1:0]          begin_mark;
   logic [BEAT_BYTES-1:0]          end_mark;
   logic [BEAT_BYTES-1:0]          prefix_mark;
-  logic [BEAT_BYTES-1:0]          parity_flip;
   logic [BEAT_BYTES-1:0]          parity_mark;
 
   // ---------------------------------------------------------------------------
@@ -79,13 +84,13 @@ module ild_mark_gen
   // ---------------------------------------------------------------------------
   // The byte before an entry point is unresolved, so its end mark needs no
   // exception here.
-  assign begin_mark = in_start | unresolved;
+  assign decoded_begin = in_start;
 
-  assign end_mark[BEAT_BYTES-2:0] = in_start[BEAT_BYTES-1:1] | unresolved[BEAT_BYTES-2:0];
+  assign decoded_end[BEAT_BYTES-2:0] = in_start[BEAT_BYTES-1:1];
 
   // A far start lies at byte 22 or later and steps 15 bytes, so it never
   // ends the chain at byte 31 and needs no term here.
-  assign end_mark[BEAT_BYTES-1] = (in_carry == 4'd0) | unresolved[BEAT_BYTES-1];
+  assign decoded_end[BEAT_BYTES-1] = (in_carry == 4'd0);
 
   // ---------------------------------------------------------------------------
   // Prefix
@@ -102,9 +107,8 @@ module ild_mark_gen
     end
   end
 
-  assign prefix_mark = prefix_run[BEAT_BYTES-1:0]
-                     | {{(BEAT_BYTES-CARRY_W){1'b0}}, prefix_carry_q & {CARRY_W{chained}}}
-                     | unresolved;
+  assign decoded_prefix = prefix_run[BEAT_BYTES-1:0]
+                        | {{(BEAT_BYTES-CARRY_W){1'b0}}, prefix_carry_q & {CARRY_W{chained}}};
 
   // Prefix carry
   always_ff @(posedge clk) begin
@@ -124,7 +128,26 @@ module ild_mark_gen
     parity_flip[HALF] = in_tag[TAG_PARITY_INJECT];
   end
 
-  assign parity_mark = begin_mark ^ end_mark ^ prefix_mark ^ parity_flip;
+  assign decoded_parity = decoded_begin ^ decoded_end ^ decoded_prefix ^ parity_flip;
+
+  // ---------------------------------------------------------------------------
+  // Unresolved code
+  // ---------------------------------------------------------------------------
+  // The code is forced at the last gate ahead of the write buffer, so that
+  // the B stepping's chain stop widens the byte mask without reaching into
+  // the mark logic.
+  ild_mark_force u_mark_force (
+    .unresolved     (unresolved),
+    .parity_flip    (parity_flip),
+    .decoded_begin  (decoded_begin),
+    .decoded_end    (decoded_end),
+    .decoded_prefix (decoded_prefix),
+    .decoded_parity (decoded_parity),
+    .begin_mark     (begin_mark),
+    .end_mark       (end_mark),
+    .prefix_mark    (prefix_mark),
+    .parity_mark    (parity_mark)
+  );
 
   // ---------------------------------------------------------------------------
   // Mark words

@@ -57,8 +57,13 @@ module ild_resolver
   logic [4:0]                    p3_entry_pos;
   logic                          take_chain;
   logic                          take_entry;
-  logic [ROWS-1:0]               row_sel;
-  logic                          high_sel;
+  logic [ROWS-1:0]               chain_sel;
+  logic [ROWS-1:0]               entry_sel;
+  logic                          entry_high;
+  logic [BEAT_BYTES-1:0]         chain_start;
+  logic [3:0]                    chain_carry;
+  logic [BEAT_BYTES-1:0]         entry_start;
+  logic [3:0]                    entry_carry;
   logic [BEAT_BYTES-1:0]         next_start;
   logic [3:0]                    next_carry;
 
@@ -191,30 +196,45 @@ module ild_resolver
   // ---------------------------------------------------------------------------
   // P4 loop
   // ---------------------------------------------------------------------------
-  // A chained beat takes the row of the registered carry, an entry beat the
-  // row of its entry byte. A beat with no entry in it selects nothing and
-  // gets no start. The B stepping's chain stop reads p4_start_q, p4_ovf_q
-  // and p4_tag_q and drives take_chain and take_entry, so synthesis must keep
-  // these names.
+  // The row of the registered carry and the row of the entry byte are
+  // selected side by side, and the beat's kind picks one at the last gate. A
+  // beat with no entry in it picks neither and gets no start. The B
+  // stepping's chain stop reads p4_start_q, p4_ovf_q and p4_tag_q and drives
+  // take_chain and take_entry, so those two enter the loop only at that gate.
   assign p3_entry_pos = p3_tag_q[TAG_ENTRY_POS_LSB +: TAG_ENTRY_POS_W];
   assign take_chain   = ~p3_tag_q[TAG_USE_ENTRY];
   assign take_entry   = p3_tag_q[TAG_USE_ENTRY] & ~p3_tag_q[TAG_ENTRY_NONE];
 
   for (genvar k = 0; k < ROWS; k++) begin : g_sel
-    assign row_sel[k] = (take_chain & (carry_q == 4'(k)))
-                      | (take_entry & ~p3_entry_pos[4] & (p3_entry_pos[3:0] == 4'(k)));
+    assign chain_sel[k] = (carry_q == 4'(k));
+    assign entry_sel[k] = ~p3_entry_pos[4] & (p3_entry_pos[3:0] == 4'(k));
   end
 
-  assign high_sel = take_entry & p3_entry_pos[4];
+  assign entry_high = p3_entry_pos[4];
 
   always_comb begin
-    next_start = {p3_high_start_q, {ROWS{1'b0}}} & {BEAT_BYTES{high_sel}};
-    next_carry = p3_high_exit_q & {4{high_sel}};
+    chain_start = '0;
+    chain_carry = '0;
+    entry_start = {p3_high_start_q, {ROWS{1'b0}}} & {BEAT_BYTES{entry_high}};
+    entry_carry = p3_high_exit_q & {4{entry_high}};
     for (int k = 0; k < ROWS; k++) begin
-      next_start |= row_start[k] & {BEAT_BYTES{row_sel[k]}};
-      next_carry |= p3_exit_q[k] & {4{row_sel[k]}};
+      chain_start |= row_start[k] & {BEAT_BYTES{chain_sel[k]}};
+      chain_carry |= p3_exit_q[k] & {4{chain_sel[k]}};
+      entry_start |= row_start[k] & {BEAT_BYTES{entry_sel[k]}};
+      entry_carry |= p3_exit_q[k] & {4{entry_sel[k]}};
     end
   end
+
+  ild_row_pick u_row_pick (
+    .take_chain  (take_chain),
+    .take_entry  (take_entry),
+    .chain_start (chain_start),
+    .chain_carry (chain_carry),
+    .entry_start (entry_start),
+    .entry_carry (entry_carry),
+    .next_start  (next_start),
+    .next_carry  (next_carry)
+  );
 
   // ---------------------------------------------------------------------------
   // P4 register
