@@ -25,11 +25,13 @@ from netlist import Netlist, Simulator, liberty_files, read_liberty, read_placem
 
 BEAT_BYTES = 32
 HALF = 16
-TAG_BEAT, TAG_USE_ENTRY, TAG_ENTRY_NONE, TAG_PARITY_INJECT = 10, 11, 12, 18
+TAG_BEAT, TAG_USE_ENTRY, TAG_ENTRY_NONE, TAG_ENTRY_POS = 10, 11, 12, 13
+FORCE_PREFIX = "u_mark_gen.u_mark_force."
+CLUSTER_UM = 15
 WORD_BEGIN, WORD_END, WORD_PREFIX, WORD_PARITY = 0, 16, 32, 48
 
-SPARE_MASTERS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx1", "ao22": "AO22x1",
-                 "xor2": "XOR2x1", "flop": "SDFHx1"}
+SPARE_MASTERS = {"nand2": "NAND2x2", "nor2": "NOR2x2", "inv": "INVx3", "ao22": "AO22x2",
+                 "xor2": "XOR2x2", "flop": "SDFHx1"}
 SPARE_OUTPUT = {"flop": "QN"}
 
 # =============================================================================
@@ -230,39 +232,6 @@ class Builder:
 # =============================================================================
 
 
-def exclusive_points(base, side, bit):
-    """Where one mark-word bit can be patched: nets that feed the D pins of
-    that bit in the eight slots, taken as high as buffers and inverters that
-    feed nothing else allow. Returns net -> (inversions down to the D pins,
-    loads to take over)."""
-    netlist = base.netlist
-    targets = {(base.flop(f"u_write_buffer.g_slot[{slot}].word_{side}_q[{bit}]"), "D") for slot in range(8)}
-    known = {}
-
-    def feeds_bit(load):
-        return load in targets or (is_repeater(netlist, load[0]) and exclusive(netlist.insts[load[0]][1]["Y"]))
-
-    def exclusive(net):
-        if net not in known:
-            known[net] = all(feeds_bit(load) for load in netlist.loads[net])
-        return known[net]
-
-    points = {}
-    for inst, pin in targets:
-        net, inverted = netlist.insts[inst][1][pin], False
-        while exclusive(net):
-            driver = netlist.driver.get(net)
-            if not driver or not is_repeater(netlist, driver[0]):
-                break
-            source = netlist.insts[driver[0]][1]["A"]
-            if not exclusive(source):
-                break
-            inverted ^= netlist.insts[driver[0]][0].startswith("INV")
-            net = source
-        points[net] = (inverted, [load for load in netlist.loads[net] if feeds_bit(load)])
-    return points
-
-
 def is_repeater(netlist, inst):
     return re.match(r"(BUF|INV|HB)", netlist.insts[inst][0]) is not None
 
@@ -428,85 +397,87 @@ class Pool:
         self.free[kind].remove(inst)
 
 
-def build_marks(base, builder, pool, unresolved):
-    """Every mark bit ORed with the unresolved flag of its byte, at the nets
-    that feed only that bit of the write buffer slots"""
+def build_marks(base, builder, pool, signatures, unresolved):
+    """The stop widens the base's unresolved byte mask where the mark-force
+    gates read it: each byte's mask bit ORed with the byte's stop flag.
+    Returns the patches by kind."""
     builder.group = "marks"
-    inject_n = base.qn(f"u_resolver.p4_tag_q[{TAG_PARITY_INJECT}]")
+    builder.function = "byte mask"
     netlist = base.netlist
+    ones = signatures.ones
+    value = signatures.value
+    use = value(f"u_resolver.p4_tag_q[{TAG_USE_ENTRY}]")
+    none = value(f"u_resolver.p4_tag_q[{TAG_ENTRY_NONE}]")
+    position = [value(f"u_resolver.p4_tag_q[{TAG_ENTRY_POS + k}]") for k in range(5)]
     choices = Counter()
     for byte in range(BEAT_BYTES):
-        side, column = ("e", byte) if byte < HALF else ("o", byte - HALF)
-        flag = unresolved[byte]
-        for field in (WORD_BEGIN, WORD_END, WORD_PREFIX, WORD_PARITY):
-            bit = field + column
-            for net, (inverted, moves) in sorted(exclusive_points(base, side, bit).items()):
-                point = base.net_point(net)
-                label = f"mark_{side}{bit}_{len(builder.gates)}"
-                driver = netlist.driver[net]
-                driver_cell = netlist.insts[driver[0]][0]
-                source = netlist.insts[driver[0]][1].get("A") if driver_cell.startswith("INV") else None
-                if len(moves) < len(netlist.loads[net]):
-                    # The net feeds other logic as well: take over only the
-                    # slot pins, next to them
-                    point = centroid([base.where(inst) for inst, pin in moves])
-                if field == WORD_PARITY and column == 0:
-                    # u ? ~inject : parity, in the polarity of the point
-                    builder.function = "flag polarity"
-                    flag_p, flag_n = builder.net(flag, True), builder.net(flag, False)
-                    inject = inject_n if not inverted else builder.net(Signal("inject", negative=inject_n), True)
-                    builder.function = "mark bits"
-                    builder.ao22(label, flag_p, inject, flag_n, net, moves=moves)
-                    choices["mux"] += 1
+        # byte < entry position, bit by bit from the top
+        below, equal = 0, ones
+        for k in reversed(range(5)):
+            if byte >> k & 1:
+                equal &= position[k]
+            else:
+                below |= equal & position[k]
+                equal &= position[k] ^ ones
+        mask = use & (none | below)
+        readers = {True: [], False: []}
+        copies = {True: [], False: []}
+        for polarity in (True, False):
+            for net in signatures.nets(mask, polarity):
+                # A copy made inside the force gates would close a loop
+                driver = netlist.driver.get(net)
+                if driver and driver[0].startswith(FORCE_PREFIX):
                     continue
-                options = []
-                if not inverted:
-                    # The point carries the mark: OR in the flag
-                    if source:
-                        options.append(("nand", [("nand2", point)]))
-                    options.append(("ao22", [("ao22", point)]))
-                    options.append(("nor_inv", [("nor2", point), ("inv", point)]))
-                else:
-                    # The point carries the complement: AND in the flag's complement
-                    if source:
-                        options.append(("nor", [("nor2", point)]))
-                    options.append(("and", [("ao22", point)]))
-                    options.append(("nand_inv", [("nand2", point), ("inv", point)]))
-                best = None
-                for name, kinds in options:
-                    taken, cost = [], 0.0
-                    for kind, where in kinds:
-                        found = pool.nearest(kind, where, taken)
-                        if found is None:
-                            cost = math.inf
-                            break
-                        cost += found[0] * (1.0 if len(kinds) == 1 else 1.2)
-                        taken.append(found[1])
-                    if best is None or cost < best[0]:
-                        best = (cost, name)
-                name = best[1]
-                choices[name] += 1
-                builder.function = "flag polarity"
-                flag_net = builder.net(flag, name in ("ao22", "nor_inv", "nor"))
-                builder.function = "mark bits"
+                copies[polarity].append(net)
+                for inst, pin in netlist.loads.get(net, []):
+                    if inst.startswith(FORCE_PREFIX):
+                        readers[polarity].append((inst, pin))
+        if not readers[True] and not readers[False]:
+            raise SystemExit(f"map_spares: no mark-force gate reads the mask of byte {byte}")
+        near = centroid([base.where(inst) for polarity in readers for inst, pin in readers[polarity]])
+
+        def nearest(nets):
+            placed = [net for net in nets if net in netlist.driver and base.net_point(net)]
+            return min(placed, key=lambda net: distance(base.net_point(net), near)) if placed else None
+
+        base_mask = Signal(f"mask_{byte}", positive=nearest(copies[True]), negative=nearest(copies[False]))
+        flag = unresolved[byte]
+        groups = []
+        for polarity in (True, False):
+            rest = list(readers[polarity])
+            while rest:
+                seed = base.where(rest[0][0])
+                members = [(inst, pin) for inst, pin in rest if distance(seed, base.where(inst)) <= CLUSTER_UM * 1000]
+                groups.append((polarity, members))
+                rest = [reader for reader in rest if reader not in members]
+        own_mask_n = None
+        for polarity, moves in groups:
+            point = centroid([base.where(inst) for inst, pin in moves])
+            label = f"mask_{byte}_b" + ("" if polarity else "_n") + f"_{len(builder.gates)}"
+            first = len(builder.gates)
+            if polarity:
+                # A NAND of the complements loads the base mask with one
+                # spare per byte, where an AO22 per cluster would take two
+                # pins each and break its slew.
+                if own_mask_n is None:
+                    if base_mask.has(True):
+                        own_mask_n = builder.inv(base_mask.nets[True], f"mask_{byte}_n")
+                    else:
+                        own_mask_n = builder.xor2(base_mask.nets[False], None, f"mask_{byte}_n")
+                mask_n, flag_n = own_mask_n, builder.net(flag, False)
                 first = len(builder.gates)
-                if name == "nand":
-                    builder.nand2(source, flag_net, label, moves=moves)
-                elif name == "ao22":
-                    builder.ao22(label, net, net, flag_net, flag_net, moves=moves)
-                elif name == "nor_inv":
-                    builder.inv(builder.nor2(net, flag_net, label + "_n"), label, moves=moves)
-                elif name == "nor":
-                    builder.nor2(source, flag_net, label, moves=moves)
-                elif name == "and":
-                    builder.ao22(label, net, flag_net, moves=moves)
-                else:
-                    builder.inv(builder.nand2(net, flag_net, label + "_n"), label, moves=moves)
-                # The spares of this choice are taken where they stand
-                for gate in builder.gates[first:]:
-                    found = pool.nearest(gate.kind, point)
-                    gate.spare = found[1]
-                    pool.take(gate.kind, found[1])
+                builder.nand2(mask_n, flag_n, label, moves=moves)
+                choices["nand"] += 1
+            else:
+                mask_p, flag_p = builder.net(base_mask, True), builder.net(flag, True)
+                first = len(builder.gates)
+                builder.nor2(mask_p, flag_p, label, moves=moves)
+                choices["nor"] += 1
+            # The patch gate is taken where its readers stand
+            for gate in builder.gates[first:]:
+                found = pool.nearest(gate.kind, point)
+                gate.spare = found[1]
+                pool.take(gate.kind, found[1])
     return choices
 
 
@@ -811,6 +782,7 @@ def buffer_long_nets(base, builder, pool, limit_um, limit_sinks, protected=()):
     builder.function = "buffers on long nets"
     queue = [gate for gate in builder.gates if gate.kind != "flop" and gate.label not in protected]
     visits = Counter()
+    depth = Counter()
     while queue:
         gate = queue.pop(0)
         here = base.where(gate.spare)
@@ -839,9 +811,12 @@ def buffer_long_nets(base, builder, pool, limit_um, limit_sinks, protected=()):
             if span > 0.7 * limit:
                 share = 0.6 * limit / span
                 target = (here[0] + share * (target[0] - here[0]), here[1] + share * (target[1] - here[1]))
+            # A buffer that stands far from its target, or a third one in a
+            # row, would only lengthen the path: the net is left long.
             choices = [(found[0], kind, found[1]) for kind in ("xor2",)
-                       for found in [pool.nearest(kind, target)] if found]
-            if not choices:
+                       for found in [pool.nearest(kind, target)] if found and found[0] <= limit / 4]
+            if not choices or depth[gate] >= 2:
+                left_long += 1
                 break
             span, kind, spare = min(choices)
             if kind == "xor2":
@@ -850,6 +825,7 @@ def buffer_long_nets(base, builder, pool, limit_um, limit_sinks, protected=()):
                 output = builder.ao22(f"{gate.label}_buffer_{added}", gate.output, gate.output)
             new = builder.gates[-1]
             new.group, new.spare = gate.group, spare
+            depth[new] = depth[gate] + 1
             pool.take(kind, spare)
             for pin in new.pins:
                 readers[gate.output].append((new, pin))
@@ -1033,7 +1009,7 @@ def main():
 
     builder = Builder(base)
     unresolved = build_resolver(base, builder, signatures)
-    choices = build_marks(base, builder, pool, unresolved)
+    choices = build_marks(base, builder, pool, signatures, unresolved)
     flops = build_parerr(base, builder, signatures)
     assign(base, builder, pool)
     builder.bind(base.netlist)
@@ -1063,7 +1039,7 @@ def main():
         report.append(f"{function:34s} " + " ".join(f"{counts[kind]:6d}" for kind in SPARE_MASTERS)
                       + f"  {sum(counts.values()):5d}")
     report.append("")
-    report.append("mark bit patches: " + ", ".join(f"{name} {count}" for name, count in sorted(choices.items())))
+    report.append("byte mask patches: " + ", ".join(f"{name} {count}" for name, count in sorted(choices.items())))
     report.append(f"buffers on long nets: {buffers}, nets left longer than {args.limit_um:.0f} um: {left_long}")
 
     # Wire estimate: distance from each gate to what it joins

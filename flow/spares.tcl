@@ -4,12 +4,12 @@
 
 # One cell of each type per cluster, with the inputs to be tied low
 set spare_types {
-    nand2 NAND2x1_ASAP7_75t_L {A B}
-    nor2  NOR2x1_ASAP7_75t_L  {A B}
-    inv   INVx1_ASAP7_75t_L   {A}
-    ao22  AO22x1_ASAP7_75t_L  {A1 A2 B1 B2}
-    xor2  XOR2x1_ASAP7_75t_L  {A B}
-    flop  SDFHx1_ASAP7_75t_L  {D}
+    nand2 NAND2x2_ASAP7_75t_SL {A B}
+    nor2  NOR2x2_ASAP7_75t_SL  {A B}
+    inv   INVx3_ASAP7_75t_SL   {A}
+    ao22  AO22x2_ASAP7_75t_SL  {A1 A2 B1 B2}
+    xor2  XOR2x2_ASAP7_75t_SL  {A B}
+    flop  SDFHx1_ASAP7_75t_L   {D}
 }
 set spare_share          0.03
 set spare_reach          15.0
