@@ -39,7 +39,8 @@ package ild_tb_pkg;
   // ---------------------------------------------------------------------------
   // Types
   // ---------------------------------------------------------------------------
-  // One 64-byte line with the marks expected for the stepping under test
+  // One 64-byte line with the marks expected for the stepping under test.
+  // steppings_differ: the base and B steppings mark the line differently.
   typedef struct {
     int           mode;
     bit           no_line_chain;
@@ -48,6 +49,7 @@ package ild_tb_pkg;
     bit           seq;
     bit           first;
     bit           last;
+    bit           steppings_differ;
     logic [511:0] bytes;
     logic [255:0] marks;
   } line_t;
@@ -133,6 +135,16 @@ package ild_tb_pkg;
     return marks[64*quarter +: 64];
   endfunction
 
+  // Marks and parity of one byte
+  function automatic void set_instruction_byte(ref logic [255:0] marks, input int byte_index,
+                                               input bit begin_mark, input bit end_mark,
+                                               input bit prefix_mark);
+    marks[64*(byte_index/16) +      (byte_index%16)] = begin_mark;
+    marks[64*(byte_index/16) + 16 + (byte_index%16)] = end_mark;
+    marks[64*(byte_index/16) + 32 + (byte_index%16)] = prefix_mark;
+    marks[64*(byte_index/16) + 48 + (byte_index%16)] = begin_mark ^ end_mark ^ prefix_mark;
+  endfunction
+
   // PARITY_INJECT inverts the parity of byte 0 of each quarter of the beat
   function automatic logic [63:0] inject_parity(logic [63:0] word);
     return word ^ (64'h1 << 48);
@@ -201,15 +213,16 @@ package ild_tb_pkg;
         bench_error($sformatf("%s record %0d: reserved bits set", name, lines.size()));
         return 0;
       end
-      line.mode          = int'(raw[1:0]);
-      line.no_line_chain = raw[3];
-      line.no_vex        = raw[4];
-      line.entry         = int'(raw[10:5]);
-      line.seq           = raw[11];
-      line.first         = raw[12];
-      line.last          = raw[13];
-      line.bytes         = raw[543:32];
-      line.marks         = stepping_b ? raw[1055:800] : raw[799:544];
+      line.mode             = int'(raw[1:0]);
+      line.no_line_chain    = raw[3];
+      line.no_vex           = raw[4];
+      line.entry            = int'(raw[10:5]);
+      line.seq              = raw[11];
+      line.first            = raw[12];
+      line.last             = raw[13];
+      line.bytes            = raw[543:32];
+      line.marks            = stepping_b ? raw[1055:800] : raw[799:544];
+      line.steppings_differ = raw[1055:800] !== raw[799:544];
       if (line.mode > 2) begin
         bench_error($sformatf("%s record %0d: mode %0d", name, lines.size(), line.mode));
         return 0;
@@ -267,6 +280,7 @@ package ild_tb_pkg;
   // opcode tables with random prefixes, ModRM, SIB and displacement.
   // Displacement and immediate bytes are random. A start never has far set,
   // and overflow is used only where the builder is told the base stepping.
+  // Bytes ahead of the first line's entry carry the unresolved code.
   class ild_line_builder;
     localparam int M16 = 1;
     localparam int M32 = 2;
@@ -289,6 +303,7 @@ package ild_tb_pkg;
       int    prefixes;
       int    legacy;
       bit    overflow;
+      bit    directed;
       int    length;
       int    code[16];
       bit    random_byte[16];
@@ -298,6 +313,10 @@ package ild_tb_pkg;
 
     // Instructions that open the next group, by index
     int    forced[$];
+
+    // An instruction placed at a fixed byte of the next group, by index
+    int    placed_index;
+    int    placed_at;
 
     // Code 0 starts are marked as the base stepping does
     bit    allow_overflow;
@@ -317,6 +336,8 @@ package ild_tb_pkg;
 
     function new();
       allow_overflow = 0;
+      placed_index   = -1;
+      placed_at      = 0;
       tables();
 
       // One-byte map, register and plain forms
@@ -468,6 +489,10 @@ package ild_tb_pkg;
       add(ALL, VEX_ANY, 4, "F2 66 67 F3 F0 i11", 1);
       add(M64, VEX_ANY, 1, "48 48 i14", 1);
       add(M64, VEX_ANY, 2, "66 41 67 i13", 1);
+
+      // A call whose last two bytes also decode as NOPs, for lines that are
+      // filled on their own from the middle of it. Never drawn at random.
+      add(M32 | M64, VEX_ANY, 0, "E8 i2 90 90", 0, 1);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -546,7 +571,7 @@ package ild_tb_pkg;
     // Hand-written encodings
     // -------------------------------------------------------------------------
     // Tokens: a hex byte, or iN for N random bytes
-    function void add(int modes, int vex, int prefixes, string text, bit overflow = 0);
+    function void add(int modes, int vex, int prefixes, string text, bit overflow = 0, bit directed = 0);
       insn_t insn;
       int    position;
       int    count;
@@ -557,6 +582,7 @@ package ild_tb_pkg;
       insn.vex      = vex;
       insn.prefixes = prefixes;
       insn.overflow = overflow;
+      insn.directed = directed;
       insn.length   = 0;
       insn.legacy   = 0;
       position      = 0;
@@ -842,7 +868,10 @@ package ild_tb_pkg;
       bit         prefix_mark[];
       line_t      line;
       int         byte_index;
+      int         room;
 
+      if (placed_index >= 0 && (placed_at < entry || placed_at >= 64 * num_lines))
+        $fatal(1, "instruction placed at byte %0d, outside the group", placed_at);
       total       = 64 * num_lines;
       stream      = new[total];
       begin_mark  = new[total];
@@ -856,23 +885,35 @@ package ild_tb_pkg;
       end
 
       foreach (encodings[i])
-        if (allowed(i, mode, no_vex))
+        if (allowed(i, mode, no_vex) && !encodings[i].directed)
           candidates.push_back(i);
 
       position = entry;
       while (position < total) begin
-        if (forced.size() != 0) begin
+        room = total - position;
+        if (placed_index >= 0 && position < placed_at)
+          room = placed_at - position;
+        if (placed_index >= 0 && position == placed_at) begin
+          if (!allowed(placed_index, mode, no_vex))
+            $fatal(1, "instruction %s is not allowed in mode %0d", encodings[placed_index].text, mode);
+          from_encoding(placed_index, 0);
+          if (gen_length > room)
+            $fatal(1, "instruction %s runs past byte %0d", encodings[placed_index].text, position + room);
+          placed_index = -1;
+        end else if (forced.size() != 0) begin
           index = forced.pop_front();
           if (!allowed(index, mode, no_vex))
             $fatal(1, "instruction %s is not allowed in mode %0d", encodings[index].text, mode);
           from_encoding(index, 0);
+          if (gen_length > room)
+            $fatal(1, "instruction %s runs past byte %0d", encodings[index].text, position + room);
         end else begin
           do begin
             if ($urandom_range(1) == 0)
               random_instruction(mode, no_vex);
             else
               from_encoding(candidates[$urandom_range(candidates.size() - 1)], $urandom_range(3) == 0);
-          end while (gen_length > total - position);
+          end while (gen_length > room);
         end
 
         // An overflow encoding is 16 bytes long, the base stepping's step
@@ -883,6 +924,13 @@ package ild_tb_pkg;
         for (int i = 0; i < gen_prefixes; i++)
           prefix_mark[position + i] = 1;
         position += gen_length;
+      end
+
+      // Bytes ahead of the entry were never decoded
+      for (int i = 0; i < entry; i++) begin
+        begin_mark[i]  = 1;
+        end_mark[i]    = 1;
+        prefix_mark[i] = 1;
       end
 
       out.delete();

@@ -20,6 +20,8 @@ package ild_tb_scoreboard_pkg;
   localparam longint SETTLE_FREE_CYCLES    = 14;
   localparam longint HISTORY               = 8192;
 
+  // MARKS_VALID as a fetch sees it. MV_INIT holds from the edge at which an
+  // init executes up to its response.
   localparam int MV_CLEAR = 0;
   localparam int MV_SET   = 1;
   localparam int MV_INIT  = 2;
@@ -41,12 +43,10 @@ package ild_tb_scoreboard_pkg;
     int          offset;
     bit          must_check;
     int          marks_valid;
+    int          init_serial;
     bit          known;
     logic [63:0] word_e;
     logic [63:0] word_o;
-    bit          has_old;
-    logic [63:0] old_e;
-    logic [63:0] old_o;
     longint      accepted[2];
     longint      ready[2];
   } fetch_exp_t;
@@ -59,14 +59,14 @@ package ild_tb_scoreboard_pkg;
     // the kit's model.
     bit          array_or;
 
-    // Array contents as seen by the fetch port
+    // Array contents as seen by the fetch port, and as they were before the
+    // last init for fetches presented with its packet
     logic [63:0] word_e    [NUM_SETS][NUM_WAYS][2];
     logic [63:0] word_o    [NUM_SETS][NUM_WAYS][2];
     bit          known     [NUM_SETS][NUM_WAYS][2];
     logic [63:0] old_e     [NUM_SETS][NUM_WAYS][2];
     logic [63:0] old_o     [NUM_SETS][NUM_WAYS][2];
     bit          old_known [NUM_SETS][NUM_WAYS][2];
-    bit          old_valid;
 
     // Beats in flight: acceptance and the arrival of their successor
     longint      accepted_at [NUM_SETS][NUM_WAYS][2];
@@ -79,10 +79,16 @@ package ild_tb_scoreboard_pkg;
     int          open_set;
     int          open_way;
 
-    // MARKS_VALID and array init
+    // MARKS_VALID and array init. An init accepted at edge a executes at
+    // edge a+1. MARKS_VALID is set again at the edge that raises rsp_valid,
+    // so a fetch accepted at that edge is answered with marks.
     int          marks_valid;
+    int          valid_before_init;
     bit          init_pending;
     longint      init_accepted;
+    int          init_serial;
+    int          init_done_serial;
+    longint      init_done_cycle;
 
     // Registers
     int          mode_reg;
@@ -111,6 +117,7 @@ package ild_tb_scoreboard_pkg;
     // Results of the last answer
     longint      last_answer_cycle;
     bit          last_answer_stale;
+    bit          last_answer_ok;
     fetch_exp_t  last_answer;
     int unsigned answers;
     int unsigned stale_answers;
@@ -135,7 +142,6 @@ package ild_tb_scoreboard_pkg;
       for (int w = 0; w < NUM_WAYS; w++)
         for (int i = 0; i < int'(HISTORY); i++)
           free_sum[w][i] = 0;
-      old_valid         = 0;
       awaiting          = 0;
       await_set         = 0;
       await_way         = 0;
@@ -144,8 +150,12 @@ package ild_tb_scoreboard_pkg;
       open_set          = 0;
       open_way          = 0;
       marks_valid       = MV_CLEAR;
+      valid_before_init = MV_CLEAR;
       init_pending      = 0;
       init_accepted     = 0;
+      init_serial       = 0;
+      init_done_serial  = -1;
+      init_done_cycle   = -1;
       mode_reg          = MODE_RESET;
       chicken_reg       = 0;
       status_reg        = 0;
@@ -161,6 +171,7 @@ package ild_tb_scoreboard_pkg;
       accounted         = -1;
       last_answer_cycle = -1000;
       last_answer_stale = 0;
+      last_answer_ok    = 0;
       answers           = 0;
       stale_answers     = 0;
       responses_seen    = 0;
@@ -218,7 +229,6 @@ package ild_tb_scoreboard_pkg;
             accepted_at[s][w][b] = -1;
             ready_at[s][w][b]    = -1;
           end
-      old_valid      = 0;
       awaiting       = 0;
       line_open      = 0;
       marks_valid    = MV_CLEAR;
@@ -327,6 +337,11 @@ package ild_tb_scoreboard_pkg;
         return;
       end
 
+      // The bench keeps every init to the exact timing of section 5.4
+      if (item.op == OP_INIT && awaiting && await_beat == 1)
+        bench_error("bench: init packet right behind a beat 1 with fill_seq");
+      if (item.op == OP_INIT && init_pending)
+        bench_error("bench: init packet accepted while another init runs");
       take_successor(cycle);
       if (line_open)
         bench_error("bench: packet sent between the beats of a line");
@@ -363,7 +378,6 @@ package ild_tb_scoreboard_pkg;
 
     // Beats accepted before the packet are written first, then cleared
     function void start_init(longint cycle);
-      old_valid = (marks_valid == MV_SET);
       for (int s = 0; s < NUM_SETS; s++)
         for (int w = 0; w < NUM_WAYS; w++)
           for (int b = 0; b < 2; b++) begin
@@ -376,10 +390,12 @@ package ild_tb_scoreboard_pkg;
               known[s][w][b]   = 1;
             end
           end
-      marks_valid   = MV_INIT;
-      init_pending  = 1;
-      init_accepted = cycle;
-      status_reg    = 1;
+      valid_before_init = marks_valid;
+      marks_valid       = MV_INIT;
+      init_pending      = 1;
+      init_accepted     = cycle;
+      status_reg        = 1;
+      init_serial++;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -398,12 +414,18 @@ package ild_tb_scoreboard_pkg;
       f.offset      = req.offset;
       f.must_check  = req.must_check;
       f.marks_valid = marks_valid;
+      f.init_serial = init_serial;
       f.known       = known[req.set][req.way][b];
       f.word_e      = word_e[req.set][req.way][b];
       f.word_o      = word_o[req.set][req.way][b];
-      f.has_old     = (marks_valid == MV_INIT) && old_valid && old_known[req.set][req.way][b];
-      f.old_e       = old_e[req.set][req.way][b];
-      f.old_o       = old_o[req.set][req.way][b];
+
+      // A fetch accepted with the init packet comes before its execution
+      if (init_pending && cycle == init_accepted) begin
+        f.marks_valid = valid_before_init;
+        f.known       = old_known[req.set][req.way][b];
+        f.word_e      = old_e[req.set][req.way][b];
+        f.word_o      = old_o[req.set][req.way][b];
+      end
       for (int i = 0; i < 2; i++) begin
         f.accepted[i] = accepted_at[req.set][req.way][i];
         f.ready[i]    = ready_at[req.set][req.way][i];
@@ -439,14 +461,26 @@ package ild_tb_scoreboard_pkg;
       accounted = cycle;
     endfunction
 
+    // A fetch presented during an init sees MARKS_VALID set only when it is
+    // accepted at the edge that raises the init's response
+    function int marks_valid_seen(fetch_exp_t f);
+      if (f.marks_valid != MV_INIT)
+        return f.marks_valid;
+      if (init_done_serial == f.init_serial && f.cycle >= init_done_cycle - 1)
+        return MV_SET;
+      return MV_INIT;
+    endfunction
+
     // Stale is required while a beat of the line cannot have been written by
     // the end of the request's cycle, and forbidden once every beat must have
     function void classify(fetch_exp_t f, output bit must_stale, output bit must_fresh);
       longint n;
+      int     state;
 
       n          = f.cycle;
-      must_stale = (f.marks_valid == MV_CLEAR);
-      must_fresh = (f.marks_valid == MV_SET);
+      state      = marks_valid_seen(f);
+      must_stale = (state != MV_SET);
+      must_fresh = (state == MV_SET);
       for (int b = 0; b < 2; b++) begin
         if (f.accepted[b] < 0)
           continue;
@@ -466,10 +500,21 @@ package ild_tb_scoreboard_pkg;
     endfunction
 
     function int check_answer(fetch_exp_t f, outputs_t o, longint cycle);
+      int unsigned errors_before;
+      int          read_way;
+
+      errors_before  = error_count;
+      read_way       = judge_answer(f, o, cycle);
+      last_answer_ok = (error_count == errors_before);
+      return read_way;
+    endfunction
+
+    // Returns the way that the answer read, or -1 for a stale answer
+    function int judge_answer(fetch_exp_t f, outputs_t o, longint cycle);
       bit      must_stale;
       bit      must_fresh;
+      int      state;
       window_t expected;
-      window_t old;
       string   where;
 
       where = $sformatf("fetch (set %0d, way %0d, offset %0d) presented in cycle %0d",
@@ -497,8 +542,12 @@ package ild_tb_scoreboard_pkg;
       end
 
       if (must_stale) begin
-        if (f.marks_valid == MV_CLEAR)
+        state = marks_valid_seen(f);
+        if (state == MV_CLEAR)
           bench_error({where, ": answered with marks while MARKS_VALID is clear"});
+        else if (state == MV_INIT)
+          bench_error({where, $sformatf(": answered with marks, but the init accepted in cycle %0d executed before it",
+                                        init_accepted)});
         else
           bench_error({where, ": answered with marks while a beat of the line is still in flight"});
         return f.way;
@@ -512,20 +561,14 @@ package ild_tb_scoreboard_pkg;
         return f.way;
       end
 
-      // During an init the answer may still hold the contents from before it
       expected = expected_window(f.word_e, f.word_o, f.offset);
-      old      = expected_window(f.old_e, f.old_o, f.offset);
-      if (!window_matches(o, expected)) begin
-        if (f.has_old && window_matches(o, old))
-          expected = old;
-        else
-          bench_error({where, ": marks differ\n  expected ",
-                       window_text(expected.begin_marks, expected.end_marks, expected.prefix_marks,
-                                   expected.starts, expected.start_valid, expected.parity_err),
-                       "\n  got      ",
-                       window_text(o.dec_begin, o.dec_end, o.dec_prefix, o.dec_start,
-                                   o.dec_start_valid, o.dec_parity_err)});
-      end
+      if (!window_matches(o, expected))
+        bench_error({where, ": marks differ\n  expected ",
+                     window_text(expected.begin_marks, expected.end_marks, expected.prefix_marks,
+                                 expected.starts, expected.start_valid, expected.parity_err),
+                     "\n  got      ",
+                     window_text(o.dec_begin, o.dec_end, o.dec_prefix, o.dec_start,
+                                 o.dec_start_valid, o.dec_parity_err)});
 
       // PARERR keeps the first error
       if (stepping_b && expected.parity_err && !parerr_valid) begin
@@ -542,8 +585,11 @@ package ild_tb_scoreboard_pkg;
     function void check_cycle(longint cycle, outputs_t o);
       int        read_way;
       bit        expecting;
+      bit        init_running;
       response_t rsp;
       fetch_exp_t f;
+
+      init_running = init_pending;
 
       // Decoder port
       read_way  = -1;
@@ -582,8 +628,10 @@ package ild_tb_scoreboard_pkg;
             bench_error($sformatf("response to packet (%s) accepted in cycle %0d: expected %04h, got %04h",
                                   rsp.what, rsp.accepted, rsp.value, o.rsp_data));
           if (rsp.init && !rsp.optional) begin
-            init_pending = 0;
-            marks_valid  = MV_SET;
+            init_pending     = 0;
+            marks_valid      = MV_SET;
+            init_done_serial = init_serial;
+            init_done_cycle  = cycle;
           end
         end
       end else if (o.rsp_data !== '0)
@@ -604,7 +652,8 @@ package ild_tb_scoreboard_pkg;
         end else if (cycle >= reset_cycle + 3 && o.fill_ready !== 1'b0)
           bench_error("fill_ready high while the reset acts");
       end
-      if (init_pending && cycle >= init_accepted + 2 && o.fill_ready !== 1'b0)
+      // Low from edge a+1 up to the response, which may be in this cycle
+      if (init_running && cycle >= init_accepted + 2 && o.fill_ready !== 1'b0)
         bench_error($sformatf("fill_ready high during the array init accepted in cycle %0d", init_accepted));
     endfunction
 

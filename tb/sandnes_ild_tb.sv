@@ -16,11 +16,23 @@ module sandnes_ild_tb;
   localparam longint MAX_CYCLES  = 150000;
   localparam int     ERROR_LIMIT = 20;
 
+  // RTL assertions are off from time 0 until the reset, held low from the
+  // first edge, has cleared every register. Registers that start at random
+  // values would otherwise trip them before the reset arrives.
+  localparam longint ASSERT_ON_CYCLE = 4;
+
+  // An init accepted at edge a executes at a+1, after which no fetch reads
+  // the arrays. The eight beats that the credits allow then pass the 7-cycle
+  // pipeline and leave the buffer one per cycle, the init writes 256
+  // addresses, and the response takes two edges as for a write packet.
+  localparam longint INIT_RESPONSE_BOUND = 1 + 7 + 8 + 256 + 2;
+
   localparam real GOAL_FILL_CYCLES_PER_LINE    = 2.0;
   localparam real GOAL_FETCH_CYCLES_PER_WINDOW = 1.0;
   localparam int  GOAL_FETCH_LATENCY           = 5;
 
   real   period_ns;
+  int    error_limit;
   string test_name;
   string cases_dir;
   int    seed;
@@ -146,6 +158,20 @@ module sandnes_ild_tb;
   // Windows of filled lines that the random traffic checks
   fetch_req_t check_queue[$];
 
+  // Offsets of each line answered with the expected marks since the line
+  // was queued
+  bit [63:0]  matched_offsets [NUM_SETS*NUM_WAYS];
+
+  // Answers kept for the directed checks
+  typedef struct {
+    longint presented;
+    int     line_id;
+    bit     stale;
+  } answer_note_t;
+
+  bit           log_answers = 0;
+  answer_note_t answer_log[$];
+
   // ---------------------------------------------------------------------------
   // Cycle step
   // ---------------------------------------------------------------------------
@@ -194,8 +220,11 @@ module sandnes_ild_tb;
   endfunction
 
   // Inputs change at the falling edge and outputs are sampled there, so
-  // each step is one cycle: outputs of the cycle, then inputs for its edge.
-  task automatic step();
+  // each cycle takes the outputs of the cycle, then drives the inputs for
+  // its edge. The tests wait for one cycle at a time with step().
+  event cycle_done;
+
+  always @(negedge clk) begin : cycle_work
     outputs_t    o;
     fill_pins_t  fill_pins;
     fetch_pins_t fetch_pins;
@@ -204,10 +233,15 @@ module sandnes_ild_tb;
     bit          accepted;
     bit          presented;
     bit          quiet_ok;
+    int          answered_line;
 
-    @(negedge clk);
     cycle++;
     bench_cycle = cycle;
+    if (cycle == ASSERT_ON_CYCLE) begin
+      if (rst_state !== 1'b0)
+        bench_error("bench: assertions enabled after the reset was released");
+      $asserton;
+    end
 
     // Outputs of this cycle
     o = sample_outputs();
@@ -219,6 +253,13 @@ module sandnes_ild_tb;
         first_window_cycle = cycle;
       last_window_cycle = cycle;
     end
+    if (o.dec_valid && sb.last_answer_cycle == cycle) begin
+      answered_line = sb.last_answer.set * NUM_WAYS + sb.last_answer.way;
+      if (!o.dec_stale && sb.last_answer_ok)
+        matched_offsets[answered_line][sb.last_answer.offset] = 1'b1;
+      if (log_answers)
+        answer_log.push_back('{sb.last_answer.cycle, answered_line, o.dec_stale});
+    end
     if (o.dec_valid && o.dec_stale && sb.last_answer_cycle == cycle && sb.last_answer.must_check &&
         sb.last_answer.marks_valid != MV_CLEAR) begin
       retries++;
@@ -226,7 +267,7 @@ module sandnes_ild_tb;
     end
     if (quiet_hold && sb.responses.size() == 0)
       quiet_hold = 0;
-    if (error_count >= ERROR_LIMIT)
+    if (error_count >= error_limit)
       finish_bench();
     if (cycle >= MAX_CYCLES) begin
       bench_error("cycle limit reached");
@@ -275,6 +316,11 @@ module sandnes_ild_tb;
     fetch_set    = fetch_pins.set;
     fetch_way    = fetch_pins.way;
     fetch_offset = fetch_pins.offset;
+    -> cycle_done;
+  end
+
+  task automatic step();
+    @(cycle_done);
   endtask
 
   task automatic run_cycles(int count);
@@ -399,7 +445,8 @@ module sandnes_ild_tb;
     return 0;
   endfunction
 
-  function automatic void queue_line(line_t line, int set, int way, int gap0, int gap1);
+  // refill: the line was filled before and is sent again
+  function automatic void queue_line(line_t line, int set, int way, int gap0, int gap1, bit refill = 0);
     fill_item_t item;
     item               = '{default: 0};
     item.set           = set;
@@ -424,9 +471,12 @@ module sandnes_ild_tb;
     item.word_o = quarter_word(line.marks, 3);
     fill_drv.push(item);
 
-    if (line_used[set][way])
+    if (line_used[set][way] && !refill)
       bench_error($sformatf("bench: line (%0d,%0d) filled twice between inits", set, way));
+    if (refill && sb.array_or)
+      bench_error($sformatf("bench: line (%0d,%0d) refilled on arrays that OR their writes", set, way));
     line_used[set][way] = 1;
+    matched_offsets[set * NUM_WAYS + way] = '0;
     placed_lines.push_back(set * NUM_WAYS + way);
   endfunction
 
@@ -476,6 +526,43 @@ module sandnes_ild_tb;
     for (int offset = 0; offset < 64; offset++)
       fetch_drv.push(line_id / NUM_WAYS, line_id % NUM_WAYS, offset, earliest);
   endfunction
+
+  // One fetch on an idle port, and its answer
+  task automatic fetch_answer(int line_id, int offset, output outputs_t answer, output bit answered);
+    longint deadline;
+
+    answered = 0;
+    answer   = '{default: 0};
+    deadline = cycle + 200;
+    while (!(fetch_drv.idle() && sb.quiet()) && cycle < deadline)
+      step();
+    fetch_drv.push(line_id / NUM_WAYS, line_id % NUM_WAYS, offset, 0, 0);
+    deadline = cycle + 2 * FETCH_LATENCY + 4;
+    while (!answered && cycle < deadline) begin
+      step();
+      if (sb.last_answer_cycle == cycle) begin
+        answer   = sample_outputs();
+        answered = 1;
+      end
+    end
+    if (!answered)
+      bench_error($sformatf("bench: fetch of line (%0d,%0d) offset %0d got no answer", line_id / NUM_WAYS,
+                            line_id % NUM_WAYS, offset));
+  endtask
+
+  // Repeats the fetch while it is answered stale
+  task automatic fetch_marks(int line_id, int offset, output outputs_t answer);
+    bit answered;
+
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      fetch_answer(line_id, offset, answer, answered);
+      if (answered && !answer.dec_stale)
+        return;
+      run_cycles(8);
+    end
+    bench_error($sformatf("line (%0d,%0d) offset %0d answered stale 16 times", line_id / NUM_WAYS,
+                          line_id % NUM_WAYS, offset));
+  endtask
 
   function automatic void hammer(int line_id, int offset);
     fetch_req_t req;
@@ -679,26 +766,188 @@ module sandnes_ild_tb;
   // ---------------------------------------------------------------------------
   // Test: directed
   // ---------------------------------------------------------------------------
+  // Fetches ahead of an entry point see the unresolved code on every byte
+  // before it, and the entry as the first start
+  task automatic check_entry(int entry);
+    string       forced[$];
+    int          offsets[$];
+    int          set;
+    int          way;
+    int          line_id;
+    int          window;
+    int          failures;
+    string       offset_list;
+    logic [31:0] ahead;
+    logic [31:0] unresolved;
+    outputs_t    answer;
+
+    void'(allocate_line('hFF, set, way));
+    send_built_line(2, 0, set, way, forced, entry);
+    line_id = set * NUM_WAYS + way;
+    drain();
+
+    offsets = '{0, 4, 11, 12};
+    if (entry < 32)
+      offsets = {offsets, 32, 45};
+    else
+      offsets = {offsets, 32, entry - 1, entry, entry + 1};
+    failures    = 0;
+    offset_list = "";
+    foreach (offsets[i]) begin
+      offset_list = {offset_list, (i == 0) ? "" : ", ", $sformatf("%0d", offsets[i])};
+      fetch_marks(line_id, offsets[i], answer);
+      window = offsets[i] / 32;
+      for (int k = 0; k < 32; k++)
+        ahead[k] = (32 * window + k < entry);
+      unresolved = answer.dec_begin & answer.dec_end & answer.dec_prefix;
+      if (answer.dec_stale || (unresolved & ahead) !== ahead || answer.dec_parity_err !== 1'b0)
+        failures++;
+      else if (entry >= 32 * window && entry < 32 * window + 32 && offsets[i] <= entry) begin
+        if (answer.dec_start_valid[0] !== 1'b1 || answer.dec_start[4:0] !== 5'(entry - 32 * window))
+          failures++;
+      end else if (entry >= 32 * window + 32 && answer.dec_start_valid !== '0)
+        failures++;
+      if (failures != 0) begin
+        bench_error($sformatf("directed: entry %0d, fetch at offset %0d: %s", entry, offsets[i],
+                              window_text(answer.dec_begin, answer.dec_end, answer.dec_prefix,
+                                          answer.dec_start, answer.dec_start_valid,
+                                          answer.dec_parity_err)));
+        return;
+      end
+    end
+    $display("directed: fill_entry %0d, fetches at offsets %s: bytes 0 to %0d unresolved, parity clean, first start at byte %0d",
+             entry, offset_list, entry - 1, entry);
+  endtask
+
+  // A line whose last instruction crosses byte 63, filled alone, then its
+  // successor alone from byte 0, then both again with fill_seq
+  task automatic check_crossing_refill();
+    line_t       lines[$];
+    line_t       alone;
+    line_t       next_alone;
+    int          set;
+    int          way;
+    int          next_way;
+    int          line_id;
+    int          next_id;
+    outputs_t    answer;
+    logic [31:0] after_last;
+
+    if (sb.array_or) begin
+      $display("directed: refill of a line crossing byte 63 skipped, the arrays OR their writes");
+      return;
+    end
+
+    // The call at byte 61 ends at byte 1 of the next line, whose bytes 0 and
+    // 1 also decode as NOPs when that line is filled from byte 0
+    builder.placed_index = builder.find("E8 i2 90 90");
+    builder.placed_at    = 61;
+    builder.build_group(2, 0, 2, 0, lines);
+    alone      = lines[0];
+    alone.seq  = 0;
+    alone.last = 1;
+    next_alone       = lines[1];
+    next_alone.entry = 0;
+    next_alone.first = 1;
+    set_instruction_byte(next_alone.marks, 0, 1, 1, 0);
+    set_instruction_byte(next_alone.marks, 1, 1, 1, 0);
+
+    do begin
+      set      = $urandom_range(NUM_SETS - 2);
+      way      = $urandom_range(NUM_WAYS - 1);
+      next_way = $urandom_range(NUM_WAYS - 1);
+    end while (line_used[set][way] || line_used[set + 1][next_way]);
+    line_id = set * NUM_WAYS + way;
+    next_id = (set + 1) * NUM_WAYS + next_way;
+
+    configure_for(alone, 0);
+    queue_line(alone, set, way, 0, 0);
+    queue_line(next_alone, set + 1, next_way, 0, 0);
+    drain();
+    fetch_every_offset(line_id);
+    fetch_every_offset(next_id);
+    drain();
+
+    // The crossing shows as a last begin mark with no end mark after it
+    fetch_marks(line_id, 40, answer);
+    after_last = 32'hFFFF_FFFF << 29;
+    if (answer.dec_begin[31:29] !== 3'b001 || (answer.dec_end & after_last) !== '0)
+      bench_error($sformatf("directed: line (%0d,%0d) filled alone does not show the call crossing byte 63: %s",
+                            set, way, window_text(answer.dec_begin, answer.dec_end, answer.dec_prefix,
+                                                  answer.dec_start, answer.dec_start_valid,
+                                                  answer.dec_parity_err)));
+    fetch_marks(next_id, 0, answer);
+    if (answer.dec_start_valid[0] !== 1'b1 || answer.dec_start[4:0] !== 5'd0)
+      bench_error("directed: next line filled alone from byte 0 does not start at byte 0");
+
+    // Both again, chained, on the same lines
+    queue_line(lines[0], set, way, 0, 0, 1);
+    queue_line(lines[1], set + 1, next_way, 0, 0, 1);
+    drain();
+    fetch_every_offset(line_id);
+    fetch_every_offset(next_id);
+    drain();
+    fetch_marks(next_id, 0, answer);
+    if (answer.dec_start_valid[0] !== 1'b1 || answer.dec_start[4:0] !== 5'd2 ||
+        answer.dec_begin[1:0] !== 2'b00 || answer.dec_end[1] !== 1'b1)
+      bench_error($sformatf("directed: next line after the refill with fill_seq: %s",
+                            window_text(answer.dec_begin, answer.dec_end, answer.dec_prefix,
+                                        answer.dec_start, answer.dec_start_valid,
+                                        answer.dec_parity_err)));
+    else
+      $display("directed: call crossing byte 63 of line (%0d,%0d): refill with fill_seq moved the first start of line (%0d,%0d) from byte 0 to byte 2",
+               set, way, set + 1, next_way);
+  endtask
+
+  // Lines that the steppings mark differently, each answered with the
+  // expected marks at all 64 offsets
+  function automatic void check_differing(ref int lines_seen[$], ref int total);
+    foreach (lines_seen[i])
+      if (matched_offsets[lines_seen[i]] !== '1)
+        bench_error($sformatf("directed: line (%0d,%0d), marked differently by the steppings, offsets answered with the expected marks %016h",
+                              lines_seen[i] / NUM_WAYS, lines_seen[i] % NUM_WAYS,
+                              matched_offsets[lines_seen[i]]));
+    total += lines_seen.size();
+    lines_seen.delete();
+  endfunction
+
   // Every record of the directed file in its own MODE and CHICKEN, each line
   // fetched back at all 64 offsets until answered fresh.
   task automatic test_directed();
     ild_line_file file;
     line_t        lines[$];
     int           placed[$];
+    int           differing[$];
+    int           differing_total;
+    int           differing_groups;
+    string        marks_of;
 
     bring_up();
     init_arrays();
+    check_entry(12);
+    check_entry(40);
+    check_crossing_refill();
+
     file = new("lines_directed.hex");
     if (!load_lines("lines_directed.hex", file))
       return;
 
+    differing_total  = 0;
+    differing_groups = 0;
     for (int g = 0; g < file.num_groups(); g++) begin
       file.get_group(g, lines);
       if (free_lines('hFF) < lines.size()) begin
         drain();
+        check_differing(differing, differing_total);
         init_arrays();
       end
       send_group(lines, 'hFF, 0, 0, placed);
+      foreach (lines[i])
+        if (lines[i].steppings_differ) begin
+          differing.push_back(placed[i]);
+          if (i == 0 || !lines[i-1].steppings_differ)
+            differing_groups++;
+        end
       wait_fill_idle();
       foreach (placed[i])
         fetch_every_offset(placed[i], cycle + 30);
@@ -706,6 +955,15 @@ module sandnes_ild_tb;
         step();
     end
     drain();
+    check_differing(differing, differing_total);
+    marks_of = "base stepping's";
+    if (stepping_b)
+      marks_of = "B stepping's";
+    if (differing_total == 0)
+      bench_error("directed: no line of the directed file is marked differently by the two steppings");
+    else
+      $display("directed: %0d lines in %0d groups that the steppings mark differently, sent and answered with the %s marks at all 64 offsets",
+               differing_total, differing_groups, marks_of);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -852,6 +1110,166 @@ module sandnes_ild_tb;
   // ---------------------------------------------------------------------------
   // Test: config
   // ---------------------------------------------------------------------------
+  // An init packet with both beats of a line presented right behind it, and
+  // a write packet ahead of it when write_first is set
+  task automatic init_then_line(bit write_first);
+    line_t    lines[$];
+    int       set;
+    int       way;
+    int       line_id;
+    int       packets;
+    int       responses;
+    int       ready_high;
+    longint   start;
+    longint   init_cycle;
+    longint   response_cycle;
+    longint   beat1_cycle;
+    string    what;
+    outputs_t answer;
+
+    builder.build_group(2, 0, 1, 0, lines);
+    configure_for(lines[0], 0);
+    drain();
+
+    packets = write_first ? 2 : 1;
+    what    = write_first ? "init after a write" : "init";
+    if (write_first)
+      write_register(REG_CHICKEN, 0);
+    send_init();
+    void'(allocate_line('hFF, set, way));
+    queue_line(lines[0], set, way, 0, 0);
+    line_id = set * NUM_WAYS + way;
+
+    start             = cycle;
+    init_cycle        = -1;
+    response_cycle    = -1;
+    responses         = 0;
+    ready_high        = 0;
+    beats_behind_init = 0;
+    while (cycle < start + INIT_RESPONSE_BOUND + 24 && !(fill_drv.idle() && cycle > last_beat_cycle + 20)) begin
+      step();
+      if (init_cycle < 0 && last_init_cycle > start)
+        init_cycle = last_init_cycle;
+      if (init_cycle >= 0 && response_cycle < 0 && cycle >= init_cycle + 2 && fill_ready !== 1'b0)
+        ready_high++;
+      if (rsp_valid === 1'b1) begin
+        responses++;
+        if (sb.init_done_cycle == cycle)
+          response_cycle = cycle;
+      end
+    end
+    beat1_cycle = last_beat_cycle;
+    if (!fill_drv.idle()) begin
+      bench_error($sformatf("config: line behind an init not accepted within %0d cycles", cycle - start));
+      return;
+    end
+    drain();
+
+    fetch_marks(line_id, 3, answer);
+    fetch_marks(line_id, 35, answer);
+    if (init_cycle < 0 || response_cycle < 0 || responses != packets || beats_behind_init != 1 ||
+        ready_high != 0 || beat1_cycle <= response_cycle)
+      bench_error($sformatf("config: %s with a line behind it: %0d responses for %0d packets, init answered in cycle %0d for the packet of cycle %0d, %0d beats at a+1, fill_ready high in %0d cycles, beat 1 in cycle %0d",
+                            what, responses, packets, response_cycle, init_cycle, beats_behind_init,
+                            ready_high, beat1_cycle));
+    else
+      $display("config: %s with a line right behind it: one response for each of %0d packets, STATUS 0001 at a+%0d, fill_ready low from a+2 to the response, beat 0 taken at a+1 and beat 1 at a+%0d, line read back with its marks",
+               what, packets, response_cycle - init_cycle, beat1_cycle - init_cycle);
+  endtask
+
+  // An init while one line of way 3 is fetched in every cycle and a line for
+  // another set of way 3 waits behind those fetches
+  task automatic init_under_fetches();
+    string    forced[$];
+    int       set;
+    int       way;
+    int       fetched_line;
+    int       stuck_line;
+    longint   start;
+    longint   init_cycle;
+    longint   response_cycle;
+    int       stale_expected;
+    int       fresh_expected;
+    int       wrong;
+    bit       seen_before;
+    bit       seen_after;
+    outputs_t answer;
+
+    void'(allocate_line('h08, set, way));
+    send_built_line(2, 0, set, way, forced);
+    fetched_line = set * NUM_WAYS + way;
+    drain();
+
+    hammer_targets.delete();
+    hammer(fetched_line, 5);
+    policy      = FETCH_HAMMER;
+    policy_rate = 100;
+    run_cycles(8);
+    void'(allocate_line('h08, set, way));
+    send_built_line(2, 0, set, way, forced);
+    stuck_line = set * NUM_WAYS + way;
+    wait_fill_idle();
+    run_cycles(12);
+
+    answer_log.delete();
+    log_answers    = 1;
+    start          = cycle;
+    init_cycle     = -1;
+    response_cycle = -1;
+    send_init();
+    while (response_cycle < 0 && cycle < start + INIT_RESPONSE_BOUND + 4) begin
+      step();
+      if (init_cycle < 0 && last_init_cycle > start)
+        init_cycle = last_init_cycle;
+      if (init_cycle >= 0 && sb.init_done_cycle > init_cycle)
+        response_cycle = sb.init_done_cycle;
+    end
+    run_cycles(8);
+    policy = FETCH_NONE;
+    drain();
+    log_answers = 0;
+
+    if (init_cycle < 0 || response_cycle < 0 || response_cycle - init_cycle > INIT_RESPONSE_BOUND) begin
+      bench_error($sformatf("config: init under fetches of way 3 not answered within %0d cycles", INIT_RESPONSE_BOUND));
+      return;
+    end
+
+    // Stale exactly from the execution edge to the response
+    stale_expected = 0;
+    fresh_expected = 0;
+    wrong          = 0;
+    seen_before    = 0;
+    seen_after     = 0;
+    foreach (answer_log[i]) begin
+      if (answer_log[i].line_id != fetched_line)
+        continue;
+      if (answer_log[i].presented > init_cycle && answer_log[i].presented <= response_cycle - 2) begin
+        stale_expected++;
+        wrong += !answer_log[i].stale;
+      end else begin
+        fresh_expected++;
+        wrong += answer_log[i].stale;
+      end
+      seen_before |= (answer_log[i].presented == init_cycle);
+      seen_after  |= (answer_log[i].presented == response_cycle - 1);
+    end
+
+    // Both lines read zero marks after the init
+    fetch_marks(stuck_line, 0, answer);
+    if (!sb.array_or && (answer.dec_begin !== '0 || answer.dec_end !== '0 || answer.dec_prefix !== '0))
+      wrong++;
+    fetch_marks(fetched_line, 37, answer);
+    if (!sb.array_or && (answer.dec_begin !== '0 || answer.dec_end !== '0 || answer.dec_prefix !== '0))
+      wrong++;
+
+    if (wrong != 0 || !seen_before || !seen_after || stale_expected != response_cycle - init_cycle - 2)
+      bench_error($sformatf("config: init under fetches: %0d answers wrong, %0d stale of %0d fetches from cycle a+1 to r-2, fetch at a %0d, at r-1 %0d",
+                            wrong, stale_expected, response_cycle - init_cycle - 2, seen_before, seen_after));
+    else
+      $display("config: init under fetches of way 3 every cycle: answered at a+%0d (bound %0d), fetches from a+1 to r-2 stale (%0d), at a and from r-1 with marks (%0d), line held in way 3 written and cleared",
+               response_cycle - init_cycle, INIT_RESPONSE_BOUND, stale_expected, fresh_expected);
+  endtask
+
   task automatic test_config();
     int    placed[$];
     int    held_line;
@@ -982,6 +1400,11 @@ module sandnes_ild_tb;
     foreach (placed_lines[i])
       fetch_every_offset(placed_lines[i]);
     drain();
+
+    // Inits that meet a line behind them and fetches of a way
+    init_then_line(0);
+    init_then_line(1);
+    init_under_fetches();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1450,12 +1873,14 @@ module sandnes_ild_tb;
     string stepping;
 
     period_ns     = 1.25;
+    error_limit   = ERROR_LIMIT;
     test_name     = "workload";
     cases_dir     = "tests/cases";
     seed          = 1;
     random_groups = 100000;
     stepping      = "a";
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
@@ -1494,6 +1919,7 @@ module sandnes_ild_tb;
     fetch_offset = '0;
     scan_en      = 1'b0;
     scan_in      = '0;
+    $assertoff;
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
