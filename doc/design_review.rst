@@ -132,3 +132,62 @@ are named by their plusargs in ``designs/sandnes_ild.json``.
      - No change. The promise of ``fill_seq`` is the source's, and the wait is stated (interface 4.2). A
        packet after the beat releases it.
      - ``test=random`` (groups end without ``fill_seq``)
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements worked the cases below through it. Each was then
+shown, or shown not to occur, by the test or check in the last column on the design as it stands.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 17
+     - A branch to byte 12 misses and the line is filled with ``fill_entry`` 12, although bytes 4 and 8
+       also start instructions. Bytes 0 to 11 get plain marks, the same as instruction interior, so a later
+       branch to byte 4 reads good parity and a first start of 12.
+     - high
+     - Bytes ahead of an applied entry carry the unresolved code in both steppings, and a fetch whose offset
+       byte carries it must refill the line from that offset (interface 3.1, 6.2, 7.2). The base RTL
+       failed the case before the fix.
+     - ``test=directed`` (entries 12 and 40, fetches ahead of the entry), model tests and ``lines_directed.hex``
+   * - 18
+     - An array-init packet is followed directly by beat 0 of a line, accepted under the registered
+       ``fill_ready``. If init waits for an empty pipeline, beat 0 waits for beat 1, which cannot be
+       accepted, and the channel deadlocks.
+     - high
+     - Already handled by finding 15: the transfer behind the packet is held at the input, and init waits
+       only for the beats accepted before the packet (interface 5.4). The design passed the case unchanged.
+     - ``test=config`` (init with a line right behind it, alone and after a write)
+   * - 19
+     - Line L ends in an instruction whose ModRM byte lies in L+1, and L+1 is filled on its own. No carry
+       is known for L+1, and a ``fill_entry`` of 0 marks that ModRM byte as a start with good parity.
+     - high
+     - The source must refill L with ``fill_seq``, directly followed by L+1, before fetch enters L+1. The
+       crossing is visible at the fetch port as a last begin mark without an end (interface 4.3). The
+       design needed no change, since a refill replaces the marks.
+     - ``test=directed`` (line crossing byte 63, refilled with ``fill_seq``), model tests
+   * - 20
+     - With MARKS_VALID set, software sends an array init and polls for its response in a loop fetched
+       every cycle from way 3, while a beat for way 3 waits in the buffer. The beat never drains, so the
+       init never starts and the response never comes.
+     - high
+     - MARKS_VALID is cleared when the packet executes, so every fetch is stale and reads nothing until
+       the response, and the drain and the init proceed (interface 5.4). The RTL failed the case before
+       the fix.
+     - ``test=config`` (init under fetches of way 3 every cycle, answered within 274 cycles)
+   * - 21
+     - In the B stepping, a chain stop at byte 20 of beat 0 leaves beat 1 without a carry. Starting beat
+       1 at byte 32 or at ``fill_entry`` marks the interior of the stopped instruction, which ends at byte
+       34, and can pass a wrong carry on.
+     - medium
+     - A beat 1 without a carry is written unresolved in full and its carry out is unknown, so a chained
+       next line restarts at its entry (interface 6.4). The B patch already did this, and the reference
+       model follows it.
+     - Model tests, ``lines_directed.hex`` chain-stop groups, ``test=directed`` with ``+stepping=b``

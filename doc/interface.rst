@@ -190,7 +190,7 @@ One combination is reserved as the unresolved code: begin, end and prefix all se
 instruction produces it, because a prefix byte is never the last byte of an instruction. It marks a byte
 that was never decoded. Both steppings write it on the bytes ahead of a line's entry point (section 6.2),
 and the B stepping also writes it where the start chain stops (section 6.4). The fetch port treats a byte
-with this code as carrying no start.
+with this code as carrying no start, and its end and prefix bits mark no instruction end or prefix.
 
 3.2 Mark word
 -------------
@@ -360,7 +360,7 @@ The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - STATUS
      - [0] MARKS_VALID
      - 0
-     - Read only. Cleared by reset and at the start of an array init, set when the init completes
+     - Read only. Cleared by reset and when an array-init packet executes, set when the init completes
    * - 3
      - PARERR
      - [5:0]
@@ -375,8 +375,15 @@ edge *a* unless a beat is still waiting for its window (section 4.2). From then 
 stale and reads no array, so beats accepted before the packet are written even to ways that software keeps
 fetching. The init waits until every data beat accepted before it has been written, then writes the zero
 mark word to all sixteen arrays at once at addresses 0 to 255, one address per cycle. The zero word has
-good parity. After the last address the init sets MARKS_VALID and answers. A fetch accepted at the edge at
-which the packet executes, or later, is stale until MARKS_VALID is set again.
+good parity. After the last address the init sets MARKS_VALID at the edge that raises ``rsp_valid`` for its
+response. A fetch accepted at the edge at which the packet executes, or later, is stale until MARKS_VALID is
+set again, and a fetch accepted in the cycle before the response reads the arrays.
+
+With nothing to drain, ``rsp_valid`` for an init accepted at edge *a* is sampled high at edge *a+259*,
+which is one edge to execute, 256 writes and two edges for the response. Earlier beats add the cycles they
+take to be written, at most 15 with eight beats in flight. A packet held behind an init executes
+at the edge after that init's response, and a beat 1 with ``fill_seq`` waiting for its window does not
+delay the packet (section 4.2).
 
 For a packet accepted at edge *a*, ``fill_ready`` is low from edge *a+1* until the response has been given,
 and can be high again in the cycle after the response. Since ``fill_ready`` is registered, one transfer can
@@ -486,7 +493,8 @@ parity set, and the rules below apply to the other bytes.
 
 In the B stepping, a start whose code is 0 stops the chain. Its byte and all later bytes of the beat are
 written with the unresolved code (PARITY_INJECT then applies as usual), the carry out is unknown and the
-prefix carry is 0. A beat 1 whose carry is unknown is written unresolved in full, because the stopped
+prefix carry is 0. The start where the chain stops still counts as a start for the end mark of the byte
+before it. A beat 1 whose carry is unknown is written unresolved in full, because the stopped
 instruction can run into it, and its own carry out is unknown too. A beat 0 whose chained carry is unknown
 starts at its ``fill_entry`` as an unchained line does, with the bytes ahead of the entry unresolved.
 

@@ -298,7 +298,9 @@ The B stepping adds two changes to the routed base database, using spares where 
   cleared by configuration packet.
 
 The base provides for both. The overflow flags are registered into P4 under stable names, the carry and
-start-vector nets that the stop reads survive synthesis, and PARERR has its address decode. The change is
+start-vector nets that the stop reads survive synthesis, and PARERR has its address decode. The mark
+generator already writes the unresolved code ahead of an entry point, so the stop only widens that byte
+mask. The change is
 an RTL patch in ``eco/`` for the reference, and a script on the routed base database that changes V1 and
 above only. The gate-by-gate count of the change stands in ``eco/README.rst``.
 
@@ -318,3 +320,8 @@ The RTL is frozen at commit 6ff32a3, after the first full sign-off's runs asked 
 there an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the
 B stepping changes the frozen RTL only through ``eco/b_stepping.patch``. Coverage (100% of lines and
 branches) runs in continuous integration from the freeze on.
+
+The second review (``doc/design_review.rst`` section 2) changed the frozen RTL once, in commit eec6588.
+The mark generator writes the unresolved code ahead of an entry point (finding 17), and an array init
+clears MARKS_VALID when its packet executes (finding 20). The layout and the sign-off were run again from
+that commit.
