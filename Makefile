@@ -101,13 +101,13 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels
 # -----------------------------------------------------------------------------
-# Rebuilds the base to GDS with its hand-off views, the B stepping's respin and
-# its layer XOR, runs the project's own checks and then the sign-off command on
-# both steppings. Runs outside CI.
+# Rebuilds the base to GDS with its hand-off views, the B stepping's respin with
+# its layer XOR, equivalence and views, runs the project's own checks and then
+# the sign-off command on both steppings. Runs outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth final handoff
-	$(MAKE) eco eco-gds xor
-	$(MAKE) checks
+	$(MAKE) eco eco-gds xor xor-selftest eco-equivalence eco-handoff
+	$(MAKE) checks check-clock-skew MAX_SKEW_PS=62.5
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --out build/signoff/$(B_DESIGN)

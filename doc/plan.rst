@@ -133,7 +133,9 @@ configuration registers by their write strobe. Their test enable is ``scan_en``.
 state stay on the free clock.
 
 The arrays' clock pins are tapped about 50 ps ahead of the registers that drive them, so that their 50 ps
-hold needs few buffers and the read path gains the same time.
+hold needs few buffers and the read path gains the same time. The register tree is held to 62.5 ps of skew
+between flip-flops at every corner, the 5% of the period that sign-off allows at the port registers, which
+``make check-clock-skew MAX_SKEW_PS=62.5`` tests on the tree.
 
 ``rst_n`` is registered at its pin and by one distribution stage, so its latency is fixed at two cycles.
 Only control registers are reset.

@@ -101,3 +101,27 @@ include tools/eco.mk
 eco-equivalence: eco-reference $(ECO_DATABASE)
 	$(MAKE) equivalence BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_BUILD)/source/rtl THREADS=$(ECO_THREADS)
 	$(MAKE) $(ECO_EQUIV_DIR)/verdict.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the respin
+# -----------------------------------------------------------------------------
+# The same views as the base's, one session a corner, from the respun database
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF)/logs/views.done
+
+$(ECO_HANDOFF)/logs/%.done: $(ECO_GDS) $(LAYOUT_SDC) flow/handoff.tcl
+	mkdir -p $(ECO_HANDOFF)/logs
+	VIEW_CORNER=$* VIEW_DIR=$(ECO_HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(ECO_BUILD) \
+	SDC=$(LAYOUT_SDC) THREADS=$(ECO_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	$(TIMED) $(ECO_HANDOFF)/logs/$*.runtime $(layout_tool) -exit -no_init \
+	    -log $(ECO_HANDOFF)/logs/$*.log flow/handoff.tcl
+	touch $@
+
+$(ECO_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(ECO_HANDOFF)/logs/$(corner).done) \
+		constraints/sandnes_ild.func.sdc constraints/sandnes_ild.shift.sdc
+	cp $(ECO_GDS) $(ECO_FINAL)/sandnes_ild.v $(ECO_HANDOFF)/
+	cp constraints/sandnes_ild.func.sdc constraints/sandnes_ild.shift.sdc $(ECO_HANDOFF)/
+	touch $@
+	ls -l $(ECO_HANDOFF)
