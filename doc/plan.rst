@@ -283,8 +283,10 @@ is 22,508 cells, so ``CALCS_PER_PASS`` stays at 32, the setting nearest 50,000.
 6.2 Spares
 ----------
 
-Spare cells are about 3% of instances (846 in 141 clusters at the first placement), in clusters of NAND2, NOR2, inverter,
-AO22 (the 2:1 multiplexer, which the library lacks), XOR2 and scan flip-flop. Every type lies within 15 um
+Spare cells are about 3% of instances (882 in 147 clusters at the placement of dad6670), in clusters of
+NAND2x2, NOR2x2, INVx3, AO22x2 (the 2:1 multiplexer, which the library lacks) and XOR2x2 in SLVT, and one
+SDFHx1 scan flip-flop. The double drive and the fast threshold let one spare drive the wire between two
+clusters at 800 MHz, where x1 LVT spares needed chains of buffers. Every type lies within 15 um
 of any logic cell, so clusters stand at most about 21 um apart on a grid, and at least 300 spares lie over
 the resolver and P5. Spare flip-flops hang on ungated clock leaves, so that they see every edge, and sit in
 the scan chains.
@@ -300,11 +302,14 @@ The B stepping adds two changes to the routed base database, using spares where 
   cleared by configuration packet.
 
 The base provides for both. The overflow flags are registered into P4 under stable names, the carry and
-start-vector nets that the stop reads survive synthesis, and PARERR has its address decode. The mark
-generator already writes the unresolved code ahead of an entry point, so the stop only widens that byte
-mask. The change is
-an RTL patch in ``eco/`` for the reference, and a script on the routed base database that changes V1 and
-above only. The gate-by-gate count of the change stands in ``eco/README.rst``.
+start-vector nets that the stop reads survive synthesis, and PARERR has its address decode. The stop joins
+the base at two last gates, which synthesis keeps as module borders. In the P4 loop the chain row and the
+entry row are selected side by side and picked by the beat kind in ``ild_row_pick``, so the stop's OR over
+32 bytes replaces two early flags and adds nothing to the 16-row select. Ahead of the write buffer,
+``ild_mark_force`` sets the unresolved code from a byte mask that already covers the bytes ahead of an
+entry, so the stop only widens that mask at 32 points. The change is an RTL patch in ``eco/`` for the
+reference, and a script on the routed base database that changes V1 and above only. The gate-by-gate count
+of the change stands in ``eco/README.rst``.
 
 8 Verification
 ==============
@@ -323,7 +328,9 @@ there an RTL change needs a reason from a report, a review or a failing test, na
 B stepping changes the frozen RTL only through ``eco/b_stepping.patch``. Coverage (100% of lines and
 branches) runs in continuous integration from the freeze on.
 
-The second review (``doc/design_review.rst`` section 2) changed the frozen RTL once, in commit eec6588.
-The mark generator writes the unresolved code ahead of an entry point (finding 17), and an array init
-clears MARKS_VALID when its packet executes (finding 20). The layout and the sign-off were run again from
-that commit.
+The frozen RTL has changed twice since. The second review (``doc/design_review.rst`` section 2) changed
+it in commit eec6588: the mark generator writes the unresolved code ahead of an entry point (finding 17),
+and an array init clears MARKS_VALID when its packet executes (finding 20). The B stepping's timing changed
+it in commit 5d76b48: the row pick and the mark force of section 7, which keep the function (the new
+netlist was proved equivalent to the RTL before it) and let the respin meet 1.25 ns
+(``runs/r08_b_closure.rst``). The layout and both sign-offs were run again from commit dad6670.

@@ -14,9 +14,11 @@ change is ``b_stepping.patch``; the respin builds the same logic on the routed
 base database from the spare cells that placement left there, so that only
 connections, V1 and the metals above it change.
 
-The spares stand in clusters of one NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1 and
-SDFHx1 each, inputs tied low, the flip-flop in a scan chain on the ungated
-clock. The AO22 serves as AND2 (B pins left on the tie) and as OR2 (A1 = A2,
+The spares stand in clusters of one NAND2x2, NOR2x2, INVx3, AO22x2 and XOR2x2
+in SLVT and one SDFHx1 in LVT each, inputs tied low, the flip-flop in a scan
+chain on the ungated clock. The double drive and the fast threshold let one
+spare drive the wire between clusters, which single-drive LVT spares could
+not (section 4). The AO22 serves as AND2 (B pins left on the tie) and as OR2 (A1 = A2,
 B1 = B2); the XOR2 serves as a buffer with B on the tie. The
 flip-flops of the kit store D and drive its complement on QN, so a register's
 value is the inverse of its QN net and every base register is read there.
@@ -43,15 +45,15 @@ are found by their function on random register states.
      - QN of ``u_resolver.p4_ovf_q``
    * - P3 entry, none and beat flags
      - QN of ``u_resolver.p3_tag_q[11]``, ``[12]``, ``[10]``, and every
-       combinational pin of the row select that reads a copy of the first two
+       combinational pin that reads a copy of the first two, which are the
+       pins of the row pick
    * - Late entry of P4
      - QN of ``u_resolver.p4_tag_q[11]`` and ``[12]``
    * - Parity inject
      - QN of ``u_resolver.p4_tag_q[18]``
-   * - Mark-word bits, 128
-     - the nets that feed only one bit of the eight write-buffer slots
-       (``u_write_buffer.g_slot[*].word_e_q``, ``word_o_q``), taken as high
-       as buffers and inverters allow
+   * - Byte mask, 32
+     - the nets that carry the unresolved mask of a byte where the
+       mark-force gates (``u_mark_gen.u_mark_force``) read it
    * - Parity error of F2
      - D of ``u_fetch.f3_parity_err_q``, a copy of ``u_fetch.f2_read_q``, and
        the group ORs of bytes 0 to 7, 8 to 11 and 12 to 15 inside the parity
@@ -70,9 +72,9 @@ are found by their function on random register states.
 2.2 Gate-by-gate count
 ----------------------
 
-The count below is that of the first trial. The mark bits depend on how the
-base netlist drives the write-buffer slots, so their split by type follows
-the routed base.
+The count below is that of the respin on the base of commit dad6670
+(``build/sandnes_ild_b/eco/spares.rpt``). The split of the byte mask by type
+follows how many clusters of mark-force gates read each byte's mask.
 
 .. list-table:: Logic of the change by function
    :header-rows: 1
@@ -102,14 +104,22 @@ the routed base.
      - 0
      - 0
      - 32
-   * - Entry flags of the row select (use and none of P3)
+   * - Entry flags of the row pick (use and none of P3)
      - 2
      - 0
      - 0
-     - 5
+     - 4
      - 0
      - 0
-     - 7
+     - 6
+   * - Stop prefix (32 flags, from copies of the tree's nodes)
+     - 21
+     - 28
+     - 15
+     - 0
+     - 32
+     - 0
+     - 96
    * - P4 tag and byte 0 (restart, forced start and overflow)
      - 0
      - 1
@@ -118,38 +128,22 @@ the routed base.
      - 0
      - 0
      - 5
-   * - Unresolved prefix (32 flags, from copies of the tree's nodes)
-     - 21
-     - 28
-     - 15
+   * - Byte mask (mask ORed with the stop, one inverter per byte)
+     - 50
      - 0
-     - 32
-     - 0
-     - 96
-   * - Mark bits (begin, end, prefix, parity of 32 bytes)
      - 47
-     - 24
-     - 25
-     - 58
-     - 0
-     - 0
-     - 154
-   * - Flag polarity for the mark bits
-     - 0
-     - 0
-     - 28
      - 0
      - 0
      - 0
-     - 28
+     - 97
    * - PARERR capture (error, way, half, six registers)
      - 4
-     - 13
-     - 1
+     - 12
      - 2
+     - 1
      - 12
      - 6
-     - 38
+     - 37
    * - PARERR clear and answer (decode, valid, response)
      - 5
      - 4
@@ -158,53 +152,50 @@ the routed base.
      - 0
      - 1
      - 24
-   * - Total logic
-     - 89
-     - 123
-     - 76
-     - 77
-     - 44
-     - 7
-     - 416
    * - Buffers on long nets
      - 0
      - 0
      - 0
      - 0
-     - 118
+     - 19
      - 0
-     - 118
+     - 19
    * - Total spares used
-     - 89
-     - 123
-     - 76
-     - 77
-     - 162
+     - 92
+     - 98
+     - 71
+     - 17
+     - 63
      - 7
-     - 534
+     - 348
 
-The P4 loop takes the first three rows, 71 cells: the 32 NOR2 of the
-overflow starts, 32 in the tree and 7 on the entry flags. The chain stop
-reaches the row select through seven gates: the NOR2 of a byte, four tree
-levels, the top NOR2 and the NAND2 or AO22 of the entry flag. The total of
-416 cells is above the 286 of the RTL count, since every OR of more than two
-inputs, every polarity and every enable costs two-input cells here. The window half
-of F1 (``f1_offset_q[5]``, which the B RTL widens) is the seventh flip-flop.
-Its clock gate becomes a hold multiplexer, as do the enables of PARERR, since
+The P4 loop takes the first three rows, 70 cells. The chain stop reaches the
+row pick through seven gates: the NOR2 of a byte, four tree levels, the top
+NOR2 and the gate of the entry flag. The row pick (``ild_row_pick``) selects
+between the chain row and the entry row at the last gate before the P4
+registers, so those seven gates take the place of the base's two P3 flags
+and add nothing to the 16-row select behind them. The same holds for the
+marks: the mark-force gates (``ild_mark_force``) set the unresolved code at
+the last gate before the write buffer, and the stop widens their byte mask
+at 32 points instead of patching 128 mark bits. The window half of F1
+(``f1_offset_q[5]``, which the B RTL widens) is the seventh flip-flop. Its
+clock gate becomes a hold multiplexer, as do the enables of PARERR, since
 every spare flip-flop sees every edge.
 
 2.3 Mapping onto the spares
 ---------------------------
 
 ``map_spares.py`` builds the logic with the polarity of each signal tracked,
-inverting only where a gate needs the other one. Each mark bit is patched at
-its own point by whichever of these is nearest: a NAND2 on the input of the
-inverter that drives the point, an AO22 as OR2, or a NOR2 and an inverter.
-The gates of the loop are placed first, then the mark bits where they stand,
-then PARERR and the prefix, each at the centroid of what it joins and on the
-nearest free spare of its type, followed by swaps within a type. Nets longer
-than 60 um or with more than ten pins get XOR2 buffers at the centroids of
-their sinks. The script then simulates the patched base netlist
+inverting only where a gate needs the other one. The mark-force gates that
+read a byte's mask are grouped in clusters of 15 um, and each cluster gets
+one NAND2 of the mask's and the stop's complements, next to it. The mask's
+complement comes from one spare inverter per byte, so that the base net
+gains one load. The gates of the loop are placed first, then the byte mask
+where its readers stand, then PARERR and the prefix, each at the centroid of
+what it joins and on the nearest free spare of its type, followed by swaps
+within a type. Nets longer than 60 um or with more than ten pins get XOR2
+buffers at the centroids of their sinks, at most two in a row and only on a
+spare within 15 um of the buffer's place. The script then simulates the patched base netlist
 against the B stepping's synthesized netlist on 1,024 random states, every
 register's next value, every output and every array input, and writes the
 connection list and the map of the seven new registers.
@@ -440,3 +431,54 @@ The spares were used as follows by band of the floorplan.
   and -0.240 ns typical (745 and 215 of 9,529 endpoints), hold at +4.8 ps;
   electrical fails on the slew and capacitance pins above
   (``build/signoff/eco_quick``).
+
+5 Respin on the prepared base
+=============================
+
+The first trial's open points were closed in three steps on the base and the map, each judged on the
+respin's routed timing (``runs/r08_b_closure.rst``): spares in SLVT at double drive, the row pick at the
+end of the P4 loop, and the mark force with byte-mask patches and bounded buffering. The respin of the base
+of commit dad6670 passes the full sign-off, run ``full_b2``, with ``SIGNOFF PASS sandnes_ild_b``.
+
+.. list-table:: Respin figures, first trial and base dad6670
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First trial (r06)
+     - Base dad6670 (``full_b2``)
+   * - Spares used
+     - 534 of 972
+     - 348 of 882: NAND2 92, NOR2 98, INV 71, AO22 17, XOR2 63, flop 7
+   * - Pins moved, nets rerouted
+     - 2,305 pins, 1,140 nets
+     - 1,108 pins, 610 nets, none released
+   * - Router violations
+     - 0
+     - 0 in one round
+   * - Layer XOR, front end and M1
+     - identical
+     - identical on all fixed layers
+   * - Equivalence, two steps
+     - EQUIVALENT, EQUIVALENT
+     - EQUIVALENT, EQUIVALENT
+   * - Setup at SS, sign-off
+     - -856 ps
+     - +54.6 ps
+   * - Hold, sign-off
+     - +4.8 ps
+     - +5.9 ps
+   * - Slew and capacitance
+     - 146 slew pins, one capacitance pin
+     - none over, worst slew 280 ps of 320
+   * - Frozen placement, base layers, pins, outline
+     - not judged
+     - 0 changes
+   * - Power at TT, workload
+     - 96.6 mW (``b_quick2``)
+     - 96.6 mW
+
+The worst setup path of the respin is the base's own calculator path in P2, and the respin's own paths
+have more slack than it. Of the new nets, 62 are still longer than 60 um, and none breaks a limit. The scan
+chains of the respun netlist shift through all 16 chains, the seven PARERR flip-flops included
+(``make check-scan-shift`` on that netlist).

@@ -93,5 +93,27 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 32,257
      - 4,286
 
-Run records: ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
+   * - r07
+     - dad6670
+     - sign-off, PASS (``full3``)
+     - +53.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 32,037
+     - 4,299
+
+   * - r08
+     - dad6670
+     - B sign-off, PASS (``full_b2``)
+     - +54.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 32,053
+     - 4,299
+
+Run records: ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
