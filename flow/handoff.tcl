@@ -51,7 +51,30 @@ puts $report [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $report [format "hold_wns_ps  %.1f" [worst_slack -min]]
 close $report
 
-# The abstract does not depend on the corner, so one session writes it
+# The abstract and the spare map do not depend on the corner, so one session
+# writes them
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+    # Spare map: every spare cell with its master, origin and the net on its
+    # output, which is a respin net where a later stepping uses the spare
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set map  [open $view_dir/${design}_spares.txt w]
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [$inst getOrigin] x y
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [[$iterm getNet] getName] }
+        }
+        lappend rows [list [$inst getName] [[$inst getMaster] getName] \
+            [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] \
+            [$inst getOrient] $output]
+    }
+    puts $map [format "%-18s %-22s %10s %10s %-6s %s" instance master x_um y_um orient output_net]
+    foreach row [lsort -dictionary -index 0 $rows] {
+        puts $map [format "%-18s %-22s %10s %10s %-6s %s" {*}$row]
+    }
+    close $map
 }
