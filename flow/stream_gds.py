@@ -74,8 +74,11 @@ def main():
         return 1
 
     instances = sum(1 for _ in top.each_inst())
+    # No dates in the library and cell headers, so that the same database
+    # always streams to the same bytes
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"{args.out}: top {args.top}, {instances} instances, {layout.cells()} cells, dbu {layout.dbu} um")
     return 0
