@@ -193,7 +193,7 @@
    logic [1:0]            mode_next;
    logic [CHICKEN_W-1:0]  chicken_next;
    logic [REG_W-1:0]      status_value;
-@@ -121,12 +132,40 @@
+@@ -121,12 +132,41 @@
    assign chicken_next = chicken_write ? pkt_wdata[CHICKEN_W-1:0] : chicken_q;
  
    // ---------------------------------------------------------------------------
@@ -201,9 +201,10 @@
 +  // ---------------------------------------------------------------------------
 +  // WAY and the upper QUARTER bit follow the fetch in F2 until VALID is set,
 +  // and its error, known one cycle later, freezes them. A clear in the same
-+  // cycle as an error wins, and that error is not recorded.
++  // cycle as an error wins, and that error is not recorded. A clear also
++  // releases the hold at once, so that the fetch in F2 is followed.
 +  assign parerr_clear = op_write & sel_parerr & pkt_wdata[0];
-+  assign parerr_hold  = parerr_valid_q | par_err;
++  assign parerr_hold  = (parerr_valid_q | par_err) & ~parerr_clear;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || parerr_clear) begin
