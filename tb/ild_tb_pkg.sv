@@ -314,9 +314,9 @@ package ild_tb_pkg;
     // Instructions that open the next group, by index
     int    forced[$];
 
-    // An instruction placed at a fixed byte of the next group, by index
-    int    placed_index;
-    int    placed_at;
+    // Instructions placed at fixed bytes of the next group, in byte order
+    int    placed_index[$];
+    int    placed_at[$];
 
     // Code 0 starts are marked as the base stepping does
     bit    allow_overflow;
@@ -336,8 +336,6 @@ package ild_tb_pkg;
 
     function new();
       allow_overflow = 0;
-      placed_index   = -1;
-      placed_at      = 0;
       tables();
 
       // One-byte map, register and plain forms
@@ -493,6 +491,21 @@ package ild_tb_pkg;
       // A call whose last two bytes also decode as NOPs, for lines that are
       // filled on their own from the middle of it. Never drawn at random.
       add(M32 | M64, VEX_ANY, 0, "E8 i2 90 90", 0, 1);
+
+      // A call whose third immediate byte reads as ADD with a 4-byte
+      // immediate, so that the next line decoded from byte 0 passes over
+      // byte 2. Never drawn at random.
+      add(M32 | M64, VEX_ANY, 0, "E8 i2 05 i1", 0, 1);
+
+      // Map 0F3A behind two to five prefix bytes, placed where needed
+      add(ALL, VEX_ANY, 2, "F3 66 0F 3A 0F C1 i1", 0, 1);
+      add(ALL, VEX_ANY, 3, "2E 3E 66 0F 3A 0F C1 i1", 0, 1);
+      add(ALL, VEX_ANY, 4, "26 2E 3E 66 0F 3A 0F C1 i1", 0, 1);
+      add(M64, VEX_ANY, 5, "26 2E 3E 66 48 0F 3A 0F C1 i1", 0, 1);
+
+      // C4 behind a REX is an opcode with a ModRM, never VEX
+      add(M64, VEX_ANY, 1, "48 C4 C0", 0, 1);
+      add(M64, VEX_ANY, 5, "26 2E 3E 66 48 C4 C0", 0, 1);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -621,6 +634,11 @@ package ild_tb_pkg;
       if (encodings[index].overflow && !allow_overflow)
         return 0;
       return 1;
+    endfunction
+
+    function void place(string text, int at);
+      placed_index.push_back(find(text));
+      placed_at.push_back(at);
     endfunction
 
     function int find(string text);
@@ -870,8 +888,9 @@ package ild_tb_pkg;
       int         byte_index;
       int         room;
 
-      if (placed_index >= 0 && (placed_at < entry || placed_at >= 64 * num_lines))
-        $fatal(1, "instruction placed at byte %0d, outside the group", placed_at);
+      foreach (placed_at[i])
+        if (placed_at[i] < entry || placed_at[i] >= 64 * num_lines || (i > 0 && placed_at[i] <= placed_at[i-1]))
+          $fatal(1, "instruction placed at byte %0d, outside the group or out of order", placed_at[i]);
       total       = 64 * num_lines;
       stream      = new[total];
       begin_mark  = new[total];
@@ -891,15 +910,18 @@ package ild_tb_pkg;
       position = entry;
       while (position < total) begin
         room = total - position;
-        if (placed_index >= 0 && position < placed_at)
-          room = placed_at - position;
-        if (placed_index >= 0 && position == placed_at) begin
-          if (!allowed(placed_index, mode, no_vex))
-            $fatal(1, "instruction %s is not allowed in mode %0d", encodings[placed_index].text, mode);
-          from_encoding(placed_index, 0);
+        if (placed_at.size() != 0 && position < placed_at[0])
+          room = placed_at[0] - position;
+        if (placed_at.size() != 0 && position == placed_at[0]) begin
+          index = placed_index.pop_front();
+          void'(placed_at.pop_front());
+          if (placed_at.size() != 0)
+            room = placed_at[0] - position;
+          if (!allowed(index, mode, no_vex))
+            $fatal(1, "instruction %s is not allowed in mode %0d", encodings[index].text, mode);
+          from_encoding(index, 0);
           if (gen_length > room)
-            $fatal(1, "instruction %s runs past byte %0d", encodings[placed_index].text, position + room);
-          placed_index = -1;
+            $fatal(1, "instruction %s runs past byte %0d", encodings[index].text, position + room);
         end else if (forced.size() != 0) begin
           index = forced.pop_front();
           if (!allowed(index, mode, no_vex))

@@ -26,6 +26,12 @@ package ild_tb_scoreboard_pkg;
   localparam int MV_SET   = 1;
   localparam int MV_INIT  = 2;
 
+  // PARERR takes an error at the edge that ends F3, which is edge n+3 for a
+  // fetch presented in cycle n
+  localparam longint PARERR_CAPTURE = 3;
+
+  // parerr: the value is PARERR as the packet found it, known only when the
+  // response comes. clears: a write of 1 to PARERR bit 0.
   typedef struct {
     logic [15:0] value;
     longint      accepted;
@@ -33,6 +39,8 @@ package ild_tb_scoreboard_pkg;
     bit          optional;
     bit          any_value;
     bit          init;
+    bit          parerr;
+    bit          clears;
     string       what;
   } response_t;
 
@@ -97,6 +105,7 @@ package ild_tb_scoreboard_pkg;
     bit          parerr_valid;
     int          parerr_way;
     int          parerr_quarter;
+    longint      parerr_clear_edge;
 
     // Reset
     bit          in_reset;
@@ -162,6 +171,7 @@ package ild_tb_scoreboard_pkg;
       parerr_valid      = 0;
       parerr_way        = 0;
       parerr_quarter    = 0;
+      parerr_clear_edge = -1;
       in_reset          = 1;
       reset_cycle       = 0;
       released          = 0;
@@ -181,6 +191,11 @@ package ild_tb_scoreboard_pkg;
     // -------------------------------------------------------------------------
     // Registers
     // -------------------------------------------------------------------------
+    // A packet executes at the edge before its response is seen, and PARERR
+    // is followed edge by edge in the order in which the bench learns of its
+    // events. A clear at edge e is known at e+1, before the capture at e is
+    // judged with its answer at e+2, and a capture at e-1 is judged in the
+    // cycle of that response, ahead of it.
     function int parerr_value();
       if (!stepping_b || !parerr_valid)
         return 0;
@@ -325,6 +340,8 @@ package ild_tb_scoreboard_pkg;
       rsp.optional  = 0;
       rsp.any_value = 0;
       rsp.init      = 0;
+      rsp.parerr    = 0;
+      rsp.clears    = 0;
       rsp.value     = '0;
       rsp.what      = $sformatf("op %0d addr %0d wdata %04h", item.op, item.addr, item.wdata);
 
@@ -351,13 +368,16 @@ package ild_tb_scoreboard_pkg;
           case (item.addr)
             REG_MODE:    mode_reg    = int'(item.wdata[1:0]);
             REG_CHICKEN: chicken_reg = int'(item.wdata[2:0]);
-            REG_PARERR:  if (item.wdata[0]) parerr_valid = 0;
             default: ;
           endcase
-          rsp.value = 16'(register_value(item.addr));
+          rsp.value  = 16'(register_value(item.addr));
+          rsp.parerr = (item.addr == REG_PARERR);
+          rsp.clears = (item.addr == REG_PARERR) && item.wdata[0];
         end
-        OP_READ:
-          rsp.value = 16'(register_value(item.addr));
+        OP_READ: begin
+          rsp.value  = 16'(register_value(item.addr));
+          rsp.parerr = (item.addr == REG_PARERR);
+        end
         OP_INIT: begin
           rsp.value    = 16'h0001;
           rsp.init     = 1;
@@ -570,8 +590,10 @@ package ild_tb_scoreboard_pkg;
                      window_text(o.dec_begin, o.dec_end, o.dec_prefix, o.dec_start,
                                  o.dec_start_valid, o.dec_parity_err)});
 
-      // PARERR keeps the first error
-      if (stepping_b && expected.parity_err && !parerr_valid) begin
+      // PARERR keeps the first error. A clear at the capture edge wins, and a
+      // reset acting at or after it drops the error.
+      if (stepping_b && expected.parity_err && !parerr_valid && f.cycle + PARERR_CAPTURE != parerr_clear_edge &&
+          f.cycle + PARERR_CAPTURE > reset_cycle + 2) begin
         parerr_valid   = 1;
         parerr_way     = f.way;
         parerr_quarter = 2 * (f.offset / 32) + ((expected.first_bad_byte >= 16) ? 1 : 0);
@@ -622,6 +644,13 @@ package ild_tb_scoreboard_pkg;
           rsp = responses.pop_front();
           bench_note($sformatf("response %04h to packet (%s) accepted in cycle %0d", o.rsp_data,
                                rsp.what, rsp.accepted));
+          if (rsp.parerr) begin
+            rsp.value = rsp.clears ? 16'h0000 : 16'(parerr_value());
+            if (rsp.clears) begin
+              parerr_valid      = 0;
+              parerr_clear_edge = cycle - 1;
+            end
+          end
           if (cycle - rsp.accepted < RSP_MIN_CYCLES)
             bench_error($sformatf("response to packet (%s) too early", rsp.what));
           if (!rsp.any_value && o.rsp_data !== rsp.value)

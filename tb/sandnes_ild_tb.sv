@@ -172,6 +172,11 @@ module sandnes_ild_tb;
   bit           log_answers = 0;
   answer_note_t answer_log[$];
 
+  // Packet acceptance cycles and response data for the timed checks
+  bit           log_packets = 0;
+  longint       packet_log[$];
+  logic [15:0]  response_log[$];
+
   // ---------------------------------------------------------------------------
   // Cycle step
   // ---------------------------------------------------------------------------
@@ -203,6 +208,8 @@ module sandnes_ild_tb;
 
   function automatic void note_accept(fill_item_t item);
     if (item.packet) begin
+      if (log_packets)
+        packet_log.push_back(cycle);
       if (item.quiet)
         quiet_hold = 1;
       if (item.op == OP_INIT)
@@ -247,6 +254,8 @@ module sandnes_ild_tb;
     o = sample_outputs();
     if (cycle >= 3)
       sb.check_cycle(cycle, o);
+    if (log_packets && o.rsp_valid)
+      response_log.push_back(o.rsp_data);
     if (o.dec_valid && measure_fetch && !o.dec_stale) begin
       fresh_windows++;
       if (first_window_cycle < 0)
@@ -396,9 +405,10 @@ module sandnes_ild_tb;
     send_packet(OP_INIT, 0, $urandom);
   endfunction
 
-  // PARERR may change with every answer, so it is accessed with no fetch in flight
+  // On the kit's array model a line can read unknown marks, and so PARERR an
+  // unknown error. PARERR is then accessed with no fetch in flight.
   function automatic bit needs_quiet(int addr);
-    return addr == REG_PARERR;
+    return addr == REG_PARERR && sb.array_or;
   endfunction
 
   function automatic int chicken_for(line_t line, bit inject);
@@ -840,8 +850,7 @@ module sandnes_ild_tb;
 
     // The call at byte 61 ends at byte 1 of the next line, whose bytes 0 and
     // 1 also decode as NOPs when that line is filled from byte 0
-    builder.placed_index = builder.find("E8 i2 90 90");
-    builder.placed_at    = 61;
+    builder.place("E8 i2 90 90", 61);
     builder.build_group(2, 0, 2, 0, lines);
     alone      = lines[0];
     alone.seq  = 0;
@@ -899,6 +908,171 @@ module sandnes_ild_tb;
                set, way, set + 1, next_way);
   endtask
 
+  // A line filled alone from byte 0 whose true first start, behind a call
+  // crossing from the line before, is byte 2. Decoded from byte 0 it opens
+  // with an ADD over bytes 0 to 4, so the fetch at byte 2 finds no start
+  // there, and the line is filled again from that offset as the decoders
+  // would do.
+  task automatic check_refill_from_offset();
+    localparam int TRUE_START = 2;
+    line_t       lines[$];
+    line_t       alone;
+    line_t       next_alone;
+    line_t       next_refill;
+    int          set;
+    int          way;
+    int          next_way;
+    int          next_id;
+    int          first;
+    int          errors_before;
+    bit          start_at_offset;
+    outputs_t    answer;
+    logic [31:0] ahead;
+    logic [63:0] chain_e;
+    logic [63:0] chain_o;
+    logic [31:0] chain_begin;
+    logic [31:0] chain_end;
+    logic [31:0] chain_prefix;
+
+    builder.place("E8 i2 05 i1", 61);
+    builder.place("83 C1 i1", 64 + TRUE_START);
+    builder.build_group(2, 0, 2, 0, lines);
+    alone      = lines[0];
+    alone.seq  = 0;
+    alone.last = 1;
+
+    // Decoded from byte 0, in step with the chain again from byte 5
+    next_alone       = lines[1];
+    next_alone.entry = 0;
+    next_alone.first = 1;
+    set_instruction_byte(next_alone.marks, 0, 1, 0, 0);
+    for (int i = 1; i < 4; i++)
+      set_instruction_byte(next_alone.marks, i, 0, 0, 0);
+    set_instruction_byte(next_alone.marks, 4, 0, 1, 0);
+
+    // Filled again from the true start, with the bytes ahead unresolved
+    next_refill       = lines[1];
+    next_refill.entry = TRUE_START;
+    next_refill.first = 1;
+    for (int i = 0; i < TRUE_START; i++)
+      set_instruction_byte(next_refill.marks, i, 1, 1, 1);
+
+    do begin
+      set      = $urandom_range(NUM_SETS - 2);
+      way      = $urandom_range(NUM_WAYS - 1);
+      next_way = $urandom_range(NUM_WAYS - 1);
+    end while (line_used[set][way] || line_used[set + 1][next_way]);
+    next_id = (set + 1) * NUM_WAYS + next_way;
+
+    configure_for(alone, 0);
+    queue_line(alone, set, way, 0, 0);
+    queue_line(next_alone, set + 1, next_way, 0, 0);
+    drain();
+
+    // The fetch at the true start finds no start at its offset
+    fetch_marks(next_id, TRUE_START, answer);
+    start_at_offset = answer.dec_begin[TRUE_START] &&
+                      !(answer.dec_end[TRUE_START] && answer.dec_prefix[TRUE_START]);
+    first = answer.dec_start_valid[0] ? int'(answer.dec_start[4:0]) : -1;
+    if (answer.dec_stale || start_at_offset)
+      bench_error($sformatf("directed: line (%0d,%0d) filled alone from byte 0, fetch at byte %0d: a start at the offset, %s",
+                            set + 1, next_way, TRUE_START,
+                            window_text(answer.dec_begin, answer.dec_end, answer.dec_prefix, answer.dec_start,
+                                        answer.dec_start_valid, answer.dec_parity_err)));
+    else
+      $display("directed: line (%0d,%0d) filled alone from byte 0 behind a call crossing from line (%0d,%0d): fetch at byte %0d, the true start, reads begin 0 there and the first start at byte %0d, so the decoders refill from offset %0d",
+               set + 1, next_way, set, way, TRUE_START, first, TRUE_START);
+
+    if (sb.array_or) begin
+      $display("directed: refill from the fetch offset and the read after an init skipped, the arrays OR their writes");
+      return;
+    end
+
+    // Refill with fill_entry at the fetch offset. Both windows carry the
+    // marks of the chain from the offset on.
+    configure_for(next_refill, 0);
+    queue_line(next_refill, set + 1, next_way, 0, 0, 1);
+    drain();
+    fetch_every_offset(next_id);
+    drain();
+    errors_before = error_count;
+    for (int half = 0; half < 2; half++) begin
+      fetch_marks(next_id, 32 * half + TRUE_START, answer);
+      for (int k = 0; k < 32; k++)
+        ahead[k] = (32 * half + k < TRUE_START);
+      chain_e      = quarter_word(lines[1].marks, 2 * half);
+      chain_o      = quarter_word(lines[1].marks, 2 * half + 1);
+      chain_begin  = {chain_o[15:0],  chain_e[15:0]};
+      chain_end    = {chain_o[31:16], chain_e[31:16]};
+      chain_prefix = {chain_o[47:32], chain_e[47:32]};
+      if (answer.dec_stale || answer.dec_parity_err !== 1'b0 || answer.dec_begin !== (chain_begin | ahead) ||
+          answer.dec_end !== (chain_end | ahead) || answer.dec_prefix !== (chain_prefix | ahead) ||
+          (half == 0 && (answer.dec_start_valid[0] !== 1'b1 || answer.dec_start[4:0] !== 5'(TRUE_START))))
+        bench_error($sformatf("directed: line (%0d,%0d) refilled from byte %0d, fetch at offset %0d: %s, chain marks begin %08h end %08h prefix %08h",
+                              set + 1, next_way, TRUE_START, 32 * half + TRUE_START,
+                              window_text(answer.dec_begin, answer.dec_end, answer.dec_prefix, answer.dec_start,
+                                          answer.dec_start_valid, answer.dec_parity_err),
+                              chain_begin, chain_end, chain_prefix));
+    end
+    if (error_count == errors_before)
+      $display("directed: line (%0d,%0d) refilled alone with fill_entry %0d: bytes 0 to %0d unresolved, first start at byte %0d, bytes %0d to 63 marked as in the chain from line (%0d,%0d)",
+               set + 1, next_way, TRUE_START, TRUE_START - 1, TRUE_START, TRUE_START, set, way);
+
+    // After an init the line reads the zero mark word
+    init_arrays();
+    fetch_marks(next_id, TRUE_START, answer);
+    if (answer.dec_stale || answer.dec_begin !== '0 || answer.dec_end !== '0 || answer.dec_prefix !== '0 ||
+        answer.dec_start_valid !== '0 || answer.dec_parity_err !== 1'b0)
+      bench_error($sformatf("directed: line (%0d,%0d) after an array init, fetch at byte %0d: %s", set + 1, next_way,
+                            TRUE_START, window_text(answer.dec_begin, answer.dec_end, answer.dec_prefix,
+                                                    answer.dec_start, answer.dec_start_valid,
+                                                    answer.dec_parity_err)));
+    else
+      $display("directed: line (%0d,%0d) after an array init: fetch at byte %0d reads the zero mark word, begin 0 at the offset and no start",
+               set + 1, next_way, TRUE_START);
+  endtask
+
+  // Map 0F3A behind 0 to 5 prefix bytes, and C4 behind a REX, starting at
+  // every byte of beat 0, so that each length calculator finds them at
+  // every lead position
+  task automatic check_lead_offsets();
+    string forms[8];
+    int    placed[$];
+    int    offsets[$];
+    line_t lines[$];
+    int    set;
+    int    way;
+    int    errors_before;
+
+    forms = '{"0F 3A 0F C1 i1", "66 0F 3A 0F C1 i1", "F3 66 0F 3A 0F C1 i1", "2E 3E 66 0F 3A 0F C1 i1",
+              "26 2E 3E 66 0F 3A 0F C1 i1", "26 2E 3E 66 48 0F 3A 0F C1 i1", "48 C4 C0", "26 2E 3E 66 48 C4 C0"};
+    errors_before = error_count;
+    for (int k = 0; k < 32; k++)
+      foreach (forms[f]) begin
+        builder.place(forms[f], k);
+        builder.build_group(2, 0, 1, 0, lines);
+        if (!allocate_line('hFF, set, way)) begin
+          bench_error("bench: no free line left");
+          return;
+        end
+        configure_for(lines[0], 0);
+        queue_line(lines[0], set, way, 0, 0);
+        placed.push_back(set * NUM_WAYS + way);
+        offsets.push_back(k);
+      end
+    wait_fill_idle();
+    foreach (placed[i])
+      fetch_drv.push(placed[i] / NUM_WAYS, placed[i] % NUM_WAYS, offsets[i], cycle + 30);
+    drain();
+    foreach (placed[i])
+      if (matched_offsets[placed[i]][offsets[i]] !== 1'b1)
+        bench_error($sformatf("directed: %s at byte %0d, line (%0d,%0d): not answered with its marks",
+                              forms[i % 8], offsets[i], placed[i] / NUM_WAYS, placed[i] % NUM_WAYS));
+    if (error_count == errors_before)
+      $display("directed: 0F 3A behind 0 to 5 prefix bytes, and C4 behind a REX, at every byte of beat 0: %0d lines answered with their marks",
+               placed.size());
+  endtask
+
   // Lines that the steppings mark differently, each answered with the
   // expected marks at all 64 offsets
   function automatic void check_differing(ref int lines_seen[$], ref int total);
@@ -927,6 +1101,8 @@ module sandnes_ild_tb;
     check_entry(12);
     check_entry(40);
     check_crossing_refill();
+    check_refill_from_offset();
+    check_lead_offsets();
 
     file = new("lines_directed.hex");
     if (!load_lines("lines_directed.hex", file))
@@ -981,8 +1157,8 @@ module sandnes_ild_tb;
         2:       read_register(addr, needs_quiet(addr));
         3:       send_packet(OP_RESERVED, addr, $urandom, 0, needs_quiet(addr));
         4:       send_packet(OP_WRITE, addr | 4, $urandom);
-        5:       read_register(REG_PARERR, 1);
-        6:       write_register(REG_PARERR, $urandom_range(1), 1);
+        5:       read_register(REG_PARERR, needs_quiet(REG_PARERR));
+        6:       write_register(REG_PARERR, $urandom_range(1), needs_quiet(REG_PARERR));
         default: read_register(REG_STATUS);
       endcase
     end
@@ -1806,6 +1982,144 @@ module sandnes_ild_tb;
   // ---------------------------------------------------------------------------
   // Test: parity
   // ---------------------------------------------------------------------------
+  function automatic int parerr_word(int way, int quarter);
+    return stepping_b ? (quarter << 4) | (way << 1) | 1 : 0;
+  endfunction
+
+  function automatic string words_text(logic [15:0] words[$]);
+    string text;
+    text = "";
+    foreach (words[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%04h", words[i])};
+    return text;
+  endfunction
+
+  // Fetches presented in consecutive cycles from cycle n, and PARERR packets
+  // accepted in the cycles n+packet_at[i]. A packet accepted in cycle n+2
+  // executes at edge n+3, where the error of the fetch of cycle n is
+  // captured.
+  task automatic timed_parerr(int lines[$], int offsets[$], int ops[$], int values[$], int packet_at[$],
+                              output logic [15:0] answers[$]);
+    longint n;
+    longint previous;
+    int     gap;
+    bit     on_time;
+
+    drain();
+    n        = cycle + 8;
+    previous = cycle;
+    foreach (lines[i])
+      fetch_drv.push(lines[i] / NUM_WAYS, lines[i] % NUM_WAYS, offsets[i], n + i, 0);
+    foreach (ops[i]) begin
+      gap      = int'(n + packet_at[i] - previous - 1);
+      previous = n + packet_at[i];
+      send_packet(ops[i], REG_PARERR, values[i] | (int'($urandom_range(65535)) & 'hFFFE), gap);
+    end
+    packet_log.delete();
+    response_log.delete();
+    answer_log.delete();
+    log_packets = 1;
+    log_answers = 1;
+    drain();
+    log_packets = 0;
+    log_answers = 0;
+
+    on_time = packet_log.size() == ops.size() && response_log.size() == ops.size() &&
+              answer_log.size() == lines.size();
+    foreach (packet_log[i])
+      on_time &= (packet_log[i] == n + packet_at[i]);
+    foreach (answer_log[i])
+      on_time &= (answer_log[i].presented == n + i && !answer_log[i].stale);
+    if (!on_time)
+      bench_error("bench: PARERR packets or fetches off their cycles, or a fetch answered stale");
+    answers = response_log;
+  endtask
+
+  function automatic void expect_words(string what, logic [15:0] answers[$], logic [15:0] expected[$]);
+    bit same;
+    same = answers.size() == expected.size();
+    foreach (expected[i])
+      if (same && answers[i] !== expected[i])
+        same = 0;
+    if (!same)
+      bench_error($sformatf("parity: %s: PARERR answers %s, expected %s", what, words_text(answers),
+                            words_text(expected)));
+  endfunction
+
+  // PARERR against errors in flight, on injected lines of three ways. The
+  // lower window of a line has its first bad byte in quarter 0 and the
+  // upper one in quarter 2.
+  task automatic check_parerr_timing();
+    string       forced[$];
+    int          ways[3];
+    int          lines[$];
+    int          set;
+    int          way;
+    int          errors_before;
+    logic [15:0] answers[$];
+    logic [15:0] expected[$];
+    string       base_text;
+
+    base_text = stepping_b ? "" : " (no PARERR state in the base stepping)";
+    do begin
+      foreach (ways[i])
+        ways[i] = $urandom_range(NUM_WAYS - 1);
+    end while (ways[0] == ways[1] || ways[0] == ways[2] || ways[1] == ways[2]);
+    foreach (ways[i]) begin
+      if (!allocate_line(1 << ways[i], set, way)) begin
+        bench_error("bench: no free line left");
+        return;
+      end
+      send_built_line(2, 0, set, way, forced, 0, 1);
+      lines.push_back(set * NUM_WAYS + way);
+    end
+    send_packet(OP_WRITE, REG_CHICKEN, 0);
+
+    // An earlier error of the first way
+    timed_parerr('{lines[0]}, '{40}, '{OP_WRITE, OP_READ}, '{1, 0}, '{-4, 6}, answers);
+    expect_words("first error after a clear", answers, '{16'h0000, 16'(parerr_word(ways[0], 2))});
+
+    // Clear with no error near, then an error of the third way
+    errors_before = error_count;
+    timed_parerr('{lines[2]}, '{3}, '{OP_WRITE, OP_READ}, '{1, 0}, '{-4, 6}, answers);
+    expected = '{16'h0000, 16'(parerr_word(ways[2], 0))};
+    expect_words("clear with no error near, then an error", answers, expected);
+    if (error_count == errors_before)
+      $display("parity: PARERR set, cleared with no error in flight, then an error of way %0d in quarter 0: answers %s%s",
+               ways[2], words_text(answers), base_text);
+
+    // Clear executing at the capture edge of an error of the second way,
+    // with an error of the first way one fetch behind. The first error is
+    // dropped and the second is recorded with its own WAY and QUARTER.
+    errors_before = error_count;
+    timed_parerr('{lines[1], lines[0]}, '{3, 40}, '{OP_WRITE, OP_READ, OP_READ}, '{1, 0, 0}, '{2, 3, 4},
+                 answers);
+    expected = '{16'h0000, 16'h0000, 16'(parerr_word(ways[0], 2))};
+    expect_words("clear at the capture edge of an error, another error one fetch behind", answers, expected);
+    if (error_count == errors_before)
+      $display("parity: clear at the capture edge of way %0d's error, way %0d's error one fetch behind: clear %04h, read at the next capture edge %04h, read one edge later %04h%s",
+               ways[1], ways[0], answers[0], answers[1], answers[2], base_text);
+
+    // Reads executing one edge before, at and one edge after a capture edge
+    errors_before = error_count;
+    timed_parerr('{lines[2]}, '{40}, '{OP_WRITE, OP_READ, OP_READ, OP_READ}, '{1, 0, 0, 0}, '{-4, 1, 2, 3},
+                 answers);
+    expected = '{16'h0000, 16'h0000, 16'h0000, 16'(parerr_word(ways[2], 2))};
+    expect_words("reads around a capture edge", answers, expected);
+    if (error_count == errors_before)
+      $display("parity: reads executing one edge before, at and one edge after the capture of way %0d's error answer %04h %04h %04h%s",
+               ways[2], answers[1], answers[2], answers[3], base_text);
+
+    // A write of 0 executing at a capture edge
+    errors_before = error_count;
+    timed_parerr('{lines[1]}, '{40}, '{OP_WRITE, OP_WRITE, OP_READ}, '{1, 0, 0}, '{-4, 2, 3}, answers);
+    expected = '{16'h0000, 16'h0000, 16'(parerr_word(ways[1], 2))};
+    expect_words("write of 0 at a capture edge", answers, expected);
+    if (error_count == errors_before)
+      $display("parity: write of 0 executing at the capture of way %0d's error answers %04h, a read one edge later %04h%s",
+               ways[1], answers[1], answers[2], base_text);
+  endtask
+
   task automatic test_parity();
     line_t  lines[$];
     int     placed[$];
@@ -1864,6 +2178,8 @@ module sandnes_ild_tb;
     read_register(REG_PARERR, 1);
     write_register(REG_PARERR, 1, 1);
     drain();
+
+    check_parerr_timing();
   endtask
 
   // ---------------------------------------------------------------------------
