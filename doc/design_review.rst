@@ -191,3 +191,73 @@ shown, or shown not to occur, by the test or check in the last column on the des
        next line restarts at its entry (interface 6.4). The B patch already did this, and the reference
        model follows it.
      - Model tests, ``lines_directed.hex`` chain-stop groups, ``test=directed`` with ``+stepping=b``
+
+3 Third review
+==============
+
+A third reading, of the changes that the second review and the B stepping's timing brought, worked the
+cases below through the plan, the specification and the RTL. Cases that held are not listed.
+
+.. list-table:: Findings of the third review
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 22
+     - B stepping. Line L ends in ``66 66 66 66 66 0F`` at bytes 58 to 63, an instruction that ends at byte
+       1 of L+1. The chain stops at 58, so L shows no crossing, and L+1, chained or filled alone from
+       byte 0, restarts at byte 0. A fetch of L+1 at its true start, byte 2, reads good parity and starts
+       at 7, 8, 9 and 10.
+     - high
+     - The decoders take starts only when the byte at the fetch offset is a start, and otherwise refill
+       from that offset (interface 7.2). Byte 2 has no begin mark, so the line is refilled from it. A
+       chained beat 0 behind a stop keeps the plan's restart at its entry.
+     - ``test=directed`` (refill from a true start that reads no start), model tests of the restart behind a stop
+   * - 23
+     - An array init at run time writes the zero mark word, so a line that the cache still holds reads
+       no start and good parity after the init, and the refill rule for unresolved bytes never applies.
+     - high
+     - The same check of the fetch offset catches it, since no byte is a start. The init keeps the zero
+       word of the plan (interface 5.4, 7.2).
+     - ``test=directed`` (an initialized line reads no start at the offset)
+   * - 24
+     - Line L ends in ``B8 11 22 33`` at byte 60 and crosses into L+1, which was prefetched alone from
+       byte 0. A branch to byte 1 of L+1 reads starts 2, 3, 4 and 5 with nothing flagged, and the
+       crossing shows only in a window of L that is never fetched.
+     - medium
+     - The check of the fetch offset (interface 7.2). The refill of L with ``fill_seq`` stays the way to
+       avoid the round trip (interface 4.3).
+     - ``test=directed`` (line filled alone behind a crossing call, refilled from byte 2)
+   * - 25
+     - B stepping. PARERR is set, and a clearing write executes at the edge where another fetch's error
+       would be captured. The way registers stay held at that edge, so the error of the fetch behind it
+       is recorded with the old WAY and QUARTER[1].
+     - medium
+     - The hold of WAY and QUARTER is released by a clear (``eco/b_stepping.patch``, and the respin's
+       map builds the same gate) (interface 7.4).
+     - ``test=parity`` with ``+stepping=b`` (clears and reads around a capture), respin map check
+   * - 26
+     - B stepping. A loop runs through an instruction with five legacy prefixes. A refill from one side of
+       it leaves the other side unresolved, so every pass refills the line two or three times.
+     - medium
+     - No change. The cost is stated (interface 7.2). The arrays have no partial write, and such code is
+       rare.
+     - None, stated in the specification
+   * - 27
+     - B stepping. A PARERR read or a non-clearing write executes at the edge of an error capture, and
+       the specification did not say whether the answer shows that error.
+     - low
+     - The answer shows the register as the packet found it, and the error shows in a later read
+       (interface 7.4).
+     - ``test=parity`` with ``+stepping=b``
+   * - 28
+     - After reset every fetch is stale until an array init, so an init that software would send from
+       code fetched through the block can never be reached.
+     - low
+     - The init after reset is sent by the front end's reset sequence on the fill channel (interface
+       5.4).
+     - None, stated in the specification

@@ -4,7 +4,7 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-The figures below come from sign-off runs ``full3`` (base) and ``full_b2`` (B stepping) on the layout of
+The figures below come from sign-off runs ``full3`` (base) and ``full_b3`` (B stepping) on the layout of
 commit dad6670.
 
 1 Views
@@ -81,7 +81,7 @@ top routes no signal over the block.
 
 VDD and VSS are M9 straps of 1.6 um that run the height of the block. The top connects them from its own
 grid at every strap. With ideal supplies at the straps, the block's own static drop is 0.86% on VDD
-and 1.01% on VSS (``full3``; the B stepping 0.87% and 1.01%), with 3 mW on each array. The 3% limit is
+and 1.01% on VSS (``full3``, and the same for the B stepping in ``full_b3``), with 3 mW on each array. The 3% limit is
 shared between the levels, so the top's drop down to the block's straps must stay below 1.99%. The power
 of the workload run at TT is 96.4 mW for the base and 96.6 mW for the B stepping, both estimates because
 the arrays have no power view beyond the 3 mW stated for them.
@@ -114,7 +114,7 @@ the skew between the register tree's flip-flops.
      - 10.7 ps
 
 Port budgets are counted from the mean arrival at the port registers (``doc/plan.rst`` section 4), so the
-top balances its clock to that arrival. The hold slack inside the block is 5.7 ps at FF (5.9 ps for the B
+top balances its clock to that arrival. The hold slack inside the block is 5.7 ps at FF (6.9 ps for the B
 stepping), which leaves little room for the few picoseconds that flat timing at a top can lose inside a
 block.
 

@@ -260,9 +260,11 @@ clear, the next line takes the carry and the prefix carry of this line (section 
 The carry exists only while the two lines pass the channel back to back. A line whose last instruction runs
 past byte 63 shows this at the fetch port: in its upper window the last byte with a begin mark has no end
 mark at or after it. When the next line is filled on its own, its true first start depends on bytes that
-the source has not decoded, and a ``fill_entry`` of 0 would mark the interior of that instruction as a
-start. The source must therefore send such a line again with ``fill_seq`` high, directly followed by the
-next line, before fetch enters the next line. A line sent again replaces the marks of the first fill.
+the source has not decoded, and a ``fill_entry`` of 0 marks the interior of that instruction as a start.
+The source should therefore send such a line again with ``fill_seq`` high, directly followed by the next
+line, before fetch enters the next line. A line sent again replaces the marks of the first fill. A next
+line that is entered without that refill is caught by the decoders' check of section 7.2 and filled again
+from the entered byte.
 
 4.4 Configuration applied to a beat
 -----------------------------------
@@ -384,6 +386,9 @@ which is one edge to execute, 256 writes and two edges for the response. Earlier
 take to be written, at most 15 with eight beats in flight. A packet held behind an init executes
 at the edge after that init's response, and a beat 1 with ``fill_seq`` waiting for its window does not
 delay the packet (section 4.2).
+
+Every fetch is stale while MARKS_VALID is clear, so the array init that follows a reset is sent by the
+front end's reset sequence on the fill channel, not by code that is fetched through this block.
 
 For a packet accepted at edge *a*, ``fill_ready`` is low from edge *a+1* until the response has been given,
 and can be high again in the cycle after the response. Since ``fill_ready`` is registered, one transfer can
@@ -521,12 +526,20 @@ A window byte is a start when its begin mark is set and it does not carry the un
 (*k* = 0 to 3), and ``dec_start_valid[k]`` is set when that start exists. Unused positions are 0.
 ``dec_parity_err`` is set when any of the 32 window bytes has odd parity over its four mark bits.
 
-A window byte with the unresolved code was never decoded, and the starts after it do not tell where the
-instructions from that byte on begin. When the byte at ``fetch_offset`` carries the code, the decoders
-must not use the answer's starts. The line must be filled again with ``fill_entry`` equal to the fetch
-offset, and the fetch repeated. In the B stepping the byte can stay unresolved after that refill, when the
-instruction there has more prefixes than the calculators decode. That instruction is then left to the
-decoders.
+The marks of a line follow the chain from the line's entry or carry, which need not pass through the
+byte that the decoders fetch from. A line filled from another entry, a line filled alone after an
+instruction that crosses into it, a line behind a B-stepping chain stop and a line not filled since an array
+init can all read without a start at a true instruction boundary, with good parity. The decoders therefore
+take starts from an answer only when the byte at ``fetch_offset`` is a start. Otherwise the line must be
+filled again with ``fill_entry`` equal to the fetch offset, and the fetch repeated. When the byte at
+``fetch_offset`` is a start, every mark from that byte on is the one that a decode from there gives,
+because the chain from a start does not depend on the bytes ahead of it.
+
+In the B stepping the byte can stay unresolved after that refill, when the instruction there has more
+prefixes than the calculators decode. That instruction is then left to the decoders, which fetch again
+from its end. Bytes ahead of the entry of a refill are unresolved, so a loop that runs through such an
+instruction refills its line on every pass, once for each side of the instruction. The B stepping accepts
+that cost, because code with five legacy prefixes on one instruction is rare.
 
 7.3 Stale answers
 -----------------
@@ -552,7 +565,10 @@ PARERR with WDATA bit 0 set, which clears the register. A clear takes effect whe
 flight.
 
 The error is captured at the edge that ends F3, one cycle before the answer reaches the pins. A clear
-executed at that same edge wins, and the error is not captured.
+executed at that same edge wins, and the error is not captured. From the clear on, WAY and QUARTER follow
+the fetches again, so an error of the fetch that is in F2 at the clear's edge is captured one edge later
+with its own way and quarter. A read or a write of PARERR answers with the register as the packet found it
+(0 for a clearing write). An error captured at the edge at which the packet executes shows in a later read.
 
 .. list-table:: PARERR in the B stepping
    :header-rows: 1
@@ -601,9 +617,12 @@ The table below gives the outcome wherever two requests can meet on one address 
    * - Line sent directly behind an array init
      - Its beat 0 is the transfer held behind the packet. Beat 1 is accepted after the response, and the
        line is written after the init
-   * - Fetch at an unresolved byte
+   * - Fetch at a byte that is not a start, or is unresolved
      - The answer's starts skip the unresolved bytes. The decoders refill the line from that offset
        (section 7.2)
+   * - PARERR clear at the edge of an error capture
+     - The clear wins and the error is not captured. The next fetch's error is captured with its own way
+       and quarter (section 7.4)
    * - Reset in mid-traffic
      - Section 1.2. Beats and packets in flight are dropped, fetches in flight get no answer, MARKS_VALID is
        cleared and the arrays keep their contents

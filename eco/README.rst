@@ -137,13 +137,13 @@ follows how many clusters of mark-force gates read each byte's mask.
      - 0
      - 97
    * - PARERR capture (error, way, half, six registers)
-     - 4
+     - 6
      - 12
      - 2
      - 1
      - 12
      - 6
-     - 37
+     - 39
    * - PARERR clear and answer (decode, valid, response)
      - 5
      - 4
@@ -152,22 +152,22 @@ follows how many clusters of mark-force gates read each byte's mask.
      - 0
      - 1
      - 24
-   * - Buffers on long nets
+   * - Buffers on long nets and far base nets
      - 0
      - 0
      - 0
+     - 23
+     - 56
      - 0
-     - 19
-     - 0
-     - 19
+     - 79
    * - Total spares used
-     - 92
+     - 94
      - 98
      - 71
-     - 17
-     - 63
+     - 40
+     - 100
      - 7
-     - 348
+     - 410
 
 The P4 loop takes the first three rows, 70 cells. The chain stop reaches the
 row pick through seven gates: the NOR2 of a byte, four tree levels, the top
@@ -195,7 +195,10 @@ where its readers stand, then PARERR and the prefix, each at the centroid of
 what it joins and on the nearest free spare of its type, followed by swaps
 within a type. Nets longer than 60 um or with more than ten pins get XOR2
 buffers at the centroids of their sinks, at most two in a row and only on a
-spare within 15 um of the buffer's place. The script then simulates the patched base netlist
+spare within 15 um of the buffer's place. A base net that the change reads
+more than 30 um from its driver gets one buffer, an XOR2 or else an AO22,
+within 20 um of the driver for all its far readers, because a base
+register's output cannot drive that much wire. The script then simulates the patched base netlist
 against the B stepping's synthesized netlist on 1,024 random states, every
 register's next value, every output and every array input, and writes the
 connection list and the map of the seven new registers.
@@ -438,21 +441,23 @@ The spares were used as follows by band of the floorplan.
 The first trial's open points were closed in three steps on the base and the map, each judged on the
 respin's routed timing (``runs/r08_b_closure.rst``): spares in SLVT at double drive, the row pick at the
 end of the P4 loop, and the mark force with byte-mask patches and bounded buffering. The respin of the base
-of commit dad6670 passes the full sign-off, run ``full_b2``, with ``SIGNOFF PASS sandnes_ild_b``.
+of commit dad6670 passed the full sign-off in run ``full_b2``. After the PARERR hold fix of the third
+review and the buffers on far base reads (``doc/design_review.rst`` finding 25), it passes again in run
+``full_b3``, with ``SIGNOFF PASS sandnes_ild_b``.
 
-.. list-table:: Respin figures, first trial and base dad6670
+.. list-table:: Respin figures, first trial and base dad6670 (``full_b3``)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - First trial (r06)
-     - Base dad6670 (``full_b2``)
+     - Base dad6670 (``full_b3``)
    * - Spares used
      - 534 of 972
-     - 348 of 882: NAND2 92, NOR2 98, INV 71, AO22 17, XOR2 63, flop 7
+     - 410 of 882: NAND2 94, NOR2 98, INV 71, AO22 40, XOR2 100, flop 7
    * - Pins moved, nets rerouted
      - 2,305 pins, 1,140 nets
-     - 1,108 pins, 610 nets, none released
+     - 1,257 pins, 680 nets, none released
    * - Router violations
      - 0
      - 0 in one round
@@ -464,13 +469,13 @@ of commit dad6670 passes the full sign-off, run ``full_b2``, with ``SIGNOFF PASS
      - EQUIVALENT, EQUIVALENT
    * - Setup at SS, sign-off
      - -856 ps
-     - +54.6 ps
+     - +57.1 ps
    * - Hold, sign-off
      - +4.8 ps
-     - +5.9 ps
+     - +6.9 ps
    * - Slew and capacitance
      - 146 slew pins, one capacitance pin
-     - none over, worst slew 280 ps of 320
+     - none over, worst slew 292 ps of 320
    * - Frozen placement, base layers, pins, outline
      - not judged
      - 0 changes
@@ -479,6 +484,6 @@ of commit dad6670 passes the full sign-off, run ``full_b2``, with ``SIGNOFF PASS
      - 96.6 mW
 
 The worst setup path of the respin is the base's own calculator path in P2, and the respin's own paths
-have more slack than it. Of the new nets, 62 are still longer than 60 um, and none breaks a limit. The scan
+have more slack than it. Of the new nets, 163 are still longer than 60 um, and none breaks a limit. The scan
 chains of the respun netlist shift through all 16 chains, the seven PARERR flip-flops included
 (``make check-scan-shift`` on that netlist).

@@ -22,10 +22,10 @@ sandnes_ild_b,core_area_um2,18102.4
 sandnes_ild_b,die_area_um2,19323.4
 sandnes_ild_b,excepted_endpoints,0
 sandnes_ild_b,exceptions,2
-sandnes_ild_b,hold_slack_ns,0.005911
+sandnes_ild_b,hold_slack_ns,0.006857
 sandnes_ild_b,period_ns,1.25
-sandnes_ild_b,power_mw,96.5672
-sandnes_ild_b,setup_slack_ns,0.054604
-sandnes_ild_b,synth_cells,26124
+sandnes_ild_b,power_mw,96.5756
+sandnes_ild_b,setup_slack_ns,0.057148
+sandnes_ild_b,synth_cells,26159
 sandnes_ild_b,timed_endpoints,19342
-sandnes_ild_b,wire_length_um,321535
+sandnes_ild_b,wire_length_um,322026
