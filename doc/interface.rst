@@ -318,8 +318,9 @@ ignored for a packet.
 Every packet is answered by exactly one response, and responses come in packet order. A response is one
 cycle of ``rsp_valid`` high with ``rsp_data``. For a write, ``rsp_data`` is the register's value after the
 write. For a read it is the register's value. For an array init it is STATUS after the init has completed.
-A reserved OP or an unused ADDR gives ``rsp_data`` = 0 and changes nothing. A write or read packet accepted
-at edge *a* is answered in the cycle after edge *a+1*, so ``rsp_valid`` is sampled high at edge *a+2*. A
+A reserved OP or an unused ADDR gives ``rsp_data`` = 0 and changes nothing. PARERR answers as section 7.4
+states. A write or read packet accepted at edge *a* executes at edge *a+1* and is answered in the cycle
+after it, so ``rsp_valid`` is sampled high at edge *a+2*. A
 packet that follows a beat still waiting in the window register (a protocol violation, section 4.2) waits
 until that beat has been decoded, and is answered later by the same number of cycles.
 
@@ -455,7 +456,8 @@ The opcode properties of each map are given in the following table.
      - 1 byte
 
 VEX and EVEX opcodes follow the same table for their map. 40 to 4F are one-byte opcodes with no operand in
-16 and 32-bit code.
+16 and 32-bit code. In 64-bit code, 62 that does not start an EVEX prefix (behind a REX, or with
+CHICKEN.NO_VEX set) is an invalid opcode and is decoded with no ModRM and no immediate.
 
 A byte past the end of the line is never taken as a prefix. The far flag is set when the prefix scan, an
 escape byte, the opcode, the ModRM or SIB byte, or the byte that tells VEX from LES, LDS or BOUND lies past
@@ -509,7 +511,9 @@ starts at its ``fill_entry`` as an unchained line does, with the bytes ahead of 
 7.1 Requests and answers
 ------------------------
 
-A fetch request is presented with ``fetch_valid`` high for one cycle. There is no ready signal: every
+A fetch request is presented with ``fetch_valid`` high for one cycle. Edge *k* ends cycle *k*. A request
+presented in cycle *n* is registered at edge *n* (F0) and is in F1 to F4 in cycles *n+1* to *n+4*, and
+the output registers load at edge *n+4*. There is no ready signal: every
 request presented while the block is out of reset is accepted, one per cycle. A request presented in cycle
 *n* is answered in cycle *n+5* with ``dec_valid`` high for one cycle, and answers come in request order.
 All ``dec_*`` outputs are 0 while ``dec_valid`` is low.
@@ -564,7 +568,8 @@ the quarter of the line that holds the lowest bad byte of the window. VALID stay
 PARERR with WDATA bit 0 set, which clears the register. A clear takes effect whether or not a fetch is in
 flight.
 
-The error is captured at the edge that ends F3, one cycle before the answer reaches the pins. A clear
+The error is captured at the edge that ends F3, edge *n+3* for a fetch presented in cycle *n*, one cycle
+before the answer reaches the pins. A clear
 executed at that same edge wins, and the error is not captured. From the clear on, WAY and QUARTER follow
 the fetches again, so an error of the fetch that is in F2 at the clear's edge is captured one edge later
 with its own way and quarter. A read or a write of PARERR answers with the register as the packet found it

@@ -115,5 +115,16 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 32,053
      - 4,299
 
-Run records: ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
+   * - r09
+     - 4eaac8f
+     - B sign-off, PASS (``full_b3``)
+     - +57.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 32,053
+     - 4,299
+
+Run records: ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
