@@ -57,6 +57,7 @@ Run ``full_b3`` ends in ``SIGNOFF PASS sandnes_ild_b`` with 29 groups passed:
    PASS  ir           drop/VDD 0.87071 %, drop/VSS 1.0109 % (at most 3)
    figures: setup_slack_ns=0.057148 hold_slack_ns=0.006857 synth_cells=26159 power_mw=96.576
 
-Its bench ran on the testbench as it stood when the run started. The final testbench (8701868) passes the
-bench of both steppings, coverage and mutants in runs ``tb4_bench``, ``tb4_b`` and ``tb4_mut``. The base's
-full sign-off ``full3`` predates the third review's bench, and its layout and RTL are unchanged since.
+Its bench ran on the testbench as it stood when the run started. With the final testbench (8701868) both
+steppings were signed off again in full, on the same layouts: run ``full4`` ends in ``SIGNOFF PASS
+sandnes_ild`` and run ``full_b4`` in ``SIGNOFF PASS sandnes_ild_b``, with the same figures as ``full3`` and
+``full_b3`` (coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 on the base).

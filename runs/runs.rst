@@ -126,5 +126,16 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 32,053
      - 4,299
 
+   * - r10
+     - b1f131e
+     - sign-off of both, PASS (``full4``, ``full_b4``)
+     - +53.2 / +57.1
+     - 0
+     - +5.7 / +6.9
+     - 0
+     - 0
+     - 32,037
+     - 4,299
+
 Run records: ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
