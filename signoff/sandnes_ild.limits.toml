@@ -80,3 +80,8 @@ max = 1.0
 [[goal]]
 figure = "bench_fetch_latency_cycles"
 max = 5
+
+# Outline at the specified 53% starting utilization, from the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 19400                         # die 19,323 um2 at the freeze, 1.3:1 gives 19,292
