@@ -19,12 +19,12 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-# $(call layout_stage,STAGE,BUILD_DIR[,SETTINGS])
+# $(call layout_stage,STAGE,BUILD_DIR[,SETTINGS[,SCRIPT]])
 layout_tool  = $(if $(PNR),$(PNR),$(error PNR is not set; include tools/tools.mk))
 layout_stage = mkdir -p $(2)/logs && $(3) \
                PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(2) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
                THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-               $(layout_tool) -exit -no_init -log $(2)/logs/$(1).log flow/$(1).tcl
+               $(layout_tool) -exit -no_init -log $(2)/logs/$(1).log $(if $(4),$(4),flow/$(1).tcl)
 
 LAYOUT_FLOORPLAN := $(LAYOUT_BUILD)/floorplan/$(LAYOUT_DESIGN).odb
 LAYOUT_PDN       := $(LAYOUT_BUILD)/pdn/$(LAYOUT_DESIGN).odb
@@ -45,8 +45,11 @@ route: $(LAYOUT_ROUTE)
 final: $(LAYOUT_GDS)
 handoff: $(LAYOUT_HANDOFF)/logs/views.done
 
-$(LAYOUT_FLOORPLAN): $(LAYOUT_NETLIST) flow/setup.tcl flow/floorplan.tcl
-	$(call layout_stage,floorplan,$(LAYOUT_BUILD))
+# The array field's arrangement is the floorplan script's
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+
+$(LAYOUT_FLOORPLAN): $(LAYOUT_NETLIST) flow/setup.tcl $(FLOORPLAN_SCRIPT)
+	$(call layout_stage,floorplan,$(LAYOUT_BUILD),,$(FLOORPLAN_SCRIPT))
 
 $(LAYOUT_PDN): $(LAYOUT_FLOORPLAN) flow/pdn.tcl
 	$(call layout_stage,pdn,$(LAYOUT_BUILD))

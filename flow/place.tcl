@@ -299,7 +299,13 @@ foreach inst [[block] getInsts] {
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "macro $name is off the manufacturing grid" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { lappend faults "macro $name is not fixed" }
-    if {[$inst getOrient] ni {R0 MY}} { lappend faults "macro $name is turned [$inst getOrient]" }
+    set master [$inst getMaster]
+    set legal {R0}
+    if {[$master getSymmetryX]} { lappend legal MX }
+    if {[$master getSymmetryY]} { lappend legal MY }
+    if {[$master getSymmetryX] && [$master getSymmetryY]} { lappend legal R180 }
+    if {[$master getSymmetryR90]} { lappend legal R90 R270 MXR90 MYR90 }
+    if {[$inst getOrient] ni $legal} { lappend faults "macro $name is placed [$inst getOrient], which its view does not allow" }
     foreach other $boxes {
         lassign $other other_name x0 y0 x1 y1
         if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
