@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sim.mk  Simulator command line of the four-state checks
+# sim.mk  Simulator command line of the scan and four-state checks
 # -----------------------------------------------------------------------------
 
 ifndef SIM_MK
