@@ -8,8 +8,6 @@ DESIGN          ?= sandnes_ild
 BUILD           ?= build/$(DESIGN)
 PYTHON          ?= python3
 OPENROAD        ?= openroad
-YOSYS           ?= yosys
-VERILATOR       ?= verilator
 FLOW_HOME       ?= /opt/orfs/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 TIMED           ?= /usr/bin/time -f '%e s, %M KB peak' -o
@@ -21,7 +19,6 @@ CHECK_THREADS   ?= 2
 KIT_VERILOG      := $(PLATFORM_DIR)/verilog
 KIT_CELL_MODELS  := $(sort $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 ARRAY_MODEL      := $(KIT_VERILOG)/fakeram_256x64.v
-CLOCK_GATE_MODEL := tb/kit_models/ICGx1_ASAP7_75t_R.sv
 CHECK_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -45,24 +42,16 @@ CHECK_FORCE:
 # Scan shift through every chain
 # -----------------------------------------------------------------------------
 # The chains are traced from the netlist, then a testbench shifts random bits
-# through all of them at once in Verilator, with cell models made from Liberty.
+# through all of them at once, on the kit's cell models without timing.
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 SCAN_DIR     ?= $(CHECKS_DIR)/scan_shift
 SCAN_SEED    ?= 1
+SCAN_MODELS  := $(CHECKS_DIR)/models/vt_models.v
 
-MODEL_LIBS := $(foreach vt,LVT RVT SLVT, \
-                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-LIBERTY_MODELS := $(CHECKS_DIR)/models/liberty_cells.v
-SCAN_BINARY     = $(SCAN_DIR)/obj/Vscan_shift_tb
-
-$(LIBERTY_MODELS): scripts/liberty_models.tcl
+# The kit models RVT cells only, so LVT and SLVT cells get wrappers around them
+$(SCAN_MODELS): scripts/vt_aliases.py
 	mkdir -p $(@D)
-	MODEL_LIBS="$(MODEL_LIBS)" MODEL_OUT=$@ $(YOSYS) -q -l $(@D)/liberty_models.log -c scripts/liberty_models.tcl \
-	  > /dev/null || { tail -n 20 $(@D)/liberty_models.log; exit 1; }
+	$(PYTHON) scripts/vt_aliases.py --models $(KIT_CELL_MODELS) --out $@
 
 # The trace runs every time, and its outputs change only with their content
 $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh &: CHECK_FORCE
@@ -74,20 +63,13 @@ $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh &: CHECK_FORCE
 	@$(call update,$(@D)/netlist.v)
 	@$(call update,$(@D)/scan_chains.svh)
 
-$(SCAN_BINARY): $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh $(LIBERTY_MODELS) $(CLOCK_GATE_MODEL) tests/scan_shift_tb.sv
-	$(TIMED) $(SCAN_DIR)/build_runtime.txt \
-	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --x-initial unique \
-	  --top-module scan_shift_tb -I$(SCAN_DIR) -Mdir $(SCAN_DIR)/obj \
-	  $(SCAN_DIR)/netlist.v $(LIBERTY_MODELS) $(CLOCK_GATE_MODEL) $(ARRAY_MODEL) tests/scan_shift_tb.sv \
-	  > $(SCAN_DIR)/build.log 2>&1 || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
-	@echo "build: $$(tail -n 1 $(SCAN_DIR)/build_runtime.txt)"
-
-# Flops start from random values, so nothing before the first full shift is judged
-check-scan-shift: $(SCAN_BINARY)
-	$(TIMED) $(SCAN_DIR)/shift_runtime.txt $(SCAN_BINARY) +seed=$(SCAN_SEED) +verilator+rand+reset+2 \
-	  > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
-	  grep -E '^(chain|SCAN SHIFT)' $(SCAN_DIR)/shift.log; echo "shift: $$(tail -n 1 $(SCAN_DIR)/shift_runtime.txt)"; \
+# Flops start from X, so nothing before the first full shift is judged
+check-scan-shift: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh $(SCAN_MODELS)
+	printf '%s\n' +incdir+$(SCAN_DIR) $(SCAN_DIR)/netlist.v tests/scan_shift_tb.sv > $(SCAN_DIR)/scan_shift.f
+	$(TIMED) $(SCAN_DIR)/shift_runtime.txt \
+	  $(call simulate,$(SCAN_DIR)/scan_shift.f,scan_shift_tb,$(SCAN_MODELS) $(KIT_CELL_MODELS) $(ARRAY_MODEL),+seed=$(SCAN_SEED),$(SCAN_DIR)/shift.log); \
+	  status=$$?; grep -E '^(chain|SCAN SHIFT)' $(SCAN_DIR)/shift.log; echo "shift: $$(tail -n 1 $(SCAN_DIR)/shift_runtime.txt)"; \
+	  test $$status -eq 0 || echo "scan shift: the simulator exited with status $$status"; \
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log
 
 # -----------------------------------------------------------------------------
