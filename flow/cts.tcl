@@ -196,12 +196,18 @@ foreach inst $arrays {
     set pin [$clock getBBox]
     set box [$inst getBBox]
     set halo [dbu 1.2]
-    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
-        set x [expr {[$box xMin] - $halo - [$master getWidth]}]
-    } else {
-        set x [expr {[$box xMax] + $halo}]
+    set edges [list \
+        west  [expr {[$pin xMin] - [$box xMin]}] \
+        east  [expr {[$box xMax] - [$pin xMax]}] \
+        south [expr {[$pin yMin] - [$box yMin]}] \
+        north [expr {[$box yMax] - [$pin yMax]}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+    switch $edge {
+        west  { set x [expr {[$box xMin] - $halo - [$master getWidth]}]; set y [expr {[$pin yMin] - [$master getHeight]}] }
+        east  { set x [expr {[$box xMax] + $halo}];                      set y [expr {[$pin yMin] - [$master getHeight]}] }
+        south { set x [$pin xMin]; set y [expr {[$box yMin] - $halo - [$master getHeight]}] }
+        north { set x [$pin xMin]; set y [expr {[$box yMax] + $halo}] }
     }
-    set y [expr {[$pin yMin] - [$master getHeight]}]
 
     set buffer [odb::dbInst_create [block] $master ${name}_clock_tap]
     set net    [odb::dbNet_create [block] ${name}_clock]

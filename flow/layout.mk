@@ -35,7 +35,7 @@ LAYOUT_FINAL     := $(LAYOUT_BUILD)/final
 LAYOUT_GDS       := $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).gds
 LAYOUT_HANDOFF   := $(LAYOUT_BUILD)/handoff
 
-.PHONY: floorplan pdn place cts route final handoff check-floorplan picture layout-picture readme-picture ci-place
+.PHONY: floorplan pdn place cts route final handoff check-floorplan picture congestion-picture layout-picture readme-picture ci-place
 
 floorplan: $(LAYOUT_FLOORPLAN)
 pdn: $(LAYOUT_PDN)
@@ -123,11 +123,19 @@ picture: $(LAYOUT_PLACE)
 	PICTURE_PNG=$(LAYOUT_BUILD)/place/placement.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 
+# Congestion of a global route on the placed DEF, as a map over the cells
+congestion-picture: $(LAYOUT_PLACE)
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	PICTURE_DEF=$(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def \
+	PICTURE_PNG=$(CURDIR)/$(LAYOUT_BUILD)/place/congestion.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/congestion_picture.tcl > $(LAYOUT_BUILD)/place/congestion_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_BUILD)/place/congestion_picture.log; exit 1; }
+
 # The flow through global placement in a folder of its own, stopping on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 ci-place: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	rm -rf $(LAYOUT_BUILD)/ci
-	$(call layout_stage,floorplan,$(LAYOUT_BUILD)/ci)
+	$(call layout_stage,floorplan,$(LAYOUT_BUILD)/ci,,$(FLOORPLAN_SCRIPT))
 	$(call layout_stage,pdn,$(LAYOUT_BUILD)/ci)
 	$(call layout_stage,place,$(LAYOUT_BUILD)/ci,PLACE_UNTIL=global)
 
