@@ -147,34 +147,84 @@ proc sweep_dangling {net} {
     foreach input [lsort -unique $inputs] { sweep_dangling $input }
 }
 
-# Chains in strips of equal length from west to east, each up the strip's west half
-# and back down its east half to the south pins
+# Chains by clock group
+# The flops behind each clock gate are stitched in one run, and the ungated and
+# spare flops in another, so that a shift path meets the skew between two gates'
+# leaves only where a group ends. The runs are laid end to end and cut into chains
+# of equal length.
+set scan_column 8.0
+
+# Gate output or clock port behind a clock pin
+proc clock_source {net} {
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq {} || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Serpentine over columns
+# The tree later splits a large group into leaves by location, so consecutive
+# flops are kept close.
+proc serpentine {cells width} {
+    set keyed {}
+    foreach cell $cells {
+        lassign $cell x y
+        set column [expr {$x / $width}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $cell]
+    }
+    lmap key [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $key 2 }
+}
+
 proc stitch_chains {count} {
-    set cells {}
+    set groups {}
     foreach inst [[block] getInsts] {
         if {![is_scan_flop [$inst getMaster]]} continue
+        set source [clock_source [[$inst findITerm CLK] getNet]]
+        if {$source eq "NULL"} { error "scan flop [$inst getName] has no clock" }
         lassign [center $inst] x y
-        lappend cells [list $x $y $inst]
+        dict lappend groups [$source getName] [list $x $y $inst]
     }
-    set cells [lsort -integer -index 0 $cells]
+
+    # Groups west to east
+    set ranked {}
+    dict for {source cells} $groups {
+        set sum 0
+        foreach cell $cells { incr sum [lindex $cell 0] }
+        lappend ranked [list [expr {$sum / [llength $cells]}] $source]
+    }
+    set cells {}
+    set group_of {}
+    foreach group [lsort -integer -index 0 $ranked] {
+        set source [lindex $group 1]
+        foreach cell [serpentine [dict get $groups $source] [dbu $::scan_column]] {
+            lappend cells $cell
+            dict set group_of [lindex $cell 2] $source
+        }
+    }
+
     set total [llength $cells]
     set lengths {}
+    set crossings 0
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last  [expr {($chain + 1) * $total / $count - 1}]
-        set strip [lrange $cells $first $last]
-        set half  [expr {[llength $strip] / 2}]
-        set order [concat \
-            [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+        set order [lrange $cells $first $last]
 
         set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create [block] "scan_in\[$chain\]"]
             [[block] findBTerm "scan_in\[$chain\]"] connect $net
         }
+        set previous {}
         foreach cell $order {
             set inst [lindex $cell 2]
+            if {$previous ne {} && [dict get $group_of $previous] ne [dict get $group_of $inst]} { incr crossings }
+            set previous $inst
             [$inst findITerm SI] connect $net
             set qn [$inst findITerm QN]
             set net [$qn getNet]
@@ -192,6 +242,8 @@ proc stitch_chains {count} {
         sweep_dangling $old
         lappend lengths [llength $order]
     }
+    stage_figure scan_clock_groups   [dict size $groups]
+    stage_figure scan_group_crossings $crossings
     return $lengths
 }
 
@@ -370,7 +422,7 @@ stop_on [check_grids {}]
 # Reports
 # =============================================================================
 
-# Density by band, the bands bounded by the array columns
+# Density by span west to east, the spans bounded by the array columns
 set columns {}
 foreach inst [array_instances] {
     set box [$inst getBBox]
@@ -380,9 +432,10 @@ set edges [list [$core xMin]]
 foreach column [lsort -unique -integer -index 0 $columns] { lappend edges {*}$column }
 lappend edges [$core xMax]
 set bands {}
-foreach name {west arrays_e0 channel_0 arrays_o0 middle arrays_e4 channel_1 arrays_o4 east} \
-        x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
-    if {$x1 > $x0} { lappend bands $name [list $x0 $x1] }
+set index 0
+foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    if {$x1 > $x0} { lappend bands span_$index [list $x0 $x1] }
+    incr index
 }
 set rows  [row_boxes]
 foreach {band span} $bands {
