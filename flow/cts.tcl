@@ -16,6 +16,23 @@ hook session
 read_sdc $::env(SDC)
 
 # =============================================================================
+# Last gates of the B stepping
+# =============================================================================
+
+# The respin patches the row pick and the mark force at these gates, so repair
+# must not rebuild them into the logic around them. They keep their synthesized
+# cells, and their nets may still be buffered.
+set last_gates 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^u_(mark_gen\.u_mark_force|resolver\.u_row_pick)\.} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr last_gates
+    }
+}
+stage_figure last_gates_kept $last_gates
+if {!$last_gates} { error "no cell of the row pick or the mark force was found" }
+
+# =============================================================================
 # Port buffers
 # =============================================================================
 
@@ -292,6 +309,9 @@ report_clock_figures
 report_timing_files
 stage_figure instances     [llength [[block] getInsts]]
 stage_figure cell_area_um2 [format %.1f [std_cell_area [list $tap_cell]]]
+
+# Hold buffers by the class of endpoint they serve
+source $flow_dir/hold_classes.tcl
 
 stage_save
 write_verilog -remove_cells $tap_cell $stage_dir/$design.v

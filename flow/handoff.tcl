@@ -16,6 +16,16 @@ read_db $build_dir/final/$design.odb
 read_libraries [dict create $corner [dict get $report_corner_tags $corner]]
 
 # =============================================================================
+# Parasitics
+# =============================================================================
+
+# Extracted before the constraints are read, because the port budgets count
+# from the registers' clock arrival on these wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/${design}_$suffix.spef
+read_spef $view_dir/${design}_$suffix.spef
+
+# =============================================================================
 # Constraints
 # =============================================================================
 
@@ -37,12 +47,8 @@ set_propagated_clock [all_clocks]
 file delete $work_sdc
 
 # =============================================================================
-# Parasitics and views
+# Views
 # =============================================================================
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design}_$suffix.spef
-read_spef $view_dir/${design}_$suffix.spef
 
 write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.lib
 

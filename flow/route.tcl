@@ -12,6 +12,10 @@ set_dont_use $dont_use
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook session
+
+# The port budgets count from the registers' clock arrival, which the
+# constraints read off the timer, so the wires are estimated first
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
