@@ -18,6 +18,8 @@ from collections import defaultdict
 # =============================================================================
 
 TARGET_UTIL_PCT   = 53.0    # scan netlist over the core outside the arrays
+TARGET_ASPECT     = 1.3     # die height over width, west and east the long edges
+ASPECT_TOLERANCE  = 0.02
 UTIL_TOLERANCE    = 1.0
 PLACED_UTIL_MAX   = 65.0    # above this, legalization starts to cost timing
 KEEPOUT_PIN_UM    = 1.0     # rows and cells clear of an array's pin edge
@@ -271,20 +273,29 @@ def check_macros(report, design, macros):
     return boxes
 
 
+def check_outline(report, design):
+    x0, y0, x1, y1 = design.die
+    aspect = (y1 - y0) / (x1 - x0)
+    report.add("outline_aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE,
+               "die %.2f x %.2f um, %.2f:1, target %.1f:1" % ((x1 - x0) / design.dbu, (y1 - y0) / design.dbu,
+                                                             aspect, TARGET_ASPECT))
+
+
 def check_orientation(report, design, macros, boxes):
     faults = []
     columns = defaultdict(list)
     for name, box in boxes.items():
         columns[box[0]].append(name)
     xs = sorted(columns)
-    if len(xs) != 4:
-        report.add("macro_orientation", False, "%d array columns, expected 4" % len(xs))
+    if len(xs) % 2:
+        report.add("macro_orientation", False, "%d array columns, expected pairs" % len(xs))
         return
-    for pair in range(2):
+    for pair in range(len(xs) // 2):
         west, east = columns[xs[2 * pair]], columns[xs[2 * pair + 1]]
         channel = (max(boxes[n][2] for n in west), min(boxes[n][0] for n in east))
         if channel[1] <= channel[0]:
             faults.append("pair %d has no channel" % pair)
+        ways = {}
         for column, facing in ((west, channel[0]), (east, channel[1])):
             for name in column:
                 master, status, x, y, orient = design.comps[name]
@@ -298,12 +309,18 @@ def check_orientation(report, design, macros, boxes):
                 if abs(edge - facing) > design.dbu:
                     faults.append("%s (%s) has its pins at x=%.2f, not on the channel" % (name, orient, edge / design.dbu))
                 match = re.search(r"u_array_([eo])[^a-z0-9]*([0-7])", name)
-                if not match or int(match.group(2)) // 4 != pair or (match.group(1) == "e") != (column is west):
-                    faults.append("%s is not in its pair and column" % name)
+                if not match or (match.group(1) == "e") != (column is west):
+                    faults.append("%s is not in its column" % name)
+                    continue
+                ways.setdefault(boxes[name][1], []).append(match.group(2))
+        for y, found in sorted(ways.items()):
+            if len(found) != 2 or found[0] != found[1]:
+                faults.append("pair %d at y=%.2f faces arrays of ways %s" % (pair, y / design.dbu, ",".join(found)))
         rows = [r for r in design.rows if r[0] >= channel[0] and r[2] <= channel[1]]
         if not rows:
             faults.append("channel %d has no rows" % pair)
-    report.add("macro_orientation", not faults, "; ".join(faults[:4]) or "west columns mirrored, every array faces its channel")
+    report.add("macro_orientation", not faults,
+               "; ".join(faults[:4]) or "%d pairs, the two arrays of each way face one channel" % (len(xs) // 2))
 
 
 def pin_edge(design, macros, name):
@@ -544,6 +561,7 @@ def main():
 
     report = Report()
     check_utilization(report, floorplan, placed, macros)
+    check_outline(report, placed)
     boxes = check_macros(report, placed, macros)
     check_orientation(report, placed, macros, boxes)
     check_keepouts(report, placed, macros, boxes)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl  Outline, array field, pins and rows
+# floorplan.tcl  Outline, arrays in three rows, pins and rows
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -29,36 +29,28 @@ set array_h      [um [$array_master getHeight]]
 set array_area   [expr {16 * $array_w * $array_h}]
 
 # Cell area of the scan netlist: every flop counted at its scan twin's size
+proc scan_area {master} {
+    if {[is_flop $master] && ![is_scan_flop $master]} {
+        set twin [scan_twin [$master getName]]
+        if {$twin eq {}} { error "flop master [$master getName] has no scan twin" }
+        set master [[ord::get_db] findMaster [lindex $twin 0]]
+    }
+    expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
 set cell_area 0.0
 set flop_count 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {![$master isCore]} continue
-    if {[is_flop $master] && ![is_scan_flop $master]} {
-        set twin [scan_twin [$master getName]]
-        if {$twin eq {}} { error "flop [$inst getName] ([$master getName]) has no scan twin" }
-        set master [[ord::get_db] findMaster [lindex $twin 0]]
-        incr flop_count
-    }
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[is_flop $master] && ![is_scan_flop $master]} { incr flop_count }
+    set cell_area [expr {$cell_area + [scan_area $master]}]
 }
 
+# The aspect is held, and the array field has to fit the outline it gives
 set core_area [expr {$array_area + $cell_area / $target_util}]
 set core_w    [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
 set core_h    [expr {$row_height * ceil($aspect * $core_w / $row_height)}]
-
-# Four arrays must stack in a column; a core too short for them is made taller at
-# the same area, and the aspect gives way
-set stack_grid 2.16
-# An array's lowest pin lies 0.048 um from its edge, closer than M4's wide-metal
-# spacing to the obstruction of an array abutted below, so arrays stand one grid
-# step apart
-set stack_h [expr {4 * $array_h + 3 * $stack_grid}]
-if {$core_h < $stack_h} {
-    puts [format "note: the array stack needs %.2f um of height, not %.2f; the core is made taller" $stack_h $core_h]
-    set core_h [expr {$row_height * ceil($stack_h / $row_height)}]
-    set core_w [expr {$site_width * ceil($core_area / $core_h / $site_width)}]
-}
 
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
@@ -75,95 +67,104 @@ stage_figure core_width_um       [format %.3f $core_w]
 stage_figure core_height_um      [format %.3f $core_h]
 stage_figure die_width_um        [format %.3f $die_w]
 stage_figure die_height_um       [format %.3f $die_h]
+stage_figure die_area_um2        [format %.1f [expr {$die_w * $die_h}]]
 stage_figure aspect              [format %.2f [expr {$core_h / $core_w}]]
 
 # =============================================================================
-# Bands
+# Field
 # =============================================================================
 
-# Cells by unit, from their instance paths
-set band_units {
-    channel {u_write_buffer u_mark_gen u_array_bank}
-    east    {u_fetch u_start_extract}
+# Slot of each way as pair of columns (west to east) and row (south to north).
+# Pair 0 leaves its middle row empty, so that the fill logic gets a pocket
+# beside the west pins that joins both bands between the rows.
+set way_slots {
+    0 {0 2}  1 {0 0}
+    2 {1 2}  3 {1 0}  4 {1 1}
+    5 {2 2}  6 {2 1}  7 {2 0}
 }
-set named_area 0.0
-set band_area  {channel 0.0 east 0.0}
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isCore]} continue
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set name [$inst getName]
-    if {![regexp {^\\?(u_[a-z_]+)[./]} $name -> unit]} continue
-    set named_area [expr {$named_area + $area}]
-    dict for {band units} $band_units {
-        if {$unit in $units} { dict set band_area $band [expr {[dict get $band_area $band] + $area}] }
-    }
-}
-if {$named_area == 0.0} { error "no cell names its unit, so the bands cannot be sized" }
-
-# Unnamed cells are shared out like the named ones
-set scale [expr {$cell_area / $named_area}]
-set channel_cells [expr {[dict get $band_area channel] * $scale / 2}]
-set east_cells    [expr {[dict get $band_area east] * $scale}]
-set west_cells    [expr {$cell_area - 2 * $channel_cells - $east_cells}]
-
-# Room in each channel for about five hold buffers on every array input
-set array_inputs 0
-foreach mterm [$array_master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr array_inputs }
-}
-set hold_buffer  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set hold_reserve [expr {8 * $array_inputs * 5 * [um [$hold_buffer getWidth]] * [um [$hold_buffer getHeight]]}]
+set pairs 3
 
 # Keep-outs: wide at the arrays' pin edges, narrow at the others
 set halo_pin  1.08
 set halo_side 0.216
 set halo_y    0.54
 
-# The row width beside the arrays and their keep-outs is shared in proportion to
-# each band's cells, so that every band starts at the same density
-set rows_w     [expr {$core_w - 4 * $array_w - 4 * $halo_pin - 2 * $halo_side}]
-set band_cells [expr {$west_cells + 2 * ($channel_cells + $hold_reserve) + $east_cells}]
-set channel_w  [expr {$site_width * ceil(($rows_w * ($channel_cells + $hold_reserve) / $band_cells + 2 * $halo_pin) / $site_width)}]
-set east_w     [expr {$site_width * ceil(($rows_w * $east_cells / $band_cells + $halo_side) / $site_width)}]
-set west_w     [expr {$core_w - 4 * $array_w - 2 * $channel_w - $east_w}]
-if {$west_w < 2 * $halo_pin} { error "no room left for the west band" }
+# Room at every facing pair for about five hold buffers on each array input
+set array_inputs 0
+foreach mterm [$array_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr array_inputs }
+}
+set hold_buffer   [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set array_reserve [expr {$array_inputs * 5 * [um [$hold_buffer getWidth]] * [um [$hold_buffer getHeight]]}]
 
-stage_figure west_band_um        [format %.3f $west_w]
+# Cells by unit, from their instance paths
+set unit_area {}
+set named_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    if {![regexp {^\\?(u_[a-z_]+)[./]} [$inst getName] -> unit]} continue
+    set area [scan_area $master]
+    dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
+    set named_area [expr {$named_area + $area}]
+}
+if {![dict exists $unit_area u_array_bank]} { error "no cell names its unit, so the field cannot be sized" }
+
+# The address and enable logic of a way sits between its two arrays
+set slot_cells [expr {[dict get $unit_area u_array_bank] * $cell_area / $named_area / 8 + 2 * $array_reserve}]
+
+# Every part of the field starts at the mean density outside the arrays, hold
+# reserve included
+set field_density [expr {($cell_area + 16 * $array_reserve) / ($core_w * $core_h - $array_area)}]
+set channel_min [expr {$slot_cells / $field_density / $array_h + 2 * $halo_pin}]
+
+# The columns of neighbouring pairs stand back to back and the outer columns at
+# the core edges, so the width beside the arrays goes to the three channels.
+# Bands along the long edges are left out, because rows narrower than a spare
+# cluster leave the port registers there beyond the reach of spares.
+set channel_w [expr {$site_width * floor(($core_w - 2 * $pairs * $array_w) / $pairs / $site_width)}]
+if {$channel_w < $channel_min} {
+    error [format "channels of %.2f um are narrower than the %.2f um their pins need" $channel_w $channel_min]
+}
+
+# Rows of arrays on a grid common to the cell rows and the M4 tracks. The field
+# rests on the south edge of the core, and the band left at the north edge is
+# thinner than one grid step. Where the middle row cannot be centred, the upper
+# band gets the extra step. The length calculators spread from the pocket into
+# both bands, and they lose more slack to a thin band than the resolver below
+# gains from a wide one.
+set stack_grid 2.16
+set row_y [list $core_margin]
+set top_y [expr {$core_margin + $stack_grid * floor(($core_h - $array_h) / $stack_grid)}]
+lappend row_y [expr {$core_margin + $stack_grid * floor(($top_y - $core_margin) / 2 / $stack_grid)}] $top_y
+set band_low  [expr {[lindex $row_y 1] - [lindex $row_y 0] - $array_h}]
+set band_high [expr {[lindex $row_y 2] - [lindex $row_y 1] - $array_h}]
+if {min($band_low, $band_high) < 2 * $halo_y + 4 * $row_height} {
+    error [format "bands of %.2f and %.2f um leave too few rows between the arrays" $band_low $band_high]
+}
+
+stage_figure field_density_pct   [format %.1f [expr {100.0 * $field_density}]]
 stage_figure channel_um          [format %.3f $channel_w]
-stage_figure east_band_um        [format %.3f $east_w]
-stage_figure west_cells_um2      [format %.1f $west_cells]
-stage_figure channel_cells_um2   [format %.1f $channel_cells]
-stage_figure channel_reserve_um2 [format %.1f $hold_reserve]
-stage_figure east_cells_um2      [format %.1f $east_cells]
-stage_figure row_density_pct     [format %.1f [expr {100.0 * $band_cells / ($rows_w * $core_h)}]]
+stage_figure channel_min_um      [format %.3f $channel_min]
+stage_figure east_gap_um         [format %.3f [expr {$core_w - 2 * $pairs * $array_w - $pairs * $channel_w}]]
+stage_figure band_low_um         [format %.3f $band_low]
+stage_figure band_high_um        [format %.3f $band_high]
+stage_figure band_north_um       [format %.3f [expr {$core_margin + $core_h - $top_y - $array_h}]]
+stage_figure slot_cells_um2      [format %.1f $slot_cells]
 
 # =============================================================================
-# Array field
+# Arrays
 # =============================================================================
 
-# Columns west to east: E(0-3) mirrored, channel, O(0-3), E(4-7) mirrored, channel, O(4-7)
-set x0 [expr {$core_margin + $west_w}]
-set column_x [list \
-    $x0 \
-    [expr {$x0 + $array_w + $channel_w}] \
-    [expr {$x0 + 2 * $array_w + $channel_w}] \
-    [expr {$x0 + 3 * $array_w + 2 * $channel_w}]]
-
-# Way 0 of each pair at the north; equal gaps, on a grid common to rows and M4 tracks
-set gap [expr {$stack_grid * floor(($core_h - 4 * $array_h) / 3 / $stack_grid)}]
-set spare_h [expr {$core_h - 4 * $array_h - 3 * $gap}]
-set y_bottom [expr {$core_margin + $stack_grid * floor($spare_h / 2 / $stack_grid)}]
-
+# Each pair: the even array of a way mirrored, the channel, the odd array upright
 foreach inst $arrays {
     lassign [array_slot $inst] side way
-    set pair   [expr {$way / 4}]
-    set column [expr {2 * $pair + ($side eq "o")}]
-    set level  [expr {3 - $way % 4}]
-    set x [lindex $column_x $column]
-    set y [expr {$y_bottom + $level * ($array_h + $gap)}]
+    lassign [dict get $way_slots $way] pair level
+    set x [expr {$core_margin + $pair * (2 * $array_w + $channel_w)}]
+    if {$side eq "o"} { set x [expr {$x + $array_w + $channel_w}] }
+    set y [lindex $row_y $level]
 
-    # The arrays' pins are on their west edge, so the west column is mirrored to face the channel
+    # The arrays' pins are on their west edge, so the even array is mirrored to face the channel
     set orient [expr {$side eq "e" ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
@@ -173,7 +174,6 @@ foreach inst $arrays {
     set box [$inst getBBox]
     puts [format "array %-40s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
 }
-stage_figure array_gap_um [format %.3f $gap]
 
 # =============================================================================
 # Rows and taps
@@ -216,8 +216,14 @@ foreach row [[block] getRows] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_side -halo_width_y $halo_y -row_min_width 0
 
-stage_figure rows        [llength [[block] getRows]]
-stage_figure tap_cells   [llength [lsearch -all [lmap inst [[block] getInsts] { [$inst getMaster] getName }] $tap_cell]]
+set row_area 0.0
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+stage_figure rows          [llength [[block] getRows]]
+stage_figure row_area_um2  [format %.1f $row_area]
+stage_figure tap_cells     [llength [lsearch -all [lmap inst [[block] getInsts] { [$inst getMaster] getName }] $tap_cell]]
 
 # =============================================================================
 # Pins

@@ -23,18 +23,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# The M5 straps also strap the arrays' M4 supply rails. They repeat every seven
-# rail pitches, with VSS half a pitch from VDD, so that over a turned array, whose
-# rails run upright, each strap lies on a rail of its own supply.
-set rail_centers {}
-foreach mpin [[[[ord::get_db] findMaster $array_cell] findMTerm VDD] getMPins] {
-    foreach shape [$mpin getGeometry] { lappend rail_centers [$shape yMin] }
-}
-set rail_centers [lsort -integer $rail_centers]
-set rail_pitch   [um [expr {[lindex $rail_centers 1] - [lindex $rail_centers 0]}]]
-set strap_width  0.12
-add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr {$rail_pitch / 2 - $strap_width}] \
-    -pitch [expr {7 * $rail_pitch}] -offset 0.3
+# The M5 straps also cross every array and strap its M4 supply rails
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
