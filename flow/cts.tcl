@@ -16,23 +16,6 @@ hook session
 read_sdc $::env(SDC)
 
 # =============================================================================
-# Last gates of the B stepping
-# =============================================================================
-
-# The respin patches the row pick and the mark force at these gates, so repair
-# must not rebuild them into the logic around them. They keep their synthesized
-# cells, and their nets may still be buffered.
-set last_gates 0
-foreach inst [[block] getInsts] {
-    if {[regexp {^u_(mark_gen\.u_mark_force|resolver\.u_row_pick)\.} [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr last_gates
-    }
-}
-stage_figure last_gates_kept $last_gates
-if {!$last_gates} { error "no cell of the row pick or the mark force was found" }
-
-# =============================================================================
 # Port buffers
 # =============================================================================
 
@@ -130,11 +113,20 @@ proc tap_sources {net corner {inverted 0}} {
     return $found
 }
 
-# Sources with a pin within reach of a point, nearest the aimed arrival first
-proc tap_candidates {sources x y aim reach} {
+# Sources with a pin within reach of a point, nearest the aimed arrival first.
+# A net that already feeds three other taps is passed over, so that one trunk
+# does not carry the arrays of several rows.
+set taps_per_source 3
+proc tap_candidates {sources x y aim reach {own {}}} {
     set found {}
     foreach source $sources {
         lassign $source net arrival
+        set fed 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $own && [string match *_clock_tap [$inst getName]]} { incr fed }
+        }
+        if {$fed >= $::taps_per_source} continue
         foreach iterm [$net getITerms] {
             lassign [center [$iterm getInst]] px py
             if {abs($px - $x) + abs($py - $y) <= $reach} {
@@ -179,7 +171,7 @@ proc tap_tune {name buffer target sources} {
     lassign [center $buffer] x y
     set input [$buffer findITerm A]
     set best {}
-    set candidates [tap_candidates $sources $x $y [expr {$target - $::tap_delay}] [dbu $::source_reach]]
+    set candidates [tap_candidates $sources $x $y [expr {$target - $::tap_delay}] [dbu $::source_reach] $buffer]
     foreach candidate [lrange $candidates 0 [expr {$::source_tries - 1}]] {
         set source [lindex $candidate 0]
         $input disconnect

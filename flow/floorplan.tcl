@@ -221,8 +221,14 @@ foreach row [[block] getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
-stage_figure rows          [llength [[block] getRows]]
-stage_figure row_area_um2  [format %.1f $row_area]
+set tap_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $tap_cell} { set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+}
+stage_figure rows            [llength [[block] getRows]]
+stage_figure row_area_um2    [format %.1f $row_area]
+stage_figure row_density_pct [format %.1f [expr {100.0 * $cell_area / ($row_area - $tap_area)}]]
 stage_figure tap_cells     [llength [lsearch -all [lmap inst [[block] getInsts] { [$inst getMaster] getName }] $tap_cell]]
 
 # =============================================================================

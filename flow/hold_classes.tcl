@@ -2,25 +2,23 @@
 # hold_classes.tcl  Hold buffers by the endpoint class they serve
 # -----------------------------------------------------------------------------
 
-# Run alone on the clock tree stage's database. The constraints are read again
-# once the clock is propagated and its wires estimated, because the port budgets
-# take as reference the register whose arrival is nearest the mean, and an
-# earlier read picks another register.
+# Run alone on a stage's database (HOLD_STAGE, the clock tree's by default). The
+# constraints are read once the wires are estimated, because the port budgets
+# take as reference the register whose arrival is nearest the mean.
 if {[info commands stage_figure] eq {}} {
     source [file dirname [info script]]/setup.tcl
     source $flow_dir/reports.tcl
-    read_stage cts
+    set hold_stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "cts"}]
+    read_stage $hold_stage
     read_libraries $report_corner_tags
     set_wire_values
     hook session
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set hold_report_dir $build_dir/cts
+    set hold_report_dir $build_dir/$hold_stage
 } else {
     set hold_report_dir $stage_dir
 }

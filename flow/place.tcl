@@ -56,6 +56,23 @@ foreach query $sdc_queries {
 foreach miss $sdc_misses { puts "constraint matches nothing: $miss" }
 
 # =============================================================================
+# Last gates of the B stepping
+# =============================================================================
+
+# The respin patches the row pick and the mark force at these gates, so repair
+# must not rebuild them into the logic around them. They keep their synthesized
+# cells, and their nets may still be buffered.
+set last_gates 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^u_(mark_gen\.u_mark_force|resolver\.u_row_pick)\.} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr last_gates
+    }
+}
+stage_figure last_gates_kept $last_gates
+if {!$last_gates} { error "no cell of the row pick or the mark force was found" }
+
+# =============================================================================
 # Scan flops
 # =============================================================================
 
