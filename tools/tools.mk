@@ -106,3 +106,5 @@ $(eval $(call equivalence_rules,place,$(PLACED_NETLIST)))
 .PHONY: eqcheck eqcheck-place
 eqcheck: equivalence
 eqcheck-place: equivalence-place
+
+include tools/prove.mk
