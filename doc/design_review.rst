@@ -261,3 +261,90 @@ cases below through the plan, the specification and the RTL. Cases that held are
      - The init after reset is sent by the front end's reset sequence on the fill channel (interface
        5.4).
      - None, stated in the specification
+
+4 Floorplan review
+==================
+
+The 1.3:1 floorplan with the arrays in three rows (``runs/r12_three_rows.rst``) changes the plan, so it
+was reviewed again, on its first routed run, before it went through the full flow. The review worked
+through cell area and pins against the outline, bands and channels, the tracks of the channels and bands
+against the nets that cross them, the wire lengths of the P4 loop and the fetch path, and spare coverage
+for the respin. The cases that showed no fault are the outline (19,319 um2, 1.30:1), the tracks (at most
+121 of 163 M3 and 79 of 91 M7 tracks in the busiest channel row, no overflow), the fetch stages (each keeps
+at least 145 ps at SS), spare reach (every type within 9.3 um of every logic cell), keep-outs and taps,
+clock reach to the corner arrays, and the routes of the 172 west pins that face an array. Sign-off runs
+are named as in ``runs/runs.rst``.
+
+.. list-table:: Floorplan findings
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 29
+     - The respin's map fails its next-state check on the first routed run: 14 of 4,101 registers of the
+       write buffer differ. Repair at the tree stage had rebuilt two mark-force gates into the logic in
+       front of them (cells ``remap*``), and placement had removed a third.
+     - high
+     - The row pick and mark force cells are kept as synthesized from placement on, and their nets may
+       still be buffered (``flow/place.tcl``, commit 4a03553).
+     - ``make eco`` map check, ``make eco-equivalence``, run ``full_b5``
+   * - 30
+     - The mark force now lies in a 30 x 30 um area with 25 or 26 spares of each type within 15 um, where
+       the old floorplan had 61 to 63. The respin leaves 206 new nets longer than 60 um (163 before).
+     - medium
+     - No change. The respin routes clean and meets setup and hold, so the longer nets cost margin only.
+     - run ``full_b5`` (setup and hold)
+   * - 31
+     - The P4 loop's worst path (``carry_q[0]`` to ``carry_q[1]``) has 371 ps at SS against 485 ps, and
+       P3 to ``p4_start_q`` 201 ps against 292 ps, because the resolver spreads over the pocket, both
+       bands and the channels.
+     - medium
+     - No change. The loop keeps over 200 ps at SS, and the respin's stop gates ahead of the row pick are
+       timed in the respin's sign-off.
+     - runs ``full5``, ``full_b5`` (setup)
+   * - 32
+     - 172 of 313 west pins, 102 of 123 east pins and 30 of 33 south pins face an array. 81 decoder
+       outputs stand more than 20 um from their F4 register (at most 110.8 um, 24.3 um before), and the
+       slack from ``fill_valid`` falls from 163 to 87 ps.
+     - medium
+     - No change. Moving every west pin beside the pocket cost 73 ps at placement (r12), and the port
+       budgets are met with margin.
+     - run ``full5`` (setup, port skew)
+   * - 33
+     - The rows of the west channel are 88% and 92% full after routing, because the length unit and the
+       fill front spill into it, so the reserve for hold buffers at the array inputs is used.
+     - medium
+     - No change. The array inputs need no hold buffers (array clock taps), and the channel routes
+       clean.
+     - ``runs/r13_hold_classes.rst`` (array class 0), router violations 0
+   * - 34
+     - The comment on the F2 way select in ``rtl/ild_fetch.sv`` says that ways 0 to 3 and 4 to 7 sit in
+       separate column pairs, which no longer holds. Each half of the select now spans two pairs.
+     - low
+     - The plan gives the slots (section 5.2). The RTL is frozen and the select is correct for any
+       placement, so the comment stays as written.
+     - None, documentation
+   * - 35
+     - One tree net fed 8 of the 16 array clock taps over 281 um of wire, and the tap of ``e0`` missed
+       its target by 7.2 ps against the 4 ps tolerance.
+     - low
+     - A tree net feeds at most three taps (``flow/cts.tcl``, commit 4a03553). Four arrays then find no
+       near net at their target, and land 7 to 27 ps late (leads of 25 to 65 ps at SS, where they were
+       51 to 61 ps), but none of them needs a hold buffer.
+     - ``build/sandnes_ild/cts/array_taps.rpt``, array class of ``runs/r13_hold_classes.rst``
+   * - 36
+     - The placement's density figures kept the names of the old columns, and the floorplan's field
+       density of 59.1% hides a starting row density of 64.1%.
+     - low
+     - The spans are numbered west to east, and the floorplan reports the row density (commit 4a03553).
+     - Floorplan and placement logs
+   * - 37
+     - The grid generator removes one M5 to M8 via stack on VSS in the west channel, at (21.90, 112.23),
+       just below arrays ``e0`` and ``o0``.
+     - low
+     - No change. The stack is one of many on that rail.
+     - run ``full5`` (IR drop)

@@ -4,8 +4,8 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-The figures below come from sign-off runs ``full3`` (base) and ``full_b3`` (B stepping) on the layout of
-commit dad6670.
+The figures below come from sign-off runs ``full5`` (base) and ``full_b5`` (B stepping) on the layout of
+commit 4a03553.
 
 1 Views
 =======
@@ -49,8 +49,12 @@ typical timing view only, so every arc through them is an estimate.
 2 Outline, pins and layers
 ==========================
 
-The block is 107.946 um wide and 179.010 um high, with the west and east edges the long ones. The
-core is 103.6 by 174.7 um. The table gives the pin placement.
+The block is 122.310 um wide and 157.950 um high (19,319 um2), with the west and east edges the long ones,
+and is placed upright (R0). The core is 117.99 by 153.63 um, 2.16 um inside the die. The table gives the
+pin placement. Pins of each edge are spread evenly along the core's extent of that edge, in the order of
+``flow/floorplan.tcl``: on the west edge the fill channel in byte order from north to south with ``clk``
+and ``rst_n`` in the middle, then the response and the fetch request, and on the east edge the marks byte
+by byte with the starts and flags between the halves.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -73,50 +77,53 @@ core is 103.6 by 174.7 um. The table gives the pin placement.
      - 33
      - M5
 
-Signals use M1 to M7. M8 and M9 carry the block's power mesh, and the supply pins are its M9 straps, so the
-top routes no signal over the block.
+Arrays stand at the west and east core edges in two of their three rows, so 172 west pins and 102 east
+pins face an array and reach their registers over M5 to M7. Signals use M1 to M7. M8 and M9 carry the
+block's power mesh, and the supply pins are its M9 straps, so the top routes no signal over the block.
 
 3 Power
 =======
 
-VDD and VSS are M9 straps of 1.6 um that run the height of the block. The top connects them from its own
-grid at every strap. With ideal supplies at the straps, the block's own static drop is 0.86% on VDD
-and 1.01% on VSS (``full3``, and the same for the B stepping in ``full_b3``), with 3 mW on each array. The 3% limit is
-shared between the levels, so the top's drop down to the block's straps must stay below 1.99%. The power
-of the workload run at TT is 96.4 mW for the base and 96.6 mW for the B stepping, both estimates because
-the arrays have no power view beyond the 3 mW stated for them.
+VDD and VSS are eleven M9 straps each, 1.6 um wide, that run the height of the block. The top connects them
+from its own grid at every strap. With ideal supplies at the straps, the block's own static drop is 0.84% on
+VDD and 0.80% on VSS in both steppings, worst at arrays ``e0`` and ``o0`` in the north row, with 3 mW on
+each array. The 3% limit is shared between the levels, so the top's drop down to the block's straps must
+stay below 2.16%. The power of the workload run at TT is 96.3 mW for the base and 96.5 mW for the B
+stepping, of which the arrays take 84.7 mW. Both are estimates, because the arrays have no power view
+beyond the 3 mW stated for them.
 
 4 Clock and reset
 =================
 
-``clk`` enters on the west edge. The table gives the mean clock arrival at the registers, from the pin, and
-the skew between the register tree's flip-flops.
+``clk`` enters on the west edge. The table gives the mean clock arrival at the registers, from the pin,
+and the skew among the port registers, from sign-off's clock check. The skew among all flip-flops is
+48.4 ps at SS.
 
 .. list-table:: Clock tree, base
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - Corner
      - Mean arrival
-     - Flip-flop skew
      - Port-register skew
    * - SS
-     - 230 ps
-     - 47.3 ps
-     - 23.0 ps
+     - 219 ps
+     - 32.6 ps
    * - TT
-     - 166 ps
-     - 32.9 ps
-     - 15.2 ps
+     - 157 ps
+     - 24.6 ps
    * - FF
-     - 131 ps
-     - 26.4 ps
-     - 10.7 ps
+     - 123 ps
+     - 23.7 ps
 
-Port budgets are counted from the mean arrival at the port registers (``doc/plan.rst`` section 4), so the
-top balances its clock to that arrival. The hold slack inside the block is 5.7 ps at FF (6.9 ps for the B
-stepping), which leaves little room for the few picoseconds that flat timing at a top can lose inside a
-block.
+Port budgets are counted from the mean arrival at the registers (``doc/plan.rst`` section 4), so the top
+balances its clock to that arrival. Inputs are timed with a minimum delay of 0 at the pins, so the block
+needs no hold budget from the top at its inputs. Outputs are timed with a minimum delay of 0 too, and meet
+it by 44 ps at FF (``dec_prefix[19]``). The hold slack inside the block is 8.8 ps at FF in both steppings, which leaves a
+few picoseconds for what flat timing at a top can lose inside a block.
+
+Every path through an array rests on the array's typical timing view, derated by 10% for the corners,
+so the read paths, the array inputs' setup and hold, the arrays' power and the IR drop are estimates.
 
 ``rst_n`` is synchronous and registered at its pin. The block is out of reset from the first cycle in which
 ``fill_ready`` is high (``doc/interface.rst`` section 1.2).
@@ -139,7 +146,7 @@ miss.
 6 Test
 ======
 
-The block has 16 scan chains of 265 and 266 flip-flops from ``scan_in[i]`` to ``scan_out[i]``, with
+The block has 16 scan chains of 264 and 265 flip-flops from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable of every flip-flop and the test enable of every clock gate. The shift mode
 runs ``clk`` at 10 ns, and ``sandnes_ild.shift.sdc`` holds its constraints. The spare flip-flops lie in the
 chains, so the B stepping's seven PARERR registers are scanned where the spares stand. The chain order is

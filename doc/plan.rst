@@ -183,61 +183,78 @@ The arrays have a typical view only, so their 218 ps clock-to-output is timed wi
 
 Starting utilization is the standard-cell area of the scan netlist over the core area outside the arrays.
 Counted with the arrays, 53% would leave the arrays less than half the outline for any logic. The core is
-therefore the array area plus the standard-cell area over 0.53, with a height of 1.3 times the width. With
-16 x 702.24 um2 of arrays and about 7,000 um2 of cells that is about 24,400 um2, or 137 um wide and 178 um
-high. The first synthesis (section 6) gives 3,606 um2 of cells in the scan netlist, so 53% needs a core of about
-18,040 um2. At 1.3:1 that core is 118 x 153 um, lower than a column of four arrays (168 um, 175 um with
-the 2.16 um gaps between them that M4 spacing at the arrays' lowest pins needs). The floorplan therefore
-keeps 53% and raises the height to the column: the core is 103.3 x 174.7 um (aspect 1.69) and the die 107.6
-x 179.0 um. Keeping 1.3:1 instead would need a core about 134 x 175 um, 29% utilized outside the arrays. The
-aspect is the open target (``signoff/pending``).
+therefore the array area plus the standard-cell area over 0.53, with a height of 1.3 times the width. The
+scan netlist holds 3,634 um2 of cells, so the core is 117.99 x 153.63 um (18,127 um2) and the die, with a
+margin of 2.16 um, 122.31 x 157.95 um (19,319 um2). 52.7% of the core outside the arrays is used.
 
-5.2 Bands
----------
+The arrays stand upright. Turned, an array would fit two columns of eight, but its pins are M4 squares of
+24 nm inside its M4 obstruction, and a turned pin can then be entered only by a via whose M4 runs into the
+obstruction (``runs/r11_turned_arrays.rst``). Upright, four arrays need 175 um of height, so the core holds
+three rows of up to six columns, and 16 of the 18 slots are filled (``runs/r12_three_rows.rst``).
 
-The data flow runs west to east in three bands.
+5.2 Field and bands
+-------------------
 
-.. list-table:: Bands
+Each way's two arrays form a pair: the even array mirrored and the odd array upright face a vertical channel
+between them, so that both share the way's address and enable logic. Pairs stand back to back, and the outer
+columns touch the core's west and east edges. The table gives the slots, west to east and south to north.
+
+.. list-table:: Array slots
    :header-rows: 1
-   :widths: 15 85
 
-   * - Band
+   * - Rows
+     - West pair
+     - Middle pair
+     - East pair
+   * - North, y 112.3 um
+     - way 0
+     - way 2
+     - way 5
+   * - Middle, y 56.2 um
+     - empty
+     - way 4
+     - way 6
+   * - South, y 2.2 um
+     - way 1
+     - way 3
+     - way 7
+
+The two empty slots of the west pair form a pocket of 39.3 x 42 um beside the west pins, joined to the two
+bands between the rows. The data flow runs from the west pins through the pocket and the bands to the east
+pins.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Region
+     - Size
      - Contents
-   * - West
-     - Fill and fetch input registers at their pins, predecode and calculators in byte order from north to
-       south, the resolver beside them, configuration
-   * - Arrays
-     - Four columns of four arrays, ways 0 to 3 in the first pair of columns and 4 to 7 in the second. The
-       west column of each pair is mirrored so that both face the channel between them. The channels hold
-       the write buffer, P5, address and enable logic and the first stage of the way multiplexer
-   * - East
+   * - Pocket
+     - 39.3 x 42 um
+     - Fill input registers at their pins, predecode and most length calculators
+   * - Lower band
+     - 12.0 um high
+     - The resolver, the fetch stages, and the read data of the south and middle rows to the east
+   * - Upper band
+     - 14.2 um high
+     - The remaining calculators, the mark generator, the write buffer, the arrays' address logic, and the
+       read data of the north row to the east
+   * - Channels
+     - 3 x 5.89 um wide
+     - Address, enable and write data of the pair's ways, the first stage of the way multiplexer, the
+       configuration registers (north row), and room for about five hold buffers on each array input
+   * - East edge
+     - band ends
      - Final way multiplexer, read registers, parity, extraction and output registers at their pins
 
-Band widths follow from the cells each band holds, so that every band starts near the same row density.
-The figures of the floorplan script on the first netlist are given below.
-
-.. list-table:: Band widths
-   :header-rows: 1
-
-   * - Band
-     - Width
-     - Cells placed there (um2)
-   * - West
-     - 21.6 um
-     - 2,745
-   * - Each channel
-     - 6.1 um
-     - 279, and 219 reserved for hold buffers at the array inputs
-   * - East
-     - 2.6 um
-     - 303
-   * - Array columns
-     - 4 x 16.72 um
-     - none
-
-Rows in the channels and the east band are kept and tapped like any other row. ASAP7 needs a tap within
-30 um of every cell. The arrays obstruct M1 to M4 only, so the write data and read data cross them on M5 to
-M7.
+Channel width follows from the address and enable cells of a way and the hold reserve of its two arrays at
+the mean density, plus the keep-outs at the pin edges (4.85 um), and takes all the width that the six
+columns leave (5.89 um). The rows between the arrays are a multiple of 2.16 um, the grid common to the cell
+rows and the M4 tracks, so 1.47 um is left north of the top row. Bands at the west and east edges were left
+out, because rows narrower than a spare cluster strand port registers beyond the spares' reach. Rows in the
+channels are kept and tapped like any other row. ASAP7 needs a tap within 30 um of every cell. The arrays
+obstruct M1 to M4 only, so write data and read data cross them on M5 to M7.
 
 5.3 Power grid
 --------------
@@ -283,7 +300,7 @@ is 22,508 cells, so ``CALCS_PER_PASS`` stays at 32, the setting nearest 50,000.
 6.2 Spares
 ----------
 
-Spare cells are about 3% of instances (882 in 147 clusters at the placement of dad6670), in clusters of
+Spare cells are about 3% of instances (834 in 139 clusters at the placement of commit 4a03553), in clusters of
 NAND2x2, NOR2x2, INVx3, AO22x2 (the 2:1 multiplexer, which the library lacks) and XOR2x2 in SLVT, and one
 SDFHx1 scan flip-flop. The double drive and the fast threshold let one spare drive the wire between two
 clusters at 800 MHz, where x1 LVT spares needed chains of buffers. Every type lies within 15 um
@@ -333,4 +350,5 @@ it in commit eec6588: the mark generator writes the unresolved code ahead of an 
 and an array init clears MARKS_VALID when its packet executes (finding 20). The B stepping's timing changed
 it in commit 5d76b48: the row pick and the mark force of section 7, which keep the function (the new
 netlist was proved equivalent to the RTL before it) and let the respin meet 1.25 ns
-(``runs/r08_b_closure.rst``). The layout and both sign-offs were run again from commit dad6670.
+(``runs/r08_b_closure.rst``). The 1.3:1 floorplan (section 5) changed no RTL. The layout and both sign-offs
+were run again from commit 4a03553 (``runs/r14_release_base.rst``).

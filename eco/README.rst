@@ -72,7 +72,7 @@ are found by their function on random register states.
 2.2 Gate-by-gate count
 ----------------------
 
-The count below is that of the respin on the base of commit dad6670
+The count below is that of the respin on the 1.3:1 base of commit 4a03553
 (``build/sandnes_ild_b/eco/spares.rpt``). The split of the byte mask by type
 follows how many clusters of mark-force gates read each byte's mask.
 
@@ -129,13 +129,13 @@ follows how many clusters of mark-force gates read each byte's mask.
      - 0
      - 5
    * - Byte mask (mask ORed with the stop, one inverter per byte)
-     - 50
+     - 43
      - 0
      - 47
      - 0
      - 0
      - 0
-     - 97
+     - 90
    * - PARERR capture (error, way, half, six registers)
      - 6
      - 12
@@ -156,18 +156,18 @@ follows how many clusters of mark-force gates read each byte's mask.
      - 0
      - 0
      - 0
-     - 23
-     - 56
+     - 28
+     - 43
      - 0
-     - 79
+     - 71
    * - Total spares used
-     - 94
+     - 87
      - 98
      - 71
-     - 40
-     - 100
+     - 45
+     - 87
      - 7
-     - 410
+     - 395
 
 The P4 loop takes the first three rows, 70 cells. The chain stop reaches the
 row pick through seven gates: the NOR2 of a byte, four tree levels, the top
@@ -487,3 +487,52 @@ The worst setup path of the respin is the base's own calculator path in P2, and 
 have more slack than it. Of the new nets, 163 are still longer than 60 um, and none breaks a limit. The scan
 chains of the respun netlist shift through all 16 chains, the seven PARERR flip-flops included
 (``make check-scan-shift`` on that netlist).
+
+6 Respin on the 1.3:1 base
+==========================
+
+The base moved to the three-row floorplan of ``doc/plan.rst`` section 5, and the respin was mapped and
+routed again on it without a change to the map. On the first routed run of that floorplan the map's
+next-state check failed on 14 registers of the write buffer, because repair had rebuilt two mark-force gates
+into the logic in front of them (``doc/design_review.rst`` finding 29). Layout now keeps the row pick and the
+mark force as synthesized from placement on, and the map passes. The table compares the respin on the
+two bases.
+
+.. list-table:: Respin figures, base dad6670 (``full_b3``) and base 4a03553 (``full_b5``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base dad6670, 1.69:1
+     - Base 4a03553, 1.3:1
+   * - Spares used
+     - 410 of 882
+     - 395 of 834: NAND2 87, NOR2 98, INV 71, AO22 45, XOR2 87, flop 7
+   * - Pins moved, nets rerouted
+     - 1,257 pins, 680 nets, none released
+     - 1,226 pins, 746 nets, 100 released in four rounds
+   * - Router violations
+     - 0
+     - 0
+   * - Layer XOR, front end and M1
+     - identical on all fixed layers
+     - identical on all fixed layers
+   * - Equivalence, two steps
+     - EQUIVALENT, EQUIVALENT
+     - EQUIVALENT, EQUIVALENT
+   * - Setup at SS, sign-off
+     - +57.1 ps
+     - +76.0 ps
+   * - Hold, sign-off
+     - +6.9 ps
+     - +8.8 ps
+   * - Slew and capacitance
+     - none over, worst slew 292 ps of 320
+     - none over, worst slew 299 ps of 320
+   * - Power at TT, workload
+     - 96.6 mW
+     - 96.5 mW
+
+The worst setup path of the respin is again the base's calculator path in P2. The respin's own slowest
+endpoint is the P4 loop through the stop's spares, with +88.6 ps at SS (``runs/r14_release_base.rst``). Of
+the new nets, 212 are longer than 60 um, and none breaks a limit.

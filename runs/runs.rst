@@ -137,5 +137,50 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 32,037
      - 4,299
 
-Run records: ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
+   * - r11
+     - 790af34
+     - detailed route stopped, 1.3:1 turned arrays
+     - +34.1 (global)
+     - 0
+     - +10.0
+     - 0
+     - 3,283
+     - 33,085
+     - 4,167
+
+   * - r12
+     - 7306673
+     - detailed route, 1.3:1 three rows
+     - +54.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 29,882
+     - 4,127
+
+   * - r13
+     - 4a03553
+     - detailed route, chains by clock group
+     - +61.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 29,323
+     - 4,080
+
+   * - r14
+     - 4a03553
+     - sign-off of both, PASS (``full5``, ``full_b5``)
+     - +76.5 / +76.0
+     - 0
+     - +8.8 / +8.8
+     - 0
+     - 0
+     - 29,323 / 29,323
+     - 4,080 / 4,080
+
+Run records: ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.

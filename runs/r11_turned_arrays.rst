@@ -1,5 +1,5 @@
 ==============================
-r10 Arrays turned, 1.3:1
+r11 Arrays turned, 1.3:1
 ==============================
 
 First attempt at the specified outline (commit 790af34, ``FLOORPLAN_SCRIPT=flow/floorplan_turned.tcl``).
@@ -17,7 +17,7 @@ The table compares the arrangement with the 1.69:1 floorplan of dad6670 at the s
 
    * - Figure
      - dad6670, 1.69:1
-     - r10, 1.30:1
+     - r11, 1.30:1
    * - Setup at SS after placement
      - +23.6 ps
      - +61.9 ps

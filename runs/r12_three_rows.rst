@@ -1,9 +1,9 @@
 =================================
-r11 Arrays in three rows, 1.3:1
+r12 Arrays in three rows, 1.3:1
 =================================
 
 Second attempt at the specified outline (commit 7306673, then ``flow/floorplan.tcl``). The arrays stay
-upright, since a turned array's pins cannot be entered cleanly (r10). Three rows of up to six columns hold
+upright, since a turned array's pins cannot be entered cleanly (r11). Three rows of up to six columns hold
 them: each way's even array mirrored and its odd array upright face a vertical channel of 5.89 um, pairs
 stand back to back, and the outer columns touch the core edges. Ways 0 and 1 take the north and south rows
 of the west pair, whose middle row stays empty. Those two slots form a pocket of 39.3 x 42 um beside the
@@ -55,14 +55,14 @@ carries the read data of two array rows to the east and is the most congested re
 die above 100% of the routing that the map allows, against 1.3% on the 1.69:1 floorplan.
 
 The chosen variant was then taken through the tree and routing (commit 7306673 with the scan chains of
-r12). The table compares it with the 1.69:1 floorplan of dad6670, rebuilt from the same netlist.
+r13). The table compares it with the 1.69:1 floorplan of dad6670, rebuilt from the same netlist.
 
 .. list-table:: Three rows against the base
    :header-rows: 1
 
    * - Figure
      - dad6670, 1.69:1
-     - r11, 1.30:1
+     - r12, 1.30:1
    * - Die
      - 107.95 x 179.01 um, 19,323 um2
      - 122.31 x 157.95 um, 19,319 um2
