@@ -8,7 +8,7 @@ ECO_BUILD      := build/sandnes_ild_b
 ECO_DIR        := $(ECO_BUILD)/eco
 ECO_FINAL      := $(ECO_BUILD)/final
 ECO_XOR        := $(ECO_BUILD)/xor
-ECO_THREADS    ?= 2
+ECO_THREADS    ?= 4
 ECO_REFERENCE  := $(ECO_BUILD)/synth/sandnes_ild.v
 ECO_DATABASE   := $(ECO_FINAL)/sandnes_ild.odb
 ECO_GDS        := $(ECO_FINAL)/sandnes_ild.gds
