@@ -80,7 +80,8 @@ synth-b: eco-rtl
 # -----------------------------------------------------------------------------
 # Model tests, the function checks of both steppings, the flow through global
 # placement with its checks, equivalence of the placed netlist and the early
-# sign-off of both levels. Each sign-off run gets a folder of its own.
+# sign-off of both levels. Each sign-off run gets a folder of its own. The goals
+# are left to the full sign-off, because the die-area goal needs the layout.
 SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
@@ -88,9 +89,9 @@ CI_PLACE := $(BUILD)/place
 .PHONY: ci
 ci:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_$(DESIGN)
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench,goals --out build/signoff/ci_$(B_DESIGN)
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
