@@ -4,8 +4,9 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-The figures below come from sign-off runs ``full5`` (base) and ``full_b5`` (B stepping) on the layout of
-commit 4a03553.
+This is release 1.0, commit be2bb94. The figures below come from sign-off runs ``full5`` (base) and
+``full_b5`` (B stepping) on the layout of commit 4a03553, which the release build repeats byte for byte
+and whose figures its ``--release`` runs repeat (``runs/r15_release.rst``).
 
 1 Views
 =======

@@ -181,6 +181,17 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 29,323 / 29,323
      - 4,080 / 4,080
 
-Run records: ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+   * - r15
+     - be2bb94
+     - release, clean checkout, ``make signoff`` and ``--release``, PASS
+     - +76.5 / +76.0
+     - 0
+     - +8.8 / +8.8
+     - 0
+     - 0
+     - 29,323 / 29,323
+     - 4,080 / 4,080
+
+Run records: ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
 ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
