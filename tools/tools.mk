@@ -14,6 +14,9 @@ export OPENROAD_EXE ?= $(shell command -v $(PLACE_ROUTE))
 # The layout stages run their OpenROAD scripts in this command
 PNR ?= $(PLACE_ROUTE)
 
+# The tools that make ci runs itself, for its check of the machine
+CI_TOOLS := $(SYNTHESIS) $(PLACE_ROUTE) $(EQUIVALENCE)
+
 SYNTHESIS_VERSION   = $(shell $(SYNTHESIS) --version)
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version)
 
