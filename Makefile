@@ -86,8 +86,16 @@ SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
 
+# Every command that the test command runs must be on the machine
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SIGNOFF) $(PYTHON) patch sha256sum cmp /usr/bin/time $(CI_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools found: $(SIGNOFF) $(PYTHON) patch sha256sum cmp /usr/bin/time $(CI_TOOLS)"
+
 .PHONY: ci
-ci:
+ci: check-tools
 	$(PYTHON) -m pytest -q tests
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
@@ -98,6 +106,13 @@ ci:
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
 	$(MAKE) synth-b
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)
+
+# Power of a sign-off run by cell class, with the arrays' allowance
+POWER_RUN ?= build/signoff/$(DESIGN)
+
+.PHONY: power-split
+power-split:
+	$(PYTHON) scripts/power_split.py $(POWER_RUN) --limits signoff/$(DESIGN).limits.toml
 
 # -----------------------------------------------------------------------------
 # Sign-off of both levels
