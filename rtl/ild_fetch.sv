@@ -139,9 +139,9 @@ module ild_fetch
   // ---------------------------------------------------------------------------
   // F2: way multiplexer, read register
   // ---------------------------------------------------------------------------
-  // Ways 0 to 3 and 4 to 7 sit in separate column pairs. Each pair selects
-  // with its own half of the one-hot select, and the pair that does not hold
-  // the way returns zero, so an OR takes the place of the final 2:1.
+  // Ways 0 to 3 and 4 to 7 are selected in two halves, each with its own half
+  // of the one-hot select. The half that does not hold the way returns zero,
+  // so an OR takes the place of the final 2:1.
   logic [MARK_W-1:0] pair_word_e [2];
   logic [MARK_W-1:0] pair_word_o [2];
   logic [MARK_W-1:0] read_word_e;
