@@ -120,8 +120,18 @@ $(ECO_HANDOFF)/logs/%.done: $(ECO_GDS) $(LAYOUT_SDC) flow/handoff.tcl
 	touch $@
 
 $(ECO_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(ECO_HANDOFF)/logs/$(corner).done) \
-		constraints/sandnes_ild.func.sdc constraints/sandnes_ild.shift.sdc
+		constraints/sandnes_ild.func.sdc constraints/sandnes_ild_900.func.sdc \
+		constraints/sandnes_ild.shift.sdc flow/handoff_sdc.tcl
 	cp $(ECO_GDS) $(ECO_FINAL)/sandnes_ild.v $(ECO_HANDOFF)/
-	cp constraints/sandnes_ild.func.sdc constraints/sandnes_ild.shift.sdc $(ECO_HANDOFF)/
+	for grade in 800 900; do for mode in func shift; do \
+	  name=sandnes_ild$$([ $$grade = 800 ] || echo _$$grade).$$mode.sdc; \
+	  source=constraints/$$([ $$mode = shift ] && echo sandnes_ild.shift.sdc || echo $$name); \
+	  SDC=$$source HANDOFF_SDC=$(ECO_HANDOFF)/$$name GRADE_MHZ=$$grade STEPPING=B \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(ECO_BUILD) THREADS=$(ECO_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(TIMED) $(ECO_HANDOFF)/logs/$$name.runtime $(layout_tool) -exit -no_init \
+	      -log $(ECO_HANDOFF)/logs/$$name.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -n 5 $(ECO_HANDOFF)/logs/$$name.log; exit 1; }; \
+	  grep '^handoff_sdc ' $(ECO_HANDOFF)/logs/$$name.log; \
+	done; done
 	touch $@
 	ls -l $(ECO_HANDOFF)

@@ -99,9 +99,19 @@ $(LAYOUT_HANDOFF)/logs/%.done: $(LAYOUT_GDS) $(LAYOUT_SDC) flow/handoff.tcl
 
 # The abstract is written in the slow corner's session
 $(LAYOUT_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(LAYOUT_HANDOFF)/logs/$(corner).done) \
-		constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN).shift.sdc
+		constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN)_900.func.sdc \
+		constraints/$(LAYOUT_DESIGN).shift.sdc flow/handoff_sdc.tcl
 	cp $(LAYOUT_GDS) $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).v $(LAYOUT_HANDOFF)/
-	cp constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN).shift.sdc $(LAYOUT_HANDOFF)/
+	for grade in 800 900; do for mode in func shift; do \
+	  name=$(LAYOUT_DESIGN)$$([ $$grade = 800 ] || echo _$$grade).$$mode.sdc; \
+	  source=constraints/$$([ $$mode = shift ] && echo $(LAYOUT_DESIGN).shift.sdc || echo $$name); \
+	  SDC=$$source HANDOFF_SDC=$(LAYOUT_HANDOFF)/$$name GRADE_MHZ=$$grade STEPPING=base \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(TIMED) $(LAYOUT_HANDOFF)/logs/$$name.runtime $(layout_tool) -exit -no_init \
+	      -log $(LAYOUT_HANDOFF)/logs/$$name.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -n 5 $(LAYOUT_HANDOFF)/logs/$$name.log; exit 1; }; \
+	  grep '^handoff_sdc ' $(LAYOUT_HANDOFF)/logs/$$name.log; \
+	done; done
 	touch $@
 	ls -l $(LAYOUT_HANDOFF)
 
@@ -131,6 +141,19 @@ congestion-picture: $(LAYOUT_PLACE)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/congestion_picture.tcl > $(LAYOUT_BUILD)/place/congestion_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_BUILD)/place/congestion_picture.log; exit 1; }
 
+# Setup endpoints by path group, on the parasitics of a sign-off run
+GROUPS_RUN       ?= build/signoff/$(LAYOUT_DESIGN)_900
+GROUPS_ODB       ?= $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).odb
+GROUPS_SDC       ?= constraints/$(LAYOUT_DESIGN)_900.func.sdc
+GROUPS_SLACK_MAX ?= 0
+
+.PHONY: slack-groups
+slack-groups:
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	GROUPS_DIR=build/groups/$(notdir $(GROUPS_RUN)) GROUPS_ODB=$(GROUPS_ODB) GROUPS_SDC=$(GROUPS_SDC) \
+	GROUPS_SPEF=$(GROUPS_RUN)/parasitics/SS.spef GROUPS_SLACK_MAX=$(GROUPS_SLACK_MAX) \
+	$(layout_tool) -exit -no_init -log build/groups/$(notdir $(GROUPS_RUN)).log flow/slack_groups.tcl
+
 # The flow through global placement in a folder of its own, stopping on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 ci-place: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
@@ -142,3 +165,15 @@ ci-place: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 # The README's picture: the routed layout, scaled down and reduced to 64 colours
 readme-picture: $(LAYOUT_FINAL)/layout.png
 	convert $< -resize 360x -colors 64 doc/layout.png
+
+# Arrays, cells and pins without the wiring, with the length unit marked. The
+# final DEF is taken as it stands, so the picture never starts the flow.
+.PHONY: floorplan-picture
+
+floorplan-picture: $(LAYOUT_FINAL)/floorplan.png
+	convert $< -resize 480x -colors 64 doc/floorplan.png
+
+$(LAYOUT_FINAL)/floorplan.png: $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).def flow/floorplan_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	PICTURE_DEF=$< PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_settings -exit -no_init flow/floorplan_picture.tcl

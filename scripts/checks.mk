@@ -214,3 +214,85 @@ faulty-clock-skew:
 	  --out $(FAULTY_DIR)/clock.def
 	$(call expect_failure,faulty-clock-skew,FAIL: .*skew,check-clock-skew CLOCK_DEF=$(FAULTY_DIR)/clock.def \
 	  CLOCK_LOG=$(FAULTY_DIR)/clock_skew.log)
+
+# -----------------------------------------------------------------------------
+# Hand-off SDC
+# -----------------------------------------------------------------------------
+# Every hand-off SDC is read in a clean timer session of its own, at SS for
+# setup and at FF for hold, with nothing but the folder's netlist and SPEF and
+# the kit's Liberty. An error or warning while it is read, a port without a
+# delay or a missing slack fails it. The slacks and the count of unconstrained
+# endpoints go to sdc_check.txt in each folder.
+STA              ?= sta
+HANDOFF_SDC_DIRS ?= build/$(DESIGN)/handoff build/$(DESIGN)_b/handoff
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+
+check-handoff-sdc:
+	@for dir in $(HANDOFF_SDC_DIRS); do \
+	  for file in $(DESIGN).v $(DESIGN)_ss.spef $(DESIGN)_ff.spef; do \
+	    test -f $$dir/$$file || { echo "$$dir/$$file is missing: run make handoff or make eco-handoff"; exit 1; }; \
+	  done; \
+	  ls $$dir/*.sdc > /dev/null 2>&1 || { echo "$$dir holds no hand-off SDC"; exit 1; }; \
+	done
+	@pids=; for dir in $(HANDOFF_SDC_DIRS); do \
+	  mkdir -p $$dir/logs; \
+	  for sdc in $$dir/*.sdc; do for corner in SS FF; do \
+	    HANDOFF_DIR=$$dir HANDOFF_SDC=$$sdc CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(STA) -no_init -exit scripts/check_handoff_sdc.tcl > $$dir/logs/check_$$(basename $$sdc).$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for dir in $(HANDOFF_SDC_DIRS); do \
+	  rm -f $$dir/sdc_check.txt; \
+	  for sdc in $$dir/*.sdc; do \
+	    log=$$dir/logs/check_$$(basename $$sdc); \
+	    grep -h '^FAIL' $$log.SS.log $$log.FF.log; \
+	    setup=$$(sed -n 's/^result .* setup_ss_ps \([^ ]*\) .*/\1/p' $$log.SS.log); \
+	    hold=$$(sed -n 's/^result .* hold_ff_ps \([^ ]*\) .*/\1/p' $$log.FF.log); \
+	    untimed=$$(sed -n 's/^result .* unconstrained_endpoints //p' $$log.SS.log); \
+	    verdict=PASS; \
+	    [ -n "$$setup" ] && [ -n "$$hold" ] || { verdict=FAIL; status=1; echo "$$(basename $$sdc): see $$log.SS.log and $$log.FF.log"; }; \
+	    printf '%-28s setup_ss_ps %7s  hold_ff_ps %7s  unconstrained_endpoints %5s  %s\n' \
+	      $$(basename $$sdc) $${setup:--} $${hold:--} $${untimed:--} $$verdict >> $$dir/sdc_check.txt; \
+	  done; \
+	  sed "s|^|$$dir/|" $$dir/sdc_check.txt; \
+	done; \
+	exit $$status
+
+# Broken copies of the base's functional hand-off SDC, each in a folder of its
+# own beside links to the hand-off netlist and SPEF. The check must fail on
+# every one with its own verdict.
+HANDOFF_SDC_SAMPLE ?= build/$(DESIGN)/handoff
+SDC_FAULTS_DIR     := $(FAULTY_DIR)/handoff_sdc
+
+# $(call broken_handoff_sdc,CASE,SED_SCRIPT)
+define broken_handoff_sdc
+	rm -rf $(SDC_FAULTS_DIR)/$(1) && mkdir -p $(SDC_FAULTS_DIR)/$(1)
+	for file in $(DESIGN).v $(DESIGN)_ss.spef $(DESIGN)_ff.spef; do \
+	  ln -s $(abspath $(HANDOFF_SDC_SAMPLE))/$$file $(SDC_FAULTS_DIR)/$(1)/$$file; \
+	done
+	sed $(2) $(HANDOFF_SDC_SAMPLE)/$(DESIGN).func.sdc > $(SDC_FAULTS_DIR)/$(1)/$(DESIGN).func.sdc
+	@if cmp -s $(HANDOFF_SDC_SAMPLE)/$(DESIGN).func.sdc $(SDC_FAULTS_DIR)/$(1)/$(DESIGN).func.sdc; then \
+	  echo "$(1): the broken copy is the same as the hand-off SDC"; exit 1; fi
+endef
+
+check-handoff-sdc-selftest:
+	@$(call require,$(HANDOFF_SDC_SAMPLE)/$(DESIGN).func.sdc,run make handoff)
+	mkdir -p $(FAULTY_DIR)
+	$(call broken_handoff_sdc,missing_delay,'/\[get_ports fill_ready\]$$/d')
+	$(call expect_failure,handoff-sdc-missing-delay,fill_ready has no output delay,check-handoff-sdc \
+	  HANDOFF_SDC_DIRS=$(SDC_FAULTS_DIR)/missing_delay)
+	$(call broken_handoff_sdc,unknown_command,'s/^set_load /set_lod /')
+	$(call expect_failure,handoff-sdc-unknown-command,read_sdc stopped: .*invalid command name,check-handoff-sdc \
+	  HANDOFF_SDC_DIRS=$(SDC_FAULTS_DIR)/unknown_command)
+	$(call broken_handoff_sdc,no_match,'s|\*/fakeram_256x64\]|*/fakeram_512x64]|')
+	$(call expect_failure,handoff-sdc-no-match,FAIL: .*read_sdc: .*[Ww]arning,check-handoff-sdc \
+	  HANDOFF_SDC_DIRS=$(SDC_FAULTS_DIR)/no_match)
+	$(call broken_handoff_sdc,missing_reference,'s|-reference_pin {|-reference_pin {missing_|')
+	$(call expect_failure,handoff-sdc-missing-reference,FAIL: .*read_sdc,check-handoff-sdc \
+	  HANDOFF_SDC_DIRS=$(SDC_FAULTS_DIR)/missing_reference)
+	$(call broken_handoff_sdc,helper,'s|^set outside .*|source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]|')
+	$(call expect_failure,handoff-sdc-helper,names the sign-off installation,check-handoff-sdc \
+	  HANDOFF_SDC_DIRS=$(SDC_FAULTS_DIR)/helper)
