@@ -325,9 +325,9 @@ are named as in ``runs/runs.rst``.
      - The comment on the F2 way select in ``rtl/ild_fetch.sv`` says that ways 0 to 3 and 4 to 7 sit in
        separate column pairs, which no longer holds. Each half of the select now spans two pairs.
      - low
-     - The plan gives the slots (section 5.2). The RTL is frozen and the select is correct for any
-       placement, so the comment stays as written.
-     - None, documentation
+     - The comment now says that the ways are selected in two halves, without a placement (release
+       1.0.1, finding 41). The synthesized netlist is unchanged.
+     - sha256 of ``build/sandnes_ild/synth/sandnes_ild.v`` before and after (``runs/r16_release_101.rst``)
    * - 35
      - One tree net fed 8 of the 16 array clock taps over 281 um of wire, and the tap of ``e0`` missed
        its target by 7.2 ps against the 4 ps tolerance.
@@ -348,3 +348,70 @@ are named as in ``runs/runs.rst``.
      - low
      - No change. The stack is one of many on that rail.
      - run ``full5`` (IR drop)
+
+5 Release review
+================
+
+The hand-off of release 1.0 was rebuilt from a clean checkout and read as chip integration receives it.
+The review found the faults below. None of them changes the layout, and release 1.0.1 fixes each.
+
+.. list-table:: Findings of the release review
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 38
+     - The hand-off SDC files are the project's constraints as written. They source the sign-off
+       command's SDC helper and call ``at_mean_arrival``, which chip integration has neither of, and
+       which needs this layout's clock tree in the session.
+     - medium
+     - ``make handoff`` and ``make eco-handoff`` write the hand-off SDC of each grade and mode
+       (``flow/handoff_sdc.tcl``) with every port delay counted from one named ``-reference_pin``, the
+       clock pin of the register nearest the mean arrival at SS, TT and FF together (within 0.6 ps), and
+       a header naming the stepping, grade, mode and the routed DEF's sha256.
+     - ``make check-handoff-sdc`` (a clean STA session with the kit's Liberty, the hand-off netlist
+       and SPEF), which fails on five broken copies in ``make check-handoff-sdc-selftest``
+   * - 39
+     - The README's 96.3 mW cannot be scaled to 96 instances or moved to the real memory, because the
+       share of the arrays is not given. 48 mW is the allowance of 3 mW an array, 34.5 mW the array
+       view's clock-pin energy (charged on every edge, since the view has no condition on ``ce_in``) and
+       11.5 mW the logic.
+     - low
+     - The README (section 1.2) and ``doc/integration.rst`` give the split by cell class from the
+       sign-off's power folder of the named run. ``make power-split`` prints it and fails where the
+       classes and the allowance do not add up to the sign-off figure.
+     - ``make power-split`` on runs ``full5`` and ``r101_base``
+   * - 40
+     - At the README's size the routed picture shows only wires. The three rows of arrays, the pocket of
+       the length unit, the channels and the pin edges cannot be told apart.
+     - low
+     - The README shows ``doc/floorplan.png`` (``make floorplan-picture``): array outlines, placed cells
+       with the length unit marked, and the pins, without wires. The routed picture stays in
+       ``doc/layout.png``.
+     - ``doc/floorplan.png``
+   * - 41
+     - Finding 34 left the comment on the F2 way select in ``rtl/ild_fetch.sv``, which names column pairs
+       that the 1.3:1 floorplan no longer has.
+     - low
+     - The comment is corrected. The netlist synthesized from the new RTL has the same sha256 as the
+       release's (169517b5...).
+     - ``runs/r16_release_101.rst``
+   * - 42
+     - The README's DRC row says "none" without saying that the sign-off deck ran on a sample of the
+       die's windows.
+     - low
+     - The row states that the deck ran on 42 of the die's 208 windows, as sign-off does for a die of more
+       than 36 windows.
+     - sign-off drc of ``r101_base``
+   * - 43
+     - ``.ci/run`` required ``yosys`` and ``openroad``, which the test command does not call, and not the
+       synthesis, layout and equivalence tools, which it does.
+     - low
+     - ``make ci`` begins with ``make check-tools``, which names every command it runs, the tools from
+       ``tools/tools.mk``. It stops on the first one missing.
+     - ``make check-tools SIGNOFF=missing`` fails with ``missing tool: missing``
+

@@ -4,9 +4,9 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-This is release 1.0, commit be2bb94. The figures below come from sign-off runs ``full5`` (base) and
-``full_b5`` (B stepping) on the layout of commit 4a03553, which the release build repeats byte for byte
-and whose figures its ``--release`` runs repeat (``runs/r15_release.rst``).
+This is release 1.0.1, whose layout is that of release 1.0 (commit 4a03553) byte for byte. The figures
+below come from sign-off runs ``full5`` (base) and ``full_b5`` (B stepping), which runs ``r101_base`` and
+``r101_b`` of release 1.0.1 repeat (``runs/r16_release_101.rst``).
 
 1 Views
 =======
@@ -36,9 +36,12 @@ Each stepping has the views in the following table, built by ``make handoff`` fo
    * - Netlist
      - ``.../sandnes_ild.v``
      - ``.../sandnes_ild.v``
-   * - SDC
-     - ``sandnes_ild.func.sdc``, ``sandnes_ild.shift.sdc``
-     - the same files
+   * - SDC, 800 MHz
+     - ``.../sandnes_ild.func.sdc``, ``.../sandnes_ild.shift.sdc``
+     - the same names, written for the B stepping's layout
+   * - SDC, 900 MHz
+     - ``.../sandnes_ild_900.func.sdc``, ``.../sandnes_ild_900.shift.sdc``
+     - the same names, written for the B stepping's layout
    * - Spare map
      - ``.../sandnes_ild_spares.txt``
      - ``.../sandnes_ild_spares.txt``, with the respin's nets on the spares it uses
@@ -46,6 +49,42 @@ Each stepping has the views in the following table, built by ``make handoff`` fo
 Each Liberty view was written in a session with only its own corner loaded, and from the SDC without its
 ``set_driving_cell`` lines, so that the clock port's driver is not counted into every arc. The arrays have a
 typical timing view only, so every arc through them is an estimate.
+
+The hand-off SDC files stand alone. The project's constraints count the port budgets from the mean clock
+arrival at the registers and find that arrival with a helper of the sign-off installation. In the hand-off
+files the helper is replaced by the clock pin of the register whose arrival is nearest the mean at SS, TT
+and FF together, named as ``-reference_pin`` of every port delay. Each file's header names the stepping,
+the grade, the mode, the sha256 of the routed DEF that it was written for, and the mean arrival and the
+reference pin's arrival at each corner. The reference pin is within 0.6 ps of the mean at every corner.
+The files are read with propagated clocks.
+
+``make check-handoff-sdc`` reads each hand-off SDC in a clean STA session with the kit's Liberty and the
+hand-off netlist and SPEF only, and fails on a command that does not run, a name that matches nothing, a
+port without a delay or a reference to the sign-off installation. ``make check-handoff-sdc-selftest``
+shows it failing on five broken copies. The slacks it reports differ from sign-off's because the hand-off
+SPEF is the layout tool's extraction, not sign-off's. In mode ``shift`` the kit's clock-gate model passes
+no rising clock edge with its scan enable held high, so a timer that reads the kit's Liberty leaves the
+7,383 registers behind clock gates untimed in shift. Sign-off times them.
+
+.. list-table:: Hand-off SDC read back, worst slack (run ``r101_base`` and ``r101_b`` for sign-off)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - File
+     - Base, setup at SS
+     - Base, hold at FF
+     - B, setup at SS
+     - B, hold at FF
+   * - ``sandnes_ild.func.sdc``
+     - +66.0 ps (sign-off +76.5)
+     - +8.2 ps (sign-off +8.8)
+     - +59.3 ps (sign-off +76.0)
+     - +8.2 ps (sign-off +8.8)
+   * - ``sandnes_ild_900.func.sdc``
+     - -73.0 ps (sign-off -62.5)
+     - +8.2 ps
+     - -79.7 ps (sign-off -63.0)
+     - +8.2 ps
 
 2 Outline, pins and layers
 ==========================
@@ -89,9 +128,54 @@ VDD and VSS are eleven M9 straps each, 1.6 um wide, that run the height of the b
 from its own grid at every strap. With ideal supplies at the straps, the block's own static drop is 0.84% on
 VDD and 0.80% on VSS in both steppings, worst at arrays ``e0`` and ``o0`` in the north row, with 3 mW on
 each array. The 3% limit is shared between the levels, so the top's drop down to the block's straps must
-stay below 2.16%. The power of the workload run at TT is 96.3 mW for the base and 96.5 mW for the B
-stepping, of which the arrays take 84.7 mW. Both are estimates, because the arrays have no power view
-beyond the 3 mW stated for them.
+stay below 2.16%.
+
+The power of the workload run at TT is 96.3 mW for the base and 96.5 mW for the B stepping. The table
+splits the base's figure by cell class, from the sign-off's power folder of run ``r101_base``
+(``make power-split POWER_RUN=build/signoff/r101_base``). The arrays' share is an estimate, because their
+view has no power condition on ``ce_in`` and charges its clock-pin energy on every edge, and each array
+carries the allowance of 3 mW that the specification states. For another memory, replace the first two rows
+by its own figures. For 96 instances, multiply the table by 96.
+
+.. list-table:: Power of the workload at TT by cell class, base
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching and leakage (mW)
+     - Total (mW)
+   * - Arrays, allowance of 3 mW each
+     - 16
+     -
+     -
+     - 48.00
+   * - Arrays, clock-pin energy and leakage of the view
+     - 16
+     - 34.46
+     - 2.27
+     - 36.73
+   * - Buffers and inverters
+     - 7,805
+     - 1.22
+     - 3.79
+     - 5.01
+   * - Flip-flops and clock gates
+     - 4,253
+     - 3.80
+     - 0.57
+     - 4.38
+   * - Other logic
+     - 17,265
+     - 0.92
+     - 1.25
+     - 2.17
+   * - Total, sign-off ``power_mw``
+     -
+     -
+     -
+     - 96.29
 
 4 Clock and reset
 =================

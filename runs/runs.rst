@@ -192,6 +192,28 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 29,323 / 29,323
      - 4,080 / 4,080
 
-Run records: ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+   * - r16
+     - 00ecba6
+     - release 1.0.1, layout of r15, sign-off of both, PASS (``r101_base``, ``r101_b``)
+     - +76.5 / +76.0
+     - 0
+     - +8.8 / +8.8
+     - 0
+     - 0
+     - 29,323 / 29,323
+     - 4,080 / 4,080
+
+   * - r17
+     - 00ecba6
+     - layouts of r15 at 900 MHz, sign-off slack (``m900_base``, ``m900_b``), FAIL
+     - -62.5 / -63.0
+     - 114 / 132 endpoints
+     - +8.8 / +8.8
+     - 0
+     - 0
+     - 29,323 / 29,323
+     - 4,080 / 4,080
+
+Run records: ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
 ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
