@@ -11,6 +11,7 @@ import argparse
 import bisect
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # =============================================================================
@@ -281,6 +282,19 @@ def check_outline(report, design):
                                                              aspect, TARGET_ASPECT))
 
 
+def die_area_goal(path):
+    goals = [goal for goal in tomllib.load(open(path, "rb")).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise ValueError("%s holds no single die_area_um2 goal with a max" % path)
+    return float(goals[0]["max"])
+
+
+def check_die_area(report, design, limit_um2):
+    x0, y0, x1, y1 = design.die
+    area = (x1 - x0) * (y1 - y0) / design.dbu ** 2
+    report.add("die_area", area <= limit_um2, "%.1f um2, goal at most %.0f um2" % (area, limit_um2))
+
+
 def check_orientation(report, design, macros, boxes):
     faults = []
     columns = defaultdict(list)
@@ -546,12 +560,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--limits", required=True, help="limits file with the die_area_um2 goal")
     args = parser.parse_args()
     try:
+        area_limit = die_area_goal(args.limits)
         macros, row_height = read_lef(args.lef)
         placed = read_def(args.placed, row_height)
         floorplan = read_def(args.floorplan, row_height) if args.floorplan else None
-    except (OSError, AttributeError, IndexError, ValueError) as error:
+    except (OSError, AttributeError, IndexError, ValueError, tomllib.TOMLDecodeError) as error:
         print("check_floorplan: cannot read the inputs: %s" % error)
         return 2
     unknown = {c[0] for c in placed.comps.values()} - set(macros)
@@ -562,6 +578,7 @@ def main():
     report = Report()
     check_utilization(report, floorplan, placed, macros)
     check_outline(report, placed)
+    check_die_area(report, placed, area_limit)
     boxes = check_macros(report, placed, macros)
     check_orientation(report, placed, macros, boxes)
     check_keepouts(report, placed, macros, boxes)

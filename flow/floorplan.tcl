@@ -47,10 +47,24 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + [scan_area $master]}]
 }
 
-# The aspect is held, and the array field has to fit the outline it gives
+# The outline that the target utilization and the aspect give for the netlist
 set core_area [expr {$array_area + $cell_area / $target_util}]
-set core_w    [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
-set core_h    [expr {$row_height * ceil($aspect * $core_w / $row_height)}]
+set fit_w     [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
+set fit_h     [expr {$row_height * ceil($aspect * $fit_w / $row_height)}]
+stage_figure fit_core_width_um  [format %.3f $fit_w]
+stage_figure fit_core_height_um [format %.3f $fit_h]
+
+# The outline is frozen at release 1.1 (2,190 sites by 570 rows), because chip
+# integration holds its LEF. A netlist that needs a larger outline stops here,
+# since the die would pass the 19,400 um2 of the die-area goal.
+set core_sites 2190
+set core_rows  570
+set core_w     [expr {$site_width * $core_sites}]
+set core_h     [expr {$row_height * $core_rows}]
+if {$fit_w > $core_w + 1e-6 || $fit_h > $core_h + 1e-6} {
+    error [format "the netlist needs a core of %.3f x %.3f um at %.0f%%, over the frozen %.3f x %.3f um" \
+        $fit_w $fit_h [expr {100 * $target_util}] $core_w $core_h]
+}
 
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
