@@ -10,7 +10,9 @@ CALCS_PER_PASS ?= 32
 
 # Package first
 RTL       := $(RTL_DIR)/ild_pkg.sv $(filter-out $(RTL_DIR)/ild_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-SDC_FUNC  := constraints/$(DESIGN).func.sdc
+# Synthesis and layout aim at the 900 MHz grade, and the one layout is signed
+# off at both grades
+SDC_FUNC  := constraints/$(DESIGN)_900.func.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 
 SYNTH_NETLIST  := $(BUILD)/synth/$(DESIGN).v
@@ -78,10 +80,11 @@ synth-b: eco-rtl
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Model tests, the function checks of both steppings, the flow through global
-# placement with its checks, equivalence of the placed netlist and the early
-# sign-off of both levels. Each sign-off run gets a folder of its own. The goals
-# are left to the full sign-off, because the die-area goal needs the layout.
+# Model tests, the function checks of both steppings, the configurations of the
+# 900 MHz grade, the flow through global placement with its checks, equivalence
+# of the placed netlist and the early sign-off of both levels, the base at both
+# grades. Each sign-off run gets a folder of its own. The goals are left to the
+# full sign-off, because the die-area goal needs the layout.
 SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
@@ -100,12 +103,15 @@ ci: check-tools
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(DESIGN)_900
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(B_DESIGN)_900
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)_900
 	$(MAKE) synth-b
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)_900
 
 # Power of a sign-off run by cell class, with the arrays' allowance
 POWER_RUN ?= build/signoff/$(DESIGN)
@@ -115,15 +121,23 @@ power-split:
 	$(PYTHON) scripts/power_split.py $(POWER_RUN) --limits signoff/$(DESIGN).limits.toml
 
 # -----------------------------------------------------------------------------
-# Sign-off of both levels
+# Sign-off of both steppings at both grades
 # -----------------------------------------------------------------------------
 # Rebuilds the base to GDS with its hand-off views, the B stepping's respin with
 # its layer XOR, equivalence and views, runs the project's own checks and then
-# the sign-off command on both steppings. Runs outside CI.
+# the sign-off command on each stepping at each grade, two runs at a time, each
+# in a folder of its own. Runs outside CI.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_900 $(B_DESIGN) $(B_DESIGN)_900
+
 .PHONY: signoff
 signoff:
 	$(MAKE) synth final handoff
 	$(MAKE) eco eco-gds xor xor-selftest eco-equivalence eco-handoff
 	$(MAKE) checks check-clock-skew MAX_SKEW_PS=62.5
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --out build/signoff/$(B_DESIGN)
+	$(MAKE) check-handoff-sdc
+	$(MAKE) -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+signoff-run-%:
+	@mkdir -p build/signoff
+	$(SIGNOFF_RUN) signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	  status=$$?; tail -n 3 build/signoff/$*.log; exit $$status

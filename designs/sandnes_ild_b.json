@@ -46,7 +46,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload +stepping=b",
       "+test=directed +stepping=b",
@@ -68,7 +68,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sandnes_ild.func.sdc"
+      "constraints/sandnes_ild_900.func.sdc"
     ]
   },
   "goal": {

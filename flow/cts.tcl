@@ -274,6 +274,7 @@ proc report_array_leads {taps tag} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source $flow_dir/respin_reserve.tcl
 estimate_parasitics -placement
 
 report_timing_figures tree

@@ -6,7 +6,7 @@
 LAYOUT_DESIGN  := sandnes_ild
 LAYOUT_BUILD   ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/$(LAYOUT_DESIGN).v
-LAYOUT_SDC     ?= constraints/$(LAYOUT_DESIGN).func.sdc
+LAYOUT_SDC     ?= constraints/$(LAYOUT_DESIGN)_900.func.sdc
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 THREADS        ?= 4
 OPENROAD       ?= openroad
@@ -60,10 +60,10 @@ $(LAYOUT_PLACE): $(LAYOUT_PDN) $(LAYOUT_SDC) flow/place.tcl flow/spares.tcl
 # The placed DEF and the scan-stitched netlist come with the database
 $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).v: $(LAYOUT_PLACE) ;
 
-$(LAYOUT_CTS): $(LAYOUT_PLACE) $(LAYOUT_SDC) flow/cts.tcl flow/reports.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_CTS): $(LAYOUT_PLACE) $(LAYOUT_SDC) flow/cts.tcl flow/reports.tcl flow/respin_reserve.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,cts,$(LAYOUT_BUILD))
 
-$(LAYOUT_ROUTE): $(LAYOUT_CTS) flow/route.tcl flow/reports.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_ROUTE): $(LAYOUT_CTS) flow/route.tcl flow/reports.tcl flow/respin_reserve.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,route,$(LAYOUT_BUILD))
 
 $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).v: $(LAYOUT_ROUTE) ;
@@ -123,7 +123,7 @@ $(LAYOUT_FINAL)/layout.png: $(LAYOUT_GDS) flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_picture.tcl
 
 check-floorplan: $(LAYOUT_PLACE)
-	$(PYTHON) flow/check_floorplan.py --lef $(LAYOUT_LEFS) \
+	$(PYTHON) flow/check_floorplan.py --lef $(LAYOUT_LEFS) --limits signoff/$(LAYOUT_DESIGN)_900.limits.toml \
 	    --floorplan $(LAYOUT_BUILD)/floorplan/$(LAYOUT_DESIGN).def \
 	    --placed $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def
 

@@ -19,6 +19,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source $flow_dir/respin_reserve.tcl
 
 # =============================================================================
 # Global route
