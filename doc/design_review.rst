@@ -415,3 +415,104 @@ The review found the faults below. None of them changes the layout, and release 
        ``tools/tools.mk``. It stops on the first one missing.
      - ``make check-tools SIGNOFF=missing`` fails with ``missing tool: missing``
 
+
+6 Review of the 900 MHz grade
+=============================
+
+Release 1.1 changes no RTL, no floorplan arrangement and no clock structure, but it lays the base out for
+the 900 MHz constraints, which changes the netlist and the outline, and it adds a setup reserve for the
+respin. A reviewer who had no part in the change read the requirements, the change and its first results
+(variant ``g900c`` of ``runs/r18_grade_900.rst``) and worked the cases below. The cases that held are that
+no slack item of the 900 MHz run is better than the same item at 800 MHz (setup, output setup, clock-gate
+enables, pulse width, the arrays' minimum period), that hold does not depend on the period (no multicycle,
+false path, maximum delay or negative edge, minimum port delays 0 at both grades), the port-register skew
+(38.0 ps against 55.5 ps), the 38 ps in ``flow/respin_reserve.tcl`` (the setup uncertainty of both grades),
+that the reserve reaches no hand-off view, spare coverage (906 spares, 3.0%, worst 9.05 um at placement), the SLVT share
+and the respin's layer XOR.
+
+.. list-table:: Findings of the review of the 900 MHz grade
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 44
+     - No sign-off configuration passed on the first 1.1 layouts. The 800 MHz run failed its record check
+       on the new figures, the 900 MHz run failed power and IR (finding 45), and the B stepping had only a
+       slack run at 900 MHz.
+     - high
+     - The four configurations are run on the release layout, each with ``--record`` once, and then by
+       ``make signoff`` from a clean checkout.
+     - runs ``sandnes_ild``, ``sandnes_ild_900``, ``sandnes_ild_b``, ``sandnes_ild_b_900``
+       (``runs/r18_grade_900.rst``)
+   * - 45
+     - The 900 MHz workload ran its clock at 1.25 ns, so sign-off's power check refused it. With the
+       bench's ``+period_ns=1.111`` and a time precision of 1 ps, the half period rounds and the clock runs
+       at 1.112 ns.
+     - medium
+     - The 900 MHz configurations pass ``period_ns=1.111`` to the workload, and the bench's time precision
+       is 100 fs (``designs/*.json``), so the half period is exact.
+     - power check (item ``period/clk``) of ``sandnes_ild_900`` and ``sandnes_ild_b_900``
+   * - 46
+     - The IR drop at 900 MHz activity had not been run.
+     - medium
+     - Run by the 900 MHz configurations, with the 3 mW an array that the 900 MHz limits state.
+     - ir check of ``sandnes_ild_900`` and ``sandnes_ild_b_900``
+   * - 47
+     - The first reserve of 60 ps at ``u_config.rsp_data_q`` never bound after routing (the base had
+       +245.7 ps there), and the respin costs 160 to 200 ps at that endpoint, not the 50 ps of one AO22. The
+       gain of the respin from +12.6 to +55.1 ps came from a different tree and route, not from the reserve.
+     - medium
+     - The reserve is 220 ps, sized from the measured cost (variant ``g900d``, the release). The base then
+       has +308.2 ps there and the respin +112.2 ps, and the respin's worst endpoint is a base calculator.
+     - ``eco/README.rst`` section 7, run ``sandnes_ild_b_900``
+   * - 48
+     - The outline follows the netlist. 4.6 um2 more cell area would widen the core by one site and take
+       the die to 19,403 um2, over the die-area goal, and CI checked only the utilization.
+     - medium
+     - The outline of release 1.1 is frozen in ``flow/floorplan.tcl``, which stops on a netlist that needs
+       more at 53%, and ``make check-floorplan`` holds the die to the goal of the limits file.
+     - floorplan stopped at a target of 52% (scratch copy), check-floorplan failed against a goal of
+       19,000 um2, ``make ci``
+   * - 49
+     - The tree's flip-flop skew is 58.5 ps at SS after routing, above 5% of the 900 MHz period (55.5 ps),
+       which ``doc/plan.rst`` section 3 named as the reason for its 62.5 ps budget.
+     - medium
+     - No change of the tree. The 62.5 ps budget stays for the whole tree, as the 900 MHz work set it, and
+       sign-off's 5% bound applies to the port registers, which are within it at both grades. Section 3 of
+       the plan now says so.
+     - ``make check-clock-skew MAX_SKEW_PS=62.5``, sign-off clocks at 900 MHz
+   * - 50
+     - The integration notes and the README still gave release 1.0.1, its outline, its hold margin and the
+       900 MHz read-back of the old layout.
+     - medium
+     - Both give release 1.1, its outline and figures, and the difference between the read-back of the
+       hand-off SPEF and sign-off's hold.
+     - ``doc/integration.rst``, README section 1
+   * - 51
+     - On ``g900c`` the hold slack fell from 8.8 to 6.9 ps, on one scan input path (``scan_in[12]`` to a
+       write-buffer flop's SI), with 8.7 ps inside the block.
+     - low
+     - No change. On the release layout the worst hold is an internal scan path, +8.7 ps (base) and +8.9 ps (B stepping) at both grades.
+     - hold of the four runs
+   * - 52
+     - A project script wrote ``runs/signoff.csv`` from any run, the record that sign-off's record check
+       compares.
+     - low
+     - Removed before it was committed. The record is written by ``signoff run --record``.
+     - record check of the four runs
+   * - 53
+     - CI no longer timed the 800 MHz constraints early, and ``designs/*.json`` still named them as the
+       flow's SDC.
+     - low
+     - CI runs the early sign-off of the placed base at both grades, and the design files name the 900 MHz
+       constraints that the flow uses.
+     - ``make ci``
+   * - 54
+     - ``make -j 2`` starts no further sign-off run once one fails, so some verdicts would be missing.
+     - low
+     - ``make signoff`` runs the four configurations with ``-k``.
+     - ``make signoff``

@@ -4,9 +4,10 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-This is release 1.0.1, whose layout is that of release 1.0 (commit 4a03553) byte for byte. The figures
-below come from sign-off runs ``full5`` (base) and ``full_b5`` (B stepping), which runs ``r101_base`` and
-``r101_b`` of release 1.0.1 repeat (``runs/r16_release_101.rst``).
+This is release 1.1, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has one
+layout, signed off at both grades. The figures below come from sign-off runs ``sandnes_ild`` and
+``sandnes_ild_b`` (800 MHz) and ``sandnes_ild_900`` and ``sandnes_ild_b_900`` (900 MHz) on the layout of
+commit 3cb7ab3 (``runs/r18_grade_900.rst``). The outline differs from that of releases 1.0 and 1.0.1.
 
 1 Views
 =======
@@ -46,7 +47,8 @@ Each stepping has the views in the following table, built by ``make handoff`` fo
      - ``.../sandnes_ild_spares.txt``
      - ``.../sandnes_ild_spares.txt``, with the respin's nets on the spares it uses
 
-Each Liberty view was written in a session with only its own corner loaded, and from the SDC without its
+Both grades share every view but the SDC: the GDS, the LEF, the Liberty and SPEF at each corner, the
+netlist and the spare map are those of the one layout. Each Liberty view was written in a session with only its own corner loaded, and from the SDC without its
 ``set_driving_cell`` lines, so that the clock port's driver is not counted into every arc. The arrays have a
 typical timing view only, so every arc through them is an estimate.
 
@@ -66,7 +68,7 @@ SPEF is the layout tool's extraction, not sign-off's. In mode ``shift`` the kit'
 no rising clock edge with its scan enable held high, so a timer that reads the kit's Liberty leaves the
 7,383 registers behind clock gates untimed in shift. Sign-off times them.
 
-.. list-table:: Hand-off SDC read back, worst slack (run ``r101_base`` and ``r101_b`` for sign-off)
+.. list-table:: Hand-off SDC read back, worst slack (sign-off in brackets)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -76,21 +78,22 @@ no rising clock edge with its scan enable held high, so a timer that reads the k
      - B, setup at SS
      - B, hold at FF
    * - ``sandnes_ild.func.sdc``
-     - +66.0 ps (sign-off +76.5)
-     - +8.2 ps (sign-off +8.8)
-     - +59.3 ps (sign-off +76.0)
-     - +8.2 ps (sign-off +8.8)
+     - +157.9 ps (+170.3)
+     - +8.8 ps (+8.7)
+     - +155.9 ps (+171.7)
+     - +8.8 ps (+8.9)
    * - ``sandnes_ild_900.func.sdc``
-     - -73.0 ps (sign-off -62.5)
-     - +8.2 ps
-     - -79.7 ps (sign-off -63.0)
-     - +8.2 ps
+     - +40.2 ps (+51.5)
+     - +8.8 ps (+8.7)
+     - +38.3 ps (+50.4)
+     - +8.8 ps (+8.9)
 
 2 Outline, pins and layers
 ==========================
 
-The block is 122.310 um wide and 157.950 um high (19,319 um2), with the west and east edges the long ones,
-and is placed upright (R0). The core is 117.99 by 153.63 um, 2.16 um inside the die. The table gives the
+The block is 122.580 um wide and 158.220 um high (19,395 um2), with the west and east edges the long ones,
+and is placed upright (R0). The core is 118.26 by 153.90 um, 2.16 um inside the die. Release 1.0 was
+122.310 by 157.950 um, and the outline of release 1.1 is frozen from here on. The table gives the
 pin placement. Pins of each edge are spread evenly along the core's extent of that edge, in the order of
 ``flow/floorplan.tcl``: on the west edge the fill channel in byte order from north to south with ``clk``
 and ``rst_n`` in the middle, then the response and the fetch request, and on the east edge the marks byte
@@ -117,7 +120,7 @@ by byte with the starts and flags between the halves.
      - 33
      - M5
 
-Arrays stand at the west and east core edges in two of their three rows, so 172 west pins and 102 east
+Arrays stand at the west and east core edges in two of their three rows, so 170 west pins and 102 east
 pins face an array and reach their registers over M5 to M7. Signals use M1 to M7. M8 and M9 carry the
 block's power mesh, and the supply pins are its M9 straps, so the top routes no signal over the block.
 
@@ -130,14 +133,15 @@ VDD and 0.80% on VSS in both steppings, worst at arrays ``e0`` and ``o0`` in the
 each array. The 3% limit is shared between the levels, so the top's drop down to the block's straps must
 stay below 2.16%.
 
-The power of the workload run at TT is 96.3 mW for the base and 96.5 mW for the B stepping. The table
-splits the base's figure by cell class, from the sign-off's power folder of run ``r101_base``
-(``make power-split POWER_RUN=build/signoff/r101_base``). The arrays' share is an estimate, because their
+The power of the workload run at TT is 96.4 mW for the base and 96.6 mW for the B stepping at 800 MHz, and
+102.2 mW and 102.4 mW at 900 MHz, with the same 3 mW an array. The table splits the base's 800 MHz figure by
+cell class, from the sign-off's power folder of run ``sandnes_ild``
+(``make power-split POWER_RUN=build/signoff/sandnes_ild``). The arrays' share is an estimate, because their
 view has no power condition on ``ce_in`` and charges its clock-pin energy on every edge, and each array
 carries the allowance of 3 mW that the specification states. For another memory, replace the first two rows
 by its own figures. For 96 instances, multiply the table by 96.
 
-.. list-table:: Power of the workload at TT by cell class, base
+.. list-table:: Power of the workload at TT by cell class, base, 800 MHz
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -154,35 +158,41 @@ by its own figures. For 96 instances, multiply the table by 96.
    * - Arrays, clock-pin energy and leakage of the view
      - 16
      - 34.46
-     - 2.27
-     - 36.73
+     - 2.26
+     - 36.72
    * - Buffers and inverters
-     - 7,805
-     - 1.22
-     - 3.79
-     - 5.01
+     - 8,239
+     - 1.28
+     - 3.84
+     - 5.12
    * - Flip-flops and clock gates
-     - 4,253
-     - 3.80
-     - 0.57
-     - 4.38
+     - 4,265
+     - 3.82
+     - 0.49
+     - 4.31
    * - Other logic
-     - 17,265
-     - 0.92
-     - 1.25
-     - 2.17
+     - 17,669
+     - 0.97
+     - 1.29
+     - 2.26
    * - Total, sign-off ``power_mw``
      -
      -
      -
-     - 96.29
+     - 96.42
+
+At 900 MHz the same split gives 41.06 mW for the array views (38.77 mW of it clock-pin energy), 5.77 mW for
+buffers and inverters, 4.85 mW for flip-flops and clock gates and 2.54 mW for other logic, with the same
+48 mW of allowance (run ``sandnes_ild_900``). The allowance does not scale with the clock, because the
+limits state it as 3 mW an array at either grade.
 
 4 Clock and reset
 =================
 
 ``clk`` enters on the west edge. The table gives the mean clock arrival at the registers, from the pin,
-and the skew among the port registers, from sign-off's clock check. The skew among all flip-flops is
-48.4 ps at SS.
+and the skew among the port registers, from sign-off's clock check (run ``sandnes_ild``). The clock tree is
+the same at both grades. The skew among all flip-flops is 58.9 ps at SS, within the block's budget of
+62.5 ps, and the port registers are within 5% of the 900 MHz period (55.5 ps) at every corner.
 
 .. list-table:: Clock tree, base
    :header-rows: 1
@@ -192,20 +202,21 @@ and the skew among the port registers, from sign-off's clock check. The skew amo
      - Mean arrival
      - Port-register skew
    * - SS
-     - 219 ps
-     - 32.6 ps
+     - 227 ps
+     - 40.2 ps
    * - TT
-     - 157 ps
-     - 24.6 ps
+     - 162 ps
+     - 29.0 ps
    * - FF
-     - 123 ps
-     - 23.7 ps
+     - 127 ps
+     - 22.2 ps
 
 Port budgets are counted from the mean arrival at the registers (``doc/plan.rst`` section 4), so the top
 balances its clock to that arrival. Inputs are timed with a minimum delay of 0 at the pins, so the block
 needs no hold budget from the top at its inputs. Outputs are timed with a minimum delay of 0 too, and meet
-it by 44 ps at FF (``dec_prefix[19]``). The hold slack inside the block is 8.8 ps at FF in both steppings, which leaves a
-few picoseconds for what flat timing at a top can lose inside a block.
+it by 40 ps at FF (``dec_end[15]``). The hold slack inside the block is 8.7 ps (base) and 8.9 ps (B stepping)
+at FF at both grades, on internal scan paths, which leaves a few picoseconds for what flat timing at a top
+can lose inside a block. A timer that reads the hand-off SPEF finds 8.8 ps.
 
 Every path through an array rests on the array's typical timing view, derated by 10% for the corners,
 so the read paths, the array inputs' setup and hold, the arrays' power and the IR drop are estimates.

@@ -14,7 +14,9 @@ specified in ``doc/interface.rst``.
 =========
 
 The block is held to the targets below. Those that sign-off measures stand in
-``signoff/sandnes_ild.limits.toml``, which is the specification's and is never edited.
+``signoff/sandnes_ild.limits.toml`` and, for the 900 MHz grade, ``signoff/sandnes_ild_900.limits.toml``,
+which are the specification's and are never edited. The 900 MHz grade is the same silicon sorted by speed,
+so each stepping has one layout that must meet both grades.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -24,6 +26,8 @@ The block is held to the targets below. Those that sign-off measures stand in
      - Target
    * - Clock ``clk``, mode ``func``
      - 1.25 ns at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+   * - Clock ``clk``, mode ``func``, 900 MHz grade
+     - 1.111 ns at the same corner and derates, on the same layout
    * - Clock ``clk``, mode ``shift``
      - 10 ns, every port 5 ns outside
    * - Uncertainty
@@ -31,6 +35,8 @@ The block is held to the targets below. Those that sign-off measures stand in
    * - Port budgets in ``func``
      - fill and configuration in 560 ps, ``fill_ready`` and ``rsp_*`` out 560 ps, fetch request in 620 ps,
        decoder outputs out 500 ps
+   * - Port budgets in ``func``, 900 MHz grade
+     - the same shares of the period: 498 ps, 498 ps, 551 ps and 444 ps
    * - Fetch latency
      - five cycles from the west pins to the east pins
    * - Start-chain loop
@@ -134,8 +140,10 @@ state stay on the free clock.
 
 The arrays' clock pins are tapped about 50 ps ahead of the registers that drive them, so that their 50 ps
 hold needs few buffers and the read path gains the same time. The register tree is held to 62.5 ps of skew
-between flip-flops at every corner, the 5% of the period that sign-off allows at the port registers, which
-``make check-clock-skew MAX_SKEW_PS=62.5`` tests on the tree.
+between flip-flops at every corner, the 5% of the 800 MHz period that sign-off allows at the port
+registers, which ``make check-clock-skew MAX_SKEW_PS=62.5`` tests on the tree. The 900 MHz grade keeps that
+budget for the whole tree. Sign-off's own bound at the port registers is then 55.5 ps, and they are held to
+it at both grades.
 
 ``rst_n`` is registered at its pin and by one distribution stage, so its latency is fixed at two cycles.
 Only control registers are reset.
@@ -175,6 +183,18 @@ the pin-to-register and register-to-pin paths.
 
 The arrays have a typical view only, so their 218 ps clock-to-output is timed with a 10% derate.
 
+At 900 MHz, 1,111 ps less the same uncertainty and about 55 ps of derate leave about 1,020 ps for a
+register-to-register path. Every port budget keeps its share of the period, so what is left for the block
+at a port shrinks in the same proportion (613 ps from a fill pin to P0). Synthesis and layout therefore aim
+at the 900 MHz constraints (``constraints/sandnes_ild_900.func.sdc``), which are tighter than those of
+800 MHz on every path, and the layout that meets them is signed off at both grades. Hold is the same at
+both grades.
+
+Layout also holds 220 ps of setup in reserve at the configuration response registers
+(``flow/respin_reserve.tcl``), where the B stepping's respin adds a spare AO22 and loads the packet
+decode, at a cost of 160 to 200 ps (section 7). The reserve only tightens layout, and sign-off judges each
+grade's own constraints.
+
 5 Floorplan
 ===========
 
@@ -184,8 +204,12 @@ The arrays have a typical view only, so their 218 ps clock-to-output is timed wi
 Starting utilization is the standard-cell area of the scan netlist over the core area outside the arrays.
 Counted with the arrays, 53% would leave the arrays less than half the outline for any logic. The core is
 therefore the array area plus the standard-cell area over 0.53, with a height of 1.3 times the width. The
-scan netlist holds 3,634 um2 of cells, so the core is 117.99 x 153.63 um (18,127 um2) and the die, with a
-margin of 2.16 um, 122.31 x 157.95 um (19,319 um2). 52.7% of the core outside the arrays is used.
+scan netlist of release 1.1, synthesized for 900 MHz, holds 3,676 um2 of cells, so the core is
+118.26 x 153.90 um (2,190 sites by 570 rows, 18,200 um2) and the die, with a margin of 2.16 um,
+122.58 x 158.22 um (19,395 um2). 52.8% of the core outside the arrays is used. Release 1.0 had
+117.99 x 153.63 um from its 800 MHz netlist. The outline of release 1.1 is frozen in
+``flow/floorplan.tcl``, because chip integration holds its LEF: a netlist that needs a larger core at 53%
+stops the floorplan, and ``make check-floorplan`` holds the die to the 19,400 um2 of the die-area goal.
 
 The arrays stand upright. Turned, an array would fit two columns of eight, but its pins are M4 squares of
 24 nm inside its M4 obstruction, and a turned pin can then be entered only by a via whose M4 runs into the

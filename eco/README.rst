@@ -536,3 +536,57 @@ two bases.
 The worst setup path of the respin is again the base's calculator path in P2. The respin's own slowest
 endpoint is the P4 loop through the stop's spares, with +88.6 ps at SS (``runs/r14_release_base.rst``). Of
 the new nets, 212 are longer than 60 um, and none breaks a limit.
+
+7 Respin at the 900 MHz grade
+=============================
+
+Release 1.1 lays out the base for the 900 MHz constraints, so the base changes and the respin was mapped
+and routed again on it, with the same map, spare rules and scripts. On the base of release 1.0 the respin's
+P4 loop missed 900 MHz by 61.9 ps. Its base part, the entry flag's AND2 with two levels of buffers to the
+62 row-pick gates, took 364 ps, because at 800 MHz the base's own paths through it had slack to spare and
+repair left it on small RVT cells. Laid out for 900 MHz, the base's P3 paths through the same gate need
+it fast, and repair sizes it to one AND2x6 that drives the 62 gates directly in about 74 ps. The eight
+spares of the loop take about 394 ps, against 484 ps before. No spare cluster was added.
+
+On the first base laid out for 900 MHz (``runs/r18_grade_900.rst``, variant ``g900a``) the respin's
+worst endpoint was the configuration response, +12.6 ps. The spare AO22 that selects PARERR sits in front
+of ``u_config.rsp_data_q[0..5]``, and the respin's taps load the base's packet decode, which together cost
+160 to 200 ps there at SS in the variants measured. Layout now holds 220 ps in reserve at those registers
+(``flow/respin_reserve.tcl``). A first reserve of 60 ps, sized for the AO22 alone, never bound after
+routing. The table gives the respin's own endpoints at both grades, timed on the routed respin with
+sign-off's SS parasitics (release 1.0: run ``m900_b`` on the layout of ``full_b5``; release 1.1: run
+``d_b`` of variant ``g900d``, whose GDS is that of the release).
+
+.. list-table:: Respin endpoints at SS, release 1.0 and release 1.1
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint
+     - 1.0, 800 MHz
+     - 1.0, 900 MHz
+     - 1.1, 800 MHz
+     - 1.1, 900 MHz
+   * - P4 loop through the stop's eight spares
+     - +77.1 ps
+     - -61.9 ps
+     - +421.1 ps
+     - +282.1 ps
+   * - Configuration response (``rsp_data_q``)
+     - +402.5 ps
+     - +263.5 ps
+     - +251.2 ps
+     - +112.2 ps
+   * - Write buffer behind the mark force
+     - +124.4 ps
+     - -14.6 ps
+     - +289.4 ps
+     - +150.4 ps
+
+Each figure is the worst path into those registers from any start. The base of release 1.1 has +308.2 ps
+at the configuration response at 900 MHz, so the respin costs 196 ps there. The respin's worst endpoint is
+now a calculator of the base, as in the base itself.
+
+On the release 1.1 base the respin uses 376 of 906 spares (NAND2 80, NOR2 98, INV 71, AO22 26, XOR2 94,
+flip-flop 7), moves 1,172 pins and reroutes 627 nets in one round with no router violation, and leaves every
+layer through M1 identical (``make xor``). It is equivalent to the B RTL in two steps
+(``make eco-equivalence``).

@@ -31,4 +31,4 @@ reason = "scan chains are stitched by placement after synthesis"
 
 # Power
 [power]
-workload = "test=workload,period_ns=1.111"
+workload = "test=workload +period_ns=1.111"

@@ -32,7 +32,7 @@ reason = "scan chains are stitched by placement after synthesis"
 
 # Power
 [power]
-workload = "test=workload,stepping=b,period_ns=1.111"
+workload = "test=workload,stepping=b +period_ns=1.111"
 
 # Metal-only respin of the routed base
 [frozen]
