@@ -80,11 +80,13 @@ synth-b: eco-rtl
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Model tests, the function checks of both steppings, the configurations of the
-# 900 MHz grade, the flow through global placement with its checks, equivalence
-# of the placed netlist and the early sign-off of both levels, the base at both
-# grades. Each sign-off run gets a folder of its own. The goals are left to the
-# full sign-off, because the die-area goal needs the layout.
+# Model tests, the function checks of both steppings, the project's own bench
+# runs with the array write monitor and on the mutated copy of
+# tests/cases/mutants/, the configurations of the 900 MHz grade, the flow
+# through global placement with its checks, equivalence of the placed netlist
+# and the early sign-off of both levels, the base at both grades. Each sign-off
+# run gets a folder of its own. The goals are left to the full sign-off,
+# because the die-area goal needs the layout.
 SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
@@ -97,12 +99,14 @@ check-tools:
 	done
 	@echo "tools found: $(SIGNOFF) $(PYTHON) patch sha256sum cmp /usr/bin/time $(CI_TOOLS)"
 
-.PHONY: ci
+.PHONY: ci ci-function-base ci-function-b
 ci: check-tools
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) eco-rtl
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench --out build/signoff/ci_$(B_DESIGN)
+	$(MAKE) -j 2 ci-function-base ci-function-b
+	$(MAKE) bench-monitor BENCH_STEPPING=a
+	$(MAKE) bench-monitor BENCH_STEPPING=b
+	$(MAKE) bench-mutants
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(B_DESIGN)_900
 	$(MAKE) synth place
@@ -112,6 +116,13 @@ ci: check-tools
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)_900
 	$(MAKE) synth-b
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)_900
+
+# The function checks of both steppings, side by side
+ci-function-base:
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+
+ci-function-b:
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(B_DESIGN)
 
 # Power of a sign-off run by cell class, with the arrays' allowance
 POWER_RUN ?= build/signoff/$(DESIGN)

@@ -56,6 +56,7 @@
       "+test=config",
       "+test=stale",
       "+test=reset",
+      "+test=reset_flight",
       "+test=parity"
     ]
   },

@@ -56,6 +56,7 @@
       "+test=config +stepping=b",
       "+test=stale +stepping=b",
       "+test=reset +stepping=b",
+      "+test=reset_flight +stepping=b",
       "+test=parity +stepping=b"
     ]
   },

@@ -296,3 +296,98 @@ check-handoff-sdc-selftest:
 	$(call broken_handoff_sdc,helper,'s|^set outside .*|source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]|')
 	$(call expect_failure,handoff-sdc-helper,names the sign-off installation,check-handoff-sdc \
 	  HANDOFF_SDC_DIRS=$(SDC_FAULTS_DIR)/helper)
+
+# -----------------------------------------------------------------------------
+# Testbench runs of the project's own
+# -----------------------------------------------------------------------------
+# The testbench of designs/$(DESIGN).json is simulated here with the write
+# monitor bound to every array (tb/ild_tb_array_monitor.sv, +write_monitor),
+# which sign-off's runs may not bind, the overwriting array model
+# tests/fakeram_256x64.v and the kit's cell models.
+#
+# bench-monitor runs every run of the design file on a stepping's RTL
+# (BENCH_STEPPING a or b) and passes when each ends in BENCH PASS.
+#
+# bench-mutant applies the mutant of tests/cases/mutants/$(BENCH_MUTANT).txt
+# to a copy of a stepping's RTL (scripts/apply_mutant.py) and runs one test on
+# the unmutated and on the mutated copy. It passes only when the unmutated
+# copy ends in BENCH PASS and the mutated one in BENCH FAIL. BENCH_MONITOR=0
+# leaves the monitor out, as sign-off's runs do. bench-mutants runs it on both
+# steppings, with and without the monitor.
+BENCH_MUTANT   ?= length_unit_212_p1_valid_reset
+BENCH_TEST     ?= reset_flight
+BENCH_STEPPING ?= a
+BENCH_MONITOR  ?= 1
+BENCH_PERIOD   ?= 1.25
+BENCH_RTL_DIR   = $(if $(filter b,$(BENCH_STEPPING)),build/$(DESIGN)_b/source/rtl,rtl)
+BENCH_JSON     := designs/$(DESIGN).json
+BENCH_TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["files"]))')
+BENCH_RUNS     := $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
+BENCH_SOURCES   = tests/fakeram_256x64.v $(if $(filter 1,$(BENCH_MONITOR)),tb/ild_tb_array_monitor.sv) $(BENCH_TB_FILES)
+BENCH_FLAGS     = +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD) $(if $(filter 1,$(BENCH_MONITOR)),+write_monitor)
+BENCH_TAG       = $(BENCH_STEPPING)$(if $(filter 1,$(BENCH_MONITOR)),_monitor)
+MONITOR_DIR     = build/bench_monitor/$(BENCH_STEPPING)
+BENCH_DIR       = build/bench_mutants/$(BENCH_MUTANT)/$(BENCH_TEST)_$(BENCH_TAG)
+
+.PHONY: bench-monitor bench-mutant bench-mutants
+
+# $(call bench_list,FOLDER,RTL_FOLDER): the simulator's file list
+define bench_list
+	printf '%s\n' $(addprefix $(2)/,$(notdir $(RTL))) $(BENCH_SOURCES) > $(1).f
+endef
+
+# $(call bench_run,LOG_STEM,FILE_LIST,PLUSARGS): status into LOG_STEM.status
+define bench_run
+	$(TIMED) $(1)_runtime.txt \
+	  $(call simulate,$(2),sandnes_ild_tb,$(KIT_CELL_MODELS),$(3),$(1).log); echo $$? > $(1).status
+endef
+
+# $(call bench_verdict,LOG_STEM): the run's last BENCH line, or 'no verdict'
+bench_verdict = $$(grep -E '^BENCH (PASS|FAIL)' $(1).log | tail -n 1 | grep . || echo 'no verdict')
+
+bench-monitor:
+	@test -f $(BENCH_RTL_DIR)/ild_pkg.sv || { echo "$(BENCH_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	rm -rf $(MONITOR_DIR)
+	mkdir -p $(MONITOR_DIR)
+	$(call bench_list,$(MONITOR_DIR)/bench,$(BENCH_RTL_DIR))
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr '=' '_'); args=$$(echo $$run | tr ',' ' '); \
+	  $(call simulate,$(MONITOR_DIR)/bench.f,sandnes_ild_tb,$(KIT_CELL_MODELS),$$args $(BENCH_FLAGS),$(MONITOR_DIR)/$$name.log); \
+	  status=$$?; verdict=$(call bench_verdict,$(MONITOR_DIR)/$$name); \
+	  echo "$(BENCH_STEPPING) $$name: $$verdict, status $$status"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || [ $$status -ne 0 ]; then failed=1; grep -m 5 '^ERROR' $(MONITOR_DIR)/$$name.log; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL: bench-monitor $(BENCH_STEPPING)"; exit 1; fi; \
+	echo "PASS: bench-monitor $(BENCH_STEPPING), $(words $(BENCH_RUNS)) runs"
+
+bench-mutants:
+	$(MAKE) eco-rtl
+	$(MAKE) bench-mutant BENCH_STEPPING=a BENCH_MONITOR=1
+	$(MAKE) bench-mutant BENCH_STEPPING=a BENCH_MONITOR=0
+	$(MAKE) bench-mutant BENCH_STEPPING=b BENCH_MONITOR=1
+	$(MAKE) bench-mutant BENCH_STEPPING=b BENCH_MONITOR=0
+
+bench-mutant:
+	@test -f tests/cases/mutants/$(BENCH_MUTANT).txt || { echo "no mutant tests/cases/mutants/$(BENCH_MUTANT).txt"; exit 1; }
+	@test -f $(BENCH_RTL_DIR)/ild_pkg.sv || { echo "$(BENCH_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	$(PYTHON) scripts/apply_mutant.py --rtl $(BENCH_RTL_DIR) --out $(BENCH_DIR)/golden
+	$(PYTHON) scripts/apply_mutant.py --rtl $(BENCH_RTL_DIR) --out $(BENCH_DIR)/mutant \
+	  --spec tests/cases/mutants/$(BENCH_MUTANT).txt
+	$(call bench_list,$(BENCH_DIR)/golden,$(BENCH_DIR)/golden)
+	$(call bench_list,$(BENCH_DIR)/mutant,$(BENCH_DIR)/mutant)
+	$(call bench_run,$(BENCH_DIR)/golden,$(BENCH_DIR)/golden.f,+test=$(BENCH_TEST) $(BENCH_FLAGS))
+	$(call bench_run,$(BENCH_DIR)/mutant,$(BENCH_DIR)/mutant.f,+test=$(BENCH_TEST) $(BENCH_FLAGS))
+	@golden=$(call bench_verdict,$(BENCH_DIR)/golden); mutant=$(call bench_verdict,$(BENCH_DIR)/mutant); \
+	echo "unmutated ($(BENCH_TAG)): $$golden, status $$(cat $(BENCH_DIR)/golden.status), $$(tail -n 1 $(BENCH_DIR)/golden_runtime.txt)"; \
+	echo "mutated   ($(BENCH_TAG)): $$mutant, status $$(cat $(BENCH_DIR)/mutant.status), $$(tail -n 1 $(BENCH_DIR)/mutant_runtime.txt)"; \
+	grep -m 3 '^ERROR cycle' $(BENCH_DIR)/mutant.log | cut -c 1-300; \
+	if [ "$$golden" != "BENCH PASS" ] || [ "$$(cat $(BENCH_DIR)/golden.status)" != 0 ]; then \
+	  grep -m 5 '^ERROR' $(BENCH_DIR)/golden.log || tail -n 5 $(BENCH_DIR)/golden.log; \
+	  echo "FAIL: the unmutated copy does not pass $(BENCH_TEST) ($(BENCH_TAG))" | tee $(BENCH_DIR)/verdict.txt; exit 1; \
+	elif ! grep -q "^bench: test $(BENCH_TEST)," $(BENCH_DIR)/mutant.log || [ "$${mutant%%:*}" != "BENCH FAIL" ]; then \
+	  echo "FAIL: $(BENCH_MUTANT) is not caught by $(BENCH_TEST) ($(BENCH_TAG))" | tee $(BENCH_DIR)/verdict.txt; exit 1; \
+	else \
+	  echo "PASS: $(BENCH_MUTANT) caught by $(BENCH_TEST) ($(BENCH_TAG))" | tee $(BENCH_DIR)/verdict.txt; \
+	fi

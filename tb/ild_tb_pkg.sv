@@ -11,6 +11,7 @@ package ild_tb_pkg;
   // ---------------------------------------------------------------------------
   localparam int NUM_SETS    = 128;
   localparam int NUM_WAYS    = 8;
+  localparam int NUM_ARRAYS  = 2 * NUM_WAYS;
   localparam int RECORD_W    = 1056;
   localparam int MAX_RECORDS = 8192;
 
@@ -126,6 +127,73 @@ package ild_tb_pkg;
   function automatic void bench_note(string message);
     if (verbose)
       $display("note  cycle %0d: %s", bench_cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Array writes at the macros' pins
+  // ---------------------------------------------------------------------------
+  // In the project's own runs (+write_monitor) ild_tb_array_monitor is bound
+  // to every fakeram_256x64 and reports each write, at the edge that ends the
+  // bench cycle in which it is presented.
+  // The write lock covers the edges at which section 1.2 allows no write: a
+  // reset whose rst_n is first low in cycle k clears the control registers
+  // at edge k+2, so a write at edge k+3 or later can only come from a beat
+  // that the reset drops, until the first beat accepted after the reset can
+  // be written (7 edges after its acceptance, section 4.5) or an array init
+  // is accepted.
+  localparam longint LOCK_OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    longint      at;
+    int unsigned array_id;
+    logic [7:0]  addr;
+    logic [63:0] data;
+  } array_write_t;
+
+  int unsigned  array_monitors  = 0;
+  longint       array_writes_seen = 0;
+  longint       write_lock_from = 0;
+  longint       write_lock_to   = -1;
+  longint       write_lock_reset = 0;
+  bit           array_log_on    = 0;
+  array_write_t array_writes[$];
+
+  function automatic int unsigned register_array_monitor();
+    array_monitors++;
+    return array_monitors - 1;
+  endfunction
+
+  function automatic bit write_locked(longint at);
+    return at >= write_lock_from && at <= write_lock_to;
+  endfunction
+
+  // rst_n first low in cycle k
+  function automatic void open_write_lock(longint k);
+    if (write_lock_to != LOCK_OPEN)
+      write_lock_from = k + 3;
+    write_lock_to    = LOCK_OPEN;
+    write_lock_reset = k;
+  endfunction
+
+  // The first beat (init: 0) or array init accepted after the reset, at the
+  // edge that ends cycle a
+  function automatic void close_write_lock(longint a, bit is_beat);
+    if (write_lock_to != LOCK_OPEN)
+      return;
+    write_lock_to = is_beat ? a + 6 : a;
+    bench_note($sformatf("write lock from edge %0d to edge %0d", write_lock_from, write_lock_to));
+  endfunction
+
+  function automatic void log_array_write(int unsigned array_id, logic [7:0] addr, logic [63:0] data);
+    array_write_t w;
+    array_writes_seen++;
+    if (!array_log_on)
+      return;
+    w.at       = bench_cycle;
+    w.array_id = array_id;
+    w.addr     = addr;
+    w.data     = data;
+    array_writes.push_back(w);
   endfunction
 
   // ---------------------------------------------------------------------------

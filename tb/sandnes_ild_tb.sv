@@ -38,6 +38,7 @@ module sandnes_ild_tb;
   int    seed;
   int    random_groups;
   bit    stepping_b;
+  bit    write_monitor;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -145,6 +146,10 @@ module sandnes_ild_tb;
   // Fetches that must be checked are presented again while answered stale
   longint retries = 0;
 
+  // Every handshake on the fill channel, with those that a reset drops
+  longint transfers_taken = 0;
+  longint last_take_cycle = -1;
+
   // No fetch is presented from a PARERR packet's acceptance to its response
   bit     quiet_hold = 0;
 
@@ -197,6 +202,9 @@ module sandnes_ild_tb;
   endfunction
 
   task automatic finish_bench();
+    if (write_monitor && array_monitors != NUM_ARRAYS)
+      bench_error($sformatf("bench: +write_monitor, but the write monitor is bound to %0d arrays, expected %0d",
+                            array_monitors, NUM_ARRAYS));
     $display("summary: test %s, %0d cycles, %0d fetch answers (%0d stale), %0d responses, %0d beats, %0d retries",
              test_name, cycle, sb.answers, sb.stale_answers, sb.responses_seen, beats_accepted, retries);
     if (error_count == 0)
@@ -208,6 +216,8 @@ module sandnes_ild_tb;
 
   function automatic void note_accept(fill_item_t item);
     if (item.packet) begin
+      if (item.op == OP_INIT && !sb.in_reset)
+        close_write_lock(cycle, 0);
       if (log_packets)
         packet_log.push_back(cycle);
       if (item.quiet)
@@ -216,6 +226,7 @@ module sandnes_ild_tb;
         last_init_cycle = cycle;
       return;
     end
+    close_write_lock(cycle, 1);
     if (cycle == last_init_cycle + 1)
       beats_behind_init++;
     beats_accepted++;
@@ -285,8 +296,10 @@ module sandnes_ild_tb;
 
     // Reset pin
     if (rst_request != rst_state) begin
-      if (!rst_request)
+      if (!rst_request) begin
         sb.reset_asserted(cycle);
+        open_write_lock(cycle);
+      end
       else
         sb.reset_released(cycle);
       rst_state = rst_request;
@@ -298,6 +311,8 @@ module sandnes_ild_tb;
     if (fill_pins.valid && !o.fill_ready)
       bench_note("transfer waits for fill_ready");
     if (accepted) begin
+      transfers_taken++;
+      last_take_cycle = cycle;
       if (item.packet)
         sb.accept_packet(item, cycle);
       else if (!sb.accept_data(item, cycle))
@@ -1980,6 +1995,368 @@ module sandnes_ild_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: reset_flight
+  // ---------------------------------------------------------------------------
+  // Section 1.2: a reset whose rst_n is first low in cycle k acts at edge
+  // r = k+2 and drops every transfer accepted at r or earlier that has not
+  // completed. A beat completes when it is written, so the arrays keep what
+  // was written up to edge r and nothing later. Each case puts fill traffic in
+  // flight so that the reset acts d edges after the acceptance of an anchor
+  // transfer, pulses rst_n low for one or three cycles, and sends the first
+  // transfers and fetches of the block out of reset:
+  //   line    a line without fill_seq, its beat 1 the anchor: from d = -1 (beat
+  //           0 taken at r) to 8 (both beats written), so each beat meets the
+  //           reset in P0, P1 and every later stage up to the write buffer
+  //   chain   a beat 1 with fill_seq waiting in P1 for a successor that the
+  //           reset drops; the first line after the reset must not be chained
+  //   beat0   a beat 0 waiting in P1 for its beat 1
+  //   stream  four chained lines back to back, every stage busy at once
+  //   held    a line kept in the write buffer by a fetch of its way in every
+  //           cycle
+  // At the ports: a fetch presented one cycle before the block is out of
+  // reset gets no answer, one presented in its first cycle is answered stale,
+  // the first transfer is accepted in that cycle, and after each case eight
+  // beats are accepted in eight cycles, so the reset left every credit free
+  // and no dropped beat gave one back. With an array init first, the first
+  // line behind it is fetched and its marks compared.
+  // With +write_monitor (the project's own runs, ild_tb_array_monitor) the
+  // write lock also asserts that no array is written from edge r+1 until the
+  // first beat accepted after the reset can be, and the write log must hold
+  // exactly the writes of what was sent after the reset: the first line's
+  // two beats, each as one word to two arrays at {set, beat}, with the marks
+  // of a line decoded from its own fill_entry (so no chain carry of a dropped
+  // line), behind the 256 zero writes of an array init when that comes first.
+  typedef enum {FLIGHT_LINE, FLIGHT_CHAIN, FLIGHT_BEAT0, FLIGHT_STREAM, FLIGHT_HELD} flight_t;
+
+  // Writes logged after edge r: init_edges edges of the init's zero words,
+  // then the first line's two beats
+  function automatic void check_flight_writes(string what, longint r, int init_edges, int set,
+                                              logic [63:0] words[4]);
+    longint       edges[$];
+    array_write_t group[$];
+    bit           seen[NUM_ARRAYS];
+    int           errors;
+    int           b;
+    int           addr;
+    int           matched_e;
+    int           matched_o;
+    string        text;
+
+    foreach (array_writes[i])
+      if (array_writes[i].at > r && (edges.size() == 0 || edges[$] != array_writes[i].at))
+        edges.push_back(array_writes[i].at);
+    if (edges.size() != init_edges + 2) begin
+      text = "";
+      foreach (edges[i])
+        if (i < 4 || i >= edges.size() - 4)
+          text = {text, $sformatf(" %0d", edges[i])};
+      bench_error($sformatf("reset_flight %s: arrays written at %0d edges after the reset's edge %0d, expected %0d (%0d of the init and the first line's 2); edges:%s",
+                            what, edges.size(), r, init_edges + 2, init_edges, text));
+      return;
+    end
+
+    errors = 0;
+    foreach (edges[e]) begin
+      group.delete();
+      foreach (seen[i])
+        seen[i] = 0;
+      foreach (array_writes[i])
+        if (array_writes[i].at == edges[e]) begin
+          group.push_back(array_writes[i]);
+          if (seen[array_writes[i].array_id])
+            errors++;
+          seen[array_writes[i].array_id] = 1;
+        end
+      if (e < init_edges) begin
+        if (group.size() != NUM_ARRAYS)
+          errors++;
+        foreach (group[i])
+          if (group[i].addr !== 8'(e) || group[i].data !== '0)
+            errors++;
+      end else begin
+        b    = e - init_edges;
+        addr = 2 * set + b;
+        matched_e = 0;
+        matched_o = 0;
+        foreach (group[i]) begin
+          if (group[i].addr !== 8'(addr))
+            errors++;
+          else if (group[i].data === words[2*b] && !matched_e)
+            matched_e = 1;
+          else if (group[i].data === words[2*b+1] && !matched_o)
+            matched_o = 1;
+        end
+        if (group.size() != 2 || !matched_e || !matched_o)
+          errors++;
+      end
+      if (errors != 0) begin
+        text = "";
+        foreach (group[i])
+          if (i < 4)
+            text = {text, $sformatf("\n  array %0d address %0d word %016h", group[i].array_id, group[i].addr,
+                                    group[i].data)};
+        bench_error($sformatf("reset_flight %s: write %0d of %0d after the reset (edge %0d) differs: expected %s, got %0d writes:%s",
+                              what, e + 1, edges.size(), edges[e],
+                              e < init_edges ? $sformatf("the zero word to all %0d arrays at address %0d", NUM_ARRAYS, e)
+                                             : $sformatf("beat %0d of the first line, %016h and %016h at address %0d",
+                                                         e - init_edges, words[2*(e-init_edges)],
+                                                         words[2*(e-init_edges)+1], 2 * set + e - init_edges),
+                              group.size(), text));
+        return;
+      end
+    end
+  endfunction
+
+  // Queued at edge r, after the flush: the block is out of reset in cycle
+  // active_at = j+3, where rst_n is high again from cycle j. The transfers
+  // wait for fill_ready; the fetch of cycle active_at-1 must get no answer.
+  function automatic void queue_first_out_of_reset(bit init_first, int victim_line, longint active_at,
+                                                   output int first_line, output int entry,
+                                                   output logic [63:0] words[4]);
+    line_t group[$];
+    int    set;
+    int    way;
+
+    if (init_first)
+      send_init();
+    entry = $urandom_range(1, 47);
+    builder.build_group(MODE_RESET, 0, 1, entry, group);
+    void'(allocate_line('hFF, set, way));
+    queue_line(group[0], set, way, 0, 0);
+    first_line = set * NUM_WAYS + way;
+    for (int q = 0; q < 4; q++)
+      words[q] = quarter_word(group[0].marks, q);
+    fetch_drv.push(victim_line / NUM_WAYS, victim_line % NUM_WAYS, $urandom_range(63), active_at - 1);
+    fetch_drv.push(first_line / NUM_WAYS, first_line % NUM_WAYS, entry, active_at);
+  endfunction
+
+  // Four lines queued on an idle channel: their eight beats are taken in the
+  // eight cycles from the first (section 4.5), then written
+  task automatic check_credits(string what);
+    line_t  lines[$];
+    int     set;
+    int     way;
+    longint first;
+    longint takes_before;
+
+    drain();
+    takes_before = transfers_taken;
+    for (int i = 0; i < 4; i++) begin
+      builder.build_group(MODE_RESET, 0, 1, $urandom_range(63), lines);
+      if (!allocate_line('hFF, set, way)) begin
+        bench_error("bench: no free line left");
+        finish_bench();
+      end
+      queue_line(lines[0], set, way, 0, 0);
+    end
+    first = cycle + 1;
+    run_cycles(8);
+    if (transfers_taken != takes_before + 8 || last_take_cycle != first + 7)
+      bench_error($sformatf("reset_flight %s: %0d of 8 beats taken in cycles %0d to %0d on an idle channel after the reset (fill_ready %b)",
+                            what, transfers_taken - takes_before, first, first + 7, fill_ready));
+    drain();
+  endtask
+
+  task automatic flight_case(flight_t kind, int d, int width, bit init_first);
+    string       what;
+    string       forced[$];
+    line_t       group[$];
+    line_t       victims[$];
+    int          victim_ids[$];
+    int          anchor;
+    int          set;
+    int          way;
+    int          ways;
+    int          held_line;
+    int          first_line;
+    int          entry;
+    longint      k;
+    longint      r;
+    longint      present;
+    longint      active_at;
+    longint      takes_before;
+    int          written;
+    longint      deadline;
+    logic [63:0] words[4];
+
+    what = $sformatf("%s d=%0d pulse %0d%s", kind.name(), d, width, init_first ? " init first" : "");
+    bench_note({"reset_flight case ", what});
+    drain();
+    policy = FETCH_NONE;
+    ways   = 'hFF;
+
+    // A settled line of one way, fetched in every cycle
+    if (kind == FLIGHT_HELD) begin
+      if (sb.marks_valid != MV_SET)
+        init_arrays();
+      way  = $urandom_range(NUM_WAYS - 1);
+      ways = 1 << way;
+      void'(allocate_line(ways, set, way));
+      send_built_line(MODE_RESET, 0, set, way, forced);
+      held_line = set * NUM_WAYS + way;
+      drain();
+      deadline = cycle + 200;
+      while (!sb.settled(set, way, cycle) && cycle < deadline)
+        step();
+      hammer_targets.delete();
+      hammer(held_line, -1);
+      policy      = FETCH_HAMMER;
+      policy_rate = 100;
+    end
+
+    // Victims: built now, queued so that the anchor is taken at edge r - d
+    case (kind)
+      FLIGHT_LINE, FLIGHT_HELD: begin
+        builder.build_group(MODE_RESET, 0, 1, $urandom_range(47), victims);
+        anchor = 1;
+      end
+      FLIGHT_CHAIN: begin
+        builder.build_group(MODE_RESET, 0, 2, $urandom_range(47), group);
+        victims.push_back(group[0]);
+        anchor = 1;
+      end
+      FLIGHT_BEAT0: begin
+        builder.build_group(MODE_RESET, 0, 1, $urandom_range(47), victims);
+        anchor = 0;
+      end
+      default: begin
+        builder.build_group(MODE_RESET, 0, 4, $urandom_range(47), victims);
+        anchor = 0;
+      end
+    endcase
+
+    array_writes.delete();
+    array_log_on = 1;
+    k         = cycle + 20;
+    r         = k + 2;
+    active_at = k + width + 3;
+    present = r - d - anchor;
+    for (longint c = cycle + 1; c <= r + width; c++) begin
+      if (c == present) begin
+        takes_before = transfers_taken;
+        foreach (victims[i]) begin
+          if (!allocate_line(ways, set, way)) begin
+            bench_error("bench: no free line left");
+            finish_bench();
+          end
+          queue_line(victims[i], set, way, 0, (kind == FLIGHT_BEAT0) ? 60 : 0);
+          victim_ids.push_back(set * NUM_WAYS + way);
+        end
+      end
+      if (c == k)
+        rst_request = 0;
+      if (c == k + width) begin
+        rst_request    = 1;
+        queued_mode    = MODE_RESET;
+        queued_chicken = 0;
+      end
+      step();
+      // The victims are taken one per cycle from their first presentation,
+      // the anchor at edge r - d; with d = -1 only the beat before it is
+      if (c == ((d >= 0) ? r - d : r) &&
+          (last_take_cycle != c || transfers_taken != takes_before + (c - present + 1)))
+        bench_error($sformatf("bench: reset_flight %s: %0d victim transfers taken by edge %0d (last at %0d), expected %0d",
+                              what, transfers_taken - takes_before, c, last_take_cycle, c - present + 1));
+      // Nothing presented from here on can be taken before the block is out
+      // of reset
+      if (c == r) begin
+        fill_drv.flush();
+        fetch_drv.flush();
+        policy = FETCH_NONE;
+        hammer_targets.delete();
+        queue_first_out_of_reset(init_first, victim_ids[0], active_at, first_line, entry, words);
+      end
+    end
+    if (sb.reset_cycle != k)
+      bench_error($sformatf("bench: reset_flight %s: reset pulse in cycle %0d, expected %0d", what, sb.reset_cycle, k));
+
+    if (write_monitor) begin
+      written = 0;
+      foreach (array_writes[i])
+        if (array_writes[i].at <= r && array_writes[i].at >= present)
+          written++;
+      bench_note($sformatf("reset_flight %s: %0d array writes from edge %0d to the reset's edge %0d", what,
+                           written, present, r));
+    end
+
+    // The held line was not written before the reset acted
+    if (kind == FLIGHT_HELD && write_monitor) begin
+      set = victim_ids[0] / NUM_WAYS;
+      foreach (array_writes[i])
+        if (array_writes[i].at <= r && array_writes[i].addr[7:1] == 7'(set) &&
+            (array_writes[i].data === quarter_word(victims[0].marks, 0) ||
+             array_writes[i].data === quarter_word(victims[0].marks, 2)))
+          bench_error($sformatf("bench: reset_flight %s: the line was written at edge %0d, not held in the write buffer",
+                                what, array_writes[i].at));
+    end
+
+    wait_active();
+    if (cycle != active_at)
+      bench_error($sformatf("bench: reset_flight %s: out of reset in cycle %0d, expected %0d", what, cycle, active_at));
+    if (init_first) begin
+      drain();
+      fetch_line(first_line, '{0, entry, 32 + $urandom_range(31), $urandom_range(63)});
+      drain();
+    end else begin
+      run_cycles(40);
+      drain();
+    end
+    if (write_monitor)
+      check_flight_writes(what, r, init_first ? 256 : 0, first_line / NUM_WAYS, words);
+    array_log_on = 0;
+    array_writes.delete();
+    check_credits(what);
+  endtask
+
+  task automatic test_reset_flight();
+    flight_t kinds[$];
+    int      ds[$];
+    int      widths[$];
+    int      cases;
+
+    bring_up();
+    init_arrays();
+
+    for (int d = -1; d <= 8; d++)
+      for (int w = 0; w < 2; w++) begin
+        kinds.push_back(FLIGHT_LINE);
+        ds.push_back(d);
+        widths.push_back(w == 0 ? 1 : 3);
+      end
+    for (int w = 0; w < 2; w++) begin
+      for (int d = 0; d <= 4; d += 2) begin
+        kinds.push_back(FLIGHT_CHAIN);
+        ds.push_back(d);
+        widths.push_back(w == 0 ? 1 : 3);
+      end
+      for (int d = 1; d <= 4; d += 3) begin
+        kinds.push_back(FLIGHT_BEAT0);
+        ds.push_back(d);
+        widths.push_back(w == 0 ? 1 : 3);
+      end
+      for (int d = 3; d <= 9; d += 3) begin
+        kinds.push_back(FLIGHT_STREAM);
+        ds.push_back(d);
+        widths.push_back(w == 0 ? 1 : 3);
+      end
+      kinds.push_back(FLIGHT_HELD);
+      ds.push_back(12);
+      widths.push_back(w == 0 ? 1 : 3);
+    end
+
+    // Every fourth case sends an array init ahead of the first line
+    foreach (kinds[i])
+      flight_case(kinds[i], ds[i], widths[i], (i % 4) == 3);
+    cases = kinds.size();
+    if (write_monitor)
+      $display("reset_flight: %0d cases, %0d array writes seen by the write monitor", cases, array_writes_seen);
+    else
+      $display("reset_flight: %0d cases, checked at the ports; the write lock and write log need +write_monitor",
+               cases);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: parity
   // ---------------------------------------------------------------------------
   function automatic int parerr_word(int way, int quarter);
@@ -2204,10 +2581,12 @@ module sandnes_ild_tb;
     void'($value$plusargs("stepping=%s", stepping));
     verbose    = $test$plusargs("verbose");
     stepping_b = (stepping == "b" || stepping == "B");
+    write_monitor = $test$plusargs("write_monitor");
     void'($urandom(seed));
-    $display("bench: test %s, seed %0d, stepping %s, period %0.3f ns%s", test_name, seed,
+    $display("bench: test %s, seed %0d, stepping %s, period %0.3f ns%s%s", test_name, seed,
              stepping_b ? "B" : "A", period_ns,
-             $test$plusargs("array_or_writes") ? ", arrays OR their writes" : "");
+             $test$plusargs("array_or_writes") ? ", arrays OR their writes" : "",
+             write_monitor ? ", array writes monitored" : "");
 
     sb        = new(stepping_b, $test$plusargs("array_or_writes"));
     fill_drv  = new();
@@ -2246,7 +2625,11 @@ module sandnes_ild_tb;
       end
     join_none
 
+    // The reset held low from time 0 locks the array writes from the cycle in
+    // which assertions are enabled
     sb.reset_asserted(0);
+    open_write_lock(0);
+    write_lock_from = ASSERT_ON_CYCLE;
     case (test_name)
       "workload": test_workload();
       "directed": test_directed();
@@ -2255,6 +2638,7 @@ module sandnes_ild_tb;
       "config":   test_config();
       "stale":    test_stale();
       "reset":    test_reset();
+      "reset_flight": test_reset_flight();
       "parity":   test_parity();
       default:    bench_error({"unknown test ", test_name});
     endcase
