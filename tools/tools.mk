@@ -15,7 +15,7 @@ export OPENROAD_EXE ?= $(shell command -v $(PLACE_ROUTE))
 PNR ?= $(PLACE_ROUTE)
 
 # The tools that make ci runs itself, for its check of the machine
-CI_TOOLS := $(SYNTHESIS) $(PLACE_ROUTE) $(EQUIVALENCE)
+CI_TOOLS := $(SYNTHESIS) $(PLACE_ROUTE) $(EQUIVALENCE) $(SIMULATOR)
 
 SYNTHESIS_VERSION   = $(shell $(SYNTHESIS) --version)
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version)
