@@ -516,3 +516,72 @@ and the respin's layer XOR.
      - low
      - ``make signoff`` runs the four configurations with ``-k``.
      - ``make signoff``
+
+7 Review of release 1.1
+=======================
+
+Release 1.1 was read as chip integration reads a delivered block: the four configurations end in
+``SIGNOFF PASS``, the clean build is recorded, and the pending list is empty. One finding was left that
+needs no new layout; release 1.1.1 answers it with the testbench alone, and the RTL and both layouts are
+those of release 1.1. The cases below were worked on the RTL of both steppings in sign-off's function
+checks (runs ``f16b_base`` and ``f16b_b``, ``--only lock,design,bench,coverage,mutants``) and in the
+project's own runs (``make bench-monitor``, ``make bench-mutants``).
+
+.. list-table:: Findings of the review of release 1.1
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 55
+     - A line in flight at a reset was not checked to be dropped. In the B stepping's copy of the RTL the
+       control mutant ``rst_n`` stuck at 1 in the logic of ``p1_valid_q`` (``rtl/ild_length_unit.sv``
+       line 211) survived every B run up to release 1.1 (``full_b5``, ``r101_b``, ``sandnes_ild_b``,
+       ``sandnes_ild_b_900``, 19 of 20 control mutants). The base draws the same mutant (number 95), and
+       there the old ``reset`` run caught it in every run, since the base's lines and so its random pulses
+       differ. Under the mutant a
+       window taken at the edge at which a one-cycle reset acts (edge *r* = *k*\ +2) goes on through the
+       length unit: its beat is written to two arrays at edge *r*\ +5, and that write gives back a credit
+       that the beat never held after the reset, so the credit count wraps and ``fill_ready`` stays low
+       until the next reset. Section 1.2 of the interface drops every such transfer. The bench's pulses in
+       mid-traffic were each followed by an array init, which overwrites what a dropped beat wrote, and no
+       check looked at the array writes between the reset and the init, or at the credits after it. The
+       old ``reset`` run meets the case only when a random pulse lands on a taken window: it did in the
+       base's sign-off runs and in the project's simulator on the B stepping (``make bench-mutant
+       BENCH_TEST=reset BENCH_STEPPING=b``, a fill stall after 20,000 cycles), and never in the B stepping's
+       sign-off runs.
+     - medium
+     - No RTL change: the RTL resets ``p1_valid_q``. New run ``test=reset_flight`` in both steppings'
+       design files (``tb/sandnes_ild_tb.sv``). Its 38 cases time the reset to act *d* edges after the
+       acceptance of an anchor beat: a line without ``fill_seq`` from *d* = -1 to 8 (each beat in P0, P1 to
+       P5, the write buffer and written), a beat 1 with ``fill_seq`` waiting for a successor, a beat 0
+       waiting for its beat 1, four chained lines back to back, and a line held in the write buffer by a
+       fetch of its way in every cycle, each with a pulse of one and of three cycles. At the ports: no
+       answer to a fetch one cycle before the block is out of reset, a stale answer in its first cycle,
+       the first transfer accepted in that cycle, eight beats accepted in eight cycles after each case,
+       and, in every fourth case, an array init ahead of the first line and that line's marks fetched and
+       compared. With the write monitor (``tb/ild_tb_array_monitor.sv``, ``+write_monitor``) an assertion
+       on every array's write enable locks writes from edge *r*\ +1 until the first beat accepted after the
+       reset can be written, or an init is accepted, in every run; and in ``reset_flight`` the writes after
+       edge *r* must be exactly the first line's two beats, each one word to two arrays at {set, beat} with
+       the marks of a line decoded from its own ``fill_entry`` (no chain carry from a dropped line), behind
+       the init's 256 zero writes where the init comes first.
+     - sign-off mutants: mutant 95 of the B draw caught by ``test=reset_flight,stepping=b``, 20 of 20
+       control mutants in both steppings (``f16b_b``, ``f16b_base`` and the release runs);
+       ``make bench-mutants``: the copy with the mutant (``tests/cases/mutants/``) fails
+       ``reset_flight`` in both steppings, with the monitor (write lock) and without it (credits), and the
+       unmutated copy passes
+   * - 56
+     - Sign-off's bench may not reach inside the design: with the write monitor bound to the arrays, its
+       design check failed (item ``bench/inside``, run ``f16_base``). The write enables are therefore not
+       watched in sign-off's runs, and the chain carry after a reset, which no port shows before the next
+       array init clears every array, is checked only in the project's own runs.
+     - low
+     - Sign-off's design files list the bench without the monitor, and the same runs check the ports there.
+       ``make bench-monitor`` runs every run of the design file with the monitor in the project's
+       simulator (four states, the overwriting array model ``tests/fakeram_256x64.v``), for each stepping,
+       and ``make ci`` runs it.
+     - ``make bench-monitor BENCH_STEPPING=a`` and ``b``, ``make ci``

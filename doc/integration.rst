@@ -4,10 +4,12 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-This is release 1.1, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has one
-layout, signed off at both grades. The figures below come from sign-off runs ``sandnes_ild`` and
+This is release 1.1.1, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has
+one layout, signed off at both grades. Release 1.1.1 changes the testbench only, so the layouts, views and
+figures are those of release 1.1. The figures below come from sign-off runs ``sandnes_ild`` and
 ``sandnes_ild_b`` (800 MHz) and ``sandnes_ild_900`` and ``sandnes_ild_b_900`` (900 MHz) on the layout of
-commit 3cb7ab3 (``runs/r18_grade_900.rst``). The outline differs from that of releases 1.0 and 1.0.1.
+commit 3cb7ab3 (``runs/r18_grade_900.rst``), which the runs of release 1.1.1 repeat on the same GDS
+(``runs/r20_release_111.rst``). The outline differs from that of releases 1.0 and 1.0.1.
 
 1 Views
 =======

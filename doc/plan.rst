@@ -358,8 +358,12 @@ of the change stands in ``eco/README.rst``.
 A reference model in Python (``model/``) gives the marks of every line, and its generator writes the test
 lines in ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and
 ``doc/interface.rst``. Its workload run fills and fetches together and prints ``FIGURE
-fill_cycles_per_line``, ``FIGURE fetch_cycles_per_window`` and ``FIGURE fetch_latency_cycles``. Sign-off
-is the ``signoff`` command on ``sandnes_ild`` and ``sandnes_ild_b``.
+fill_cycles_per_line``, ``FIGURE fetch_cycles_per_window`` and ``FIGURE fetch_latency_cycles``. Its run
+``reset_flight`` resets the block with a line in each fill stage in turn and checks that the line is
+dropped (``doc/interface.rst`` section 1.2): at the ports in every run, and at the arrays' write enables
+and write data in the project's own runs, which bind a write monitor to the arrays (``make
+bench-monitor``). Sign-off is the ``signoff`` command on ``sandnes_ild`` and ``sandnes_ild_b``, at both
+grades.
 
 9 RTL freeze
 ============
