@@ -58,6 +58,8 @@ the overwriting array model ``tests/fakeram_256x64.v``.
   met a taken window. In sign-off's runs of the B stepping it never did (finding 55).
 * ``make bench-mutant BENCH_MUTANT=predecode_36_vex_undecided``: the target fails (``not caught by
   reset_flight``), as it must for a mutant that the run does not catch.
+* ``make bench-monitor`` on the B stepping's mutated copy (``BENCH_RTL_DIR`` pointed at it) fails:
+  ``reset_flight`` on the write lock and ``reset`` on a fill stall, while the other eight runs pass.
 
 ``reset_flight`` takes 7,437 cycles and 446 beats, 0.06 s with the binary of sign-off's bench run
 ``sandnes_ild``. With the monitor the bench notes, for each case, how many victim writes land up to the reset's
@@ -69,7 +71,10 @@ steppings.
 ==========
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in the working checkout at commit fed2929 (the docs of this
-record uncommitted), at the default settings. It rebuilt both layouts from the synthesized netlists, the
+record uncommitted), at the default settings. Synthesis was not run again: the content stamps of both
+steppings' netlists matched their unchanged inputs, so the netlists of release 1.1 were used, and no clean
+checkout was built for this release (``runs/r19_release_11.rst`` built these netlists and layouts from a
+clean checkout). It rebuilt both layouts from the synthesized netlists, the
 hand-off views and SDC files, the respin with its layer XOR and equivalence, ran the project's own checks
 and the read-back of the eight hand-off SDC files, and signed off the four configurations two at a time.
 It took 2,869 s wall (47 min 49 s) and ended with exit 0.
@@ -121,3 +126,24 @@ that of release 1.1's release runs, apart from ``tb/ild_tb_pkg.sv``, ``tb/sandne
 design file. The gate-level simulation passes ``reset_flight`` on the synthesized and the final netlist of
 each stepping, from three random starts and from all ones. The hand-off SDC read-back gives, at 900 MHz,
 +40.2 ps (base) and +38.3 ps (B stepping) of setup and +8.8 ps of hold, as in release 1.1.
+
+4 Release runs
+==============
+
+``signoff run --release`` then judged each configuration on the same build in the working checkout at
+commit 5c217b7, whose code and configurations are those of fed2929, each with its own folder
+(``build/signoff/release111_<configuration>``), four threads each and two at a time (2,544 s wall for the
+four). All four end in ``SIGNOFF PASS``: ``sandnes_ild`` and ``sandnes_ild_900`` with 29 checks passed,
+``sandnes_ild_b`` and ``sandnes_ild_b_900`` with 30. The lock check passes against the locked limits, and
+the record check passes with 17 of 17 items against ``runs/signoff.csv``. Every figure of the table in
+section 3 repeats, mutants included.
+
+5 Continuous integration
+========================
+
+``.ci/run`` passed on a clean clone of commit 5c217b7 in 741 s (12 min 21 s), with no locked folder
+beside it (lock N/A). It ran the tool check, the model's tests (228 passed), the function checks of both
+steppings side by side (bench, coverage and mutants, control mutants 20 of 20 in both),
+``bench-monitor`` of both steppings, ``bench-mutants`` (four variants caught), the design checks of the
+900 MHz configurations, placement with the floorplan check, equivalence of the placed netlist and the
+early sign-off of the base at both grades and of the B stepping at 900 MHz.
