@@ -72,9 +72,8 @@ steppings.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in the working checkout at commit fed2929 (the docs of this
 record uncommitted), at the default settings. Synthesis was not run again: the content stamps of both
-steppings' netlists matched their unchanged inputs, so the netlists of release 1.1 were used, and no clean
-checkout was built for this release (``runs/r19_release_11.rst`` built these netlists and layouts from a
-clean checkout). It rebuilt both layouts from the synthesized netlists, the
+steppings' netlists matched their unchanged inputs, so the netlists of release 1.1 were used (the clean
+build of section 6 synthesized them again). It rebuilt both layouts from the synthesized netlists, the
 hand-off views and SDC files, the respin with its layer XOR and equivalence, ran the project's own checks
 and the read-back of the eight hand-off SDC files, and signed off the four configurations two at a time.
 It took 2,869 s wall (47 min 49 s) and ended with exit 0.
@@ -147,3 +146,16 @@ steppings side by side (bench, coverage and mutants, control mutants 20 of 20 in
 ``bench-monitor`` of both steppings, ``bench-mutants`` (four variants caught), the design checks of the
 900 MHz configurations, placement with the floorplan check, equivalence of the placed netlist and the
 early sign-off of the base at both grades and of the B stepping at 900 MHz.
+
+6 Clean checkout
+================
+
+Commit 53db8f9 was cloned beside the locked folder into an empty folder with no ``build/``, and
+``make signoff`` was run there at the default settings. It synthesized both steppings, laid out and
+streamed the base, built its views and hand-off SDC files, respun the B stepping with its GDS, layer XOR
+(and its self-test), equivalence and views, ran the project's own checks and the hand-off SDC read-back,
+and signed off the four configurations two at a time. It took 3,278 s wall (54 min 38 s) and ended with
+exit 0. All four configurations end in ``SIGNOFF PASS``, with the lock check and the record check
+(17 of 17 items) passing: 29 checks for ``sandnes_ild`` and ``sandnes_ild_900``, 30 for ``sandnes_ild_b``
+and ``sandnes_ild_b_900``, with the figures of section 3. Both synthesized netlists, both GDS files and
+all eight hand-off SDC files of the clean build are byte for byte those of the working checkout.

@@ -238,7 +238,7 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
 
    * - r20
      - fed2929
-     - release 1.1.1, bench run ``reset_flight``, ``make signoff`` with the record and ``--release`` of four configurations, PASS
+     - release 1.1.1, bench run ``reset_flight``, ``make signoff`` with the record, ``--release`` and clean checkout (53db8f9) of four configurations, PASS
      - +51.5 / +50.4 at 900 MHz, +170.3 / +171.7 at 800 MHz
      - 0
      - +8.7 / +8.9
