@@ -127,9 +127,13 @@ ci-function-b:
 # Power of a sign-off run by cell class, with the arrays' allowance
 POWER_RUN ?= build/signoff/$(DESIGN)
 
-.PHONY: power-split
+.PHONY: power-split array-power
 power-split:
 	$(PYTHON) scripts/power_split.py $(POWER_RUN) --limits signoff/$(DESIGN).limits.toml
+
+# The arrays' view by pin class, from its power tables and the run's activity
+array-power:
+	$(PYTHON) scripts/array_power.py $(POWER_RUN) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
 # -----------------------------------------------------------------------------
 # Sign-off of both steppings at both grades

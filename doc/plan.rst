@@ -130,8 +130,8 @@ loop, so the loop is timed with room for about 35 more cells from the first synt
 line every four cycles. The choice is made at the first synthesis to come nearest 50,000 cells and is
 recorded in section 6.
 
-3 Clocking and reset
-====================
+3 Clocking, reset and power
+===========================
 
 The block has one clock. Clock gates (``ild_clock_gate`` around an ICGx1_ASAP7_75t_R) enable the data
 registers of each pipeline stage by its valid bit, the write buffer entries by their write enable, and the
@@ -153,6 +153,70 @@ placement. The shift mode runs the same clock at 10 ns.
 
 The block is one flat level, so no separate flat timing run across a hierarchy is needed: sign-off times the
 whole block at once.
+
+3.1 Array power
+---------------
+
+In the workload at 800 MHz and TT, release 1.1.1 takes 96.4 mW (sign-off run ``sandnes_ild``). Of this,
+48.0 mW is the allowance of 3 mW on every array, 36.7 mW is the arrays' own view and 11.7 mW is the
+standard cells. The view charges 1.345 pJ on each rise and each fall of an array's clock pin, with no
+condition on ``ce_in``, so all sixteen arrays take 2.69 pJ a cycle whether they are accessed or not.
+
+The view's split was taken from its power tables and the workload's activity (``scripts/array_power.py``
+on that run). The table below gives it.
+
+.. list-table:: The arrays' view in the workload, 800 MHz, TT, release 1.1.1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pins
+     - mW
+     - Share
+   * - Clock pins
+     - 34.43
+     - 99.9%
+   * - ``ce_in`` and ``we_in``
+     - 0.03
+     - 0.1%
+   * - Leakage and switching of the view
+     - 2.26
+     -
+   * - ``addr_in`` and ``wd_in``, in the view's tables but not charged by sign-off's power run
+     - 4.04
+     -
+
+The workload's accesses were counted cycle by cycle with a census bound into the design
+(``make gate-census``). Of the 2,354 cycles out of reset, 256 are array init, in which all sixteen arrays
+are accessed. Outside init at most four arrays are accessed in a cycle, the two of the fetched way and the
+two of the way whose beat drains. The planned gate enable of a way (a fetch in F0 for the way, a beat of the
+way in the write buffer, or array init) opens exactly the accessed ways in this workload, since it has no
+stale fetch and no beat that waits for its way.
+
+.. list-table:: Arrays accessed and arrays behind an open gate per cycle, workload, release 1.1.1 RTL
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Count
+     - Mean
+     - Maximum
+     - Mean outside init
+     - Maximum outside init
+   * - Arrays with ``ce_in`` high
+     - 5.25
+     - 16
+     - 3.94
+     - 4
+   * - Arrays behind an open gate
+     - 5.25
+     - 16
+     - 3.94
+     - 4
+
+Gated by way, the clock pins would take 34.43 mW x 5.25 / 16, about 11.3 mW, and the block about 73 mW at
+800 MHz. The address and data inputs of an array that is not accessed are not held. Sign-off's power run
+charges them nothing, and holding them would take an AND gate on each of the 136 address and data inputs
+of every way, about 95 um2 against the 15 um2 that the frozen outline leaves (section 5.1). On silicon
+their share is smaller still, since a real array ignores its inputs while ``ce_in`` is low.
 
 4 Timing budget
 ===============

@@ -391,3 +391,67 @@ bench-mutant:
 	else \
 	  echo "PASS: $(BENCH_MUTANT) caught by $(BENCH_TEST) ($(BENCH_TAG))" | tee $(BENCH_DIR)/verdict.txt; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Array gate census and the kit's array model
+# -----------------------------------------------------------------------------
+# gate-census runs the workload test on a stepping's RTL (BENCH_STEPPING, or
+# the folder CENSUS_RTL_DIR) with tests/ild_gate_census.sv bound into the
+# design, and passes when the bench ends in BENCH PASS, the simulator exits 0
+# and the CENSUS lines are there.
+#
+# bench-kit-array runs one test (KIT_ARRAY_TEST) with the kit's array model,
+# which ORs a write into the old word, in place of tests/fakeram_256x64.v, and
+# passes on BENCH PASS with exit 0. The bench takes the kit's words to start at
+# zero, so SIM_ARRAY_ZERO_START, from tools/sim.mk, must start the array model
+# in two states at zero; the rest of the design stays in four states.
+CENSUS_RTL_DIR ?= $(BENCH_RTL_DIR)
+CENSUS_DIR      = build/census/$(BENCH_STEPPING)
+CENSUS_FLAGS    = +test=workload +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD)
+CENSUS_LINES   := cycles init_cycles ce_arrays open_arrays
+
+KIT_ARRAY_RTL_DIR ?= $(BENCH_RTL_DIR)
+KIT_ARRAY_TEST    ?= workload
+KIT_ARRAY_DIR      = build/bench_kit_array/$(BENCH_STEPPING)
+KIT_ARRAY_FLAGS    = +test=$(KIT_ARRAY_TEST) +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD) +array_or_writes \
+                     $(SIM_ARRAY_ZERO_START)
+
+.PHONY: gate-census bench-kit-array
+
+gate-census:
+	@test -f $(CENSUS_RTL_DIR)/ild_pkg.sv || { echo "$(CENSUS_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	rm -rf $(CENSUS_DIR)
+	mkdir -p $(CENSUS_DIR)
+	printf '%s\n' $(addprefix $(CENSUS_RTL_DIR)/,$(notdir $(RTL))) tests/fakeram_256x64.v $(BENCH_TB_FILES) \
+	  tests/ild_gate_census.sv > $(CENSUS_DIR)/census.f
+	$(call bench_run,$(CENSUS_DIR)/census,$(CENSUS_DIR)/census.f,$(CENSUS_FLAGS))
+	@verdict=$(call bench_verdict,$(CENSUS_DIR)/census); status=$$(cat $(CENSUS_DIR)/census.status); \
+	grep '^CENSUS' $(CENSUS_DIR)/census.log; \
+	echo "census ($(BENCH_STEPPING), $(CENSUS_RTL_DIR)): $$verdict, status $$status, $$(tail -n 1 $(CENSUS_DIR)/census_runtime.txt)"; \
+	missing=; for line in $(CENSUS_LINES); do grep -q "^CENSUS $$line " $(CENSUS_DIR)/census.log || missing="$$missing $$line"; done; \
+	if [ "$$verdict" != "BENCH PASS" ] || [ "$$status" != 0 ] || [ -n "$$missing" ]; then \
+	  grep -m 10 -E '^ERROR|census:|: error:' $(CENSUS_DIR)/census.log || tail -n 5 $(CENSUS_DIR)/census.log; \
+	  test -z "$$missing" || echo "no CENSUS line for:$$missing"; \
+	  echo "FAIL: gate-census $(BENCH_STEPPING)"; exit 1; \
+	fi; \
+	echo "PASS: gate-census $(BENCH_STEPPING)"
+
+# In four states the kit's model starts every word unknown, and ORing the zero
+# word of an array init into it keeps it unknown
+bench-kit-array:
+	@test -f $(KIT_ARRAY_RTL_DIR)/ild_pkg.sv || { echo "$(KIT_ARRAY_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	@test -f $(ARRAY_MODEL) || { echo "$(ARRAY_MODEL) is missing"; exit 1; }
+	rm -rf $(KIT_ARRAY_DIR)
+	mkdir -p $(KIT_ARRAY_DIR)
+	printf '%s\n' $(addprefix $(KIT_ARRAY_RTL_DIR)/,$(notdir $(RTL))) $(ARRAY_MODEL) $(BENCH_TB_FILES) \
+	  > $(KIT_ARRAY_DIR)/bench.f
+	$(call bench_run,$(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST),$(KIT_ARRAY_DIR)/bench.f,$(KIT_ARRAY_FLAGS))
+	@verdict=$(call bench_verdict,$(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST)); \
+	status=$$(cat $(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST).status); \
+	echo "kit array model, $(KIT_ARRAY_TEST) ($(BENCH_STEPPING)): $$verdict, status $$status, $$(tail -n 1 $(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST)_runtime.txt)"; \
+	if [ "$$verdict" != "BENCH PASS" ] || [ "$$status" != 0 ]; then \
+	  grep -m 10 -E '^ERROR|: error:' $(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST).log || tail -n 5 $(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST).log; \
+	  test -n "$(SIM_ARRAY_ZERO_START)" || echo "SIM_ARRAY_ZERO_START is empty, so every word of the arrays started unknown"; \
+	  echo "FAIL: bench-kit-array $(KIT_ARRAY_TEST) $(BENCH_STEPPING)"; exit 1; \
+	fi; \
+	echo "PASS: bench-kit-array $(KIT_ARRAY_TEST) $(BENCH_STEPPING)"

@@ -1,0 +1,145 @@
+// -----------------------------------------------------------------------------
+// ild_gate_census.sv  Arrays accessed and clocked per cycle, planned gates
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module ild_gate_census
+  import ild_pkg::*;
+(
+  input logic                            clk,
+  input logic                            rst_int_n,
+  input logic                            f0_valid,
+  input logic [WAY_W-1:0]                f0_way,
+  input logic [WB_DEPTH-1:0]             slot_valid,
+  input logic [WB_DEPTH-1:0][WAY_W-1:0]  slot_way,
+  input logic                            init_en,
+  input logic [NUM_WAYS-1:0]             array_ce
+);
+
+  localparam int ARRAYS_PER_WAY = 2;
+  localparam int REPORTED_ERRORS = 10;
+
+  // ---------------------------------------------------------------------------
+  // Planned gate enables
+  // ---------------------------------------------------------------------------
+  // The only place that says when a way's gate opens. Once u_array_bank has
+  // gate enables of its own, they replace this block.
+  logic [NUM_WAYS-1:0] enable;
+
+  always_comb begin
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      enable[w] = (f0_valid & (f0_way == WAY_W'(w))) | init_en;
+      for (int s = 0; s < WB_DEPTH; s++)
+        enable[w] = enable[w] | (slot_valid[s] & (slot_way[s] == WAY_W'(w)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counts per cycle
+  // ---------------------------------------------------------------------------
+  longint cycles;
+  longint init_cycles;
+  longint ce_edges;
+  longint ce_edges_outside_init;
+  longint open_edges;
+  longint open_edges_outside_init;
+  int     ce_max;
+  int     open_max;
+  int     ce_max_outside_init;
+  int     open_max_outside_init;
+  longint violations;
+
+  initial begin
+    cycles                  = 0;
+    init_cycles             = 0;
+    ce_edges                = 0;
+    ce_edges_outside_init   = 0;
+    open_edges              = 0;
+    open_edges_outside_init = 0;
+    ce_max                  = 0;
+    open_max                = 0;
+    ce_max_outside_init     = 0;
+    open_max_outside_init   = 0;
+    violations              = 0;
+  end
+
+  // Values before the edge, as the arrays and the gates see them. A plain
+  // $error is used because the bench turns assertions off until its cycle 4.
+  always @(posedge clk) begin
+    int ce_arrays;
+    int open_arrays;
+    if (rst_int_n === 1'b1) begin
+      if ($isunknown({array_ce, enable, init_en})) begin
+        violations++;
+        if (violations <= REPORTED_ERRORS)
+          $error("census: unknown access or enable at %0.3f ns: array_ce %b, enable %b, init_en %b",
+                 $realtime, array_ce, enable, init_en);
+      end else begin
+        ce_arrays   = ARRAYS_PER_WAY * $countones(array_ce);
+        open_arrays = ARRAYS_PER_WAY * $countones(enable);
+        cycles++;
+        ce_edges   += ce_arrays;
+        open_edges += open_arrays;
+        if (init_en)
+          init_cycles++;
+        else begin
+          ce_edges_outside_init   += ce_arrays;
+          open_edges_outside_init += open_arrays;
+          if (ce_arrays > ce_max_outside_init)
+            ce_max_outside_init = ce_arrays;
+          if (open_arrays > open_max_outside_init)
+            open_max_outside_init = open_arrays;
+        end
+        if (ce_arrays > ce_max)
+          ce_max = ce_arrays;
+        if (open_arrays > open_max)
+          open_max = open_arrays;
+
+        // Access only behind an open gate
+        if ((array_ce & ~enable) != '0) begin
+          violations++;
+          if (violations <= REPORTED_ERRORS)
+            $error("census: array_ce %b outside the planned enable %b at %0.3f ns", array_ce, enable, $realtime);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Report
+  // ---------------------------------------------------------------------------
+  function automatic string mean(longint edges, longint count);
+    return count == 0 ? "none" : $sformatf("%0.3f", real'(edges) / real'(count));
+  endfunction
+
+  final begin
+    $display("CENSUS cycles %0d", cycles);
+    $display("CENSUS init_cycles %0d", init_cycles);
+    $display("CENSUS ce_arrays mean %s max %0d mean_outside_init %s max_outside_init %0d array_edges %0d",
+             mean(ce_edges, cycles), ce_max, mean(ce_edges_outside_init, cycles - init_cycles),
+             ce_max_outside_init, ce_edges);
+    $display("CENSUS open_arrays mean %s max %0d mean_outside_init %s max_outside_init %0d array_edges %0d",
+             mean(open_edges, cycles), open_max, mean(open_edges_outside_init, cycles - init_cycles),
+             open_max_outside_init, open_edges);
+    $display("CENSUS ungated_array_edges %0d", longint'(ARRAYS_PER_WAY * NUM_WAYS) * cycles);
+    $display("CENSUS violations %0d", violations);
+    if (cycles == 0)
+      $error("census: no cycle counted");
+    if (violations != 0)
+      $error("census: %0d cycles with an access outside the planned enable or an unknown value", violations);
+  end
+
+endmodule
+
+// Names as in rtl/; slot_way[s] is the register g_slot[s].way_q
+bind sandnes_ild ild_gate_census u_gate_census (
+  .clk        (clk),
+  .rst_int_n  (rst_int_n),
+  .f0_valid   (u_fetch.f0_valid_q),
+  .f0_way     (u_fetch.f0_way_q),
+  .slot_valid (u_write_buffer.valid_q),
+  .slot_way   (u_write_buffer.slot_way),
+  .init_en    (init_en),
+  .array_ce   (u_array_bank.array_ce)
+);
