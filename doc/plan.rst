@@ -134,9 +134,9 @@ recorded in section 6.
 ===========================
 
 The block has one clock. Clock gates (``ild_clock_gate`` around an ICGx1_ASAP7_75t_R) enable the data
-registers of each pipeline stage by its valid bit, the write buffer entries by their write enable, and the
-configuration registers by their write strobe. Their test enable is ``scan_en``. Valid bits and control
-state stay on the free clock.
+registers of each pipeline stage by its valid bit, the write buffer entries by their write enable, the
+configuration registers by their write strobe, and the two arrays of each way by their access (section
+3.2). Their test enable is ``scan_en``. Valid bits and control state stay on the free clock.
 
 The arrays' clock pins are tapped about 50 ps ahead of the registers that drive them, so that their 50 ps
 hold needs few buffers and the read path gains the same time. The register tree is held to 62.5 ps of skew
@@ -217,6 +217,41 @@ Gated by way, the clock pins would take 34.43 mW x 5.25 / 16, about 11.3 mW, and
 charges them nothing, and holding them would take an AND gate on each of the 136 address and data inputs
 of every way, about 95 um2 against the 15 um2 that the frozen outline leaves (section 5.1). On silicon
 their share is smaller still, since a real array ignores its inputs while ``ce_in`` is low.
+
+3.2 Array clock gates
+---------------------
+
+E(w) and O(w) are always accessed together and face one channel, so each way has one clock gate in
+``ild_array_bank``, eight in all, and the arrays stay behind ``ild_mark_array``. The arrays' ``ce_in``
+keeps the exact access: the read after the stale compare, the beat that the write buffer drains, or array
+init. That access settles late in F1, and the gate samples its enable while the clock is low, ahead of the
+arrays' edge, so the gate opens on a superset of the access taken from registers through a few gates.
+
+.. list-table:: Gate enable of way w
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Term
+     - Source
+   * - Fetch
+     - ``rd_way_request[w]``, the F0 valid bit and the F0 way of ``ild_fetch``, one-hot. A stale fetch
+       opens the gate and does not read
+   * - Write
+     - ``way_held[w]``, any write-buffer slot that holds a beat of way w. A beat drains no earlier than
+       the cycle after it arrives, so a held beat covers every drain
+   * - Init
+     - ``init_en``, which opens all eight gates for the 256 cycles of array init
+
+An open gate with ``ce_in`` low leaves the array as the free clock does, so the function does not change.
+The assertion ``access_in_open_gate`` in ``ild_array_bank`` states that every ``ce_in`` falls in an open
+gate. It fails on a copy of the RTL without the write term (``make gate-assertion-selftest``).
+
+A gate cell cannot drive two array clock pins of 25 fF within the arrays' 227 ps transition limit, so the
+layout puts a clock buffer between the two pins behind each gate and swaps the gate to an LVT cell. The
+tree is built with the gates' clock pins off the clock net. Each gate is then tapped from the tree net, and
+its buffer sized, whose arrival puts the way's array pins about 50 ps ahead of the mean of the registers
+that drive them at SS, as before. The gate's enable is timed against the gate's own clock edge, about
+130 ps ahead of the registers.
 
 4 Timing budget
 ===============

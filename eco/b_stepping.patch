@@ -94,7 +94,7 @@
    // Begin and end
 --- a/rtl/ild_fetch.sv
 +++ b/rtl/ild_fetch.sv
-@@ -41,7 +41,13 @@
+@@ -42,7 +42,13 @@
    output logic [19:0]                 dec_start,
    output logic [3:0]                  dec_start_valid,
    output logic                        dec_parity_err,
@@ -109,7 +109,7 @@
  );
  
    // ---------------------------------------------------------------------------
-@@ -111,7 +117,7 @@
+@@ -116,7 +122,7 @@
    logic                f1_valid_q;
    logic                f1_read_q;
    logic [NUM_WAYS-1:0] f1_select_q;
@@ -118,7 +118,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -133,7 +139,7 @@
+@@ -138,7 +144,7 @@
  
    always_ff @(posedge f1_clk) begin
      f1_select_q <= way_onehot;
@@ -127,7 +127,7 @@
    end
  
    // ---------------------------------------------------------------------------
-@@ -191,7 +197,7 @@
+@@ -196,7 +202,7 @@
    always_ff @(posedge f2_clk) begin
      f2_word_e_q <= read_word_e;
      f2_word_o_q <= read_word_o;
@@ -136,7 +136,7 @@
    end
  
    // ---------------------------------------------------------------------------
-@@ -305,6 +311,22 @@
+@@ -310,6 +316,22 @@
    assign dec_parity_err  = dec_parity_err_q;
    assign dec_stale       = dec_stale_q;
  
@@ -250,7 +250,7 @@
  
    // Window
    logic                          win_valid;
-@@ -197,6 +201,10 @@
+@@ -199,6 +203,10 @@
      .pkt_addr    (pkt_addr),
      .pkt_wdata   (pkt_wdata),
      .drained     (drained),
@@ -261,7 +261,7 @@
      .rsp_valid   (rsp_valid),
      .rsp_data    (rsp_data),
      .mode        (mode),
-@@ -347,7 +355,11 @@
+@@ -351,7 +359,11 @@
      .dec_start       (dec_start),
      .dec_start_valid (dec_start_valid),
      .dec_parity_err  (dec_parity_err),

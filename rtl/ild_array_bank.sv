@@ -9,16 +9,19 @@ module ild_array_bank
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       rd_en,
   input  logic [WAY_W-1:0]           rd_way,
   input  logic [ARRAY_AW-1:0]        rd_addr,
+  input  logic [NUM_WAYS-1:0]        rd_request,
 
   input  logic                       wr_valid,
   input  logic [WAY_W-1:0]           wr_way,
   input  logic [ARRAY_AW-1:0]        wr_addr,
   input  logic [MARK_W-1:0]          wr_word_e,
   input  logic [MARK_W-1:0]          wr_word_o,
+  input  logic [NUM_WAYS-1:0]        wr_held,
 
   input  logic                       init_en,
   input  logic [ARRAY_AW-1:0]        init_addr,
@@ -35,6 +38,8 @@ module ild_array_bank
   logic [ARRAY_AW-1:0] write_addr;
   logic [MARK_W-1:0]   wdata_e;
   logic [MARK_W-1:0]   wdata_o;
+  logic [NUM_WAYS-1:0] gate_enable;
+  logic [NUM_WAYS-1:0] way_clk;
 
   // ---------------------------------------------------------------------------
   // Write source
@@ -61,6 +66,27 @@ module ild_array_bank
   end
 
   // ---------------------------------------------------------------------------
+  // Way clock gates
+  // ---------------------------------------------------------------------------
+  // The gate samples its enable ahead of the arrays' edge, where the exact
+  // access above is not yet settled, so it opens on a registered superset of
+  // it: a fetch in F0 for the way, a beat of the way in the write buffer, or
+  // array init. An open gate with ce low leaves the array as it is.
+  assign gate_enable = rd_request | wr_held | {NUM_WAYS{init_en}};
+
+  for (genvar w = 0; w < NUM_WAYS; w++) begin : g_way
+    ild_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable[w]),
+      .test_enable (scan_en),
+      .gated_clk   (way_clk[w])
+    );
+  end
+
+  access_in_open_gate : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1) (array_ce & ~gate_enable) == '0);
+
+  // ---------------------------------------------------------------------------
   // Port conflicts
   // ---------------------------------------------------------------------------
   read_write_conflict : assert property (
@@ -73,7 +99,7 @@ module ild_array_bank
   // Arrays
   // ---------------------------------------------------------------------------
   ild_mark_array u_array_e0 (
-    .clk   (clk),
+    .clk   (way_clk[0]),
     .ce    (array_ce[0]),
     .we    (array_we[0]),
     .addr  (array_addr[0]),
@@ -82,7 +108,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e1 (
-    .clk   (clk),
+    .clk   (way_clk[1]),
     .ce    (array_ce[1]),
     .we    (array_we[1]),
     .addr  (array_addr[1]),
@@ -91,7 +117,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e2 (
-    .clk   (clk),
+    .clk   (way_clk[2]),
     .ce    (array_ce[2]),
     .we    (array_we[2]),
     .addr  (array_addr[2]),
@@ -100,7 +126,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e3 (
-    .clk   (clk),
+    .clk   (way_clk[3]),
     .ce    (array_ce[3]),
     .we    (array_we[3]),
     .addr  (array_addr[3]),
@@ -109,7 +135,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e4 (
-    .clk   (clk),
+    .clk   (way_clk[4]),
     .ce    (array_ce[4]),
     .we    (array_we[4]),
     .addr  (array_addr[4]),
@@ -118,7 +144,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e5 (
-    .clk   (clk),
+    .clk   (way_clk[5]),
     .ce    (array_ce[5]),
     .we    (array_we[5]),
     .addr  (array_addr[5]),
@@ -127,7 +153,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e6 (
-    .clk   (clk),
+    .clk   (way_clk[6]),
     .ce    (array_ce[6]),
     .we    (array_we[6]),
     .addr  (array_addr[6]),
@@ -136,7 +162,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_e7 (
-    .clk   (clk),
+    .clk   (way_clk[7]),
     .ce    (array_ce[7]),
     .we    (array_we[7]),
     .addr  (array_addr[7]),
@@ -145,7 +171,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o0 (
-    .clk   (clk),
+    .clk   (way_clk[0]),
     .ce    (array_ce[0]),
     .we    (array_we[0]),
     .addr  (array_addr[0]),
@@ -154,7 +180,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o1 (
-    .clk   (clk),
+    .clk   (way_clk[1]),
     .ce    (array_ce[1]),
     .we    (array_we[1]),
     .addr  (array_addr[1]),
@@ -163,7 +189,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o2 (
-    .clk   (clk),
+    .clk   (way_clk[2]),
     .ce    (array_ce[2]),
     .we    (array_we[2]),
     .addr  (array_addr[2]),
@@ -172,7 +198,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o3 (
-    .clk   (clk),
+    .clk   (way_clk[3]),
     .ce    (array_ce[3]),
     .we    (array_we[3]),
     .addr  (array_addr[3]),
@@ -181,7 +207,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o4 (
-    .clk   (clk),
+    .clk   (way_clk[4]),
     .ce    (array_ce[4]),
     .we    (array_we[4]),
     .addr  (array_addr[4]),
@@ -190,7 +216,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o5 (
-    .clk   (clk),
+    .clk   (way_clk[5]),
     .ce    (array_ce[5]),
     .we    (array_we[5]),
     .addr  (array_addr[5]),
@@ -199,7 +225,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o6 (
-    .clk   (clk),
+    .clk   (way_clk[6]),
     .ce    (array_ce[6]),
     .we    (array_we[6]),
     .addr  (array_addr[6]),
@@ -208,7 +234,7 @@ module ild_array_bank
   );
 
   ild_mark_array u_array_o7 (
-    .clk   (clk),
+    .clk   (way_clk[7]),
     .ce    (array_ce[7]),
     .we    (array_we[7]),
     .addr  (array_addr[7]),

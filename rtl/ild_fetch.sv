@@ -30,6 +30,7 @@ module ild_fetch
   output logic [WAY_W-1:0]            rd_way,
   output logic [ARRAY_AW-1:0]         rd_addr,
   output logic [NUM_WAYS-1:0]         rd_way_busy,
+  output logic [NUM_WAYS-1:0]         rd_way_request,
   input  logic [NUM_WAYS*MARK_W-1:0]  rd_data_e,
   input  logic [NUM_WAYS*MARK_W-1:0]  rd_data_o,
 
@@ -105,6 +106,10 @@ module ild_fetch
   assign rd_way      = f0_way_q;
   assign rd_addr     = {f0_set_q, f0_offset_q[5]};
   assign rd_way_busy = way_onehot & {NUM_WAYS{rd_en}};
+
+  // Ways that may be read this cycle, from registers only, for the array
+  // clock gates
+  assign rd_way_request = way_onehot & {NUM_WAYS{f0_valid_q}};
 
   // F1 registers
   logic                f1_clk;

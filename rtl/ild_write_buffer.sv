@@ -33,6 +33,7 @@ module ild_write_buffer
   // Lines in flight
   output logic [WB_DEPTH-1:0]         slot_valid,
   output logic [WB_DEPTH*LINE_W-1:0]  slot_line,
+  output logic [NUM_WAYS-1:0]         way_held,
   output logic                        empty
 );
 
@@ -170,6 +171,17 @@ module ild_write_buffer
   always_comb begin
     for (int i = 0; i < WB_DEPTH; i++) begin
       slot_line[i*LINE_W +: LINE_W] = {slot_set[i], slot_way[i]};
+    end
+  end
+
+  // A beat drains no earlier than the cycle after it arrives, so the ways of
+  // the held beats cover every write and come from registers only
+  always_comb begin
+    way_held = '0;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      for (int i = 0; i < WB_DEPTH; i++) begin
+        way_held[w] = way_held[w] | (valid_q[i] & (slot_way[i] == WAY_W'(w)));
+      end
     end
   end
 

@@ -120,6 +120,7 @@ module sandnes_ild
   logic [WB_DEPTH-1:0]           slot_valid;
   logic [WB_DEPTH*LINE_W-1:0]    slot_line;
   logic                          wb_empty;
+  logic [NUM_WAYS-1:0]           wb_way_held;
 
   // Fetch and arrays
   logic                          p0_line_valid;
@@ -132,6 +133,7 @@ module sandnes_ild
   logic [WAY_W-1:0]              rd_way;
   logic [ARRAY_AW-1:0]           rd_addr;
   logic [NUM_WAYS-1:0]           rd_way_busy;
+  logic [NUM_WAYS-1:0]           rd_way_request;
   logic [NUM_WAYS*MARK_W-1:0]    rd_data_e;
   logic [NUM_WAYS*MARK_W-1:0]    rd_data_o;
 
@@ -293,6 +295,7 @@ module sandnes_ild
     .wr_word_o   (wr_word_o),
     .slot_valid  (slot_valid),
     .slot_line   (slot_line),
+    .way_held    (wb_way_held),
     .empty       (wb_empty)
   );
 
@@ -338,6 +341,7 @@ module sandnes_ild
     .rd_way          (rd_way),
     .rd_addr         (rd_addr),
     .rd_way_busy     (rd_way_busy),
+    .rd_way_request  (rd_way_request),
     .rd_data_e       (rd_data_e),
     .rd_data_o       (rd_data_o),
     .dec_valid       (dec_valid),
@@ -351,20 +355,23 @@ module sandnes_ild
   );
 
   ild_array_bank u_array_bank (
-    .clk       (clk),
-    .rst_n     (rst_int_n),
-    .rd_en     (rd_en),
-    .rd_way    (rd_way),
-    .rd_addr   (rd_addr),
-    .wr_valid  (wr_valid),
-    .wr_way    (wr_way),
-    .wr_addr   (wr_addr),
-    .wr_word_e (wr_word_e),
-    .wr_word_o (wr_word_o),
-    .init_en   (init_en),
-    .init_addr (init_addr),
-    .rd_data_e (rd_data_e),
-    .rd_data_o (rd_data_o)
+    .clk        (clk),
+    .rst_n      (rst_int_n),
+    .scan_en    (scan_en),
+    .rd_en      (rd_en),
+    .rd_way     (rd_way),
+    .rd_addr    (rd_addr),
+    .rd_request (rd_way_request),
+    .wr_valid   (wr_valid),
+    .wr_way     (wr_way),
+    .wr_addr    (wr_addr),
+    .wr_word_e  (wr_word_e),
+    .wr_word_o  (wr_word_o),
+    .wr_held    (wb_way_held),
+    .init_en    (init_en),
+    .init_addr  (init_addr),
+    .rd_data_e  (rd_data_e),
+    .rd_data_o  (rd_data_o)
   );
 
   // ---------------------------------------------------------------------------

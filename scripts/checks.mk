@@ -455,3 +455,26 @@ bench-kit-array:
 	  echo "FAIL: bench-kit-array $(KIT_ARRAY_TEST) $(BENCH_STEPPING)"; exit 1; \
 	fi; \
 	echo "PASS: bench-kit-array $(KIT_ARRAY_TEST) $(BENCH_STEPPING)"
+
+# One enable term of the way gates is removed from a copy of the RTL, and the
+# workload run on it must stop on the RTL's assertion that every array access
+# falls in an open gate
+GATE_MUTANT ?= array_bank_gate_no_write_term
+GATE_DIR    := build/gate_assertion
+
+.PHONY: gate-assertion-selftest
+
+gate-assertion-selftest:
+	rm -rf $(GATE_DIR)
+	mkdir -p $(GATE_DIR)
+	$(PYTHON) scripts/apply_mutant.py --rtl rtl --out $(GATE_DIR)/mutant --spec tests/cases/mutants/$(GATE_MUTANT).txt
+	$(call bench_list,$(GATE_DIR)/mutant,$(GATE_DIR)/mutant)
+	$(call bench_run,$(GATE_DIR)/mutant,$(GATE_DIR)/mutant.f,+test=workload +stepping=a +period_ns=$(BENCH_PERIOD))
+	@status=$$(cat $(GATE_DIR)/mutant.status); \
+	echo "mutated ($(GATE_MUTANT)): status $$status, $$(tail -n 1 $(GATE_DIR)/mutant_runtime.txt)"; \
+	grep -m 3 'access_in_open_gate' $(GATE_DIR)/mutant.log | cut -c 1-300; \
+	if [ "$$status" != 0 ] && grep -q 'access_in_open_gate' $(GATE_DIR)/mutant.log; then \
+	  echo "PASS: access_in_open_gate fails on $(GATE_MUTANT)"; \
+	else \
+	  tail -n 5 $(GATE_DIR)/mutant.log; echo "FAIL: access_in_open_gate did not fail on $(GATE_MUTANT)"; exit 1; \
+	fi

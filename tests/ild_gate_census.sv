@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// ild_gate_census.sv  Arrays accessed and clocked per cycle, planned gates
+// ild_gate_census.sv  Arrays accessed and clocked per cycle
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -9,31 +9,18 @@ module ild_gate_census
 (
   input logic                            clk,
   input logic                            rst_int_n,
-  input logic                            f0_valid,
-  input logic [WAY_W-1:0]                f0_way,
-  input logic [WB_DEPTH-1:0]             slot_valid,
-  input logic [WB_DEPTH-1:0][WAY_W-1:0]  slot_way,
   input logic                            init_en,
+  input logic [NUM_WAYS-1:0]             gate_enable,
   input logic [NUM_WAYS-1:0]             array_ce
 );
 
   localparam int ARRAYS_PER_WAY = 2;
   localparam int REPORTED_ERRORS = 10;
 
-  // ---------------------------------------------------------------------------
-  // Planned gate enables
-  // ---------------------------------------------------------------------------
-  // The only place that says when a way's gate opens. Once u_array_bank has
-  // gate enables of its own, they replace this block.
+  // The way gates' enables, as the gates sample them
   logic [NUM_WAYS-1:0] enable;
 
-  always_comb begin
-    for (int w = 0; w < NUM_WAYS; w++) begin
-      enable[w] = (f0_valid & (f0_way == WAY_W'(w))) | init_en;
-      for (int s = 0; s < WB_DEPTH; s++)
-        enable[w] = enable[w] | (slot_valid[s] & (slot_way[s] == WAY_W'(w)));
-    end
-  end
+  assign enable = gate_enable;
 
   // ---------------------------------------------------------------------------
   // Counts per cycle
@@ -100,7 +87,7 @@ module ild_gate_census
         if ((array_ce & ~enable) != '0) begin
           violations++;
           if (violations <= REPORTED_ERRORS)
-            $error("census: array_ce %b outside the planned enable %b at %0.3f ns", array_ce, enable, $realtime);
+            $error("census: array_ce %b outside the gate enable %b at %0.3f ns", array_ce, enable, $realtime);
         end
       end
     end
@@ -127,19 +114,15 @@ module ild_gate_census
     if (cycles == 0)
       $error("census: no cycle counted");
     if (violations != 0)
-      $error("census: %0d cycles with an access outside the planned enable or an unknown value", violations);
+      $error("census: %0d cycles with an access outside the gate enable or an unknown value", violations);
   end
 
 endmodule
 
-// Names as in rtl/; slot_way[s] is the register g_slot[s].way_q
 bind sandnes_ild ild_gate_census u_gate_census (
-  .clk        (clk),
-  .rst_int_n  (rst_int_n),
-  .f0_valid   (u_fetch.f0_valid_q),
-  .f0_way     (u_fetch.f0_way_q),
-  .slot_valid (u_write_buffer.valid_q),
-  .slot_way   (u_write_buffer.slot_way),
-  .init_en    (init_en),
-  .array_ce   (u_array_bank.array_ce)
+  .clk         (clk),
+  .rst_int_n   (rst_int_n),
+  .init_en     (init_en),
+  .gate_enable (u_array_bank.gate_enable),
+  .array_ce    (u_array_bank.array_ce)
 );
