@@ -245,8 +245,9 @@ def utilization(design, macros, scan_equivalent):
 def check_utilization(report, floorplan, placed, macros):
     if floorplan:
         util = utilization(floorplan, macros, True)
-        report.add("utilization_floorplan", abs(util - TARGET_UTIL_PCT) <= UTIL_TOLERANCE,
-                   "%.1f%% of the core outside the arrays, target %.0f%%" % (util, TARGET_UTIL_PCT))
+        report.add("utilization_floorplan", TARGET_UTIL_PCT - UTIL_TOLERANCE <= util <= TARGET_UTIL_PCT,
+                   "%.2f%% of the core outside the arrays, %.0f%% to %.0f%%"
+                   % (util, TARGET_UTIL_PCT - UTIL_TOLERANCE, TARGET_UTIL_PCT))
     util = utilization(placed, macros, False)
     report.add("utilization_placed", util <= PLACED_UTIL_MAX,
                "%.1f%% with repair, spares and scan, at most %.0f%%" % (util, PLACED_UTIL_MAX))

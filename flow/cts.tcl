@@ -63,12 +63,61 @@ stage_figure port_buffers $buffered
 # Register tree
 # =============================================================================
 
-# The arrays leave the clock net while the tree is built. The builder would
-# otherwise give them a macro tree of their own, clocked well before the
-# registers, and their hold would need many buffers.
+# Each way's two arrays hang on one clock gate. The gates leave the clock net
+# while the tree is built, since the builder would otherwise clock them and
+# their arrays from a macro tree of their own, well before the registers, and
+# the arrays' hold would need many buffers.
 set clock_net [[[block] findBTerm clk] getNet]
 set arrays    [array_instances]
-foreach inst $arrays { [$inst findITerm clk] disconnect }
+set gates     {}
+foreach inst $arrays {
+    set gate {}
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "array [$inst getName] is not clocked by a clock gate"
+    }
+    dict lappend gates $gate $inst
+}
+if {[dict size $gates] != 8} { error "expected 8 array clock gates, found [dict size $gates]" }
+dict for {gate members} $gates {
+    if {[llength $members] != 2} { error "gate [$gate getName] clocks [llength $members] arrays, not 2" }
+    if {[[[$gate findITerm CLK] getNet] getName] ne [$clock_net getName]} {
+        error "gate [$gate getName] is not on the clock net"
+    }
+    [$gate findITerm CLK] disconnect
+}
+
+# A gate cell cannot drive two array clock pins within the arrays' 227 ps
+# transition limit, so a clock buffer between the two pins drives them. The
+# gate is swapped to LVT, because gate and buffer must fit between the root of
+# the tree and the arrays' edge, 50 ps ahead of their registers.
+set gate_cell  [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set drive_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set drives     {}
+dict for {gate members} $gates {
+    $gate swapMaster $gate_cell
+    lassign [array_slot [lindex $members 0]] side way
+    set gated [[$gate findITerm GCLK] getNet]
+    set drive [odb::dbInst_create [block] $drive_cell array_way${way}_clock_drive]
+    set net   [odb::dbNet_create [block] array_way${way}_clock]
+    $net setSigType CLOCK
+    foreach inst $members { [$inst findITerm clk] disconnect; [$inst findITerm clk] connect $net }
+    [$drive findITerm A] connect $gated
+    [$drive findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        set pin [[$inst findITerm clk] getBBox]
+        incr sum_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        incr sum_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    $drive setLocation [expr {$sum_x / 2 - [$drive_cell getWidth] / 2}] [expr {$sum_y / 2}]
+    $drive setPlacementStatus PLACED
+    dict set drives $gate $drive
+    $gate setLocation [expr {$sum_x / 2 - [$drive_cell getWidth] / 2}] [expr {$sum_y / 2 - [$drive_cell getHeight]}]
+}
 
 # LVT buffers keep the insertion delay, and with it the derated spread
 # between early and late arrivals, near 230 ps at the slow corner
@@ -82,14 +131,16 @@ report_cts -out_file $stage_dir/tree.rpt
 # Array taps
 # =============================================================================
 
-# Each array gets a buffer of its own beside its clock pin, fed from the free
-# tree net whose arrival puts the pin about 50 ps ahead of the mean of the
-# registers that drive the array (at the slow corner). Setup into the arrays
-# pays those 50 ps, and the arrays' 50 ps of hold and the read path gain them.
+# Each way's gate is tapped from the free tree net whose arrival puts the
+# way's array pins, behind the gate and its drive buffer, about 50 ps ahead of
+# the mean of the registers that drive the arrays (at the slow corner). Setup
+# into the arrays pays those 50 ps, and the arrays' 50 ps of hold and the read
+# path gain them. The gate takes the place of a tap buffer, and the drive
+# buffer's size tunes the arrival.
 set array_lead     50.0
-set tap_buffers    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tap_delay      45.0
-set source_reach   60.0
+set drive_buffers  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set gate_delay     100.0
+set source_reach   150.0
 set source_tries   6
 set lead_tolerance 4.0
 
@@ -114,9 +165,9 @@ proc tap_sources {net corner {inverted 0}} {
 }
 
 # Sources with a pin within reach of a point, nearest the aimed arrival first.
-# A net that already feeds three other taps is passed over, so that one trunk
+# A net that already feeds four other gates is passed over, so that one trunk
 # does not carry the arrays of several rows.
-set taps_per_source 3
+set taps_per_source 4
 proc tap_candidates {sources x y aim reach {own {}}} {
     set found {}
     foreach source $sources {
@@ -124,7 +175,7 @@ proc tap_candidates {sources x y aim reach {own {}}} {
         set fed 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {$inst ne $own && [string match *_clock_tap [$inst getName]]} { incr fed }
+            if {$inst ne $own && [dict exists $::gates $inst]} { incr fed }
         }
         if {$fed >= $::taps_per_source} continue
         foreach iterm [$net getITerms] {
@@ -165,21 +216,28 @@ foreach inst [[block] getInsts] {
 stage_figure spare_flops_behind_gates $gated_spares
 if {$gated_spares} { error "$gated_spares spare flops hang behind clock gates" }
 
-# The nearest sources and every buffer size are tried, each timed, and the
+# Mean arrival at the clock pins of a way's arrays
+proc way_arrival {members corner} {
+    mean_arrival [lmap inst $members { get_pins [$inst getName]/clk }] $corner
+}
+
+# The nearest sources and every drive size are tried, each timed, and the
 # pair that lands nearest the target is kept
-proc tap_tune {name buffer target sources} {
-    lassign [center $buffer] x y
-    set input [$buffer findITerm A]
+proc tap_tune {gate drive target sources} {
+    set members [dict get $::gates $gate]
+    lassign [center $gate] x y
+    set input [$gate findITerm CLK]
     set best {}
-    set candidates [tap_candidates $sources $x $y [expr {$target - $::tap_delay}] [dbu $::source_reach] $buffer]
+    set aim [expr {$target - $::gate_delay}]
+    set candidates [tap_candidates $sources $x $y $aim [dbu $::source_reach] $gate]
     foreach candidate [lrange $candidates 0 [expr {$::source_tries - 1}]] {
         set source [lindex $candidate 0]
         $input disconnect
         $input connect $source
-        foreach cell $::tap_buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
+        foreach cell $::drive_buffers {
+            $drive swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
-            set arrival [clock_arrival [get_pins $name/clk] slow]
+            set arrival [way_arrival $members slow]
             set miss [expr {abs($arrival - $target)}]
             if {$best eq {} || $miss < [lindex $best 0]} { set best [list $miss $source $cell $arrival] }
             if {$miss <= $::lead_tolerance} break
@@ -189,76 +247,60 @@ proc tap_tune {name buffer target sources} {
     lassign $best miss source cell arrival
     $input disconnect
     $input connect $source
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    $drive swapMaster [[ord::get_db] findMaster $cell]
     return $best
 }
 
 set taps {}
-foreach inst $arrays {
-    set name  [$inst getName]
-    set clock [$inst findITerm clk]
-    set drivers [array_drivers $inst]
+dict for {gate members} $gates {
+    set drivers {}
+    foreach inst $members { lappend drivers {*}[array_drivers $inst] }
     set target [expr {[mean_arrival $drivers slow] - $array_lead}]
-
-    # Beside the pin, clear of the keep-out at the array's pin edge
-    set master [[ord::get_db] findMaster [lindex $tap_buffers end]]
-    set pin [$clock getBBox]
-    set box [$inst getBBox]
-    set halo [dbu 1.2]
-    set edges [list \
-        west  [expr {[$pin xMin] - [$box xMin]}] \
-        east  [expr {[$box xMax] - [$pin xMax]}] \
-        south [expr {[$pin yMin] - [$box yMin]}] \
-        north [expr {[$box yMax] - [$pin yMax]}]]
-    set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
-    switch $edge {
-        west  { set x [expr {[$box xMin] - $halo - [$master getWidth]}]; set y [expr {[$pin yMin] - [$master getHeight]}] }
-        east  { set x [expr {[$box xMax] + $halo}];                      set y [expr {[$pin yMin] - [$master getHeight]}] }
-        south { set x [$pin xMin]; set y [expr {[$box yMin] - $halo - [$master getHeight]}] }
-        north { set x [$pin xMin]; set y [expr {[$box yMax] + $halo}] }
-    }
-
-    set buffer [odb::dbInst_create [block] $master ${name}_clock_tap]
-    set net    [odb::dbNet_create [block] ${name}_clock]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    $clock connect $net
-    dict set taps $name [list $buffer $target [llength $drivers] [tap_tune $name $buffer $target $sources]]
+    dict set taps $gate [list $target [llength $drivers] [tap_tune $gate [dict get $drives $gate] $target $sources]]
 }
 
-# Taps that share a source move each other, so those off target are tuned again
-for {set round 1} {$round <= 2} {incr round} {
+# Gates that share a source move each other, and gates on the upper nets load
+# them and move the registers too, so every target is taken again and the
+# gates off target are tuned again
+for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set misses 0
-    dict for {name tap} $taps {
-        lassign $tap buffer target count
-        if {abs([clock_arrival [get_pins $name/clk] slow] - $target) <= $lead_tolerance} continue
+    dict for {gate tap} $taps {
+        lassign $tap target count
+        set drivers {}
+        foreach inst [dict get $gates $gate] { lappend drivers {*}[array_drivers $inst] }
+        set target [expr {[mean_arrival $drivers slow] - $array_lead}]
+        dict set taps $gate [lreplace $tap 0 0 $target]
+        if {abs([way_arrival [dict get $gates $gate] slow] - $target) <= $lead_tolerance} continue
         incr misses
-        dict set taps $name [list $buffer $target $count [tap_tune $name $buffer $target $sources]]
+        dict set taps $gate [list $target $count [tap_tune $gate [dict get $drives $gate] $target $sources]]
     }
+    stage_figure tap_misses_round_$round $misses
     if {!$misses} break
 }
 estimate_parasitics -placement
 
 set report [open $stage_dir/array_taps.rpt w]
-puts $report [format "%-32s %8s %8s %8s  %-24s %s" array drivers target arrival source buffer]
-dict for {name tap} $taps {
-    lassign $tap buffer target count
-    $buffer setDoNotTouch 1
-    puts $report [format "%-32s %8d %8.1f %8.1f  %-24s %s" $name $count $target \
-        [clock_arrival [get_pins $name/clk] slow] [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName]]
+puts $report [format "%-32s %8s %8s %8s  %-24s %s" array drivers target arrival source drive]
+dict for {gate tap} $taps {
+    lassign $tap target count
+    $gate setDoNotTouch 1
+    [dict get $drives $gate] setDoNotTouch 1
+    foreach inst [dict get $gates $gate] {
+        puts $report [format "%-32s %8d %8.1f %8.1f  %-24s %s" [$inst getName] $count $target \
+            [clock_arrival [get_pins [$inst getName]/clk] slow] [[[$gate findITerm CLK] getNet] getName] \
+            [[[dict get $drives $gate] getMaster] getName]]
+    }
 }
 close $report
 
 # Lead of each array's clock over its drivers at every corner
-proc report_array_leads {taps tag} {
+proc report_array_leads {arrays tag} {
     foreach corner [dict keys $::report_corner_tags] {
         set leads {}
-        dict for {name tap} $taps {
-            set drivers [array_drivers [[block] findInst $name]]
-            lappend leads [expr {[mean_arrival $drivers $corner] - [clock_arrival [get_pins $name/clk] $corner]}]
+        foreach inst $arrays {
+            set drivers [array_drivers $inst]
+            lappend leads [expr {[mean_arrival $drivers $corner] - [clock_arrival [get_pins [$inst getName]/clk] $corner]}]
         }
         stage_figure ${tag}_array_lead_${corner}_ps \
             [format "%.1f (%.1f to %.1f)" [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] \
@@ -278,7 +320,7 @@ source $flow_dir/respin_reserve.tcl
 estimate_parasitics -placement
 
 report_timing_figures tree
-report_array_leads $taps tree
+report_array_leads $arrays tree
 
 # =============================================================================
 # Repair
@@ -297,7 +339,7 @@ estimate_parasitics -placement
 # =============================================================================
 
 report_timing_figures repaired
-report_array_leads $taps repaired
+report_array_leads $arrays repaired
 report_clock_figures
 report_timing_files
 stage_figure instances     [llength [[block] getInsts]]

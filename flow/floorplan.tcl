@@ -14,7 +14,6 @@ link_design $design
 # =============================================================================
 
 set target_util 0.53
-set aspect      1.3
 set core_margin 2.16
 set row_height  0.27
 set site_width  0.054
@@ -47,23 +46,22 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + [scan_area $master]}]
 }
 
-# The outline that the target utilization and the aspect give for the netlist
-set core_area [expr {$array_area + $cell_area / $target_util}]
-set fit_w     [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
-set fit_h     [expr {$row_height * ceil($aspect * $fit_w / $row_height)}]
-stage_figure fit_core_width_um  [format %.3f $fit_w]
-stage_figure fit_core_height_um [format %.3f $fit_h]
-
 # The outline is frozen at release 1.1 (2,190 sites by 570 rows), because chip
-# integration holds its LEF. A netlist that needs a larger outline stops here,
-# since the die would pass the 19,400 um2 of the die-area goal.
+# integration holds its LEF. At a frozen outline the test is the utilization
+# itself, cells over the core outside the arrays, since a refit of a new 1.3:1
+# outline rounds to whole sites and rows and would stop a netlist that still
+# fits. A netlist over the target stops here.
 set core_sites 2190
 set core_rows  570
 set core_w     [expr {$site_width * $core_sites}]
 set core_h     [expr {$row_height * $core_rows}]
-if {$fit_w > $core_w + 1e-6 || $fit_h > $core_h + 1e-6} {
-    error [format "the netlist needs a core of %.3f x %.3f um at %.0f%%, over the frozen %.3f x %.3f um" \
-        $fit_w $fit_h [expr {100 * $target_util}] $core_w $core_h]
+set free_area  [expr {$core_w * $core_h - $array_area}]
+set start_util [expr {$cell_area / $free_area}]
+stage_figure start_utilization_pct [format %.2f [expr {100 * $start_util}]]
+stage_figure cell_area_limit_um2   [format %.1f [expr {$target_util * $free_area}]]
+if {$start_util > $target_util} {
+    error [format "the netlist takes %.1f um2, %.2f%% of the %.1f um2 outside the arrays, over the %.0f%% target" \
+        $cell_area [expr {100 * $start_util}] $free_area [expr {100 * $target_util}]]
 }
 
 set die_w [expr {$core_w + 2 * $core_margin}]

@@ -159,7 +159,7 @@ check-clock-skew:
 # -----------------------------------------------------------------------------
 # Each check is run on a copy of its input with one fault made here, and must
 # fail on it with its own verdict. The copies live under FAULTY_DIR only.
-checks-faulty: faulty-scan-shift faulty-four-state faulty-vt-share faulty-spares
+checks-faulty: faulty-scan-shift faulty-four-state faulty-vt-share faulty-spares faulty-floorplan
 
 # $(call expect_failure,NAME,VERDICT,MAKE_ARGUMENTS)
 define expect_failure
@@ -205,6 +205,19 @@ faulty-spares:
 	$(PYTHON) scripts/make_faulty.py remove-spares --def $(SPARE_DEF) --type xor2 --square-um 40 \
 	  --out $(FAULTY_DIR)/spares.def
 	$(call expect_failure,faulty-spares,FAIL: .* spare within,check-spares SPARE_DEF=$(FAULTY_DIR)/spares.def)
+
+# 200 unconnected BUFx2 cells added to the synthesized netlist, so that it takes
+# more than 53% of the frozen core outside the arrays: the floorplan must stop
+FLOORPLAN_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+.PHONY: faulty-floorplan
+faulty-floorplan:
+	@$(call require,$(FLOORPLAN_NETLIST),run make synth)
+	mkdir -p $(FAULTY_DIR)
+	$(PYTHON) scripts/make_faulty.py add-cells --netlist $(FLOORPLAN_NETLIST) --count 200 --out $(FAULTY_DIR)/added_cells.v
+	rm -rf $(FAULTY_DIR)/floorplan_build
+	$(call expect_failure,faulty-floorplan,over the 53% target,floorplan \
+	  LAYOUT_BUILD=$(FAULTY_DIR)/floorplan_build LAYOUT_NETLIST=$(FAULTY_DIR)/added_cells.v)
 
 # One leaf buffer of the clock tree moved to the far corner of the die
 faulty-clock-skew:

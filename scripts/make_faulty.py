@@ -125,6 +125,20 @@ def move_clock_buffer(args):
           f"to ({new_x / units:.1f}, {new_y / units:.1f}) um")
 
 
+# =============================================================================
+# Netlist: unconnected cells added to the top module
+# =============================================================================
+
+def add_cells(args):
+    text = Path(args.netlist).read_text()
+    end = text.rfind("endmodule")
+    if end < 0:
+        fail(f"no module in {args.netlist}")
+    cells = "".join(f"  {args.cell} faulty_extra_{index} ();\n" for index in range(args.count))
+    Path(args.out).write_text(text[:end] + cells + text[end:])
+    print(f"{args.out}: {args.count} unconnected {args.cell} added to the last module")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a faulty copy of design data")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -158,6 +172,13 @@ def main():
     command.add_argument("--pattern", default=r"clkbuf_")
     command.add_argument("--out", required=True)
     command.set_defaults(run=move_clock_buffer)
+
+    command = commands.add_parser("add-cells", help="add unconnected cells to the top module")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--cell", default="BUFx2_ASAP7_75t_L")
+    command.add_argument("--count", type=int, default=200)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=add_cells)
 
     args = parser.parse_args()
     args.run(args)
