@@ -81,8 +81,9 @@ synth-b: eco-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Model tests, the function checks of both steppings, the project's own bench
-# runs with the array write monitor and on the mutated copy of
-# tests/cases/mutants/, the configurations of the 900 MHz grade, the flow
+# runs with the array write monitor, on the mutated copy of tests/cases/mutants/,
+# with the gate census and with the kit's array model, the configurations of
+# the 900 MHz grade, the flow
 # through global placement with its checks, equivalence of the placed netlist
 # and the early sign-off of both levels, the base at both grades. Each sign-off
 # run gets a folder of its own. The goals are left to the full sign-off,
@@ -107,10 +108,16 @@ ci: check-tools
 	$(MAKE) bench-monitor BENCH_STEPPING=a
 	$(MAKE) bench-monitor BENCH_STEPPING=b
 	$(MAKE) bench-mutants
+	$(MAKE) gate-census BENCH_STEPPING=a
+	$(MAKE) gate-census BENCH_STEPPING=b
+	$(MAKE) gate-assertion-selftest
+	$(MAKE) bench-kit-array BENCH_STEPPING=a
+	$(MAKE) bench-kit-array BENCH_STEPPING=b
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(B_DESIGN)_900
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
+	$(MAKE) faulty-floorplan
 	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)_900
