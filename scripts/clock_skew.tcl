@@ -143,6 +143,57 @@ dict for {corner tag} $corners {
     }
 }
 
+# =============================================================================
+# Array leads
+# =============================================================================
+
+# Each array's clock pin against the mean arrival of the registers that drive
+# its inputs, which the layout sets about 50 ps early
+proc array_drivers {array_pin} {
+    set cell [get_cells -of_objects $array_pin]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set drivers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend drivers $pin
+    }
+    return $drivers
+}
+
+puts ""
+set leads {}
+puts [format "%-8s %-36s %8s %12s %8s" corner array drivers "driver mean" lead]
+foreach pin $arrays {
+    set drivers [array_drivers $pin]
+    if {![llength $drivers]} {
+        lappend faults "no register drives [get_full_name $pin]"
+        continue
+    }
+    dict for {corner tag} $corners {
+        set values {}
+        foreach driver $drivers {
+            set value [arrival $driver $corner]
+            if {$value ne {}} { lappend values $value }
+        }
+        set array_value [arrival $pin $corner]
+        if {![llength $values] || $array_value eq {}} {
+            lappend faults "$corner: no clock at [get_full_name $pin] or its drivers"
+            continue
+        }
+        lassign [statistics $values] - mean -
+        dict lappend leads $corner [expr {$mean - $array_value}]
+        if {$corner eq "slow"} {
+            puts [format "%-8s %-36s %8d %12.1f %8.1f" $corner [get_full_name [get_cells -of_objects $pin]] \
+                      [llength $drivers] $mean [expr {$mean - $array_value}]]
+        }
+    }
+}
+dict for {corner values} $leads {
+    lassign [statistics $values] low mean high
+    puts [format "array lead %-8s mean %.1f ps, %.1f to %.1f ps" $corner $mean $low $high]
+}
+
 foreach fault $faults { puts "FAIL: $fault" }
 if {[llength $faults]} { exit 1 }
 puts "PASS: flip-flop skew within $max_skew ps at every corner"
