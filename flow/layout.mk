@@ -177,3 +177,22 @@ $(LAYOUT_FINAL)/floorplan.png: $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).def flow/floorpl
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
 	PICTURE_DEF=$< PICTURE_PNG=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_settings -exit -no_init flow/floorplan_picture.tcl
+
+# Worst setup of the array gate enables and of the respin's endpoints (the P4
+# loop through the spares, the configuration response, the write buffer behind
+# the mark force), on a final database with the SS parasitics of a sign-off run
+# of it
+ENDPOINTS_RUN ?= build/signoff/$(LAYOUT_DESIGN)_900
+ENDPOINTS_ODB ?= $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).odb
+ENDPOINTS_SDC ?= constraints/$(LAYOUT_DESIGN)_900.func.sdc
+ENDPOINTS_LOG ?= build/endpoints/$(notdir $(ENDPOINTS_RUN)).txt
+
+.PHONY: endpoints
+endpoints:
+	@test -f $(ENDPOINTS_RUN)/parasitics/SS.spef || { echo "$(ENDPOINTS_RUN)/parasitics/SS.spef is missing"; exit 1; }
+	@test -f $(ENDPOINTS_ODB) || { echo "$(ENDPOINTS_ODB) is missing"; exit 1; }
+	mkdir -p $(dir $(ENDPOINTS_LOG))
+	ENDPOINTS_ODB=$(ENDPOINTS_ODB) ENDPOINTS_SPEF=$(ENDPOINTS_RUN)/parasitics/SS.spef ENDPOINTS_SDC=$(ENDPOINTS_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	$(layout_tool) -exit -no_init -log $(ENDPOINTS_LOG).log flow/endpoints.tcl > /dev/null
+	sed -n '/^group /,$$p' $(ENDPOINTS_LOG).log | tee $(ENDPOINTS_LOG)

@@ -248,6 +248,7 @@ def when_duty(expression, duties, where):
 
 def read_activity(path, cell_instances):
     activity = defaultdict(dict)
+    port_clock = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.startswith("set "):
@@ -256,13 +257,17 @@ def read_activity(path, cell_instances):
             if not match:
                 fail(f"{path} line {number}: cannot read {line.strip()[:80]!r}")
             name = match.group(1).replace("\\", "")
+            if name == "clk":
+                port_clock = (float(match.group(2)), float(match.group(3)))
             instance, _, pin = name.rpartition(".")
             if instance in cell_instances:
                 try:
                     activity[instance][pin] = (float(match.group(2)), float(match.group(3)))
                 except ValueError:
                     fail(f"{path} line {number}: cannot read {line.strip()[:80]!r}")
-    return activity
+    if port_clock is None:
+        fail(f"{path}: no activity for the clock port clk")
+    return activity, port_clock
 
 
 def main():
@@ -296,7 +301,10 @@ def main():
     if len(signoff_w) != EXPECTED_ARRAYS:
         fail(f"instances.tsv holds {len(signoff_w)} instances of {cell}, {EXPECTED_ARRAYS} expected")
 
-    activity = read_activity(args.run / "activity" / "activity.tcl", signoff_w)
+    activity, (port_density, port_duty) = read_activity(args.run / "activity" / "activity.tcl", signoff_w)
+    if abs(port_duty - 0.5) > 0.01:
+        fail(f"the clock port clk has duty {port_duty}, 0.5 expected of a clock")
+    frequency = port_density / 2
 
     # Every pin of every array has its activity
     expected_bits = {bit for pin in pins for bit in pin["bits"]}
@@ -314,7 +322,7 @@ def main():
     classes = ["clock pin", "input pins", "output pins"]
     class_w = defaultdict(float)
     bus_w = defaultdict(float)
-    clock_hertz = set()
+    clocked_cycles = 0.0
     ce_duty_sum = 0.0
     for instance in sorted(signoff_w):
         pins_activity = activity[instance]
@@ -332,15 +340,14 @@ def main():
             if pin["clock"]:
                 if any(when for when, _, _ in pin["tables"]):
                     fail(f"{args.liberty}: the clock pin's internal power has a when condition")
-                density, duty = pins_activity[pin["name"]]
-                if abs(duty - 0.5) > 0.01:
-                    fail(f"{instance}.{pin['name']} has duty {duty}, 0.5 expected of a clock")
-                clock_hertz.add(density / 2)
+                # A gated array pin sees fewer edges than the port, never more
+                density, _ = pins_activity[pin["name"]]
+                if density > port_density * (1 + TOLERANCE):
+                    fail(f"{instance}.{pin['name']} toggles faster than the clock port")
+                clocked_cycles += density / port_density
         if "ce_in" not in duties:
             fail(f"{instance}: no ce_in activity")
         ce_duty_sum += duties["ce_in"]
-    if len(clock_hertz) != 1:
-        fail(f"the arrays' clock pins toggle at {sorted(clock_hertz)} Hz, one frequency expected")
     clock_w = class_w["clock pin"]
 
     # One rise and one fall of each array's clock pin per cycle
@@ -364,9 +371,8 @@ def main():
         if not pin["tables"]:
             print(f"{pin['name']}: no internal_power table in the Liberty, counted as 0")
 
-    frequency = clock_hertz.pop()
-    print(f"clock: {frequency / 1e6:.1f} MHz, {clock_cycle_j * 1e12:.4f} pJ per array per cycle, "
-          f"{clock_cycle_j * len(signoff_w) * 1e12:.3f} pJ per cycle for {len(signoff_w)} arrays")
+    print(f"clock: {frequency / 1e6:.1f} MHz, {clock_cycle_j * 1e12:.4f} pJ per clocked array per cycle, "
+          f"{clocked_cycles:.3f} of {len(signoff_w)} arrays clocked per cycle on average")
     print(f"clock share: {100 * clock_w / total_w:.2f} % of the sum, "
           f"{100 * clock_w / signoff_total_w:.2f} % of sign-off's figure")
     print(f"arrays with ce_in high: {ce_duty_sum:.3f} per cycle on average, of {len(signoff_w)}")
