@@ -198,7 +198,9 @@ buffers at the centroids of their sinks, at most two in a row and only on a
 spare within 15 um of the buffer's place. A base net that the change reads
 more than 30 um from its driver gets one buffer, an XOR2 or else an AO22,
 within 20 um of the driver for all its far readers, because a base
-register's output cannot drive that much wire. The script then simulates the patched base netlist
+register's output cannot drive that much wire. Where every such spare within
+20 um is taken, the spare of either kind nearest any base pin of the net,
+within 20 um of it, serves, so that the net grows by a short branch. The script then simulates the patched base netlist
 against the B stepping's synthesized netlist on 1,024 random states, every
 register's next value, every output and every array input, and writes the
 connection list and the map of the seven new registers.
