@@ -585,3 +585,68 @@ project's own runs (``make bench-monitor``, ``make bench-mutants``).
        simulator (four states, the overwriting array model ``tests/fakeram_256x64.v``), for each stepping,
        and ``make ci`` runs it.
      - ``make bench-monitor BENCH_STEPPING=a`` and ``b``, ``make ci``
+
+8 Review of the array clock gating
+==================================
+
+Release 1.2 gates the arrays' clock by way (``doc/plan.rst`` section 3.2). The change was reviewed against
+the requirements and the plan, with the built RTL, flow scripts and run records read for facts. The cases
+worked without a fault were a fetch and a drain in one cycle (same and different ways), a beat that
+arrives and drains, a stale fetch, array init, a configuration packet, a reset in mid-traffic and the
+first access after it, scan shift and capture, the B stepping's patch, gate-enable setup and hold at both
+grades, the skew budget, IR drop and spare coverage. Two faults were shown, and the review of release 1.1.1
+left one low item, row 59. Figures come from record ``runs/r21_release_12.rst``.
+
+.. list-table:: Findings of the review of the array clock gating
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 57
+     - Gates and enable logic over the frozen outline. The release 1.1 scan netlist is 3,676 um2, and the
+       floorplan's refit of a 1.3:1 outline at 53% stays at 2,190 sites only up to about 3,681 um2.
+       Sixteen ICGx1 cells (4.2 um2) and 100 to 130 cells of enable logic (8 to 12 um2) bring it to about
+       3,690 um2: the refit needs 2,192 sites and the floorplan stops, or a grown outline gives
+       19,412 um2, over the die-area goal of 19,400 um2.
+     - high
+     - One gate per way, eight in all (E(w) and O(w) are always accessed together), with the fetch term
+       from the F0 way decode that ``ild_fetch`` already has. At the frozen outline the floorplan tests
+       the plan's own utilization, the scan netlist at most 53.0% of the core outside the arrays
+       (3,691.1 um2), in place of the refit (``flow/floorplan.tcl``), and ``make check-floorplan`` holds
+       the floorplan to 52% to 53%.
+     - First synthesis: the gating adds 10.3 um2 in the units it touches, of which 2.1 um2 are the eight
+       ICGx1 and the rest enable logic, and the scan netlist takes 3,681.6 um2 (52.86%); the die stays
+       19,394.6 um2 (sign-off goals). ``make faulty-floorplan``: with 200 unconnected BUFx2 added
+       (3,696.1 um2, 53.07%) the floorplan stops
+   * - 58
+     - A gate cell cannot drive the array clock pins, and the 50 ps lead is lost behind it. An array clock
+       pin is 25 fF, and an ICGx1 into one pin with 3 fF of wire gives 203 ps and a 399 ps transition at
+       SS, over the arrays' 227 ps limit. The registers' mean arrival is about 221 ps, so the gate's clock
+       pin would need an arrival of -32 ps to keep the pins 50 ps ahead. The tree script reconnected each
+       array pin to an ungated tap, which would take the gate out of the path.
+     - medium
+     - The tree is built with the gates' clock pins off the clock net. Each gate drives its two pins
+       through a clock buffer placed between them, and is swapped to an LVT ICGx2, since gate and buffer
+       must fit between the root of the tree and the arrays' edge. The gate's clock pin is tapped from the
+       tree net, and the buffer sized, that puts the arrays about 50 ps ahead of their registers. The
+       targets are taken again after each round, because gates on the upper nets load them and move the
+       registers (``flow/cts.tcl``). The enable path is timed against the gate's own edge.
+     - Sign-off electrical and clocks at both grades in both steppings (worst clock slew 33.1 ps at TT);
+       ``make check-clock-skew`` on the routed base with sign-off's SS parasitics lists each array's lead,
+       51.6 to 61.5 ps, and a flip-flop skew of 30.9 ps against the 62.5 ps budget; hold repair added 989
+       buffers, against 1,426 in release 1.0; ``make endpoints``: the gate enables meet setup at 900 MHz
+       by 320.3 ps (base) and 312.6 ps (B stepping)
+   * - 59
+     - The bench's mode for the kit's array model, which ORs writes (``+array_or_writes``), was in no make
+       target and was never run, so nothing showed that the bench and the design work with the kit's own
+       model.
+     - low
+     - ``make bench-kit-array`` runs the workload with the kit's model where it lies and
+       ``+array_or_writes``. From an unknown start an array init would leave every word unknown, so the
+       model alone runs in two states from zero (``tools/sim.mk``). That run cannot show an unknown read
+       with ``ce_in`` low, so the overwriting model stays in the four-state runs.
+     - ``make bench-kit-array`` in both steppings (``BENCH PASS``), in ``make ci``

@@ -4,12 +4,14 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-This is release 1.1.1, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has
-one layout, signed off at both grades. Release 1.1.1 changes the testbench only, so the layouts, views and
-figures are those of release 1.1. The figures below come from sign-off runs ``sandnes_ild`` and
-``sandnes_ild_b`` (800 MHz) and ``sandnes_ild_900`` and ``sandnes_ild_b_900`` (900 MHz) on the layout of
-commit 3cb7ab3 (``runs/r18_grade_900.rst``), which the runs of release 1.1.1 repeat on the same GDS
-(``runs/r20_release_111.rst``). The outline differs from that of releases 1.0 and 1.0.1.
+This is release 1.2, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has
+one layout, signed off at both grades. Release 1.2 gates the clock of each way's two arrays by their access,
+which takes the workload's power from 96.4 mW to 73.1 mW at 800 MHz. Both layouts are new, on the outline
+of release 1.1, and the LEF abstract is byte for byte that of release 1.1.1: outline, pins, layers and
+obstructions are unchanged. The netlist, Liberty, SPEF, hand-off SDC files and spare map differ, since the
+cells and wires moved. The figures below come from sign-off runs ``sandnes_ild`` and ``sandnes_ild_b``
+(800 MHz) and ``sandnes_ild_900`` and ``sandnes_ild_b_900`` (900 MHz) of release 1.2
+(``runs/r21_release_12.rst``). The outline differs from that of releases 1.0 and 1.0.1.
 
 1 Views
 =======
@@ -59,7 +61,9 @@ arrival at the registers and find that arrival with a helper of the sign-off ins
 files the helper is replaced by the clock pin of the register whose arrival is nearest the mean at SS, TT
 and FF together, named as ``-reference_pin`` of every port delay. Each file's header names the stepping,
 the grade, the mode, the sha256 of the routed DEF that it was written for, and the mean arrival and the
-reference pin's arrival at each corner. The reference pin is within 0.6 ps of the mean at every corner.
+reference pin's arrival at each corner. The reference pin is within 0.3 ps of the mean at every corner. In
+release 1.2 that of the base is the clock pin of a spare flip-flop on an ungated leaf, which the respin
+leaves in place.
 The files are read with propagated clocks.
 
 ``make check-handoff-sdc`` reads each hand-off SDC in a clean STA session with the kit's Liberty and the
@@ -68,7 +72,8 @@ port without a delay or a reference to the sign-off installation. ``make check-h
 shows it failing on five broken copies. The slacks it reports differ from sign-off's because the hand-off
 SPEF is the layout tool's extraction, not sign-off's. In mode ``shift`` the kit's clock-gate model passes
 no rising clock edge with its scan enable held high, so a timer that reads the kit's Liberty leaves the
-7,383 registers behind clock gates untimed in shift. Sign-off times them.
+registers and arrays behind clock gates untimed in shift (7,202 endpoints in the base, 7,511 in the B
+stepping). Sign-off times them.
 
 .. list-table:: Hand-off SDC read back, worst slack (sign-off in brackets)
    :header-rows: 1
@@ -80,15 +85,15 @@ no rising clock edge with its scan enable held high, so a timer that reads the k
      - B, setup at SS
      - B, hold at FF
    * - ``sandnes_ild.func.sdc``
-     - +157.9 ps (+170.3)
-     - +8.8 ps (+8.7)
-     - +155.9 ps (+171.7)
-     - +8.8 ps (+8.9)
+     - +196.6 ps (+198.8)
+     - +9.6 ps (+9.3)
+     - +164.1 ps (+182.7)
+     - +9.3 ps (+8.6)
    * - ``sandnes_ild_900.func.sdc``
-     - +40.2 ps (+51.5)
-     - +8.8 ps (+8.7)
-     - +38.3 ps (+50.4)
-     - +8.8 ps (+8.9)
+     - +59.2 ps (+69.6)
+     - +9.6 ps (+9.3)
+     - +25.1 ps (+43.7)
+     - +9.3 ps (+8.6)
 
 2 Outline, pins and layers
 ==========================
@@ -130,71 +135,85 @@ block's power mesh, and the supply pins are its M9 straps, so the top routes no 
 =======
 
 VDD and VSS are eleven M9 straps each, 1.6 um wide, that run the height of the block. The top connects them
-from its own grid at every strap. With ideal supplies at the straps, the block's own static drop is 0.84% on
-VDD and 0.80% on VSS in both steppings, worst at arrays ``e0`` and ``o0`` in the north row, with 3 mW on
+from its own grid at every strap. With ideal supplies at the straps, the block's own static drop is at most
+0.76% on VDD and 0.94% on VSS (B stepping at 900 MHz; 0.72% and 0.82% for the base at 800 MHz), with 3 mW on
 each array. The 3% limit is shared between the levels, so the top's drop down to the block's straps must
-stay below 2.16%.
+stay below 2.06%.
 
-The power of the workload run at TT is 96.4 mW for the base and 96.6 mW for the B stepping at 800 MHz, and
-102.2 mW and 102.4 mW at 900 MHz, with the same 3 mW an array. The table splits the base's 800 MHz figure by
-cell class, from the sign-off's power folder of run ``sandnes_ild``
-(``make power-split POWER_RUN=build/signoff/sandnes_ild``). The arrays' share is an estimate, because their
-view has no power condition on ``ce_in`` and charges its clock-pin energy on every edge, and each array
-carries the allowance of 3 mW that the specification states. For another memory, replace the first two rows
-by its own figures. For 96 instances, multiply the table by 96.
+The power of the workload run at TT is 73.1 mW for the base and 73.4 mW for the B stepping at 800 MHz, and
+76.0 mW and 76.3 mW at 900 MHz, with the same 3 mW an array (96.4, 96.6, 102.2 and 102.4 mW in release
+1.1.1). The table splits the base's figures by cell class before and after the array clock gates, from the
+sign-off's power folders (``make power-split POWER_RUN=build/signoff/<run>``). Each array carries the
+allowance of 3 mW that the specification states. For another memory, replace the first two rows by its own
+figures. For 96 instances, multiply the table by 96.
 
-.. list-table:: Power of the workload at TT by cell class, base, 800 MHz
+.. list-table:: Power of the workload at TT by cell class, base (mW)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 12 13 13 13 13
 
    * - Class
      - Cells
-     - Internal (mW)
-     - Switching and leakage (mW)
-     - Total (mW)
+     - 800 MHz, 1.1.1
+     - 800 MHz, 1.2
+     - 900 MHz, 1.1.1
+     - 900 MHz, 1.2
    * - Arrays, allowance of 3 mW each
      - 16
-     -
-     -
+     - 48.00
+     - 48.00
+     - 48.00
      - 48.00
    * - Arrays, clock-pin energy and leakage of the view
      - 16
-     - 34.46
-     - 2.26
      - 36.72
+     - 13.40
+     - 41.06
+     - 14.82
    * - Buffers and inverters
-     - 8,239
-     - 1.28
-     - 3.84
+     - 8,731
      - 5.12
+     - 5.10
+     - 5.77
+     - 5.74
    * - Flip-flops and clock gates
-     - 4,265
-     - 3.82
-     - 0.49
+     - 4,276
      - 4.31
+     - 4.38
+     - 4.85
+     - 4.92
    * - Other logic
-     - 17,669
-     - 0.97
-     - 1.29
+     - 17,636
      - 2.26
+     - 2.25
+     - 2.54
+     - 2.53
    * - Total, sign-off ``power_mw``
      -
-     -
-     -
      - 96.42
+     - 73.13
+     - 102.21
+     - 76.01
 
-At 900 MHz the same split gives 41.06 mW for the array views (38.77 mW of it clock-pin energy), 5.77 mW for
-buffers and inverters, 4.85 mW for flip-flops and clock gates and 2.54 mW for other logic, with the same
-48 mW of allowance (run ``sandnes_ild_900``). The allowance does not scale with the clock, because the
-limits state it as 3 mW an array at either grade.
+The kit's array view charges its clock-pin energy on every edge of the pin, whatever ``ce_in`` is. In
+release 1.2 the pin of an array sees an edge only in a cycle in which its way's gate is open, 5.23 of 16
+arrays a cycle on average in the workload, so the view's clock-pin share falls from 34.43 mW to 11.25 mW at
+800 MHz (``make array-power``). A real array gates its own internal clock by ``ce_in``, so on silicon the
+gain is the array's clock pin and the clock tree behind the gate, smaller than the view shows. The view
+also has power tables on ``addr_in`` and ``wd_in`` that sign-off's power run does not charge, 4.04 mW in
+the workload at 800 MHz before and after the gates, because those inputs still toggle on arrays that are
+not accessed. The allowance does not scale with the clock, because the limits state it as 3 mW an array at
+either grade.
 
 4 Clock and reset
 =================
 
 ``clk`` enters on the west edge. The table gives the mean clock arrival at the registers, from the pin,
 and the skew among the port registers, from sign-off's clock check (run ``sandnes_ild``). The clock tree is
-the same at both grades. The skew among all flip-flops is 58.9 ps at SS, within the block's budget of
-62.5 ps, and the port registers are within 5% of the 900 MHz period (55.5 ps) at every corner.
+the same at both grades. The skew among all flip-flops is 30.9 ps at SS (``make check-clock-skew`` on the
+routed DEF with sign-off's SS parasitics), within the block's budget of 62.5 ps, and the port registers are
+within 5% of the 900 MHz period (55.5 ps) at every corner. Each way's two arrays are clocked through one
+clock gate and a clock buffer, and their clock pins arrive 51.6 to 61.5 ps ahead of the mean of the
+registers that drive them at SS.
 
 .. list-table:: Clock tree, base
    :header-rows: 1
@@ -204,21 +223,21 @@ the same at both grades. The skew among all flip-flops is 58.9 ps at SS, within 
      - Mean arrival
      - Port-register skew
    * - SS
-     - 227 ps
-     - 40.2 ps
+     - 224 ps
+     - 12.6 ps
    * - TT
-     - 162 ps
-     - 29.0 ps
+     - 161 ps
+     - 12.1 ps
    * - FF
      - 127 ps
-     - 22.2 ps
+     - 12.1 ps
 
 Port budgets are counted from the mean arrival at the registers (``doc/plan.rst`` section 4), so the top
 balances its clock to that arrival. Inputs are timed with a minimum delay of 0 at the pins, so the block
 needs no hold budget from the top at its inputs. Outputs are timed with a minimum delay of 0 too, and meet
-it by 40 ps at FF (``dec_end[15]``). The hold slack inside the block is 8.7 ps (base) and 8.9 ps (B stepping)
-at FF at both grades, on internal scan paths, which leaves a few picoseconds for what flat timing at a top
-can lose inside a block. A timer that reads the hand-off SPEF finds 8.8 ps.
+it by 42.6 ps at FF (``dec_prefix[19]``). The hold slack inside the block is 9.3 ps (base) and 8.6 ps
+(B stepping) at FF at both grades, on internal scan paths, which leaves a few picoseconds for what flat
+timing at a top can lose inside a block. A timer that reads the hand-off SPEF finds 9.6 ps and 9.3 ps.
 
 Every path through an array rests on the array's typical timing view, derated by 10% for the corners,
 so the read paths, the array inputs' setup and hold, the arrays' power and the IR drop are estimates.

@@ -289,10 +289,10 @@ at the 900 MHz constraints (``constraints/sandnes_ild_900.func.sdc``), which are
 800 MHz on every path, and the layout that meets them is signed off at both grades. Hold is the same at
 both grades.
 
-Layout also holds 220 ps of setup in reserve at the configuration response registers
+Layout also holds 180 ps of setup in reserve at the configuration response registers
 (``flow/respin_reserve.tcl``), where the B stepping's respin adds a spare AO22 and loads the packet
-decode, at a cost of 160 to 200 ps (section 7). The reserve only tightens layout, and sign-off judges each
-grade's own constraints.
+decode. That cost 160 to 200 ps on the bases of release 1.1 and 87 to 141 ps on the gated base of release
+1.2 (section 7). The reserve only tightens layout, and sign-off judges each grade's own constraints.
 
 5 Floorplan
 ===========
@@ -307,8 +307,15 @@ scan netlist of release 1.1, synthesized for 900 MHz, holds 3,676 um2 of cells, 
 118.26 x 153.90 um (2,190 sites by 570 rows, 18,200 um2) and the die, with a margin of 2.16 um,
 122.58 x 158.22 um (19,395 um2). 52.8% of the core outside the arrays is used. Release 1.0 had
 117.99 x 153.63 um from its 800 MHz netlist. The outline of release 1.1 is frozen in
-``flow/floorplan.tcl``, because chip integration holds its LEF: a netlist that needs a larger core at 53%
-stops the floorplan, and ``make check-floorplan`` holds the die to the 19,400 um2 of the die-area goal.
+``flow/floorplan.tcl``, because chip integration holds its LEF, and ``make check-floorplan`` holds the die
+to the 19,400 um2 of the die-area goal.
+
+At the frozen outline the floorplan tests the utilization itself: the scan netlist may take at most 53.0%
+of the 6,964.4 um2 outside the arrays, 3,691.1 um2, or the floorplan stops. A refit of a new 1.3:1 outline
+at 53% would round to whole sites and rows and stop a netlist above about 3,681 um2, which is why release
+1.2 dropped it. The scan netlist of release 1.2, with the array clock gates, holds 3,681.6 um2 (52.86%).
+``make faulty-floorplan`` adds 200 unconnected BUFx2 cells (3,696.1 um2, 53.07%) and the floorplan stops
+on it.
 
 The arrays stand upright. Turned, an array would fit two columns of eight, but its pins are M4 squares of
 24 nm inside its M4 obstruction, and a turned pin can then be entered only by a via whose M4 runs into the
@@ -423,7 +430,7 @@ is 22,508 cells, so ``CALCS_PER_PASS`` stays at 32, the setting nearest 50,000.
 6.2 Spares
 ----------
 
-Spare cells are about 3% of instances (834 in 139 clusters at the placement of commit 4a03553), in clusters of
+Spare cells are about 3% of instances (924 in 154 clusters in the base of release 1.2), in clusters of
 NAND2x2, NOR2x2, INVx3, AO22x2 (the 2:1 multiplexer, which the library lacks) and XOR2x2 in SLVT, and one
 SDFHx1 scan flip-flop. The double drive and the fast threshold let one spare drive the wire between two
 clusters at 800 MHz, where x1 LVT spares needed chains of buffers. Every type lies within 15 um

@@ -592,3 +592,58 @@ On the release 1.1 base the respin uses 376 of 906 spares (NAND2 80, NOR2 98, IN
 flip-flop 7), moves 1,172 pins and reroutes 627 nets in one round with no router violation, and leaves every
 layer through M1 identical (``make xor``). It is equivalent to the B RTL in two steps
 (``make eco-equivalence``).
+
+8 Respin on the gated base
+==========================
+
+Release 1.2 gates the arrays' clock by way, so the base was laid out again on the frozen outline and the
+respin was mapped and routed again on it, with the same map, spare rules and scripts. On the first gated
+base the respin cost 87 to 141 ps at the configuration response registers, and the reserve there was
+re-sized to 180 ps (``flow/respin_reserve.tcl``).
+
+The first respin on the release base broke the slew limit of 320 ps at SS on 18 pins (sign-off electrical,
+worst 346.8 ps). Three overflow-start NOR2s read P4 start registers 53 to 67 um away, whose nets already
+ran about 40 um to the mark generator, and the map leaves such a read unbuffered when no XOR2 or AO22 is
+free within 20 um of the driver: on the gated base every spare within 30 um of those registers is taken.
+The map now takes, in that case, the buffer spare nearest any base pin of the net (section 2.3). 57 far
+nets are buffered and 11 reads are left far, and no pin is over the limit.
+
+The table gives the respin's own endpoints at both grades on the routed respin of release 1.2, with the
+SS parasitics of its sign-off runs (``make endpoints`` with ``ENDPOINTS_RUN`` at runs ``sandnes_ild_b`` and
+``sandnes_ild_b_900``), beside release 1.1 (section 7).
+
+.. list-table:: Respin endpoints at SS, release 1.1 and release 1.2
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint
+     - 1.1, 800 MHz
+     - 1.1, 900 MHz
+     - 1.2, 800 MHz
+     - 1.2, 900 MHz
+   * - P4 loop through the stop's spares
+     - +421.1 ps
+     - +282.1 ps
+     - +252.4 ps
+     - +113.4 ps
+   * - Configuration response (``rsp_data_q``)
+     - +251.2 ps
+     - +112.2 ps
+     - +356.2 ps
+     - +217.2 ps
+   * - Write buffer behind the mark force
+     - +289.4 ps
+     - +150.4 ps
+     - +304.6 ps
+     - +165.6 ps
+
+The base of release 1.2 has +386.8 ps at the configuration response at 900 MHz, so the respin's worst
+endpoint there lies 170 ps below it, within the 180 ps held in reserve. The P4 loop through the spares
+lost 169 ps against release 1.1, since its spares stand farther from the resolver's registers, and keeps
++113.4 ps. The respin's worst endpoint at 900 MHz is the PARERR capture from the F2 read register into a
+spare flip-flop, +43.7 ps (sign-off).
+
+On the release 1.2 base the respin uses 396 of 924 spares (NAND2 84, NOR2 100, INV 71, AO22 48, XOR2 86,
+flip-flop 7), moves 1,239 pins and reroutes 1,177 nets in two rounds with no router violation, and leaves
+every layer through M1 identical (``make xor``). It is equivalent to the B RTL in two steps
+(``make eco-equivalence``).

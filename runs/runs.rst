@@ -247,6 +247,17 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 30,173 / 30,173
      - 4,174 / 4,174
 
-Run records: ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+   * - r21
+     - f81d6df
+     - release 1.2, array clocks gated by way, new base layout and respin, ``make signoff`` with the record of four configurations, PASS
+     - +69.6 / +43.7 at 900 MHz, +198.8 / +182.7 at 800 MHz
+     - 0
+     - +9.3 / +8.6
+     - 0
+     - 0
+     - 30,643 / 30,659
+     - 4,202 / 4,202
+
+Run records: ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
 ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
