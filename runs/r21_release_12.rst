@@ -322,7 +322,39 @@ obstructions are unchanged. The netlist, the Liberty at SS, TT and FF, the SPEF,
 files differ: the SDC files only in their header (the DEF's sha256 and the arrivals) and in the reference
 pin, now the clock pin of ``spare_105_flop`` in the base, which the respin leaves in place.
 
-10 Not run or not judged
+10 Release runs
+===============
+
+``signoff run --release`` then judged each configuration on the same build in the working checkout at
+commit f576bd9, each in its own folder (``build/signoff/release12_<configuration>``), three threads each,
+beside the clean build of section 12. All four end in ``SIGNOFF PASS``: ``sandnes_ild`` and
+``sandnes_ild_900`` with 29 checks passed, ``sandnes_ild_b`` and ``sandnes_ild_b_900`` with 30. The lock
+check passes against the locked limits and testbench, and the record check passes with 17 of 17 items
+against ``runs/signoff.csv``. Every figure of section 6 repeats.
+
+11 Continuous integration
+=========================
+
+``.ci/run`` passed on a clean clone of commit f576bd9 in 821 s (13 min 41 s), with no locked folder beside
+it (lock N/A). Besides the checks of release 1.1.1 it ran the gate census of both steppings, the gate
+assertion's self-test, the kit's array model in both steppings and the floorplan's utilization self-test,
+and proved the placed netlist equal to the RTL.
+
+12 Clean checkout
+=================
+
+Commit f576bd9 was cloned beside the locked folder into an empty folder with no ``build/``, and
+``make signoff`` was run there at the default settings. It synthesized both steppings, laid out and
+streamed the base, built its views and hand-off SDC files, respun the B stepping with its GDS, layer XOR
+(and its self-test), equivalence and views, ran the project's own checks and the hand-off SDC read-back,
+and signed off the four configurations two at a time. It took 3,590 s wall (59 min 50 s) and ended with
+exit 0. All four configurations end in ``SIGNOFF PASS`` with the lock check and the record check
+(17 of 17 items) passing: 29 checks for ``sandnes_ild`` and ``sandnes_ild_900``, 30 for ``sandnes_ild_b``
+and ``sandnes_ild_b_900``, with the figures of section 6. Both synthesized netlists, both GDS files (md5
+bd9355d3... for the base, 1e14d6d6... for the B stepping) and all eight hand-off SDC files of the clean
+build are byte for byte those of the working checkout.
+
+13 Not run or not judged
 ========================
 
 - The census and the power figures rest on the one workload of the bench, which has no stale fetch and no
@@ -333,3 +365,5 @@ pin, now the clock pin of ``spare_105_flop`` in the base, which the respin leave
   design that lacks one of its pin groups.
 - The figures of the first gated base (``t12_900``, ``t12_b_900``, ``t13_b_elec``) come from partial
   sign-off runs (``--only``), kept only to size the reserve and to test the respin's slew fix.
+- The base's final netlist was proved equal to the RTL directly (``make equivalence-place
+  PLACED_NETLIST=build/sandnes_ild/final/sandnes_ild.v``, 18.8 s); the respin in two steps as before.
