@@ -8,6 +8,8 @@
 if {[info commands stage_figure] eq {}} {
     source [file dirname [info script]]/setup.tcl
     source $flow_dir/reports.tcl
+    source $flow_dir/spares.tcl
+    source $flow_dir/clock_paths.tcl
     set hold_stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "cts"}]
     read_stage $hold_stage
     read_libraries $report_corner_tags
@@ -27,7 +29,14 @@ if {[info commands stage_figure] eq {}} {
 # Classes
 # =============================================================================
 
-set hold_classes {array port scan functional untimed}
+set hold_classes {array port scan copies functional untimed}
+
+# Stage of a register cell from its clock chain
+proc cell_stage {cell} {
+    set inst [[block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { return {} }
+    register_stage $inst [clock_chain [$inst findITerm CLK]]
+}
 
 proc picoseconds {seconds} { expr {$seconds * 1e12} }
 
@@ -39,6 +48,11 @@ proc hold_class {path} {
     if {[get_property [get_cells -of_objects $end] ref_name] eq $::array_cell} { return array }
     if {[$start is_top_level_port]} { return port }
     if {[get_property $end lib_pin_name] eq "SI"} { return scan }
+
+    # Direct copies from one fill stage to the next, which the register gates'
+    # skew no longer protects
+    set stages [list [cell_stage [get_cells -of_objects $start]] [cell_stage [get_cells -of_objects $end]]]
+    if {$stages in {{P1 P2} {P2 P3}}} { return copies }
     return functional
 }
 

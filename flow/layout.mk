@@ -54,16 +54,16 @@ $(LAYOUT_FLOORPLAN): $(LAYOUT_NETLIST) flow/setup.tcl $(FLOORPLAN_SCRIPT)
 $(LAYOUT_PDN): $(LAYOUT_FLOORPLAN) flow/pdn.tcl
 	$(call layout_stage,pdn,$(LAYOUT_BUILD))
 
-$(LAYOUT_PLACE): $(LAYOUT_PDN) $(LAYOUT_SDC) flow/place.tcl flow/spares.tcl
+$(LAYOUT_PLACE): $(LAYOUT_PDN) $(LAYOUT_SDC) flow/place.tcl flow/spares.tcl flow/reports.tcl
 	$(call layout_stage,place,$(LAYOUT_BUILD))
 
 # The placed DEF and the scan-stitched netlist come with the database
 $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).v: $(LAYOUT_PLACE) ;
 
-$(LAYOUT_CTS): $(LAYOUT_PLACE) $(LAYOUT_SDC) flow/cts.tcl flow/reports.tcl flow/respin_reserve.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_CTS): $(LAYOUT_PLACE) $(LAYOUT_SDC) flow/cts.tcl flow/reports.tcl flow/clock_paths.tcl flow/spares.tcl flow/hold_classes.tcl flow/respin_reserve.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,cts,$(LAYOUT_BUILD))
 
-$(LAYOUT_ROUTE): $(LAYOUT_CTS) flow/route.tcl flow/reports.tcl flow/respin_reserve.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_ROUTE): $(LAYOUT_CTS) flow/route.tcl flow/reports.tcl flow/clock_paths.tcl flow/respin_reserve.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,route,$(LAYOUT_BUILD))
 
 $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).v: $(LAYOUT_ROUTE) ;
@@ -196,3 +196,40 @@ endpoints:
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
 	$(layout_tool) -exit -no_init -log $(ENDPOINTS_LOG).log flow/endpoints.tcl > /dev/null
 	sed -n '/^group /,$$p' $(ENDPOINTS_LOG).log | tee $(ENDPOINTS_LOG)
+
+# Launch and capture clocks of the worst setup endpoints, by path group, and
+# the mean arrival behind each register clock gate, on a final database with
+# the SS parasitics of a sign-off run of it
+CLOCK_PATHS_RUN   ?= build/signoff/$(LAYOUT_DESIGN)_900
+CLOCK_PATHS_ODB   ?= $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).odb
+CLOCK_PATHS_SDC   ?= constraints/$(LAYOUT_DESIGN)_900.func.sdc
+CLOCK_PATHS_DIR   ?= build/clock_paths/$(notdir $(CLOCK_PATHS_RUN))
+CLOCK_PATHS_COUNT ?= 200
+
+.PHONY: clock-paths
+clock-paths:
+	@test -f $(CLOCK_PATHS_RUN)/parasitics/SS.spef || { echo "$(CLOCK_PATHS_RUN)/parasitics/SS.spef is missing"; exit 1; }
+	@test -f $(CLOCK_PATHS_ODB) || { echo "$(CLOCK_PATHS_ODB) is missing"; exit 1; }
+	mkdir -p $(CLOCK_PATHS_DIR)
+	for corner in slow fast; do \
+	  spef=$(CLOCK_PATHS_RUN)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	  CLOCK_PATHS_ODB=$(CLOCK_PATHS_ODB) CLOCK_PATHS_SPEF=$$spef CLOCK_PATHS_CORNER=$$corner \
+	  CLOCK_PATHS_SDC=$(CLOCK_PATHS_SDC) CLOCK_PATHS_DIR=$(CLOCK_PATHS_DIR) CLOCK_PATHS_COUNT=$(CLOCK_PATHS_COUNT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	  $(layout_tool) -exit -no_init -log $(CLOCK_PATHS_DIR)/$$corner.log flow/clock_paths_run.tcl > /dev/null || exit 1; \
+	done
+	head -n 20 $(CLOCK_PATHS_DIR)/paths.txt
+	cat $(CLOCK_PATHS_DIR)/leaves.txt $(CLOCK_PATHS_DIR)/pairs_setup.txt $(CLOCK_PATHS_DIR)/pairs_hold.txt
+
+# Hold of a stage's database in the shift mode, placement parasitics
+MODE_HOLD_STAGE ?= cts
+MODE_HOLD_SDC   ?= constraints/$(LAYOUT_DESIGN).shift.sdc
+
+.PHONY: mode-hold
+mode-hold:
+	@test -f $(LAYOUT_BUILD)/$(MODE_HOLD_STAGE)/$(LAYOUT_DESIGN).odb || { echo "no $(MODE_HOLD_STAGE) database"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) SDC=$(MODE_HOLD_SDC) THREADS=$(THREADS) \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) MODE_HOLD_STAGE=$(MODE_HOLD_STAGE) \
+	MODE_HOLD_REPORT=$(LAYOUT_BUILD)/$(MODE_HOLD_STAGE)/hold_$(word 2,$(subst ., ,$(notdir $(MODE_HOLD_SDC)))).txt \
+	$(layout_tool) -exit -no_init -log $(LAYOUT_BUILD)/logs/mode_hold_$(MODE_HOLD_STAGE).log flow/mode_hold.tcl > /dev/null
+	cat $(LAYOUT_BUILD)/$(MODE_HOLD_STAGE)/hold_$(word 2,$(subst ., ,$(notdir $(MODE_HOLD_SDC)))).txt

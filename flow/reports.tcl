@@ -85,3 +85,45 @@ proc report_timing_files {} {
         report_clock_latency -corner $corner >> $::stage_dir/clock_latency.rpt
     }
 }
+
+# Cell density by span west to east, the spans bounded by the array columns,
+# without fill
+proc report_span_density {{tag {}}} {
+    set core [[block] getCoreArea]
+    set columns {}
+    foreach inst [array_instances] {
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+    set edges [list [$core xMin]]
+    foreach column [lsort -unique -integer -index 0 $columns] { lappend edges {*}$column }
+    lappend edges [$core xMax]
+    set bands {}
+    set index 0
+    foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+        if {$x1 > $x0} { lappend bands span_$index [list $x0 $x1] }
+        incr index
+    }
+    set rows  [row_boxes]
+    foreach {band span} $bands {
+        lassign $span x0 x1
+        set row_area 0.0
+        foreach row $rows {
+            lassign $row rx0 ry0 rx1 ry1
+            set overlap [expr {min($x1, $rx1) - max($x0, $rx0)}]
+            if {$overlap > 0} { set row_area [expr {$row_area + double($overlap) * ($ry1 - $ry0)}] }
+        }
+        set cell_area 0.0
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {![$master isCore] || [string match TAPCELL* [$master getName]]
+                || [$master getType] eq "CORE_SPACER"} continue
+            lassign [center $inst] x y
+            if {$x < $x0 || $x >= $x1} continue
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        if {$row_area > 0} {
+            stage_figure ${tag}density_${band}_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]
+        }
+    }
+}

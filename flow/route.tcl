@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/spares.tcl
+source $flow_dir/clock_paths.tcl
 stage_begin route
 
 read_stage cts
@@ -41,6 +43,16 @@ set overflow [global_route_overflow -congestion_report_file $stage_dir/congestio
 stage_figure global_route_overflow $overflow
 estimate_parasitics -global_routing
 report_timing_figures global
+
+# Launch and capture clocks of the worst setup paths on the global routes
+foreach {group figures} [report_clock_paths slow 200 $stage_dir/clock_paths_global.txt] {
+    lassign $figures count worst nominal derated credit effective
+    stage_figure global_paths_$group [format "%d worst %.1f nominal %s derated %s crpr %s effective %s" $count $worst \
+        [format_value $nominal] [format_value $derated] [format_value $credit] [format_value $effective]]
+}
+report_gate_leaves slow $stage_dir/gate_leaves_global.txt
+report_stage_pairs slow setup $stage_dir/pairs_setup_global.txt
+report_stage_pairs fast hold $stage_dir/pairs_hold_global.txt
 
 # Repair on the global routes, then route the design again for the guides
 global_route -start_incremental
@@ -126,6 +138,7 @@ read_spef $stage_dir/$design.spef
 report_timing_figures routed
 report_clock_figures
 report_timing_files
+report_span_density routed_
 
 set logic_area [std_cell_area [list $tap_cell {*}$fill_cells]]
 set core [[block] getCoreArea]
