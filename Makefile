@@ -110,6 +110,8 @@ ci: check-tools
 	$(MAKE) bench-mutants
 	$(MAKE) gate-census BENCH_STEPPING=a
 	$(MAKE) gate-census BENCH_STEPPING=b
+	$(MAKE) gate-census-all BENCH_STEPPING=a
+	$(MAKE) gate-census-all BENCH_STEPPING=b
 	$(MAKE) gate-assertion-selftest
 	$(MAKE) bench-kit-array BENCH_STEPPING=a
 	$(MAKE) bench-kit-array BENCH_STEPPING=b

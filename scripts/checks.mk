@@ -421,7 +421,7 @@ bench-mutant:
 CENSUS_RTL_DIR ?= $(BENCH_RTL_DIR)
 CENSUS_DIR      = build/census/$(BENCH_STEPPING)
 CENSUS_FLAGS    = +test=workload +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD)
-CENSUS_LINES   := cycles init_cycles ce_arrays open_arrays
+CENSUS_LINES   := cycles init_cycles ce_arrays open_arrays idle_cycles idle_gates
 
 KIT_ARRAY_RTL_DIR ?= $(BENCH_RTL_DIR)
 KIT_ARRAY_TEST    ?= workload
@@ -491,3 +491,72 @@ gate-assertion-selftest:
 	else \
 	  tail -n 5 $(GATE_DIR)/mutant.log; echo "FAIL: access_in_open_gate did not fail on $(GATE_MUTANT)"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Gate census of every bench run
+# -----------------------------------------------------------------------------
+# gate-census-all takes the census in each run of the design file on a
+# stepping's RTL (BENCH_STEPPING, or the folder CENSUS_RTL_DIR), with the write
+# monitor bound as in bench-monitor, CENSUS_JOBS simulations at a time. A run
+# passes when it ends in BENCH PASS, the simulator exits 0 and every CENSUS
+# line is there. One line per run gives the cycles, and the cycles and
+# gate-cycles in which a way gate is open while both arrays of its way have
+# ce_in low, in all and outside array init.
+#
+# CENSUS_ALL_RUNS takes other runs in the form of BENCH_RUNS, and CENSUS_FILE
+# another copy of the census.
+CENSUS_ALL_RUNS  ?= $(BENCH_RUNS)
+CENSUS_ALL_DIR   ?= build/census_all/$(BENCH_STEPPING)
+CENSUS_FILE      ?= tests/ild_gate_census.sv
+CENSUS_JOBS      ?= 4
+CENSUS_ALL_LINES := $(CENSUS_LINES) violations
+CENSUS_ALL_INDEX  = $(shell seq 1 $(words $(CENSUS_ALL_RUNS)))
+
+.PHONY: gate-census-all
+
+gate-census-all:
+	@test -f $(CENSUS_RTL_DIR)/ild_pkg.sv || { echo "$(CENSUS_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	@test -f $(CENSUS_FILE) || { echo "$(CENSUS_FILE) is missing"; exit 1; }
+	@test -n "$(strip $(CENSUS_ALL_RUNS))" || { echo "gate-census-all: no bench run given"; exit 1; }
+	rm -rf $(CENSUS_ALL_DIR)
+	mkdir -p $(CENSUS_ALL_DIR)
+	printf '%s\n' $(addprefix $(CENSUS_RTL_DIR)/,$(notdir $(RTL))) $(BENCH_SOURCES) $(CENSUS_FILE) \
+	  > $(CENSUS_ALL_DIR)/census.f
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(CENSUS_JOBS) \
+	  $(addprefix census-all-run-,$(CENSUS_ALL_INDEX))
+	@table=$(CENSUS_ALL_DIR)/census_all.txt; failed=0; \
+	printf '%-9s %-20s %-10s %6s %7s %5s %11s %11s %11s %11s %7s %7s %8s\n' stepping run verdict status \
+	  cycles init idle_cycles outside_init idle_gates outside_init fetch held seconds > $$table; \
+	for run in $(CENSUS_ALL_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); log=$(CENSUS_ALL_DIR)/$$name.log; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -n 1 | grep . || echo 'no verdict'); \
+	  status=$$(cat $(CENSUS_ALL_DIR)/$$name.status 2>/dev/null || echo none); \
+	  missing=; for line in $(CENSUS_ALL_LINES); do \
+	    grep -q "^CENSUS $$line " $$log 2>/dev/null || missing="$$missing $$line"; \
+	  done; \
+	  set -- $$(awk 'function shown(value) { return value == "" ? "-" : value } \
+	                 $$1 == "CENSUS" && $$2 == "cycles"      { c = $$3 } \
+	                 $$1 == "CENSUS" && $$2 == "init_cycles" { i = $$3 } \
+	                 $$1 == "CENSUS" && $$2 == "idle_cycles" { ic = $$4; io = $$6 } \
+	                 $$1 == "CENSUS" && $$2 == "idle_gates"  { gt = $$4; go = $$6; f = $$8; h = $$10 } \
+	                 END { print shown(c), shown(i), shown(ic), shown(io), shown(gt), shown(go), shown(f), shown(h) }' \
+	            $$log 2>/dev/null || echo - - - - - - - -); \
+	  seconds=$$(tail -n 1 $(CENSUS_ALL_DIR)/$$name.runtime 2>/dev/null | cut -d ' ' -f 1); \
+	  printf '%-9s %-20s %-10s %6s %7s %5s %11s %11s %11s %11s %7s %7s %8s\n' $(BENCH_STEPPING) $$name \
+	    "$$(echo $$verdict | cut -c 1-10)" $$status "$$@" $${seconds:--} >> $$table; \
+	  if [ "$$verdict" != "BENCH PASS" ] || [ "$$status" != 0 ] || [ -n "$$missing" ]; then \
+	    failed=1; echo "$$name: $$verdict, status $$status$${missing:+, no CENSUS line for:$$missing}" >> $$table.fail; \
+	    grep -m 5 -E '^ERROR|census:|: error:' $$log >> $$table.fail 2>/dev/null; \
+	  fi; \
+	done; \
+	cat $$table; test ! -f $$table.fail || cat $$table.fail; \
+	if [ $$failed -ne 0 ]; then echo "FAIL: gate-census-all $(BENCH_STEPPING)"; exit 1; fi; \
+	echo "PASS: gate-census-all $(BENCH_STEPPING), $(words $(CENSUS_ALL_RUNS)) runs"
+
+# One run of CENSUS_ALL_RUNS by its place in the list, status into NAME.status
+census-all-run-%:
+	@run='$(word $*,$(CENSUS_ALL_RUNS))'; test -n "$$run" || { echo "no bench run number $*"; exit 1; }; \
+	name=$$(echo $$run | tr -d '+' | tr ',=' '__'); args=$$(echo $$run | tr ',' ' '); \
+	$(TIMED) $(CENSUS_ALL_DIR)/$$name.runtime \
+	  $(call simulate,$(CENSUS_ALL_DIR)/census.f,sandnes_ild_tb,$(KIT_CELL_MODELS),$$args $(BENCH_FLAGS),$(CENSUS_ALL_DIR)/$$name.log); \
+	  echo $$? > $(CENSUS_ALL_DIR)/$$name.status
