@@ -300,8 +300,9 @@ proc report_stage_pairs {corner kind file} {
 }
 
 # Hold of the direct copies from one stage to the next, every endpoint under a
-# bound, with the count under the repair margin as the buffer budget
-proc report_stage_copies {corner pairs bound margin file} {
+# bound, and the hold buffers they need: each endpoint under the repair margin
+# takes one buffer for every buffer_delay ps it falls short
+proc report_stage_copies {corner pairs bound margin buffer_delay file} {
     set members {}
     foreach pin [register_clock_pins] {
         set inst [[block] findInst [file dirname [get_full_name $pin]]]
@@ -319,14 +320,16 @@ proc report_stage_copies {corner pairs bound margin file} {
         set slacks [lmap path $paths { get_property $path slack }]
         set under 0
         set deficit 0.0
+        set buffers 0
         foreach slack $slacks {
             if {$slack >= $margin} continue
             incr under
             set deficit [expr {$deficit + $margin - $slack}]
+            incr buffers [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
         }
         set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : {}}]
-        puts $out [format "%s to %s: %d endpoints under %.0f ps, %d under the %.0f ps margin short by %.1f ps in all, worst %s" \
-            $from $to [llength $slacks] $bound $under $margin $deficit [format_value $worst]]
+        puts $out [format "%s to %s: %d endpoints under %.0f ps, %d under the %.0f ps margin short by %.1f ps in all, %d buffers, worst %s" \
+            $from $to [llength $slacks] $bound $under $margin $deficit $buffers [format_value $worst]]
         foreach path [lsort -command {apply {{a b} {
             expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
         }}} $paths] {
@@ -334,7 +337,7 @@ proc report_stage_copies {corner pairs bound margin file} {
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         }
         puts $out ""
-        lappend figures [list $from $to] [list [llength $slacks] $under $worst $deficit]
+        lappend figures [list $from $to] [list [llength $slacks] $under $worst $deficit $buffers]
     }
     close $out
     return $figures

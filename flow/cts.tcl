@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/clock_paths.tcl
 stage_begin cts
 
 read_stage place
@@ -138,7 +139,7 @@ report_cts -out_file $stage_dir/tree.rpt
 # path gain them. The gate takes the place of a tap buffer, and the drive
 # buffer's size tunes the arrival.
 set array_lead     50.0
-set drive_buffers  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set drive_buffers  {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set gate_delay     100.0
 set source_reach   150.0
 set source_tries   6
@@ -165,9 +166,9 @@ proc tap_sources {net corner {inverted 0}} {
 }
 
 # Sources with a pin within reach of a point, nearest the aimed arrival first.
-# A net that already feeds four other gates is passed over, so that one trunk
-# does not carry the arrays of several rows.
-set taps_per_source 4
+# A net that already feeds three other gates is passed over, so that one trunk
+# does not carry the arrays of several rows and slow their drivers.
+set taps_per_source 3
 proc tap_candidates {sources x y aim reach {own {}}} {
     set found {}
     foreach source $sources {
@@ -223,14 +224,23 @@ proc way_arrival {members corner} {
 
 # The nearest sources and every drive size are tried, each timed, and the
 # pair that lands nearest the target is kept
-proc tap_tune {gate drive target sources} {
+proc tap_tune {gate drive target fast_limit sources} {
     set members [dict get $::gates $gate]
     lassign [center $gate] x y
     set input [$gate findITerm CLK]
     set best {}
     set aim [expr {$target - $::gate_delay}]
-    set candidates [tap_candidates $sources $x $y $aim [dbu $::source_reach] $gate]
-    foreach candidate [lrange $candidates 0 [expr {$::source_tries - 1}]] {
+    set candidates [lrange [tap_candidates $sources $x $y $aim [dbu $::source_reach] $gate] 0 [expr {$::source_tries - 1}]]
+
+    # A gate tapped already tries its own source first, and after the second
+    # round keeps it, because a gate that changes nets moves every register
+    # below both and the rounds would not settle
+    set current [$input getNet]
+    if {$current ne "NULL"} {
+        set candidates [linsert [lsearch -all -inline -not -index 0 $candidates $current] 0 [list $current {}]]
+        if {$::tap_round > 2} { set candidates [lrange $candidates 0 0] }
+    }
+    foreach candidate $candidates {
         set source [lindex $candidate 0]
         $input disconnect
         $input connect $source
@@ -239,6 +249,7 @@ proc tap_tune {gate drive target sources} {
             estimate_parasitics -placement
             set arrival [way_arrival $members slow]
             set miss [expr {abs($arrival - $target)}]
+            if {[way_arrival $members fast] > $fast_limit} { set miss [expr {$miss + 100.0}] }
             if {$best eq {} || $miss < [lindex $best 0]} { set best [list $miss $source $cell $arrival] }
             if {$miss <= $::lead_tolerance} break
         }
@@ -251,34 +262,257 @@ proc tap_tune {gate drive target sources} {
     return $best
 }
 
-set taps {}
-dict for {gate members} $gates {
-    set drivers {}
-    foreach inst $members { lappend drivers {*}[array_drivers $inst] }
-    set target [expr {[mean_arrival $drivers slow] - $array_lead}]
-    dict set taps $gate [list $target [llength $drivers] [tap_tune $gate [dict get $drives $gate] $target $sources]]
+# =============================================================================
+# Register gate corrections
+# =============================================================================
+
+# The tree builder balances through the register gates, and the fill stages'
+# gates then sit on nets that part at the root. P1, P2, P3 and P4 get a trunk
+# buffer of their own on the root net, so that the stages share the tree down
+# to their gates and CRPR credits the derate on that part. No array gate may
+# tap the trunk, since a long tap would slow it.
+set trunk_stages {P1 P2 P3 P4}
+set trunk_cell   BUFx16f_ASAP7_75t_L
+set register_gates {}
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gates $inst]} continue
+    foreach {pattern stage} $clock_gate_stages {
+        if {[string match $pattern [$inst getName]]} { dict set register_gates $stage $inst; break }
+    }
+}
+foreach stage $trunk_stages {
+    if {![dict exists $register_gates $stage]} { error "no clock gate for stage $stage" }
+}
+set root_buffer [lindex [clock_chain [[dict get $register_gates P2] findITerm CLK]] 0]
+set trunk_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $trunk_cell] register_trunk_buffer]
+set trunk [odb::dbNet_create [block] register_trunk]
+$trunk setSigType CLOCK
+[$trunk_buffer findITerm A] connect [[$root_buffer findITerm Y] getNet]
+[$trunk_buffer findITerm Y] connect $trunk
+set sum_x 0
+set sum_y 0
+foreach stage $trunk_stages {
+    set input [[dict get $register_gates $stage] findITerm CLK]
+    $input disconnect
+    $input connect $trunk
+    lassign [center [dict get $register_gates $stage]] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$trunk_buffer setLocation [expr {$sum_x / [llength $trunk_stages]}] [expr {$sum_y / [llength $trunk_stages]}]
+$trunk_buffer setPlacementStatus PLACED
+
+# Nor may an array gate tap the root net, whose load moves every register
+set sources [lsearch -all -inline -not -index 0 $sources [[$root_buffer findITerm Y] getNet]]
+
+# Skew on purpose, in ps at SS against the mean arrival of an anchor stage's
+# leaves. At 900 MHz P1 to P2 and P2 to P3 set the worst setup, while P0 to P1
+# and P3 to P4 keep over 200 ps, so P1 is clocked earlier and P3 later than P2.
+# The B stepping's PARERR capture reads F2 into a spare flip-flop on a free
+# leaf, and F1 to F2 keeps over 200 ps, so F2 is clocked earlier than F3.
+set register_offsets {
+    P1 {P2 -14.0}
+    P3 {P2  18.0}
+    F2 {F3 -10.0}
+}
+set register_anchors [lsort -unique [lmap {stage aim} $register_offsets { lindex $aim 0 }]]
+set register_tolerance 2.0
+set register_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set register_root_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set register_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_L}
+
+# Leaves of each gate and the registers behind no corrected gate
+set gate_leaves {}
+set reference_pins {}
+foreach pin [register_clock_pins] {
+    set inst [[block] findInst [file dirname [get_full_name $pin]]]
+    set owner {}
+    foreach member [clock_chain [$inst findITerm CLK]] {
+        foreach stage [list {*}$register_anchors {*}[dict keys $register_offsets]] {
+            if {$member eq [dict get $register_gates $stage]} { set owner $stage }
+        }
+    }
+    if {$owner eq {}} { lappend reference_pins $pin } else { dict lappend gate_leaves $owner $pin }
 }
 
-# Gates that share a source move each other, and gates on the upper nets load
-# them and move the registers too, so every target is taken again and the
-# gates off target are tuned again
-for {set round 1} {$round <= 3} {incr round} {
+# The buffer that the gate drives, and a delay buffer on the gate's input for
+# a gate that moves later
+set register_roots {}
+set register_delays {}
+dict for {stage aim} $register_offsets {
+    set offset [lindex $aim 1]
+    set gate [dict get $register_gates $stage]
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        error "gate [$gate getName] does not drive one clock buffer"
+    }
+    dict set register_roots $stage [lindex $loads 0]
+    if {$offset <= 0} continue
+    set delay [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $register_delay_cells 0]] \
+        register_gate_[string tolower $stage]_delay]
+    set net [odb::dbNet_create [block] register_gate_[string tolower $stage]_clock]
+    $net setSigType CLOCK
+    set input [$gate findITerm CLK]
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm Y] connect $net
+    set origin [$gate getLocation]
+    $delay setLocation [lindex $origin 0] [lindex $origin 1]
+    $delay setPlacementStatus PLACED
+    dict set register_delays $stage $delay
+}
+estimate_parasitics -placement
+
+# Every size of gate, gate-driven buffer and delay buffer that applies is
+# tried, and the one nearest the target kept
+proc register_tune {stage target} {
+    set gate [dict get $::register_gates $stage]
+    set root [dict get $::register_roots $stage]
+    set delay [expr {[dict exists $::register_delays $stage] ? [dict get $::register_delays $stage] : {}}]
+    set delay_cells [expr {$delay eq {} ? {{}} : $::register_delay_cells}]
+    set root_cells [expr {$delay eq {} ? $::register_root_cells : [list [[$root getMaster] getName]]}]
+    set leaves [dict get $::gate_leaves $stage]
+    set best {}
+    foreach delay_cell $delay_cells {
+        foreach gate_cell $::register_gate_cells {
+            foreach root_cell $root_cells {
+                $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+                $root swapMaster [[ord::get_db] findMaster $root_cell]
+                if {$delay ne {}} { $delay swapMaster [[ord::get_db] findMaster $delay_cell] }
+                set arrival [mean_arrival $leaves slow]
+                set miss [expr {abs($arrival - $target)}]
+                if {$best eq {} || $miss < [lindex $best 0]} {
+                    set best [list $miss $gate_cell $root_cell $delay_cell $arrival]
+                }
+                if {$miss <= $::register_tolerance} break
+            }
+            if {[lindex $best 0] <= $::register_tolerance} break
+        }
+        if {[lindex $best 0] <= $::register_tolerance} break
+    }
+    lassign $best miss gate_cell root_cell delay_cell arrival
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+    $root swapMaster [[ord::get_db] findMaster $root_cell]
+    if {$delay ne {}} { $delay swapMaster [[ord::get_db] findMaster $delay_cell] }
+    return $best
+}
+
+proc register_targets {} {
+    set targets {}
+    dict for {stage aim} $::register_offsets {
+        lassign $aim anchor offset
+        dict set targets $stage [expr {[mean_arrival [dict get $::gate_leaves $anchor] slow] + $offset}]
+    }
+    return $targets
+}
+
+set register_fits {}
+dict for {stage target} [register_targets] {
+    dict set register_fits $stage [list $target [register_tune $stage $target]]
+}
+
+# =============================================================================
+# Array taps and register gates together
+# =============================================================================
+
+# Lead of each array over its drivers at one corner
+proc array_leads {arrays corner} {
+    lmap inst $arrays {
+        expr {[mean_arrival [array_drivers $inst] $corner] - [clock_arrival [get_pins [$inst getName]/clk] $corner]}
+    }
+}
+
+# Each gate is held to its lead at SS and kept above release 1.2's least lead
+# at FF, which the slow corner alone does not ensure
+set fast_lead_floor 23.7
+set fast_lead_guard 1.0
+proc tap_targets {gate} {
+    set drivers [array_drivers [lindex [dict get $::gates $gate] 0]]
+    list [expr {[mean_arrival $drivers slow] - $::array_lead}] \
+         [expr {[mean_arrival $drivers fast] - $::fast_lead_floor - $::fast_lead_guard}] [llength $drivers]
+}
+
+set taps {}
+dict for {gate members} $gates {
+    lassign [tap_targets $gate] target fast_limit count
+    dict set taps $gate [list $target $count [tap_tune $gate [dict get $drives $gate] $target $fast_limit $sources]]
+}
+
+# Gates that share a source move each other, gates on the upper nets load them
+# and move the registers, and the register gates move the arrays' drivers, so
+# every target is taken again and the gates off target are tuned again. The
+# pass stops where it ends with an array's lead at FF below release 1.2's
+# least, since a round that still tunes gates is no state of the tree.
+set tap_rounds 6
+set tap_round  0
+for {set round 1} {$round <= $tap_rounds} {incr round} {
+    set tap_round $round
     estimate_parasitics -placement
     set misses 0
-    dict for {gate tap} $taps {
-        lassign $tap target count
-        set drivers {}
-        foreach inst [dict get $gates $gate] { lappend drivers {*}[array_drivers $inst] }
-        set target [expr {[mean_arrival $drivers slow] - $array_lead}]
-        dict set taps $gate [lreplace $tap 0 0 $target]
-        if {abs([way_arrival [dict get $gates $gate] slow] - $target) <= $lead_tolerance} continue
+    dict for {stage target} [register_targets] {
+        set leaves [dict get $gate_leaves $stage]
+        if {abs([mean_arrival $leaves slow] - $target) <= $register_tolerance} continue
         incr misses
-        dict set taps $gate [list $target $count [tap_tune $gate [dict get $drives $gate] $target $sources]]
+        dict set register_fits $stage [list $target [register_tune $stage $target]]
+    }
+    dict for {gate tap} $taps {
+        lassign [tap_targets $gate] target fast_limit count
+        dict set taps $gate [lreplace $tap 0 1 $target $count]
+        set members [dict get $gates $gate]
+        if {abs([way_arrival $members slow] - $target) <= $lead_tolerance
+            && [way_arrival $members fast] <= $fast_limit} continue
+        incr misses
+        dict set taps $gate [list $target $count [tap_tune $gate [dict get $drives $gate] $target $fast_limit $sources]]
     }
     stage_figure tap_misses_round_$round $misses
+    estimate_parasitics -placement
+    set fits {}
+    dict for {stage target} [register_targets] {
+        lappend fits [format "%s %.1f/%.1f" $stage [mean_arrival [dict get $gate_leaves $stage] slow] $target]
+    }
+    stage_figure register_arrivals_round_$round [join $fits ", "]
+    set slow_leads [array_leads $arrays slow]
+    set fast_leads [array_leads $arrays fast]
+    foreach corner {slow fast} leads [list $slow_leads $fast_leads] {
+        stage_figure array_lead_${corner}_round_$round [format "%.1f to %.1f" \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    }
+    if {(!$misses || $round == $tap_rounds) && [tcl::mathfunc::min {*}$fast_leads] < $fast_lead_floor} {
+        error [format "round %d: an array's lead at FF is %.1f ps, below %.1f ps" $round \
+            [tcl::mathfunc::min {*}$fast_leads] $fast_lead_floor]
+    }
     if {!$misses} break
 }
 estimate_parasitics -placement
+
+set report [open $stage_dir/register_gates.rpt w]
+puts $report [format "%-6s %8s %8s %8s  %-20s %-20s %s" stage offset target arrival gate root delay]
+$trunk_buffer setDoNotTouch 1
+set targets [register_targets]
+dict for {stage aim} $register_offsets {
+    set offset [lindex $aim 1]
+    set gate [dict get $register_gates $stage]
+    $gate setDoNotTouch 1
+    [dict get $register_roots $stage] setDoNotTouch 1
+    set delay_name -
+    if {[dict exists $register_delays $stage]} {
+        set delay [dict get $register_delays $stage]
+        $delay setDoNotTouch 1
+        set delay_name [[$delay getMaster] getName]
+    }
+    puts $report [format "%-6s %8.1f %8.1f %8.1f  %-20s %-20s %s" $stage $offset [dict get $targets $stage] \
+        [mean_arrival [dict get $gate_leaves $stage] slow] [[$gate getMaster] getName] \
+        [[[dict get $register_roots $stage] getMaster] getName] $delay_name]
+}
+foreach anchor $register_anchors {
+    puts $report [format "%-6s %8s %8s %8.1f" $anchor - - [mean_arrival [dict get $gate_leaves $anchor] slow]]
+}
+puts $report [format "%-6s %8s %8s %8.1f" other - - [mean_arrival $reference_pins slow]]
+close $report
 
 set report [open $stage_dir/array_taps.rpt w]
 puts $report [format "%-32s %8s %8s %8s  %-24s %s" array drivers target arrival source drive]
@@ -322,12 +556,45 @@ estimate_parasitics -placement
 report_timing_figures tree
 report_array_leads $arrays tree
 
+# Launch and capture clocks of the worst setup paths, the gates' leaves and the
+# slack between stages, to judge the tree before repair
+foreach {group figures} [report_clock_paths slow 200 $stage_dir/clock_paths_tree.txt] {
+    lassign $figures count worst nominal derated credit effective
+    stage_figure tree_paths_$group [format "%d worst %.1f nominal %s derated %s crpr %s effective %s" $count $worst \
+        [format_value $nominal] [format_value $derated] [format_value $credit] [format_value $effective]]
+}
+report_gate_leaves slow $stage_dir/gate_leaves_tree.txt
+report_stage_pairs slow setup $stage_dir/pairs_setup_tree.txt
+report_stage_pairs fast hold $stage_dir/pairs_hold_tree.txt
+
+# Repair stops once a path clears its margin, and on the balanced tree the
+# calculator paths start 15 to 20 ps nearer to it, so a 10 ps margin would
+# trade the tree's gain for smaller logic. A 50 ps margin keeps the gain
+# through routing at about release 1.2's area.
+set setup_margin 50
+set hold_margin  10
+
+# Direct copies from P1 to P2 and from P2 to P3 that lose the skew that held
+# them, with their hold before repair. One hold buffer adds about 13.3 ps at
+# FF, the mean over release 1.2's copies, and by that count release 1.2's tree
+# needed 121 buffers on the copies. Hold repair may use release 1.2's 989
+# buffers and the copies' growth over that.
+set copy_buffer_delay 13.3
+set copy_buffers 0
+foreach {pair figures} [report_stage_copies fast {P1 P2 P2 P3} 30.0 $hold_margin $copy_buffer_delay \
+                            $stage_dir/copies_hold_tree.txt] {
+    lassign $figures count under worst deficit buffers
+    stage_figure tree_copies_[join $pair _] [format "%d under 30 ps, %d under margin short by %.1f ps, %d buffers, worst %s" \
+        $count $under $deficit $buffers [format_value $worst]]
+    incr copy_buffers $buffers
+}
+set hold_buffer_budget [expr {989 + max(0, $copy_buffers - 121)}]
+stage_figure hold_buffer_budget $hold_buffer_budget
+
 # =============================================================================
 # Repair
 # =============================================================================
 
-set setup_margin 10
-set hold_margin  10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
@@ -347,6 +614,9 @@ stage_figure cell_area_um2 [format %.1f [std_cell_area [list $tap_cell]]]
 
 # Hold buffers by the class of endpoint they serve
 source $flow_dir/hold_classes.tcl
+if {$total > $hold_buffer_budget} {
+    error "hold repair added $total buffers, over the budget of $hold_buffer_budget"
+}
 
 stage_save
 write_verilog -remove_cells $tap_cell $stage_dir/$design.v
