@@ -35,13 +35,14 @@ LAYOUT_FINAL     := $(LAYOUT_BUILD)/final
 LAYOUT_GDS       := $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).gds
 LAYOUT_HANDOFF   := $(LAYOUT_BUILD)/handoff
 
-.PHONY: floorplan pdn place cts route final handoff check-floorplan picture congestion-picture layout-picture readme-picture ci-place
+.PHONY: floorplan pdn place cts route fix final handoff check-floorplan picture congestion-picture layout-picture readme-picture ci-place
 
 floorplan: $(LAYOUT_FLOORPLAN)
 pdn: $(LAYOUT_PDN)
 place: $(LAYOUT_PLACE)
 cts: $(LAYOUT_CTS)
 route: $(LAYOUT_ROUTE)
+fix: $(LAYOUT_FIX)
 final: $(LAYOUT_GDS)
 handoff: $(LAYOUT_HANDOFF)/logs/views.done
 
@@ -68,6 +69,27 @@ $(LAYOUT_ROUTE): $(LAYOUT_CTS) flow/route.tcl flow/reports.tcl flow/clock_paths.
 
 $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).v: $(LAYOUT_ROUTE) ;
 
+# Slew on the routed base, timed by OpenROAD as sign-off times it. Drivers of
+# pins over 97% of the limit take the SLVT cell of their footprint, and the
+# result is checked again and must be clean. The flow's extraction reads the
+# scan enable tree's longest net about 8 ps slower than sign-off's.
+LAYOUT_FIX   := $(LAYOUT_BUILD)/fix/$(LAYOUT_DESIGN).odb
+SLEW_SHARE   ?= 0.97
+slew_check    = SLEW_DEF=$(1) SLEW_SPEF=$(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).spef SLEW_SHARE=$(SLEW_SHARE) \
+                SLEW_STRICT=$(2) SLEW_REPORT=$(3) SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+                BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+                $(OPENROAD) -exit -no_init -threads $(THREADS) flow/slew_check.tcl > $(3).log 2>&1
+
+$(LAYOUT_FIX): $(LAYOUT_ROUTE) flow/fix.tcl flow/slew_check.tcl
+	mkdir -p $(LAYOUT_BUILD)/logs
+	$(call slew_check,$(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).def,0,$(LAYOUT_BUILD)/logs/slew_route.txt) \
+	  || { tail -n 5 $(LAYOUT_BUILD)/logs/slew_route.txt.log; exit 1; }
+	cat $(LAYOUT_BUILD)/logs/slew_route.txt
+	$(call layout_stage,fix,$(LAYOUT_BUILD),SLEW_REPORT=$(LAYOUT_BUILD)/logs/slew_route.txt)
+	$(call slew_check,$(LAYOUT_BUILD)/fix/$(LAYOUT_DESIGN).def,1,$(LAYOUT_BUILD)/fix/slew.txt) \
+	  || { tail -n 5 $(LAYOUT_BUILD)/fix/slew.txt.log; exit 1; }
+	cat $(LAYOUT_BUILD)/fix/slew.txt
+
 # -----------------------------------------------------------------------------
 # Final layout and hand-off views
 # -----------------------------------------------------------------------------
@@ -75,9 +97,9 @@ $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN
 # with the kit's cells. The arrays have no layout in the kit and stay empty.
 LAYOUT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT_GDS): $(LAYOUT_ROUTE) flow/stream_gds.py
+$(LAYOUT_GDS): $(LAYOUT_FIX) flow/stream_gds.py
 	rm -rf $(LAYOUT_FINAL) && mkdir -p $(LAYOUT_FINAL)
-	cp $(addprefix $(LAYOUT_BUILD)/route/$(LAYOUT_DESIGN).,odb def v) $(LAYOUT_FINAL)/
+	cp $(addprefix $(LAYOUT_BUILD)/fix/$(LAYOUT_DESIGN).,odb def v) $(LAYOUT_FINAL)/
 	$(TIMED) $(LAYOUT_FINAL)/stream_runtime.txt $(PYTHON) flow/stream_gds.py \
 	    --def $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(LAYOUT_LEFS) --gds $(LAYOUT_CELL_GDS) --allow-empty 'fakeram.*' \
@@ -206,7 +228,7 @@ CLOCK_PATHS_SDC   ?= constraints/$(LAYOUT_DESIGN)_900.func.sdc
 CLOCK_PATHS_DIR   ?= build/clock_paths/$(notdir $(CLOCK_PATHS_RUN))
 CLOCK_PATHS_COUNT ?= 200
 
-.PHONY: clock-paths
+.PHONY: clock-paths clock-paths-tree
 clock-paths:
 	@test -f $(CLOCK_PATHS_RUN)/parasitics/SS.spef || { echo "$(CLOCK_PATHS_RUN)/parasitics/SS.spef is missing"; exit 1; }
 	@test -f $(CLOCK_PATHS_ODB) || { echo "$(CLOCK_PATHS_ODB) is missing"; exit 1; }
@@ -220,6 +242,21 @@ clock-paths:
 	done
 	head -n 20 $(CLOCK_PATHS_DIR)/paths.txt
 	cat $(CLOCK_PATHS_DIR)/leaves.txt $(CLOCK_PATHS_DIR)/pairs_setup.txt $(CLOCK_PATHS_DIR)/pairs_hold.txt
+
+# The same tables on the clock tree stage's database, wires estimated from
+# placement
+CLOCK_PATHS_TREE_DIR ?= build/clock_paths/tree_$(notdir $(LAYOUT_BUILD))
+
+clock-paths-tree:
+	@test -f $(LAYOUT_CTS) || { echo "$(LAYOUT_CTS) is missing"; exit 1; }
+	mkdir -p $(CLOCK_PATHS_TREE_DIR)
+	for corner in slow fast; do \
+	  CLOCK_PATHS_ODB=$(LAYOUT_CTS) CLOCK_PATHS_SPEF= CLOCK_PATHS_CORNER=$$corner \
+	  CLOCK_PATHS_SDC=$(LAYOUT_SDC) CLOCK_PATHS_DIR=$(CLOCK_PATHS_TREE_DIR) CLOCK_PATHS_COUNT=$(CLOCK_PATHS_COUNT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	  $(layout_tool) -exit -no_init -log $(CLOCK_PATHS_TREE_DIR)/$$corner.log flow/clock_paths_run.tcl > /dev/null || exit 1; \
+	done
+	head -n 20 $(CLOCK_PATHS_TREE_DIR)/paths.txt
 
 # Hold of a stage's database in the shift mode, placement parasitics
 MODE_HOLD_STAGE ?= cts
