@@ -278,7 +278,7 @@ proc report_stage_pairs {corner kind file} {
     set out [open $file w]
     puts $out "Worst $kind slack in ps at corner $corner between register stages, launch to capture."
     puts $out ""
-    puts $out [format "%-16s %-16s %9s %8s  %s" launch capture slack_ps paths "worst start -> end"]
+    puts $out [format "%-16s %-16s %9s %8s %8s %6s  %s" launch capture slack_ps nom_skw der_skw crpr "worst start -> end"]
     set figures {}
     foreach from $stages {
         set clock_term [expr {$from eq "array" ? "clk" : "CLK"}]
@@ -290,7 +290,20 @@ proc report_stage_pairs {corner kind file} {
             if {![llength $paths]} continue
             set path [lindex $paths 0]
             set slack [get_property $path slack]
-            puts $out [format "%-16s %-16s %9.1f %8s  %s -> %s" $from $to $slack - \
+            set nominal -
+            set derated -
+            set credit -
+            if {$kind eq "setup"} {
+                set row [clock_path_row $path $corner]
+                dict with row {
+                    if {$launch_late ne {} && $capture_early ne {}} {
+                        set nominal [format %.1f [expr {($launch_early + $launch_late - $capture_early - $capture_late) / 2.0}]]
+                        set derated [format %.1f [expr {$launch_late - $capture_early}]]
+                        set credit [format %.1f $crpr]
+                    }
+                }
+            }
+            puts $out [format "%-16s %-16s %9.1f %8s %8s %6s  %s -> %s" $from $to $slack $nominal $derated $credit \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
             lappend figures [list $from $to] $slack
         }

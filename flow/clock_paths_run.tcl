@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_paths_run.tcl  Clock paths of a final database, sign-off parasitics
+# clock_paths_run.tcl  Clock paths of a database, sign-off or estimated wires
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -14,10 +14,21 @@ read_db $::env(CLOCK_PATHS_ODB)
 # One corner a session, slow for setup or fast for hold
 set corner [expr {[info exists ::env(CLOCK_PATHS_CORNER)] ? $::env(CLOCK_PATHS_CORNER) : "slow"}]
 read_libraries [dict create $corner [dict get $report_corner_tags $corner]]
-read_spef $::env(CLOCK_PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_PATHS_SDC)
-set_propagated_clock [all_clocks]
+
+# A stage's database without SPEF takes wires estimated from placement
+if {$::env(CLOCK_PATHS_SPEF) eq ""} {
+    set_wire_values
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_PATHS_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(CLOCK_PATHS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_PATHS_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 set count [expr {[info exists ::env(CLOCK_PATHS_COUNT)] ? $::env(CLOCK_PATHS_COUNT) : 200}]
 if {$corner eq "fast"} {
