@@ -183,10 +183,8 @@ foreach pin $arrays {
         }
         lassign [statistics $values] - mean -
         dict lappend leads $corner [expr {$mean - $array_value}]
-        if {$corner eq "slow"} {
-            puts [format "%-8s %-36s %8d %12.1f %8.1f" $corner [get_full_name [get_cells -of_objects $pin]] \
-                      [llength $drivers] $mean [expr {$mean - $array_value}]]
-        }
+        puts [format "%-8s %-36s %8d %12.1f %8.1f" $corner [get_full_name [get_cells -of_objects $pin]] \
+                  [llength $drivers] $mean [expr {$mean - $array_value}]]
     }
 }
 dict for {corner values} $leads {
