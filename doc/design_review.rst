@@ -650,3 +650,109 @@ left one low item, row 59. Figures come from record ``runs/r21_release_12.rst``.
        model alone runs in two states from zero (``tools/sim.mk``). That run cannot show an unknown read
        with ``ce_in`` low, so the overwriting model stays in the four-state runs.
      - ``make bench-kit-array`` in both steppings (``BENCH PASS``), in ``make ci``
+
+9 Review of the register clock-gate balance
+===========================================
+
+Release 1.2.1 rebuilds the base's register clock tree so that the stage-to-stage paths of the fill
+pipeline share more of it and are skewed on purpose, and redoes the B stepping's respin on the new base
+(``doc/plan.rst`` section 3.3). The plan was reviewed before the flow ran, with release 1.2's layout,
+scripts and run records read for facts. Five findings were made, and the review of release 1.2 left one
+low item, row 65. One more fault, row 66, was found while the respin was redone. Figures come from record
+``runs/r22_release_121.rst``.
+
+.. list-table:: Findings of the review of the register clock-gate balance
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 60
+     - Gated branches would lose their tree. The first draft tapped the register gates as the array gates
+       are tapped, and the tree script builds the tree with those gates off the clock net, so nothing would
+       be built behind gates that drive 140 to several hundred flip-flops. Separately built gated branches
+       have shown skew over the 62.5 ps budget, and the delay to subtract (the gate and two or three buffer
+       levels, about 120 to 180 ps at SS) would need taps earlier than any net of the tree.
+     - high
+     - The tree builder keeps building through the register gates. The corrections come after it: a trunk
+       buffer of its own for the gates of P1 to P4, and for P1, P3 and F2 the size and threshold of the
+       gate, of the buffer it drives and of a delay buffer on its input (``flow/cts.tcl``). The array gates
+       keep their own taps.
+     - ``make check-clock-skew MAX_SKEW_PS=62.5`` on the routed base with sign-off's parasitics: flip-flop
+       skew 44.8 ps at SS (30.9 ps in release 1.2); sign-off's clock check passes at both grades
+   * - 61
+     - The expected gain was mostly derate. On r18's worst calculator path the launch and capture arrivals
+       are 224.1 and 212.0 ps nominal and 235.3 and 201.4 ps derated, so matched means recover about 12 ps,
+       and moving taps toward the root shortens the shared path that CRPR credits.
+     - medium
+     - The plan judges the tree by the derated launch-to-capture skew after the CRPR credit and lists
+       matched means, a longer shared path and skew on purpose as the levers. Measured first on release
+       1.2 (``make clock-paths``): of the 33 to 39 ps on the worst paths, -4 to +2 ps is nominal skew, so
+       the shared trunk and skew on purpose carry the gain.
+     - Run record, nominal and derated skew and the CRPR credit on the worst paths at the tree stage,
+       after global route and at sign-off (``make clock-paths``, ``make clock-paths-tree``); worst setup at
+       900 MHz +84.0 ps (sign-off) against +69.6 ps
+   * - 62
+     - The B stepping's new paths are outside the balance. The spare flip-flops have tied inputs in the
+       base, so the respin's PARERR capture from F2 (the B stepping's worst path at 900 MHz, +43.7 ps) and
+       the window-half flop from F0 are in no path set of the balance, and a metal-only respin cannot add
+       hold buffers (B hold at FF +8.6 ps).
+     - medium
+     - The respin was tried on the candidate base before sign-off. Its PARERR capture came out 25 ps worse,
+       because the spare flip-flop that the map takes sits on a free leaf 12 ps earlier than before, so F2
+       is clocked 10 ps before F3, which F1 to F2 (+246.7 ps) and the arrays to F2 can give. The trial was
+       made on the routed candidate, not at the tree stage, since the respin script reads a routed base.
+     - ``make endpoints`` and ``make clock-paths`` on both B runs; sign-off of both B configurations: B
+       setup at 900 MHz +27.2 ps (16.5 ps under release 1.2, on the same capture into another spare
+       flip-flop), hold +8.6 ps; the window-half flop from F0 keeps +605.5 ps
+   * - 63
+     - Register corrections and array taps move each other. The array leads are measured against the mean
+       of about 750 driving registers, most of them write-buffer slots behind gates that the change moves,
+       and release 1.2's rounds count array gates only (eight gates on upper nets once moved the registers
+       by 19 ps).
+     - medium
+     - One pass tunes the register gates and the array taps, every target retaken after each round. A
+       gate tapped already tries its own source first and keeps it after the second round, at most three
+       gates share a source, and no array gate taps the root net or the trunk, since in trial runs gates
+       hopping onto and off those nets moved every register by 6 to 10 ps from round to round. Each array
+       gate is held to its lead at SS and above 24.7 ps at FF, and the stage stops if an array ends below
+       release 1.2's least lead at FF, 23.7 ps.
+     - Tree stage: array leads 47.4 to 55.7 ps at SS and 25.0 to 32.4 ps at FF; the FF floor stopped a
+       first run at 18.5 ps. Routed base with sign-off's parasitics: 49.0 to 60.6 ps at SS and 23.6 to
+       36.0 ps at FF, against 26.5 to 34.7 ps in release 1.2, so way 6 misses release 1.2's routed least
+       at FF by 2.9 ps (listed in the README)
+   * - 64
+     - Direct copies lose hold margin. The wrong-way skew protects the direct copies from P1 to P2 and from
+       P2 to P3 (tag, prefix count and far bits), balancing takes an estimated 4 to 7 ps of their FF hold
+       (+9.3 ps), and new buffers land in the full west band.
+     - low
+     - The tree stage lists those copies before hold repair and budgets their buffers, one for each
+       13.3 ps by which an endpoint falls short of the 10 ps margin. Hold repair may use release 1.2's 989
+       buffers plus the growth of that count over release 1.2's tree (121 buffers), and the stage stops
+       above it.
+     - Tree stage: copies under the margin 121 (release 1.2) and 172, budget 1,102, hold buffers 1,078
+       (230 on the copies against 139); the budget stopped a run given a base of 900 buffers; the west
+       band's routed cell density 73.6, 72.3 and 70.4% (74.0, 72.7, 70.1% in release 1.2); hold at FF
+       +6.7 ps in the base (+9.3), on an input to P0, and +8.6 ps in the B stepping (+8.6); hold in the
+       ``shift`` mode at the tree stage +10.0 ps at FF (``make mode-hold``)
+   * - 65
+     - The gate census and the power figure rest on the workload alone, which has no stale fetch and no
+       held beat, so no run had counted a way gate open with ``ce_in`` low.
+     - low
+     - ``make gate-census-all`` takes the census in every bench run of both steppings with the write
+       monitor bound, and counts the cycles and gates open with both arrays' ``ce_in`` low, split into
+       stale fetches and held beats. Seven of the ten runs of each stepping have such cycles, so no new line
+       file was needed. Sign-off's power run still takes the workload's activity.
+     - ``make gate-census-all`` in both steppings, in ``make ci`` (runs ``stale`` 104 cycles, ``sweep``
+       2,746, ``random`` 790 to 856); it fails on a copy of the census without one ``CENSUS`` line
+   * - 66
+     - A buffer that the respin map put on a long new net could be moved behind a later buffer of the same
+       net, so the map's limit of two buffers in a row did not hold. On the balanced base four XOR2 buffers
+       in a row on the unresolved-prefix block net put the mark force into the write buffer at +11.6 ps at
+       900 MHz, against +165.6 ps in release 1.2.
+     - medium
+     - A buffer added on a net stays on its driver (``eco/map_spares.py``).
+     - ``make endpoints``: the mark force into the write buffer +77.5 ps (+165.6 ps in release 1.2) at 900 MHz

@@ -4,14 +4,16 @@ Sandnes-ILD integration notes
 
 Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
 outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-This is release 1.2, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has
+This is release 1.2.1, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has
 one layout, signed off at both grades. Release 1.2 gates the clock of each way's two arrays by their access,
-which takes the workload's power from 96.4 mW to 73.1 mW at 800 MHz. Both layouts are new, on the outline
-of release 1.1, and the LEF abstract is byte for byte that of release 1.1.1: outline, pins, layers and
-obstructions are unchanged. The netlist, Liberty, SPEF, hand-off SDC files and spare map differ, since the
-cells and wires moved. The figures below come from sign-off runs ``sandnes_ild`` and ``sandnes_ild_b``
-(800 MHz) and ``sandnes_ild_900`` and ``sandnes_ild_b_900`` (900 MHz) of release 1.2
-(``runs/r21_release_12.rst``). The outline differs from that of releases 1.0 and 1.0.1.
+which takes the workload's power from 96.4 mW to 73.1 mW at 800 MHz. Release 1.2.1 rebuilds the register
+clock tree of the base for setup margin at 900 MHz, and the B stepping's respin was redone on it. Both
+layouts are new, on the outline of release 1.1, and the LEF abstract is byte for byte that of release 1.2:
+outline, pins, layers and obstructions are unchanged. The netlist, Liberty, SPEF, hand-off SDC files and
+spare map differ, since the clock tree, the cells and the wires changed. The figures below come from
+sign-off runs ``sandnes_ild`` and ``sandnes_ild_b`` (800 MHz) and ``sandnes_ild_900`` and
+``sandnes_ild_b_900`` (900 MHz) of release 1.2.1 (``runs/r22_release_121.rst``). The outline differs from
+that of releases 1.0 and 1.0.1.
 
 1 Views
 =======
@@ -85,15 +87,15 @@ stepping). Sign-off times them.
      - B, setup at SS
      - B, hold at FF
    * - ``sandnes_ild.func.sdc``
-     - +196.6 ps (+198.8)
-     - +9.6 ps (+9.3)
-     - +164.1 ps (+182.7)
-     - +9.3 ps (+8.6)
+     - +214.1 ps (+222.8)
+     - +8.4 ps (+6.7)
+     - +148.3 ps (+166.2)
+     - +8.4 ps (+8.6)
    * - ``sandnes_ild_900.func.sdc``
-     - +59.2 ps (+69.6)
-     - +9.6 ps (+9.3)
-     - +25.1 ps (+43.7)
-     - +9.3 ps (+8.6)
+     - +75.1 ps (+84.0)
+     - +8.4 ps (+6.7)
+     - +9.3 ps (+27.2)
+     - +8.4 ps (+8.6)
 
 2 Outline, pins and layers
 ==========================
@@ -136,13 +138,14 @@ block's power mesh, and the supply pins are its M9 straps, so the top routes no 
 
 VDD and VSS are eleven M9 straps each, 1.6 um wide, that run the height of the block. The top connects them
 from its own grid at every strap. With ideal supplies at the straps, the block's own static drop is at most
-0.76% on VDD and 0.94% on VSS (B stepping at 900 MHz; 0.72% and 0.82% for the base at 800 MHz), with 3 mW on
+0.75% on VDD and 0.95% on VSS (B stepping at 900 MHz; 0.72% and 0.84% for the base at 800 MHz), with 3 mW on
 each array. The 3% limit is shared between the levels, so the top's drop down to the block's straps must
-stay below 2.06%.
+stay below 2.05%.
 
-The power of the workload run at TT is 73.1 mW for the base and 73.4 mW for the B stepping at 800 MHz, and
-76.0 mW and 76.3 mW at 900 MHz, with the same 3 mW an array (96.4, 96.6, 102.2 and 102.4 mW in release
-1.1.1). The table splits the base's figures by cell class before and after the array clock gates, from the
+The power of the workload run at TT is 73.09 mW for the base and 73.30 mW for the B stepping at 800 MHz,
+and 75.96 mW and 76.20 mW at 900 MHz, with the same 3 mW an array (73.13, 73.37, 76.01 and 76.28 mW in
+release 1.2, and 96.4, 96.6, 102.2 and 102.4 mW in release 1.1.1). The table splits the base's figures by
+cell class before and after the array clock gates of release 1.2, from the
 sign-off's power folders (``make power-split POWER_RUN=build/signoff/<run>``). Each array carries the
 allowance of 3 mW that the specification states. For another memory, replace the first two rows by its own
 figures. For 96 instances, multiply the table by 96.
@@ -209,11 +212,12 @@ either grade.
 
 ``clk`` enters on the west edge. The table gives the mean clock arrival at the registers, from the pin,
 and the skew among the port registers, from sign-off's clock check (run ``sandnes_ild``). The clock tree is
-the same at both grades. The skew among all flip-flops is 30.9 ps at SS (``make check-clock-skew`` on the
+the same at both grades. The skew among all flip-flops is 44.8 ps (30.9 ps in release 1.2) at SS (``make check-clock-skew`` on the
 routed DEF with sign-off's SS parasitics), within the block's budget of 62.5 ps, and the port registers are
-within 5% of the 900 MHz period (55.5 ps) at every corner. Each way's two arrays are clocked through one
-clock gate and a clock buffer, and their clock pins arrive 51.6 to 61.5 ps ahead of the mean of the
-registers that drive them at SS.
+within 5% of the 900 MHz period (55.5 ps) at every corner. The fill stages are skewed on purpose inside the
+block: P1 about 10 ps before P2 and P3 about 20 ps after it, F2 about 9 ps before F3 (``doc/plan.rst``
+section 3.3). Each way's two arrays are clocked through one clock gate and a clock buffer, and their clock
+pins arrive 49.0 to 60.6 ps ahead of the mean of the registers that drive them at SS.
 
 .. list-table:: Clock tree, base
    :header-rows: 1
@@ -223,21 +227,49 @@ registers that drive them at SS.
      - Mean arrival
      - Port-register skew
    * - SS
-     - 224 ps
-     - 12.6 ps
+     - 219 ps (224 in release 1.2)
+     - 18.6 ps
    * - TT
-     - 161 ps
-     - 12.1 ps
+     - 159 ps (161)
+     - 14.6 ps
    * - FF
-     - 127 ps
-     - 12.1 ps
+     - 126 ps (127)
+     - 13.3 ps
+
+The hand-off Liberty carries the block's clock insertion as its clock-tree path arcs on ``clk``. At the
+lowest input slew of their tables they are:
+
+.. list-table:: Clock-tree path of the hand-off Liberty at the lowest input slew, base (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Least, 1.2
+     - Least, 1.2.1
+     - Greatest, 1.2
+     - Greatest, 1.2.1
+   * - SS
+     - 138.2
+     - 136.9
+     - 226.9
+     - 225.5
+   * - TT
+     - 103.2
+     - 102.9
+     - 167.4
+     - 167.1
+   * - FF
+     - 82.4
+     - 81.1
+     - 136.8
+     - 135.4
 
 Port budgets are counted from the mean arrival at the registers (``doc/plan.rst`` section 4), so the top
 balances its clock to that arrival. Inputs are timed with a minimum delay of 0 at the pins, so the block
 needs no hold budget from the top at its inputs. Outputs are timed with a minimum delay of 0 too, and meet
-it by 42.6 ps at FF (``dec_prefix[19]``). The hold slack inside the block is 9.3 ps (base) and 8.6 ps
-(B stepping) at FF at both grades, on internal scan paths, which leaves a few picoseconds for what flat
-timing at a top can lose inside a block. A timer that reads the hand-off SPEF finds 9.6 ps and 9.3 ps.
+it by 45.8 ps at FF (``dec_prefix[19]``). The hold slack of the block is 6.7 ps in the base, at an input
+(``fill_data[239]`` to its P0 register, whose leaf arrives 3 ps after the registers' mean), and 8.6 ps in
+the B stepping, at FF at both grades, which leaves a few picoseconds for what flat timing at a top can lose
+inside a block. A timer that reads the hand-off SPEF finds 8.4 ps in both.
 
 Every path through an array rests on the array's typical timing view, derated by 10% for the corners,
 so the read paths, the array inputs' setup and hold, the arrays' power and the IR drop are estimates.

@@ -253,6 +253,104 @@ its buffer sized, whose arrival puts the way's array pins about 50 ps ahead of t
 that drive them at SS, as before. The gate's enable is timed against the gate's own clock edge, about
 130 ps ahead of the registers.
 
+3.3 Register clock-gate balance
+-------------------------------
+
+At 900 MHz the worst setup paths of release 1.2 run from P1 to P2 and from P2 to P3 in the length unit.
+``make clock-paths`` on run ``sandnes_ild_900`` of release 1.2 (SS parasitics of the run) gives, for the
+worst 200 setup endpoints by the stage of the capturing register, the skew below. Skew is the launch
+arrival less the capture arrival at the clock pins, nominal midway between early and late, derated as late
+launch less early capture, and effective after the CRPR credit. The script's worst slack is 67.6 ps where
+sign-off reports 69.6 ps for the same run. No endpoint of P0, P1, P4, P5, the write buffer or the
+configuration registers is among the 200.
+
+.. list-table:: Worst 200 setup endpoints at 900 MHz, release 1.2 (ps)
+   :header-rows: 1
+
+   * - Group (paths)
+     - Endpoints
+     - Worst slack
+     - Nominal skew
+     - Derated skew
+     - CRPR
+     - Effective skew
+     - Clocks part at
+   * - P2 (P1 to P2)
+     - 74
+     - +71.6
+     - +2.8
+     - 39.1
+     - 6.6
+     - 32.4
+     - root buffer, 43.7 ps
+   * - P3 (P2 to P3)
+     - 111
+     - +67.6
+     - -3.4
+     - 33.5
+     - 11.9
+     - 21.6
+     - a level-1 buffer, 78.0 ps
+   * - Fetch (F2 to F3, F0 and the write buffer to the arrays)
+     - 15
+     - +82.7
+     - +30.5
+     - 65.2
+     - 13.3
+     - 51.9
+     - a level-2 buffer, 116.5 ps on F2 to F3
+
+Of the 33 to 39 ps by which the derated launch follows the derated capture on the worst paths, the nominal
+skew is -4 to +2 ps and the rest is the 5% derate on the 180 ps of tree that launch and capture do not
+share. The tree builder balanced the gates' leaves within a few picoseconds (P1 224.2 ps, P2 222.6 ps, P3
+226.0 ps, P4 220.1 ps, F2 225.7 ps, F3 227.9 ps, the ungated registers 220 to 225 ps), so matched means
+alone would gain little. P1 and P2 part at the root, P2 and P3 one level below it.
+
+The tree builder still builds the tree through the register gates. The corrections follow it in
+``flow/cts.tcl``:
+
+* A trunk buffer of its own (BUFx16f, LVT) on the root net clocks the gates of P1 to P4, so those stages
+  share the tree down to their gates and CRPR credits about 12 ps on both P1 to P2 and P2 to P3. No array
+  gate may tap the trunk or the root net, whose load would move every register behind them.
+* Skew on purpose, chosen from the slack on both sides at 900 MHz (the table below): P1 is clocked 14 ps
+  before P2 and P3 18 ps after it, and F2 10 ps before F3, because the B stepping's PARERR capture reads F2
+  into a spare flip-flop on a free leaf. Each corrected gate is tuned by the size and threshold of the gate
+  (ICGx1 RVT to ICGx4 LVT), of the buffer it drives, and of a delay buffer on the gate's input for a gate
+  that moves later. The P4 loop launches and captures behind one gate and is not touched.
+* The register gates and the array taps are tuned in one pass, every target retaken after each round. A
+  gate tapped already tries its own source first and keeps it after the second round, at most three gates
+  share a source, and each array gate is held to its 50 ps lead at SS and above release 1.2's least lead
+  at FF (23.7 ps at the tree stage), and the stage stops if any array ends below that.
+
+.. list-table:: Setup slack on both sides of the moved stages, release 1.2 at 900 MHz (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Into the stage
+     - Out of the stage
+     - Move
+   * - P1
+     - P0 +221.2, P0 hold register +236.9
+     - P2 +71.6, arrays +140.2
+     - 14 ps earlier
+   * - P3
+     - P2 +67.6
+     - P4 +226.4, arrays +118.1
+     - 18 ps later
+   * - F2
+     - F1 +246.7, arrays +482.9
+     - F3 +82.7, PARERR spare (B stepping) +43.7
+     - 10 ps earlier
+
+Repair at the tree stage stops once a path clears its margin, so on the balanced tree a 10 ps margin would
+trade the gain for smaller logic. The setup margin there is 50 ps.
+
+Balancing removes the skew that held the direct copies from P1 to P2 and from P2 to P3 (tag, prefix count
+and far bits). The tree stage lists them before hold repair and counts their buffers, one for each 13.3 ps
+that an endpoint falls short of the 10 ps hold margin at FF, 13.3 ps being the mean delay that a buffer
+added to those copies in release 1.2. By that count release 1.2's tree needed 121 buffers on the copies, so
+hold repair may use release 1.2's 989 buffers plus the growth of that count, and the stage stops above it.
+
 4 Timing budget
 ===============
 

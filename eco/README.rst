@@ -195,7 +195,8 @@ where its readers stand, then PARERR and the prefix, each at the centroid of
 what it joins and on the nearest free spare of its type, followed by swaps
 within a type. Nets longer than 60 um or with more than ten pins get XOR2
 buffers at the centroids of their sinks, at most two in a row and only on a
-spare within 15 um of the buffer's place. A base net that the change reads
+spare within 15 um of the buffer's place. A buffer stays on the net's driver,
+so that a later buffer of the same net never takes it as a sink. A base net that the change reads
 more than 30 um from its driver gets one buffer, an XOR2 or else an AO22,
 within 20 um of the driver for all its far readers, because a base
 register's output cannot drive that much wire. Where every such spare within
@@ -647,3 +648,53 @@ On the release 1.2 base the respin uses 396 of 924 spares (NAND2 84, NOR2 100, I
 flip-flop 7), moves 1,239 pins and reroutes 1,177 nets in two rounds with no router violation, and leaves
 every layer through M1 identical (``make xor``). It is equivalent to the B RTL in two steps
 (``make eco-equivalence``).
+
+9 Respin on the balanced base
+=============================
+
+Release 1.2.1 rebuilds the base's register clock tree (``doc/plan.rst`` section 3.3), so the respin was
+mapped and routed again on the new base. A trial on a candidate base showed two faults before sign-off. The
+mark force into the write buffer ran through four XOR2 buffers in a row on the unresolved-prefix block net
+(+11.6 ps at 900 MHz), because the map moved a buffer it had added on a long net behind a later buffer of
+the same net. A buffer now stays on its driver (section 2.3). The PARERR capture lost 25 ps, because the
+spare flip-flop that the map takes sits on a free leaf 12 ps earlier than before, so the base clocks F2
+10 ps before F3.
+
+The table gives the respin's endpoints at SS with the parasitics of the sign-off runs ``sandnes_ild_b``
+and ``sandnes_ild_b_900`` of release 1.2.1 (``make endpoints``), beside release 1.2 (section 8).
+
+.. list-table:: Respin endpoints at SS, release 1.2 and release 1.2.1
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint
+     - 1.2, 800 MHz
+     - 1.2, 900 MHz
+     - 1.2.1, 800 MHz
+     - 1.2.1, 900 MHz
+   * - P4 loop through the stop's spares
+     - +252.4 ps
+     - +113.4 ps
+     - +362.6 ps
+     - +223.6 ps
+   * - Configuration response (``rsp_data_q``)
+     - +356.2 ps
+     - +217.2 ps
+     - +387.4 ps
+     - +248.4 ps
+   * - Write buffer behind the mark force
+     - +304.6 ps
+     - +165.6 ps
+     - +216.5 ps
+     - +77.5 ps
+
+The P4 loop through the spares keeps +223.6 ps at 900 MHz, against +282.1 ps in release 1.1 and
++113.4 ps in release 1.2. The base has +390.4 ps at the configuration response at 900 MHz, so the respin
+costs 142.0 ps there, within the 180 ps held in reserve. The respin's worst endpoint is the PARERR capture
+from ``u_fetch.f2_word_o_q[16]`` into ``spare_111_flop``, +27.2 ps at 900 MHz (sign-off): its capture leaf
+arrives at 220.8 ps nominal where release 1.2's ``spare_143_flop`` arrived at 233.2 ps.
+
+The respin uses 384 of 924 spares (NAND2 84, NOR2 100, INV 71, AO22 46, XOR2 76, flip-flop 7), moves
+1,213 pins and reroutes 850 nets in two rounds with no router violation, and leaves every layer through M1
+identical (``make xor``). It is equivalent to the B RTL in two steps (``make eco-equivalence``).
+

@@ -258,6 +258,17 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 30,643 / 30,659
      - 4,202 / 4,202
 
-Run records: ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+   * - r22
+     - 1aa8284
+     - release 1.2.1, register clock tree balanced on the fill stages, new base layout with the fix stage and respin, ``make signoff`` with the record of four configurations, PASS
+     - +84.0 / +27.2 at 900 MHz, +222.8 / +166.2 at 800 MHz
+     - 0
+     - +6.7 / +8.6
+     - 0
+     - 0
+     - 30,534 / 30,550
+     - 4,182 / 4,182
+
+Run records: ``r22_release_121.rst``, ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
 ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
