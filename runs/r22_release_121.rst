@@ -130,8 +130,10 @@ was kept. Variant e with it gives +74.5 ps after repair, +43.6 ps at global rout
 =============================
 
 The worst path between two stages, from ``make clock-paths-tree`` on the tree stage's database (wires from
-placement, after repair, so the slacks are repaired ones and the clocks those of the tree), release 1.2's
-tree rebuilt from commit aa6529b's ``flow/cts.tcl`` on the same placement:
+placement, after repair, so the slacks are repaired ones and the clocks those of the tree). Release 1.2's
+tree was rebuilt on the same placement from commit aa6529b's ``flow/cts.tcl`` with this release's
+``flow/clock_paths.tcl`` sourced and its tree-stage report calls added after ``report_array_leads``; it
+reproduced release 1.2's stage figures (989 hold buffers, 33,582 instances, routed 30,643 cells):
 
 .. list-table:: Worst path between stages at the tree stage, 900 MHz, SS (ps)
    :header-rows: 1
@@ -532,8 +534,37 @@ spare map differ. The Liberty's clock-tree path arcs on ``clk``, at the lowest i
    FF  least       82.4             81.1
        greatest   136.8            135.4
 
-12 Not run or not judged
+12 Continuous integration
+=========================
+
+``.ci/run`` passed on a clean clone of commit ba713ca with an empty HOME, in 794 s (13 min 15 s), while
+the clean-checkout sign-off of section 13 ran beside it. It runs ``make gate-census-all`` on both
+steppings (10 runs each, ``PASS``).
+
+13 Clean checkout
+=================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of the release commit ba713ca placed beside
+the locked folder, four threads a stage, and took 3,448 s (57 min 28 s). It exited 0, and all four
+configurations end in ``SIGNOFF PASS`` under the release bars with the lock and record checks passing
+(17 of 17 recorded figures): 29, 29, 30 and 30 checks, with the figures of section 8. It rebuilt both
+synthesized netlists, both GDS files (md5 87bc6f9b... base, 0bb7f315... B stepping) and all eight hand-off
+SDC files byte for byte as in the working checkout, and the fix stage made the same one swap.
+
+14 Tables
+=========
+
+``runs/r22/`` holds the full tables behind this record, each file naming its generator and run: the
+worst 200 setup endpoints, the gates' leaves and the setup and hold between stages at sign-off for
+release 1.2 and 1.2.1 (``release12_900_*``, ``release121_900_*``), the setup between stages at the tree
+stage (``*_tree_pairs_setup.txt``) and the worst 200 endpoints after global route
+(``*_global_paths.txt``).
+
+15 Not run or not judged
 ========================
+
+Flip-flop skew, insertion delay and array leads were taken at the tree stage and on the routed base, not
+after global route, where only the paths were reported. Hold buffers exist only from the tree stage on.
 
 The trial respin ran on a routed candidate, not on the tree stage's database. Variants a to c were judged
 at the tree stage only, and the repair margins of 10 to 40 ps were not signed off except 30 ps, for timing
