@@ -78,6 +78,28 @@ synth-b: eco-rtl
 	$(MAKE) synth BUILD=build/$(B_DESIGN) RTL_DIR=$(B_SOURCE)/rtl
 
 # -----------------------------------------------------------------------------
+# C stepping RTL
+# -----------------------------------------------------------------------------
+# The C stepping is the B stepping's RTL with eco/c_stepping.patch on top.
+C_DESIGN := $(DESIGN)_c
+C_SOURCE := build/$(C_DESIGN)/source
+
+.PHONY: eco-rtl-c synth-c
+eco-rtl-c: $(C_SOURCE)/applied.stamp
+
+$(C_SOURCE)/applied.stamp: $(wildcard rtl/*.sv) eco/b_stepping.patch eco/c_stepping.patch
+	rm -rf $(C_SOURCE)
+	mkdir -p $(C_SOURCE)
+	cp -r rtl $(C_SOURCE)/rtl
+	cd $(C_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/b_stepping.patch
+	cd $(C_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/c_stepping.patch
+	touch $@
+
+# The C stepping's synthesized netlist, for its early sign-off and equivalence
+synth-c: eco-rtl-c
+	$(MAKE) synth BUILD=build/$(C_DESIGN) RTL_DIR=$(C_SOURCE)/rtl
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Model tests, the function checks of both steppings, the project's own bench
