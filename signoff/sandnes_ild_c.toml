@@ -1,0 +1,41 @@
+# -----------------------------------------------------------------------------
+# sandnes_ild_c.toml  Sign-off configuration of the C stepping
+# -----------------------------------------------------------------------------
+include = "signoff/sandnes_ild.limits.toml"
+name    = "sandnes_ild_c"
+design  = "designs/sandnes_ild_c.json"
+
+[files]
+synth = "build/sandnes_ild_c/synth/sandnes_ild.v"
+def   = "build/sandnes_ild_c/final/sandnes_ild.def"
+gds   = "build/sandnes_ild_c/final/sandnes_ild.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sandnes_ild.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sandnes_ild.shift.sdc"]
+
+# Arrays
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# Power
+[power]
+workload = "test=workload,stepping=c"
+
+# Metal-only respin of the B stepping on the routed base
+[frozen]
+start  = "build/sandnes_ild/final/sandnes_ild.def"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the C stepping, a respin of the B stepping's routed layout, changes V1 and the metals above it only, on spare cells where they sit; M1 is held by the layer XOR of make xor, since new V1 cuts on cell pins count as M1 changes here"
