@@ -15,24 +15,26 @@
  );
  
    // ---------------------------------------------------------------------------
-@@ -147,6 +149,16 @@
+@@ -147,6 +149,18 @@
      f1_offset_q <= f0_offset_q;
    end
  
 +  // The base holds a fetch's set in F0 only. PARERR's set is carried to F2
-+  // beside the fetch, which never stalls, on the ungated clock.
-+  logic [SET_W-1:0] f1_set_q;
++  // beside the fetch, which never stalls, on the ungated clock. F1 holds it
++  // inverted, so that each register takes the one before it from its QN
++  // without a gate.
++  logic [SET_W-1:0] f1_set_n_q;
 +  logic [SET_W-1:0] f2_set_q;
 +
 +  always_ff @(posedge clk) begin
-+    f1_set_q <= f0_set_q;
-+    f2_set_q <= f1_set_q;
++    f1_set_n_q <= ~f0_set_q;
++    f2_set_q   <= ~f1_set_n_q;
 +  end
 +
    // ---------------------------------------------------------------------------
    // F2: way multiplexer, read register
    // ---------------------------------------------------------------------------
-@@ -332,6 +344,11 @@
+@@ -332,6 +346,11 @@
    assign par_err      = f2_read_q & (|byte_parity_err);
    assign par_upper    = ~(|byte_parity_err[15:0]);
  
@@ -59,22 +61,23 @@
    logic                  parerr_valid_q;
    logic [WAY_W-1:0]      parerr_way_q;
    logic [1:0]            parerr_quarter_q;
-+  logic [SET_W-1:0]      parerr_set_q;
++  logic [SET_W-1:0]      parerr_set_n_q;
 +  logic                  parerr_kept_q;
 +  logic                  parerr_overflow_q;
  
    logic                  op_write;
    logic                  op_read;
-@@ -159,13 +164,37 @@
+@@ -159,13 +164,38 @@
      end
    end
  
 +  // SET follows the set of the fetch in F3 while VALID is clear and holds
 +  // while it is set, as the lower QUARTER bit does, so that the edge that
-+  // sets VALID captures the set of the same fetch as WAY and QUARTER.
++  // sets VALID captures the set of the same fetch as WAY and QUARTER. It is
++  // held inverted, so that its QN drives the response without a gate.
 +  always_ff @(posedge clk) begin
 +    if (!parerr_valid_q) begin
-+      parerr_set_q <= par_set;
++      parerr_set_n_q <= ~par_set;
 +    end
 +  end
 +
@@ -99,7 +102,7 @@
  
    // A clearing write answers with the cleared value
 -  assign parerr_value = {{(REG_W-6){1'b0}}, parerr_quarter_q, parerr_way_q, parerr_valid_q}
-+  assign parerr_value = {{(REG_W-14){1'b0}}, parerr_set_q, parerr_overflow_q, parerr_quarter_q, parerr_way_q,
++  assign parerr_value = {{(REG_W-14){1'b0}}, ~parerr_set_n_q, parerr_overflow_q, parerr_quarter_q, parerr_way_q,
 +                         parerr_valid_q}
                        & {REG_W{parerr_valid_q & ~parerr_clear}};
  
