@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# b_stepping.tcl  Metal-only respin of the B stepping on spares
+# respin.tcl  Metal-only respin of a parent layout on spares
 # -----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/../flow/setup.tcl
