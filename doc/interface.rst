@@ -8,6 +8,11 @@ each fetch with the marks of a 32-byte window and its first four instruction sta
 what is seen at the ports and in the configuration registers, cycle by cycle where it matters, so that the
 block can be verified from it alone. The plan, floorplan and budgets are in ``doc/plan.rst``.
 
+The block exists in three steppings, the base stepping and the B and C steppings. The B stepping stops the
+start chain at a start whose length code is 0 (section 6.4) and adds the PARERR register. The C stepping is
+a metal-only respin of the B stepping and behaves as it does, except that PARERR also records the set of
+the first error and an overflow (section 7.4).
+
 1 Clock, reset and modes
 ========================
 
@@ -188,7 +193,7 @@ three, so the four bits have even parity.
 
 One combination is reserved as the unresolved code: begin, end and prefix all set, with parity 1. No
 instruction produces it, because a prefix byte is never the last byte of an instruction. It marks a byte
-that was never decoded. Both steppings write it on the bytes ahead of a line's entry point (section 6.2),
+that was never decoded. Every stepping writes it on the bytes ahead of a line's entry point (section 6.2),
 and the B stepping also writes it where the start chain stops (section 6.4). The fetch port treats a byte
 with this code as carrying no start, and its end and prefix bits mark no instruction end or prefix.
 
@@ -368,7 +373,13 @@ The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - PARERR
      - [5:0]
      - 0
-     - Base stepping: reads 0, writes ignored. B stepping: section 7.4
+     - Base stepping: reads 0, writes ignored. B and C steppings: VALID, WAY and QUARTER of the first
+       parity error (section 7.4)
+   * - 3
+     - PARERR
+     - [13:6]
+     - 0
+     - Base and B steppings: read 0, writes ignored. C stepping: OVERFLOW and SET (section 7.4)
 
 5.4 Array init
 --------------
@@ -559,38 +570,230 @@ stale if a beat of its line was accepted in cycle *n* or earlier and is still un
 *n*. Otherwise it returns the marks written by the end of cycle *n*. A fetch that is not stale wins its way
 over the write buffer in the cycle after it is registered.
 
-7.4 B stepping: PARERR
-----------------------
+7.4 B and C steppings: PARERR
+-----------------------------
 
-In the B stepping, PARERR holds the first mark-parity error seen at the fetch port. When an answer has
-``dec_parity_err`` set and PARERR.VALID is clear, PARERR takes VALID = 1, WAY = the fetch way and QUARTER =
-the quarter of the line that holds the lowest bad byte of the window. VALID stays set until a write to
-PARERR with WDATA bit 0 set, which clears the register. A clear takes effect whether or not a fetch is in
-flight.
+In the B and C steppings, PARERR holds the first mark-parity error seen at the fetch port. When an answer
+has ``dec_parity_err`` set and PARERR.VALID is clear, PARERR takes VALID = 1, WAY = the fetch way and
+QUARTER = the quarter of the line that holds the lowest bad byte of the window. The C stepping also takes
+SET = the ``fetch_set`` of that fetch. VALID stays set until a write to PARERR with WDATA bit 0 set, which
+clears the register. A clear takes effect whether or not a fetch is in flight.
 
-The error is captured at the edge that ends F3, edge *n+3* for a fetch presented in cycle *n*, one cycle
-before the answer reaches the pins. A clear
-executed at that same edge wins, and the error is not captured. From the clear on, WAY and QUARTER follow
-the fetches again, so an error of the fetch that is in F2 at the clear's edge is captured one edge later
-with its own way and quarter. A read or a write of PARERR answers with the register as the packet found it
-(0 for a clearing write). An error captured at the edge at which the packet executes shows in a later read.
+The fields are given in the following table. In the base and the B stepping, bits 13:6 read 0 as unlisted
+bits do.
 
-.. list-table:: PARERR in the B stepping
+.. list-table:: PARERR fields
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 12 16 16 56
 
    * - Bits
      - Field
+     - Steppings
      - Function
    * - 0
      - VALID
+     - B, C
      - A parity error has been captured
    * - 3:1
      - WAY
+     - B, C
      - Way of the first error
    * - 5:4
      - QUARTER
+     - B, C
      - Quarter of the line holding the first bad byte
+   * - 6
+     - OVERFLOW
+     - C
+     - An error was seen while VALID was set
+   * - 13:7
+     - SET
+     - C
+     - Set of the first error
+
+The whole register reads 0 while VALID is clear. A read or a write of PARERR answers with the register as
+the packet found it, which is its value before the edge at which the packet executes, and a clearing write
+answers 0. A write with WDATA bit 0 clear changes nothing.
+
+The error is captured at the edge that ends F3, edge *n+3* for a fetch presented in cycle *n*, one cycle
+before the answer reaches the pins. This edge is the fetch's capture edge, whether or not the error is
+taken. A clear executed at that same edge wins, and the error is not captured. From the clear on, WAY,
+QUARTER and SET follow the fetches again, so an error of the fetch that is in F2 at the clear's edge is
+captured one edge later with its own entry. An error captured at the edge at which a packet executes
+shows in a later read.
+
+SET is captured under the rules of WAY and QUARTER, at the same edge and from the same fetch, so every read
+shows one consistent entry. The following table shows the answers of reads across a clear, for an error in
+a fetch presented in cycle *n* (way 5, quarter 0, set 85), an error in a fetch presented in cycle *n+4*
+(way 2, quarter 2, set 42) and a clear that executes at edge *n+6*.
+
+.. list-table:: C stepping: entry across a clear
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Edge
+     - Event at the edge
+     - Answer of a packet executing at the edge
+   * - *n+3*
+     - Error of fetch *n* captured
+     - 0x0000
+   * - *n+4*
+     - None
+     - 0x2A8B (VALID, way 5, quarter 0, set 85)
+   * - *n+5*
+     - None
+     - 0x2A8B
+   * - *n+6*
+     - Clear executes
+     - 0x0000 (the clearing write)
+   * - *n+7*
+     - Error of fetch *n+4* captured
+     - 0x0000
+   * - *n+8*
+     - None
+     - 0x1525 (VALID, way 2, quarter 2, set 42)
+
+In the C stepping, OVERFLOW records that an error was lost. An error whose capture edge *e* finds VALID
+already set, by an error captured at edge *e-1* or earlier, sets OVERFLOW at edge *e+1* unless a clear
+executes at edge *e* or *e+1*. The entry keeps the first error. A single error never sets OVERFLOW, and
+neither does the error that sets VALID. A clear clears OVERFLOW with VALID.
+
+Reset clears VALID and OVERFLOW at the edge at which it acts on the control registers (section 1.2). The
+fetches in flight at that edge are dropped, and their errors with them. SET, WAY and QUARTER are not reset,
+but they read 0 while VALID is clear.
+
+The following table gives the edges at which VALID and OVERFLOW are set and the first read that shows
+each, by the edge at which that read executes. Errors are in fetches presented in the cycles given, VALID
+is clear before cycle *n*, and the entry is that of the fetch named with VALID.
+
+.. list-table:: C stepping: edges of VALID and OVERFLOW
+   :header-rows: 1
+   :widths: 26 12 10 16 12 12 12
+
+   * - Case
+     - Errors in cycles
+     - Clear at edge
+     - VALID set at edge
+     - First read of VALID
+     - OVERFLOW set at edge
+     - First read of OVERFLOW
+   * - One error alone
+     - *n*
+     - None
+     - *n+3* (fetch *n*)
+     - *n+4*
+     - Never
+     - Never
+   * - Errors in two consecutive fetches
+     - *n*, *n+1*
+     - None
+     - *n+3* (fetch *n*)
+     - *n+4*
+     - *n+5*
+     - *n+6*
+   * - Two errors far apart
+     - *n*, *n+10*
+     - None
+     - *n+3* (fetch *n*)
+     - *n+4*
+     - *n+14*
+     - *n+15*
+   * - Clear one edge before the capture of a second error
+     - *n*, *n+4*
+     - *n+6*
+     - *n+3* (fetch *n*), again at *n+7* (fetch *n+4*)
+     - *n+4*, again *n+8*
+     - Never
+     - Never
+   * - Clear at the capture of a second error
+     - *n*, *n+4*
+     - *n+7*
+     - *n+3* (fetch *n*)
+     - *n+4*
+     - Never
+     - Never
+   * - Clear one edge after the capture of a second error
+     - *n*, *n+4*
+     - *n+8*
+     - *n+3* (fetch *n*)
+     - *n+4*
+     - Never
+     - Never
+   * - Clear at the capture of a first error
+     - *n*, *n+1*
+     - *n+3*
+     - *n+4* (fetch *n+1*)
+     - *n+5*
+     - Never
+     - Never
+
+A read that executes at the capture edge, or at the edge that sets OVERFLOW, answers the value before it.
+The following table gives the answers of reads executing around both edges, for one error alone in fetch
+*n* (captured at *n+3*) and for errors in fetches *n* and *n+1* (OVERFLOW set at *n+5*). Each answer is
+seen with ``rsp_valid`` one edge after the read executes.
+
+.. list-table:: C stepping: reads around a capture
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Read executes at
+     - One error in fetch *n*
+     - Errors in fetches *n* and *n+1*
+   * - *n+2*
+     - 0
+     - 0
+   * - *n+3*
+     - 0 (capture edge)
+     - 0 (capture edge of fetch *n*)
+   * - *n+4*
+     - Entry of fetch *n*
+     - Entry of fetch *n*, OVERFLOW 0
+   * - *n+5*
+     - Entry of fetch *n*
+     - Entry of fetch *n*, OVERFLOW 0 (OVERFLOW's edge)
+   * - *n+6*
+     - Entry of fetch *n*
+     - Entry of fetch *n*, OVERFLOW 1
+   * - *n+7*
+     - Entry of fetch *n*
+     - Entry of fetch *n*, OVERFLOW 1
+
+The following table shows reset in mid-traffic. Errors are in the fetches presented in cycles *n*, *n+1*,
+*n+6* and *n+7*, and ``rst_n`` is sampled low at edge *n+7* alone. A fetch and a read packet are presented
+in cycle *n+11*, the first cycle after reset. The last column gives the answer of a read executing at the
+edge.
+
+.. list-table:: C stepping: reset in mid-traffic
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Edge
+     - Event at the edge
+     - Read
+   * - *n+3*
+     - VALID set with the entry of fetch *n*
+     - 0
+   * - *n+5*
+     - OVERFLOW set by fetch *n+1*
+     - Entry of fetch *n*, OVERFLOW 0
+   * - *n+7*
+     - ``rst_n`` sampled low
+     - Entry of fetch *n*, OVERFLOW 1
+   * - *n+8*
+     - ``rst_n`` sampled high
+     - Entry of fetch *n*, OVERFLOW 1
+   * - *n+9*
+     - Reset acts. VALID and OVERFLOW are cleared, and fetches *n+6* and *n+7* are dropped.
+     - No answer, the packet is dropped
+   * - *n+11*
+     - The fetch and the read packet of cycle *n+11* are accepted (``fill_ready`` is high again)
+     - No read executes
+   * - *n+12*
+     - The read executes
+     - 0
+   * - *n+16*
+     - The fetch is answered stale (MARKS_VALID is clear) and captures nothing
+     - 0
 
 8 Requests that meet
 ====================
@@ -625,9 +828,25 @@ The table below gives the outcome wherever two requests can meet on one address 
    * - Fetch at a byte that is not a start, or is unresolved
      - The answer's starts skip the unresolved bytes. The decoders refill the line from that offset
        (section 7.2)
+   * - PARERR error while VALID is set
+     - The entry keeps the first error. In the C stepping the error sets OVERFLOW one edge after its
+       capture edge (section 7.4)
    * - PARERR clear at the edge of an error capture
-     - The clear wins and the error is not captured. The next fetch's error is captured with its own way
-       and quarter (section 7.4)
+     - The clear wins and the error is not captured. In the C stepping it sets no OVERFLOW, and OVERFLOW
+       is cleared with VALID. The next fetch's error is captured with its own way, quarter and set
+       (section 7.4)
+   * - PARERR error in the fetch right behind a clear
+     - Captured one edge after the clear as a new first error, with the entry of that fetch. OVERFLOW
+       stays clear.
+   * - PARERR clear at the edge at which OVERFLOW would be set
+     - The clear wins. VALID and OVERFLOW are clear after it, and the error is not recorded.
+   * - PARERR read at the edge at which VALID is captured
+     - The read answers the value before the capture. A read executing one edge later shows the entry.
+   * - PARERR read at the edge at which OVERFLOW is set
+     - The read answers OVERFLOW = 0. A read executing one edge later shows OVERFLOW = 1.
+   * - Reset against a held PARERR error
+     - VALID and OVERFLOW are cleared at the edge at which reset acts, and the errors of fetches in flight
+       are dropped. The register reads 0 until a new error is captured, which needs an array init first.
    * - Reset in mid-traffic
      - Section 1.2. Beats and packets in flight are dropped, fetches in flight get no answer, MARKS_VALID is
        cleared and the arrays keep their contents

@@ -16,6 +16,7 @@ MODE_64 = 2
 
 STEPPING_A = "A"
 STEPPING_B = "B"
+STEPPING_C = "C"
 
 BEAT_BYTES   = 32
 LINE_BYTES   = 64
@@ -605,6 +606,86 @@ def fetch_answer(word_e, word_o, offset):
         start_field |= position << (5 * slot)
         start_valid |= 1 << slot
     return FetchAnswer(begin, end, prefix, parity_err, starts, start_field, start_valid)
+
+
+# =============================================================================
+# PARERR
+# =============================================================================
+
+PARERR_VALID        = 1 << 0
+PARERR_WAY_LSB      = 1
+PARERR_QUARTER_LSB  = 4
+PARERR_OVERFLOW     = 1 << 6
+PARERR_SET_LSB      = 7
+
+# A fetch presented in cycle n has its error captured at edge n+3
+CAPTURE_EDGES = 3
+
+
+@dataclass(frozen=True)
+class ParityError:
+    way:     int
+    quarter: int
+    set:     int = 0
+
+
+class ParerrRegister:
+    """PARERR of one stepping, stepped one clock edge at a time."""
+
+    def __init__(self, stepping):
+        self.stepping = stepping
+        self.valid = False
+        self.overflow = False
+        self.entry = ParityError(0, 0, 0)
+        self.pending_overflow = False
+
+    def value(self):
+        """The register as a packet executing at the next edge finds it."""
+        if self.stepping == STEPPING_A or not self.valid:
+            return 0
+        value = (PARERR_VALID
+                 | self.entry.way << PARERR_WAY_LSB
+                 | self.entry.quarter << PARERR_QUARTER_LSB)
+        if self.stepping == STEPPING_C:
+            value |= self.entry.set << PARERR_SET_LSB
+            if self.overflow:
+                value |= PARERR_OVERFLOW
+        return value
+
+    def edge(self, error=None, clear=False, read=False, reset=False):
+        """Apply the events of one edge.
+
+        error is the ParityError of a fetch whose capture edge this is, clear
+        a clearing write and read a read or a write that does not clear, each
+        executing here.
+        Returns the packet's answer, or None without a packet or under reset.
+        """
+        if reset:
+            answer = None
+        elif clear:
+            answer = 0
+        elif read:
+            answer = self.value()
+        else:
+            answer = None
+
+        # An error met with VALID set counts one edge after its capture, so a
+        # clear or reset at that edge still wins over it.
+        counted, self.pending_overflow = self.pending_overflow, False
+        if reset or clear:
+            self.valid = False
+            self.overflow = False
+            return answer
+        if counted:
+            self.overflow = True
+
+        if error is not None:
+            if self.valid:
+                self.pending_overflow = True
+            else:
+                self.valid = True
+                self.entry = error
+        return answer
 
 
 # =============================================================================

@@ -17,7 +17,7 @@ sys.path.insert(0, MODEL_DIR)
 
 import gen_cases
 import ild_model as model
-from ild_model import MODE_16, MODE_32, MODE_64, STEPPING_A, STEPPING_B
+from ild_model import MODE_16, MODE_32, MODE_64, STEPPING_A, STEPPING_B, STEPPING_C
 
 NOP = 0x90
 ALL = (1 << 32) - 1
@@ -909,3 +909,145 @@ def test_sweep_opcodes_past_the_beat(opcode_window_bytes, opmap, last_byte, leas
     assert set(window_bytes) == values
     assert set().union(*window_bytes.values()) == set(range(32, last_byte + 1))
     assert min(len(found) for found in window_bytes.values()) >= least
+
+
+# =============================================================================
+# PARERR
+# =============================================================================
+
+N = 10
+
+FIRST  = model.ParityError(way=5, quarter=0, set=85)
+SECOND = model.ParityError(way=2, quarter=2, set=42)
+THIRD  = model.ParityError(way=7, quarter=0, set=127)
+
+
+def capture(cycle):
+    return cycle + model.CAPTURE_EDGES
+
+
+def parerr(error, overflow=False):
+    value = 1 | error.way << 1 | error.quarter << 4 | error.set << 7
+    return (value | 1 << 6) if overflow else value
+
+
+def answers(stepping, errors, reads, clears=(), resets=(), last=N + 40):
+    """Answer of every packet, by the edge at which it executes."""
+    register = model.ParerrRegister(stepping)
+    found = {}
+    for edge in range(last + 1):
+        answer = register.edge(errors.get(edge), edge in clears, edge in reads, edge in resets)
+        if edge in reads or edge in clears:
+            found[edge] = answer
+    return found
+
+
+def spread(first, last, value):
+    return {edge: value for edge in range(first, last + 1)}
+
+
+def test_parerr_layout():
+    assert parerr(FIRST) == 0x2A8B
+    assert parerr(FIRST, overflow=True) == 0x2ACB
+    assert parerr(SECOND) == 0x1525
+    assert answers(STEPPING_C, {capture(N): FIRST}, {N + 4}) == {N + 4: 0x2A8B}
+
+
+def test_parerr_one_error_alone():
+    found = answers(STEPPING_C, {capture(N): FIRST}, set(range(N, N + 30)))
+    assert found == {**spread(N, N + 3, 0), **spread(N + 4, N + 29, parerr(FIRST))}
+
+
+def test_parerr_errors_in_consecutive_fetches():
+    errors = {capture(N): FIRST, capture(N + 1): SECOND}
+    found = answers(STEPPING_C, errors, set(range(N, N + 12)))
+    assert found == {**spread(N, N + 3, 0), **spread(N + 4, N + 5, parerr(FIRST)),
+                     **spread(N + 6, N + 11, parerr(FIRST, overflow=True))}
+
+
+def test_parerr_errors_far_apart():
+    errors = {capture(N): FIRST, capture(N + 10): SECOND}
+    found = answers(STEPPING_C, errors, set(range(N, N + 20)))
+    assert found == {**spread(N, N + 3, 0), **spread(N + 4, N + 14, parerr(FIRST)),
+                     **spread(N + 15, N + 19, parerr(FIRST, overflow=True))}
+
+
+# The second error is captured at N+7 while VALID holds the first. The third,
+# at N+12, shows whether an OVERFLOW outlived the clear.
+CLEAR_CASES = {
+    "before": (N + 6, {**spread(N + 4, N + 5, parerr(FIRST)), N + 6: 0, N + 7: 0,
+                       **spread(N + 8, N + 13, parerr(SECOND)),
+                       **spread(N + 14, N + 19, parerr(SECOND, overflow=True))}),
+    "at":     (N + 7, {**spread(N + 4, N + 6, parerr(FIRST)), **spread(N + 7, N + 12, 0),
+                       **spread(N + 13, N + 19, parerr(THIRD))}),
+    "after":  (N + 8, {**spread(N + 4, N + 7, parerr(FIRST)), **spread(N + 8, N + 12, 0),
+                       **spread(N + 13, N + 19, parerr(THIRD))}),
+}
+
+
+@pytest.mark.parametrize("case", sorted(CLEAR_CASES))
+def test_parerr_clear_around_a_capture(case):
+    clear, expected = CLEAR_CASES[case]
+    errors = {capture(N): FIRST, capture(N + 4): SECOND, capture(N + 9): THIRD}
+    reads = set(range(N, N + 20)) - {clear}
+    found = answers(STEPPING_C, errors, reads, clears={clear})
+    assert found == {**spread(N, N + 3, 0), **expected}
+
+
+def test_parerr_clear_at_the_capture_of_a_first_error():
+    errors = {capture(N): FIRST, capture(N + 1): SECOND}
+    found = answers(STEPPING_C, errors, set(range(N, N + 12)) - {N + 3}, clears={N + 3})
+    assert found == {**spread(N, N + 4, 0), **spread(N + 5, N + 11, parerr(SECOND))}
+
+
+AROUND = ["one before", "at", "one after", "two after"]
+
+
+@pytest.mark.parametrize("read,expected", [
+    (N + 2, 0), (N + 3, 0), (N + 4, parerr(FIRST)), (N + 5, parerr(FIRST))], ids=AROUND)
+def test_parerr_read_around_a_capture(read, expected):
+    assert answers(STEPPING_C, {capture(N): FIRST}, {read}) == {read: expected}
+
+
+@pytest.mark.parametrize("read,expected", [
+    (N + 4, parerr(FIRST)), (N + 5, parerr(FIRST)),
+    (N + 6, parerr(FIRST, overflow=True)), (N + 7, parerr(FIRST, overflow=True))], ids=AROUND)
+def test_parerr_read_around_overflow(read, expected):
+    errors = {capture(N): FIRST, capture(N + 1): SECOND}
+    assert answers(STEPPING_C, errors, {read}) == {read: expected}
+
+
+def test_parerr_reset_in_mid_traffic():
+    # rst_n sampled low at N+7 acts at N+9, where fetch N+6 would be captured.
+    # The fetch and the read of cycle N+11, the first after reset, find
+    # MARKS_VALID clear, so the fetch is stale and captures nothing.
+    errors = {capture(N): FIRST, capture(N + 1): SECOND, capture(N + 6): THIRD}
+    reads = set(range(N + 1, N + 10)) | set(range(N + 12, N + 20))
+    found = answers(STEPPING_C, errors, reads, resets={N + 9})
+    assert found == {**spread(N + 1, N + 3, 0), **spread(N + 4, N + 5, parerr(FIRST)),
+                     **spread(N + 6, N + 8, parerr(FIRST, overflow=True)), N + 9: None,
+                     **spread(N + 12, N + 19, 0)}
+
+
+def test_parerr_reset_at_the_overflow_edge():
+    # The error captured at N+30 stands for a fetch after the array init that
+    # follows reset.
+    errors = {capture(N): FIRST, capture(N + 1): SECOND, N + 30: THIRD}
+    reads = {N + 4, N + 5, N + 6, N + 30, N + 31, N + 32}
+    found = answers(STEPPING_C, errors, reads, resets={N + 5})
+    assert found == {N + 4: parerr(FIRST), N + 5: None, N + 6: 0, N + 30: 0,
+                     N + 31: parerr(THIRD), N + 32: parerr(THIRD)}
+
+
+def test_parerr_by_stepping():
+    errors = {capture(N): FIRST, capture(N + 1): SECOND, capture(N + 20): THIRD}
+    reads = set(range(N, N + 30)) - {N + 15}
+    by_stepping = {stepping: answers(stepping, errors, reads, clears={N + 15})
+                   for stepping in (STEPPING_A, STEPPING_B, STEPPING_C)}
+    assert by_stepping[STEPPING_A] == spread(N, N + 29, 0)
+    assert by_stepping[STEPPING_B] == {**spread(N, N + 3, 0), **spread(N + 4, N + 14, 0x0B),
+                                       **spread(N + 15, N + 23, 0), **spread(N + 24, N + 29, 0x0F)}
+    assert by_stepping[STEPPING_C] == {**spread(N, N + 3, 0), **spread(N + 4, N + 5, parerr(FIRST)),
+                                       **spread(N + 6, N + 14, parerr(FIRST, overflow=True)),
+                                       **spread(N + 15, N + 23, 0),
+                                       **spread(N + 24, N + 29, parerr(THIRD))}
