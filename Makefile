@@ -102,14 +102,14 @@ synth-c: eco-rtl-c
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Model tests, the function checks of both steppings, the project's own bench
-# runs with the array write monitor, on the mutated copy of tests/cases/mutants/,
-# with the gate census and with the kit's array model, the configurations of
-# the 900 MHz grade, the flow
-# through global placement with its checks, equivalence of the placed netlist
-# and the early sign-off of both levels, the base at both grades. Each sign-off
-# run gets a folder of its own. The goals are left to the full sign-off,
-# because the die-area goal needs the layout.
+# Model tests, the function checks of the three steppings, the project's own
+# bench runs with the array write monitor, on the mutated copies of
+# tests/cases/mutants/, with the gate census and with the kit's array model,
+# the configurations of the 900 MHz grade, the flow through global placement
+# with its checks, equivalence of the placed netlist and the early sign-off of
+# the base at both grades and of the B and C netlists. Each sign-off run gets a
+# folder of its own. The goals are left to the full sign-off, because the
+# die-area goal needs the layout.
 SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
@@ -122,13 +122,14 @@ check-tools:
 	done
 	@echo "tools found: $(SIGNOFF) $(PYTHON) patch sha256sum cmp /usr/bin/time $(CI_TOOLS)"
 
-.PHONY: ci ci-function-base ci-function-b
+.PHONY: ci ci-function-base ci-function-b ci-function-c
 ci: check-tools
 	$(PYTHON) -m pytest -q tests
-	$(MAKE) eco-rtl
-	$(MAKE) -j 2 ci-function-base ci-function-b
+	$(MAKE) eco-rtl eco-rtl-c
+	$(MAKE) -j 3 ci-function-base ci-function-b ci-function-c
 	$(MAKE) bench-monitor BENCH_STEPPING=a
 	$(MAKE) bench-monitor BENCH_STEPPING=b
+	$(MAKE) bench-monitor BENCH_STEPPING=c
 	$(MAKE) bench-mutants
 	$(MAKE) gate-census BENCH_STEPPING=a
 	$(MAKE) gate-census BENCH_STEPPING=b
@@ -139,6 +140,7 @@ ci: check-tools
 	$(MAKE) bench-kit-array BENCH_STEPPING=b
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(B_DESIGN)_900
+	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(C_DESIGN)_900
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
 	$(MAKE) faulty-floorplan
@@ -147,13 +149,18 @@ ci: check-tools
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)_900
 	$(MAKE) synth-b
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)_900
+	$(MAKE) synth-c
+	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --early build/$(C_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(C_DESIGN)_900
 
-# The function checks of both steppings, side by side
+# The function checks of the three steppings, side by side
 ci-function-base:
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 
 ci-function-b:
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(B_DESIGN)
+
+ci-function-c:
+	$(SIGNOFF_RUN) signoff/$(C_DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(C_DESIGN)
 
 # Power of a sign-off run by cell class, with the arrays' allowance
 POWER_RUN ?= build/signoff/$(DESIGN)
@@ -167,21 +174,23 @@ array-power:
 	$(PYTHON) scripts/array_power.py $(POWER_RUN) $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
 # -----------------------------------------------------------------------------
-# Sign-off of both steppings at both grades
+# Sign-off of the three steppings at both grades
 # -----------------------------------------------------------------------------
-# Rebuilds the base to GDS with its hand-off views, the B stepping's respin with
-# its layer XOR, equivalence and views, runs the project's own checks and then
-# the sign-off command on each stepping at each grade, two runs at a time, each
-# in a folder of its own. Runs outside CI.
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_900 $(B_DESIGN) $(B_DESIGN)_900
+# Rebuilds the base to GDS with its hand-off views, the B stepping's respin on
+# it and the C stepping's on the B stepping's, each with its layer XOR,
+# equivalence and views, runs the project's own checks and then the sign-off
+# command on each stepping at each grade, three runs at a time, each in a
+# folder of its own. Runs outside CI.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_900 $(B_DESIGN) $(B_DESIGN)_900 $(C_DESIGN) $(C_DESIGN)_900
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth final handoff
 	$(MAKE) eco eco-gds xor xor-selftest eco-equivalence eco-handoff
+	$(MAKE) eco-c eco-c-gds xor-c xor-c-layers xor-c-selftest eco-c-equivalence eco-c-handoff eco-c-flop-timing
 	$(MAKE) checks check-clock-skew MAX_SKEW_PS=62.5
 	$(MAKE) check-handoff-sdc
-	$(MAKE) -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	$(MAKE) -k -j 3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 signoff-run-%:
 	@mkdir -p build/signoff

@@ -140,7 +140,8 @@ $(ECO_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(ECO_HA
 # =============================================================================
 # The same respin script takes the B stepping's routed database as its parent,
 # and eco/map_spares_c.py maps eco/c_stepping.patch onto the spares that the B
-# stepping left. The B stepping's respin enters through a content stamp.
+# stepping left. The B stepping's respin enters through a content stamp. No
+# cell can be swapped here, so the slew check on the result is strict.
 C_PARENT        := $(ECO_BUILD)
 C_BUILD         := build/sandnes_ild_c
 C_DIR           := $(C_BUILD)/eco
@@ -177,6 +178,24 @@ $(C_DIR)/connections.txt: $(C_DIR)/inputs.sha256
 	mv $@.part $@
 	cat $(C_DIR)/spares.rpt
 
+# Pins over 97% of the slew limit in a routed folder, listed with their
+# drivers. No cell can be swapped in the respin, so each pin that the C
+# stepping lists must be listed in its parent at the same slew or more.
+respin_slew = SLEW_DEF=$(1)/sandnes_ild.def SLEW_SPEF=$(1)/sandnes_ild.spef SLEW_SHARE=$(SLEW_SHARE) SLEW_STRICT=0 \
+	SLEW_REPORT=$(2) SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(C_BUILD) THREADS=$(ECO_THREADS) \
+	$(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/slew_check.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+slew_against_parent = awk 'NR == FNR { if (FNR > 1) parent[$$1] = $$2; next } \
+	FNR > 1 && (!($$1 in parent) || $$2 > parent[$$1] + 1.0) { print "slew new or worse than the parent: " $$0; bad = 1 } \
+	END { exit bad }' $(1) $(2)
+
+.PHONY: eco-c-slew-selftest
+eco-c-slew-selftest:
+	{ cat $(C_FINAL)/slew.txt; echo "spare_0_nand2/A 312.0 310.4 spare_0_xor2 XOR2x2_ASAP7_75t_SL"; } > $(C_FINAL)/slew_selftest.txt
+	if $(call slew_against_parent,$(C_FINAL)/slew_parent.txt,$(C_FINAL)/slew_selftest.txt); then \
+	  echo "the slew comparison passed a pin that the parent does not list"; exit 1; fi
+	rm -f $(C_FINAL)/slew_selftest.txt
+
 $(C_DATABASE): $(C_DIR)/connections.txt eco/respin.tcl flow/setup.tcl flow/reports.tcl $(LAYOUT_SDC) $(LAYOUT_HOOKS)
 	mkdir -p $(C_BUILD)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(C_BUILD) THREADS=$(ECO_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
@@ -186,7 +205,10 @@ $(C_DATABASE): $(C_DIR)/connections.txt eco/respin.tcl flow/setup.tcl flow/repor
 	$(PYTHON) eco/audit_netlist.py --base $(C_PARENT)/final/sandnes_ild.v --respin $(C_FINAL)/sandnes_ild.v \
 	    --connections $(C_DIR)/connections.txt --liberty-dir $(PLATFORM_DIR)/lib/NLDM > $(C_FINAL)/audit.txt \
 	  || { cat $(C_FINAL)/audit.txt; exit 1; }
-	cat $(C_FINAL)/figures.txt $(C_FINAL)/audit.txt
+	$(call respin_slew,$(C_PARENT)/final,$(C_FINAL)/slew_parent.txt)
+	$(call respin_slew,$(C_FINAL),$(C_FINAL)/slew.txt)
+	$(call slew_against_parent,$(C_FINAL)/slew_parent.txt,$(C_FINAL)/slew.txt)
+	cat $(C_FINAL)/figures.txt $(C_FINAL)/audit.txt $(C_FINAL)/slew.txt
 
 $(C_FINAL)/sandnes_ild.def $(C_FINAL)/sandnes_ild.v: $(C_DATABASE) ;
 
@@ -247,7 +269,15 @@ $(C_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(C_HANDOF
 		constraints/sandnes_ild.func.sdc constraints/sandnes_ild_900.func.sdc \
 		constraints/sandnes_ild.shift.sdc flow/handoff_sdc.tcl
 	cp $(C_GDS) $(C_FINAL)/sandnes_ild.v $(C_HANDOFF)/
-	cp $(C_DIR)/spare_map.txt $(C_HANDOFF)/sandnes_ild_spares.txt
+	cp $(C_DIR)/spare_map.txt $(C_HANDOFF)/sandnes_ild_spares_free.txt
+	# The abstract of a respun database lists the supply pins first. The
+	# hand-off carries the base's file once the lines are shown to be the same.
+	mv $(C_HANDOFF)/sandnes_ild.lef $(C_HANDOFF)/logs/abstract_written.lef
+	sort $(C_HANDOFF)/logs/abstract_written.lef > $(C_HANDOFF)/logs/abstract_written.sorted
+	sort $(LAYOUT_HANDOFF)/sandnes_ild.lef > $(C_HANDOFF)/logs/abstract_base.sorted
+	diff $(C_HANDOFF)/logs/abstract_written.sorted $(C_HANDOFF)/logs/abstract_base.sorted > $(C_HANDOFF)/logs/abstract_diff.txt \
+	  || { echo "the C stepping's abstract differs from the base's"; head -n 20 $(C_HANDOFF)/logs/abstract_diff.txt; exit 1; }
+	cp $(LAYOUT_HANDOFF)/sandnes_ild.lef $(C_HANDOFF)/sandnes_ild.lef
 	for grade in 800 900; do for mode in func shift; do \
 	  name=sandnes_ild$$([ $$grade = 800 ] || echo _$$grade).$$mode.sdc; \
 	  source=constraints/$$([ $$mode = shift ] && echo sandnes_ild.shift.sdc || echo $$name); \

@@ -66,7 +66,7 @@ def read_parent_registers(path):
 # =============================================================================
 
 
-def build_log(base, builder, signatures, delayed=()):
+def build_log(base, builder, pool, signatures, delayed=()):
     """SET carried from F0 and held, OVERFLOW and its kept copy of VALID, and
     the eight response bits. Returns the new registers as RTL name -> gate."""
     builder.group = "parerr"
@@ -103,10 +103,16 @@ def build_log(base, builder, signatures, delayed=()):
         register(f"u_fetch.f2_set_q[{k}]", f"f2_set_{k}", state[f"u_fetch.f1_set_n_q[{k}]"])
 
     # SET held while VALID is set: next = valid ? set_n : ~f2_set
+    # VALID reaches the new readers through one buffer beside its flip-flop,
+    # whose QN already drives the B stepping's capture
     builder.function = "SET capture"
-    valid_n = base.qn("u_config.parerr_valid_q")
+    valid_flop = base.flop("u_config.parerr_valid_q")
+    valid_n = builder.xor2(base.qn("u_config.parerr_valid_q"), None, "parerr_valid_n_copy")
+    found = pool.nearest("xor2", base.where(valid_flop))
+    builder.gates[-1].spare = found[1]
+    pool.take("xor2", found[1])
     config_point = base.where(base.flop(f"u_config.rsp_data_q[{RESPONSE_SET_LSB}]"))
-    valid_p = nearest_net(value("u_config.parerr_valid_q"), True, config_point) or builder.inv(valid_n, "parerr_valid")
+    valid_p = builder.inv(valid_n, "parerr_valid")
     set_p = []
     for k in range(SET_W):
         name = f"u_config.parerr_set_n_q[{k}]"
@@ -209,7 +215,7 @@ def main():
     builder = Builder(base)
     builder.names.update(base.netlist.driver)
     builder.names.update(base.netlist.loads)
-    flops = build_log(base, builder, signatures, set(args.delay))
+    flops = build_log(base, builder, pool, signatures, set(args.delay))
     assign(base, builder, pool)
     builder.bind(base.netlist)
     far_buffers, left_far = buffer_far_base_inputs(base, builder, pool, args.limit_um)
