@@ -57,7 +57,8 @@
       "+test=stale +stepping=c",
       "+test=reset +stepping=c",
       "+test=reset_flight +stepping=c",
-      "+test=parity +stepping=c"
+      "+test=parity +stepping=c",
+      "+test=parity_log +stepping=c"
     ]
   },
   "spec": "doc/interface.rst",

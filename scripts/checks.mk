@@ -237,7 +237,7 @@ faulty-clock-skew:
 # delay or a missing slack fails it. The slacks and the count of unconstrained
 # endpoints go to sdc_check.txt in each folder.
 STA              ?= sta
-HANDOFF_SDC_DIRS ?= build/$(DESIGN)/handoff build/$(DESIGN)_b/handoff
+HANDOFF_SDC_DIRS ?= build/$(DESIGN)/handoff build/$(DESIGN)_b/handoff build/$(DESIGN)_c/handoff
 
 .PHONY: check-handoff-sdc check-handoff-sdc-selftest
 
@@ -319,21 +319,28 @@ check-handoff-sdc-selftest:
 # tests/fakeram_256x64.v and the kit's cell models.
 #
 # bench-monitor runs every run of the design file on a stepping's RTL
-# (BENCH_STEPPING a or b) and passes when each ends in BENCH PASS.
+# (BENCH_STEPPING a, b or c) and passes when each ends in BENCH PASS. The base
+# and the B stepping take the runs of designs/$(DESIGN).json, and the C
+# stepping those of designs/$(DESIGN)_c.json, which adds its parity_log run.
 #
 # bench-mutant applies the mutant of tests/cases/mutants/$(BENCH_MUTANT).txt
 # to a copy of a stepping's RTL (scripts/apply_mutant.py) and runs one test on
 # the unmutated and on the mutated copy. It passes only when the unmutated
 # copy ends in BENCH PASS and the mutated one in BENCH FAIL. BENCH_MONITOR=0
-# leaves the monitor out, as sign-off's runs do. bench-mutants runs it on both
-# steppings, with and without the monitor.
+# leaves the monitor out, as sign-off's runs do. bench-mutants runs it on every
+# stepping, with and without the monitor, and runs the C stepping's PARERR
+# mutant (C_BENCH_MUTANT) with C_BENCH_TEST.
 BENCH_MUTANT   ?= length_unit_212_p1_valid_reset
 BENCH_TEST     ?= reset_flight
 BENCH_STEPPING ?= a
 BENCH_MONITOR  ?= 1
 BENCH_PERIOD   ?= 1.25
-BENCH_RTL_DIR   = $(if $(filter b,$(BENCH_STEPPING)),build/$(DESIGN)_b/source/rtl,rtl)
-BENCH_JSON     := designs/$(DESIGN).json
+C_BENCH_MUTANT ?= fetch_parity_late_no_read
+C_BENCH_TEST   ?= parity_log
+BENCH_SUFFIX    = $(if $(filter b c,$(BENCH_STEPPING)),_$(BENCH_STEPPING))
+BENCH_RTL_DIR   = $(if $(BENCH_SUFFIX),build/$(DESIGN)$(BENCH_SUFFIX)/source/rtl,rtl)
+BENCH_RTL_RULE  = $(if $(filter c,$(BENCH_STEPPING)),eco-rtl-c,eco-rtl)
+BENCH_JSON     := designs/$(DESIGN)$(if $(filter c,$(BENCH_STEPPING)),_c).json
 BENCH_TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["files"]))')
 BENCH_RUNS     := $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
 BENCH_SOURCES   = tests/fakeram_256x64.v $(if $(filter 1,$(BENCH_MONITOR)),tb/ild_tb_array_monitor.sv) $(BENCH_TB_FILES)
@@ -358,8 +365,14 @@ endef
 # $(call bench_verdict,LOG_STEM): the run's last BENCH line, or 'no verdict'
 bench_verdict = $$(grep -E '^BENCH (PASS|FAIL)' $(1).log | tail -n 1 | grep . || echo 'no verdict')
 
+# The stepping is one the bench knows, and its RTL is built
+define bench_rtl_check
+	@case "$(BENCH_STEPPING)" in a|b|c) ;; *) echo "BENCH_STEPPING is $(BENCH_STEPPING): give a, b or c"; exit 1;; esac
+	@test -f $(BENCH_RTL_DIR)/ild_pkg.sv || { echo "$(BENCH_RTL_DIR) is missing: run make $(BENCH_RTL_RULE)"; exit 1; }
+endef
+
 bench-monitor:
-	@test -f $(BENCH_RTL_DIR)/ild_pkg.sv || { echo "$(BENCH_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	$(bench_rtl_check)
 	rm -rf $(MONITOR_DIR)
 	mkdir -p $(MONITOR_DIR)
 	$(call bench_list,$(MONITOR_DIR)/bench,$(BENCH_RTL_DIR))
@@ -374,15 +387,19 @@ bench-monitor:
 	echo "PASS: bench-monitor $(BENCH_STEPPING), $(words $(BENCH_RUNS)) runs"
 
 bench-mutants:
-	$(MAKE) eco-rtl
+	$(MAKE) eco-rtl eco-rtl-c
 	$(MAKE) bench-mutant BENCH_STEPPING=a BENCH_MONITOR=1
 	$(MAKE) bench-mutant BENCH_STEPPING=a BENCH_MONITOR=0
 	$(MAKE) bench-mutant BENCH_STEPPING=b BENCH_MONITOR=1
 	$(MAKE) bench-mutant BENCH_STEPPING=b BENCH_MONITOR=0
+	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=1
+	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=0
+	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=1 BENCH_MUTANT=$(C_BENCH_MUTANT) BENCH_TEST=$(C_BENCH_TEST)
+	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=0 BENCH_MUTANT=$(C_BENCH_MUTANT) BENCH_TEST=$(C_BENCH_TEST)
 
 bench-mutant:
 	@test -f tests/cases/mutants/$(BENCH_MUTANT).txt || { echo "no mutant tests/cases/mutants/$(BENCH_MUTANT).txt"; exit 1; }
-	@test -f $(BENCH_RTL_DIR)/ild_pkg.sv || { echo "$(BENCH_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
+	$(bench_rtl_check)
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
 	$(PYTHON) scripts/apply_mutant.py --rtl $(BENCH_RTL_DIR) --out $(BENCH_DIR)/golden

@@ -60,7 +60,10 @@ package ild_tb_scoreboard_pkg;
   } fetch_exp_t;
 
   class ild_scoreboard;
+    // stepping_b: the B stepping's marks and PARERR, in the B and C
+    // steppings. stepping_c: PARERR's SET and OVERFLOW as well.
     bit          stepping_b;
+    bit          stepping_c;
 
     // The kit's array model ORs every write into the old word, where a real
     // array and the sign-off simulation overwrite it. Set only for runs on
@@ -105,7 +108,11 @@ package ild_tb_scoreboard_pkg;
     bit          parerr_valid;
     int          parerr_way;
     int          parerr_quarter;
+    int          parerr_set;
+    bit          parerr_overflow;
+    longint      overflow_edge;
     longint      parerr_clear_edge;
+    longint      parerr_reset_edge;
 
     // Reset
     bit          in_reset;
@@ -133,8 +140,9 @@ package ild_tb_scoreboard_pkg;
     int unsigned responses_seen;
     longint      max_latency;
 
-    function new(bit stepping_b, bit array_or);
+    function new(bit stepping_b, bit stepping_c, bit array_or);
       this.stepping_b = stepping_b;
+      this.stepping_c = stepping_c;
       this.array_or   = array_or;
       for (int s = 0; s < NUM_SETS; s++)
         for (int w = 0; w < NUM_WAYS; w++)
@@ -171,7 +179,11 @@ package ild_tb_scoreboard_pkg;
       parerr_valid      = 0;
       parerr_way        = 0;
       parerr_quarter    = 0;
+      parerr_set        = 0;
+      parerr_overflow   = 0;
+      overflow_edge     = -1;
       parerr_clear_edge = -1;
+      parerr_reset_edge = -1;
       in_reset          = 1;
       reset_cycle       = 0;
       released          = 0;
@@ -196,20 +208,66 @@ package ild_tb_scoreboard_pkg;
     // events. A clear at edge e is known at e+1, before the capture at e is
     // judged with its answer at e+2, and a capture at e-1 is judged in the
     // cycle of that response, ahead of it.
-    function int parerr_value();
+    //
+    // The C stepping's OVERFLOW rises at e+1 for an error captured at e, so
+    // the capture is judged in the cycle of the response to a read executing
+    // at e+1, which must not see it yet. OVERFLOW therefore keeps the edge at
+    // which it rose, and a packet executing at edge x sees it only when that
+    // edge is before x. A clear executing at e+1 is judged after the capture
+    // in the same cycle and clears OVERFLOW again, since it wins at its edge.
+    // Whether VALID was set before e is known when the capture is judged, as
+    // every capture before e and every clear up to e is.
+    //
+    // A reset clears PARERR at edge k+2. Answers and responses up to cycle
+    // k+2 come from before that edge, so the state is cleared only after
+    // them.
+    function int parerr_value(longint executed);
+      int value;
       if (!stepping_b || !parerr_valid)
         return 0;
-      return (parerr_quarter << 4) | (parerr_way << 1) | 1;
+      value = (parerr_quarter << 4) | (parerr_way << 1) | 1;
+      if (stepping_c) begin
+        value |= parerr_set << 7;
+        if (parerr_overflow && overflow_edge < executed)
+          value |= 1 << 6;
+      end
+      return value;
     endfunction
 
+    // PARERR is valued when its response comes
     function int register_value(int addr);
       case (addr)
         REG_MODE:    return mode_reg;
         REG_CHICKEN: return chicken_reg;
         REG_STATUS:  return status_reg;
-        REG_PARERR:  return parerr_value();
         default:     return 0;
       endcase
+    endfunction
+
+    // An error captured at edge e. A clear at e wins, and with VALID set
+    // already the error raises OVERFLOW at e+1 instead.
+    function void parerr_capture(fetch_exp_t f, int first_bad_byte);
+      longint captured;
+
+      captured = f.cycle + PARERR_CAPTURE;
+      if (captured == parerr_clear_edge)
+        return;
+      if (!parerr_valid) begin
+        parerr_valid   = 1;
+        parerr_way     = f.way;
+        parerr_quarter = 2 * (f.offset / 32) + ((first_bad_byte >= 16) ? 1 : 0);
+        parerr_set     = f.set;
+        bench_note($sformatf("PARERR takes the error of set %0d, way %0d at edge %0d", f.set, f.way, captured));
+      end else if (stepping_c && !parerr_overflow) begin
+        parerr_overflow = 1;
+        overflow_edge   = captured + 1;
+        bench_note($sformatf("PARERR OVERFLOW rises at edge %0d", captured + 1));
+      end
+    endfunction
+
+    function void parerr_clear_all();
+      parerr_valid    = 0;
+      parerr_overflow = 0;
     endfunction
 
     function int decode_mode();
@@ -244,18 +302,18 @@ package ild_tb_scoreboard_pkg;
             accepted_at[s][w][b] = -1;
             ready_at[s][w][b]    = -1;
           end
-      awaiting       = 0;
-      line_open      = 0;
-      marks_valid    = MV_CLEAR;
-      init_pending   = 0;
-      mode_reg       = MODE_RESET;
-      chicken_reg    = 0;
-      status_reg     = 0;
-      parerr_valid   = 0;
-      in_reset       = 1;
-      reset_cycle    = k;
-      released       = 0;
-      active         = 0;
+      awaiting          = 0;
+      line_open         = 0;
+      marks_valid       = MV_CLEAR;
+      init_pending      = 0;
+      mode_reg          = MODE_RESET;
+      chicken_reg       = 0;
+      status_reg        = 0;
+      parerr_reset_edge = k + 2;
+      in_reset          = 1;
+      reset_cycle       = k;
+      released          = 0;
+      active            = 0;
       bench_note("reset asserted");
     endfunction
 
@@ -590,14 +648,8 @@ package ild_tb_scoreboard_pkg;
                      window_text(o.dec_begin, o.dec_end, o.dec_prefix, o.dec_start,
                                  o.dec_start_valid, o.dec_parity_err)});
 
-      // PARERR keeps the first error. A clear at the capture edge wins, and a
-      // reset acting at or after it drops the error.
-      if (stepping_b && expected.parity_err && !parerr_valid && f.cycle + PARERR_CAPTURE != parerr_clear_edge &&
-          f.cycle + PARERR_CAPTURE > reset_cycle + 2) begin
-        parerr_valid   = 1;
-        parerr_way     = f.way;
-        parerr_quarter = 2 * (f.offset / 32) + ((expected.first_bad_byte >= 16) ? 1 : 0);
-      end
+      if (stepping_b && expected.parity_err)
+        parerr_capture(f, expected.first_bad_byte);
       return f.way;
     endfunction
 
@@ -612,6 +664,10 @@ package ild_tb_scoreboard_pkg;
       fetch_exp_t f;
 
       init_running = init_pending;
+      if (parerr_reset_edge >= 0 && cycle > parerr_reset_edge) begin
+        parerr_clear_all();
+        parerr_reset_edge = -1;
+      end
 
       // Decoder port
       read_way  = -1;
@@ -645,9 +701,9 @@ package ild_tb_scoreboard_pkg;
           bench_note($sformatf("response %04h to packet (%s) accepted in cycle %0d", o.rsp_data,
                                rsp.what, rsp.accepted));
           if (rsp.parerr) begin
-            rsp.value = rsp.clears ? 16'h0000 : 16'(parerr_value());
+            rsp.value = rsp.clears ? 16'h0000 : 16'(parerr_value(cycle - 1));
             if (rsp.clears) begin
-              parerr_valid      = 0;
+              parerr_clear_all();
               parerr_clear_edge = cycle - 1;
             end
           end

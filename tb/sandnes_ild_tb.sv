@@ -37,8 +37,13 @@ module sandnes_ild_tb;
   string cases_dir;
   int    seed;
   int    random_groups;
-  bit    stepping_b;
+  string stepping;
   bit    write_monitor;
+
+  // The C stepping marks lines as the B stepping does and adds SET and
+  // OVERFLOW to PARERR
+  bit    stepping_b;
+  bit    stepping_c;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -2359,8 +2364,15 @@ module sandnes_ild_tb;
   // ---------------------------------------------------------------------------
   // Test: parity
   // ---------------------------------------------------------------------------
-  function automatic int parerr_word(int way, int quarter);
-    return stepping_b ? (quarter << 4) | (way << 1) | 1 : 0;
+  // PARERR holding the error of a line in one quarter
+  function automatic int parerr_word(int line_id, int quarter, bit overflow = 0);
+    int word;
+    if (!stepping_b)
+      return 0;
+    word = (quarter << 4) | ((line_id % NUM_WAYS) << 1) | 1;
+    if (stepping_c)
+      word |= ((line_id / NUM_WAYS) << 7) | (int'(overflow) << 6);
+    return word;
   endfunction
 
   function automatic string words_text(logic [15:0] words[$]);
@@ -2371,12 +2383,12 @@ module sandnes_ild_tb;
     return text;
   endfunction
 
-  // Fetches presented in consecutive cycles from cycle n, and PARERR packets
-  // accepted in the cycles n+packet_at[i]. A packet accepted in cycle n+2
-  // executes at edge n+3, where the error of the fetch of cycle n is
-  // captured.
-  task automatic timed_parerr(int lines[$], int offsets[$], int ops[$], int values[$], int packet_at[$],
-                              output logic [15:0] answers[$]);
+  // Fetches presented in the cycles n+fetch_at[i], in rising order, and
+  // PARERR packets accepted in the cycles n+packet_at[i]. A packet accepted
+  // in cycle n+2 executes at edge n+3, where the error of the fetch of cycle
+  // n is captured.
+  task automatic timed_fetches_parerr(int lines[$], int offsets[$], int fetch_at[$], int ops[$], int values[$],
+                                      int packet_at[$], output logic [15:0] answers[$]);
     longint n;
     longint previous;
     int     gap;
@@ -2386,7 +2398,7 @@ module sandnes_ild_tb;
     n        = cycle + 8;
     previous = cycle;
     foreach (lines[i])
-      fetch_drv.push(lines[i] / NUM_WAYS, lines[i] % NUM_WAYS, offsets[i], n + i, 0);
+      fetch_drv.push(lines[i] / NUM_WAYS, lines[i] % NUM_WAYS, offsets[i], n + fetch_at[i], 0);
     foreach (ops[i]) begin
       gap      = int'(n + packet_at[i] - previous - 1);
       previous = n + packet_at[i];
@@ -2406,10 +2418,19 @@ module sandnes_ild_tb;
     foreach (packet_log[i])
       on_time &= (packet_log[i] == n + packet_at[i]);
     foreach (answer_log[i])
-      on_time &= (answer_log[i].presented == n + i && !answer_log[i].stale);
+      on_time &= (answer_log[i].presented == n + fetch_at[i] && !answer_log[i].stale);
     if (!on_time)
       bench_error("bench: PARERR packets or fetches off their cycles, or a fetch answered stale");
     answers = response_log;
+  endtask
+
+  // Fetches in consecutive cycles from cycle n
+  task automatic timed_parerr(int lines[$], int offsets[$], int ops[$], int values[$], int packet_at[$],
+                              output logic [15:0] answers[$]);
+    int fetch_at[$];
+    foreach (lines[i])
+      fetch_at.push_back(i);
+    timed_fetches_parerr(lines, offsets, fetch_at, ops, values, packet_at, answers);
   endtask
 
   function automatic void expect_words(string what, logic [15:0] answers[$], logic [15:0] expected[$]);
@@ -2419,7 +2440,7 @@ module sandnes_ild_tb;
       if (same && answers[i] !== expected[i])
         same = 0;
     if (!same)
-      bench_error($sformatf("parity: %s: PARERR answers %s, expected %s", what, words_text(answers),
+      bench_error($sformatf("%s: %s: PARERR answers %s, expected %s", test_name, what, words_text(answers),
                             words_text(expected)));
   endfunction
 
@@ -2454,12 +2475,12 @@ module sandnes_ild_tb;
 
     // An earlier error of the first way
     timed_parerr('{lines[0]}, '{40}, '{OP_WRITE, OP_READ}, '{1, 0}, '{-4, 6}, answers);
-    expect_words("first error after a clear", answers, '{16'h0000, 16'(parerr_word(ways[0], 2))});
+    expect_words("first error after a clear", answers, '{16'h0000, 16'(parerr_word(lines[0], 2))});
 
     // Clear with no error near, then an error of the third way
     errors_before = error_count;
     timed_parerr('{lines[2]}, '{3}, '{OP_WRITE, OP_READ}, '{1, 0}, '{-4, 6}, answers);
-    expected = '{16'h0000, 16'(parerr_word(ways[2], 0))};
+    expected = '{16'h0000, 16'(parerr_word(lines[2], 0))};
     expect_words("clear with no error near, then an error", answers, expected);
     if (error_count == errors_before)
       $display("parity: PARERR set, cleared with no error in flight, then an error of way %0d in quarter 0: answers %s%s",
@@ -2471,7 +2492,7 @@ module sandnes_ild_tb;
     errors_before = error_count;
     timed_parerr('{lines[1], lines[0]}, '{3, 40}, '{OP_WRITE, OP_READ, OP_READ}, '{1, 0, 0}, '{2, 3, 4},
                  answers);
-    expected = '{16'h0000, 16'h0000, 16'(parerr_word(ways[0], 2))};
+    expected = '{16'h0000, 16'h0000, 16'(parerr_word(lines[0], 2))};
     expect_words("clear at the capture edge of an error, another error one fetch behind", answers, expected);
     if (error_count == errors_before)
       $display("parity: clear at the capture edge of way %0d's error, way %0d's error one fetch behind: clear %04h, read at the next capture edge %04h, read one edge later %04h%s",
@@ -2481,7 +2502,7 @@ module sandnes_ild_tb;
     errors_before = error_count;
     timed_parerr('{lines[2]}, '{40}, '{OP_WRITE, OP_READ, OP_READ, OP_READ}, '{1, 0, 0, 0}, '{-4, 1, 2, 3},
                  answers);
-    expected = '{16'h0000, 16'h0000, 16'h0000, 16'(parerr_word(ways[2], 2))};
+    expected = '{16'h0000, 16'h0000, 16'h0000, 16'(parerr_word(lines[2], 2))};
     expect_words("reads around a capture edge", answers, expected);
     if (error_count == errors_before)
       $display("parity: reads executing one edge before, at and one edge after the capture of way %0d's error answer %04h %04h %04h%s",
@@ -2490,7 +2511,7 @@ module sandnes_ild_tb;
     // A write of 0 executing at a capture edge
     errors_before = error_count;
     timed_parerr('{lines[1]}, '{40}, '{OP_WRITE, OP_WRITE, OP_READ}, '{1, 0, 0}, '{-4, 2, 3}, answers);
-    expected = '{16'h0000, 16'h0000, 16'(parerr_word(ways[1], 2))};
+    expected = '{16'h0000, 16'h0000, 16'(parerr_word(lines[1], 2))};
     expect_words("write of 0 at a capture edge", answers, expected);
     if (error_count == errors_before)
       $display("parity: write of 0 executing at the capture of way %0d's error answers %04h, a read one edge later %04h%s",
@@ -2560,11 +2581,187 @@ module sandnes_ild_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: parity_log
+  // ---------------------------------------------------------------------------
+  // PARERR as an error log: first errors and OVERFLOW against clears, reads
+  // and a reset at exact edges. Errors come from injected lines of four ways
+  // in sets 55h, 2Ah and two random sets, clean fetches from two lines
+  // elsewhere.
+  bit [6:0] log_set_ones  = '0;
+  bit [6:0] log_set_zeros = '0;
+
+  // Lines at fixed places, sent again after an array init
+  function automatic void send_log_lines(int error_lines[$], int clean_lines[$]);
+    string forced[$];
+    foreach (error_lines[i])
+      send_built_line(2, 0, error_lines[i] / NUM_WAYS, error_lines[i] % NUM_WAYS, forced, 0, 1);
+    foreach (clean_lines[i])
+      send_built_line(2, 0, clean_lines[i] / NUM_WAYS, clean_lines[i] % NUM_WAYS, forced);
+    send_packet(OP_WRITE, REG_CHICKEN, 0);
+  endfunction
+
+  // The answers must match, and the SET of every answer with VALID is noted
+  function automatic void log_case(string what, logic [15:0] answers[$], logic [15:0] expected[$]);
+    int errors_before;
+    errors_before = error_count;
+    expect_words(what, answers, expected);
+    foreach (answers[i])
+      if (answers[i][0] === 1'b1) begin
+        log_set_ones  |= answers[i][13:7];
+        log_set_zeros |= ~answers[i][13:7];
+      end
+    if (error_count == errors_before)
+      $display("parity_log: %s: answers %s", what, words_text(answers));
+  endfunction
+
+  task automatic test_parity_log();
+    int          error_lines[$];
+    int          clean_lines[$];
+    int          first_way;
+    int          way_step;
+    int          sets[4];
+    int          e0;
+    int          e1;
+    int          e2;
+    int          e3;
+    int          c0;
+    int          c1;
+    longint      k;
+    longint      rise_cycle;
+    logic [15:0] answers[$];
+    logic [15:0] z;
+
+    bring_up();
+    init_arrays();
+
+    // Six different ways, an odd step apart
+    first_way = $urandom_range(NUM_WAYS - 1);
+    way_step  = 2 * $urandom_range(3) + 1;
+    sets      = '{'h55, 'h2A, $urandom_range(NUM_SETS - 1), $urandom_range(NUM_SETS - 1)};
+    foreach (sets[i])
+      error_lines.push_back(sets[i] * NUM_WAYS + (first_way + i * way_step) % NUM_WAYS);
+    clean_lines = '{(sets[2] ^ 'h7F) * NUM_WAYS + (first_way + 4 * way_step) % NUM_WAYS,
+                    (sets[2] ^ 'h0F) * NUM_WAYS + (first_way + 5 * way_step) % NUM_WAYS};
+    send_log_lines(error_lines, clean_lines);
+    e0 = error_lines[0];
+    e1 = error_lines[1];
+    e2 = error_lines[2];
+    e3 = error_lines[3];
+    c0 = clean_lines[0];
+    c1 = clean_lines[1];
+    z  = 16'h0000;
+    wait_fill_idle();
+    run_cycles(40);
+
+    // Errors in three consecutive fetches from cycle n: the first is taken
+    // at edge n+3, OVERFLOW rises at n+5. Reads execute at edges n+2 to n+6,
+    // and a write of 0 at n+10.
+    timed_fetches_parerr('{e0, e1, e2}, '{40, 3, 40}, '{0, 1, 2},
+                         '{OP_WRITE, OP_READ, OP_READ, OP_READ, OP_READ, OP_READ, OP_WRITE},
+                         '{1, 0, 0, 0, 0, 0, 0}, '{-4, 1, 2, 3, 4, 5, 9}, answers);
+    log_case("errors in consecutive fetches, reads around the capture and OVERFLOW edges", answers,
+             '{z, z, z, 16'(parerr_word(e0, 2)), 16'(parerr_word(e0, 2)), 16'(parerr_word(e0, 2, 1)),
+               16'(parerr_word(e0, 2, 1))});
+
+    // Errors 20 cycles apart with clean fetches of other sets on both sides:
+    // the first is taken at edge n+4, the second raises OVERFLOW at n+25
+    timed_fetches_parerr('{c0, e2, c1, c0, e3, c1}, '{5, 3, 50, 20, 40, 9}, '{0, 1, 2, 20, 21, 22},
+                         '{OP_WRITE, OP_READ, OP_READ, OP_READ, OP_READ, OP_READ},
+                         '{1, 0, 0, 0, 0, 0}, '{-4, 8, 23, 24, 25, 29}, answers);
+    log_case("errors far apart between clean fetches", answers,
+             '{z, 16'(parerr_word(e2, 0)), 16'(parerr_word(e2, 0)), 16'(parerr_word(e2, 0)),
+               16'(parerr_word(e2, 0, 1)), 16'(parerr_word(e2, 0, 1))});
+
+    // From here each case starts from the state the last one left. A clear
+    // executing one edge before the capture edge n+3 of an error: the error
+    // is the new first error, without OVERFLOW.
+    timed_fetches_parerr('{e1}, '{40}, '{0}, '{OP_READ, OP_WRITE, OP_READ, OP_READ, OP_READ},
+                         '{0, 1, 0, 0, 0}, '{-2, 1, 2, 3, 6}, answers);
+    log_case("clear one edge before the capture, OVERFLOW set before", answers,
+             '{16'(parerr_word(e2, 0, 1)), z, z, 16'(parerr_word(e1, 2)), 16'(parerr_word(e1, 2))});
+
+    // A clear at the capture edge n+3 of an error that would raise OVERFLOW,
+    // and an error one fetch behind it, which is the new first error
+    timed_fetches_parerr('{e0, e3}, '{3, 40}, '{0, 1}, '{OP_READ, OP_WRITE, OP_READ, OP_READ, OP_READ},
+                         '{0, 1, 0, 0, 0}, '{1, 2, 3, 4, 7}, answers);
+    log_case("clear at the capture edge, VALID set before, an error one fetch behind", answers,
+             '{16'(parerr_word(e1, 2)), z, z, 16'(parerr_word(e3, 2)), 16'(parerr_word(e3, 2))});
+
+    // A clear one edge after the capture edge n+3, at the edge at which the
+    // error would raise OVERFLOW, and an error two fetches behind
+    timed_fetches_parerr('{e2, e0}, '{40, 3}, '{0, 2}, '{OP_READ, OP_WRITE, OP_READ, OP_READ, OP_READ},
+                         '{0, 1, 0, 0, 0}, '{2, 3, 4, 5, 8}, answers);
+    log_case("clear one edge after the capture, VALID set before", answers,
+             '{16'(parerr_word(e3, 2)), z, z, 16'(parerr_word(e0, 0)), 16'(parerr_word(e0, 0))});
+
+    // A clear one edge after the capture of a first error drops it
+    timed_fetches_parerr('{e1}, '{3}, '{0}, '{OP_WRITE, OP_READ, OP_WRITE, OP_READ, OP_READ},
+                         '{1, 0, 1, 0, 0}, '{-4, 2, 3, 4, 8}, answers);
+    log_case("clear one edge after the capture of a first error", answers, '{z, z, z, z, z});
+
+    // A clear at the OVERFLOW edge n+5 of two consecutive errors, then a
+    // single error taken at n+9
+    timed_fetches_parerr('{e2, e3, e1}, '{3, 3, 3}, '{0, 1, 6},
+                         '{OP_WRITE, OP_READ, OP_WRITE, OP_READ, OP_READ, OP_READ, OP_READ},
+                         '{1, 0, 1, 0, 0, 0, 0}, '{-4, 3, 4, 5, 7, 9, 12}, answers);
+    log_case("clear at the OVERFLOW edge, then a single error", answers,
+             '{z, 16'(parerr_word(e2, 0)), z, z, z, 16'(parerr_word(e1, 0)), 16'(parerr_word(e1, 0))});
+
+    // Reset in mid-traffic with VALID and OVERFLOW set. A read accepted in
+    // cycle k-1 executes before the reset acts and answers the log.
+    timed_parerr('{e0, e1}, '{40, 3}, '{OP_WRITE, OP_READ}, '{1, 0}, '{-4, 9}, answers);
+    log_case("VALID and OVERFLOW set ahead of the reset", answers, '{z, 16'(parerr_word(e0, 2, 1))});
+    hammer_targets.delete();
+    hammer(e2, -1);
+    hammer(e3, -1);
+    policy      = FETCH_HAMMER;
+    policy_rate = 100;
+    run_cycles(10);
+    packet_log.delete();
+    response_log.delete();
+    log_packets = 1;
+    read_register(REG_PARERR);
+    step();
+    apply_reset(3);
+    k = sb.reset_cycle;
+    policy = FETCH_NONE;
+    hammer_targets.delete();
+
+    // A packet and a fetch in the first cycle out of reset
+    rise_cycle = cycle + 1;
+    read_register(REG_PARERR);
+    fetch_drv.push(e0 / NUM_WAYS, e0 % NUM_WAYS, 40, rise_cycle + 3);
+    wait_active();
+    if (fill_valid !== 1'b1 || fetch_valid !== 1'b1)
+      bench_error("bench: packet and fetch not presented in the first cycle out of reset");
+    drain();
+    log_packets = 0;
+    if (packet_log.size() != 2 || packet_log[0] != k - 1 || packet_log[1] != rise_cycle + 3)
+      bench_error("bench: PARERR reads around the reset off their cycles");
+    log_case("read executing two edges before the reset acts, read in the first cycle out of reset", response_log,
+             '{16'(parerr_word(e0, 2, 1)), z});
+
+    // After the reset a single error raises no OVERFLOW, and two do
+    init_arrays();
+    send_log_lines(error_lines, clean_lines);
+    wait_fill_idle();
+    run_cycles(40);
+    timed_parerr('{e3}, '{40}, '{OP_READ, OP_READ}, '{0, 0}, '{6, 10}, answers);
+    log_case("first error after the reset", answers, '{16'(parerr_word(e3, 2)), 16'(parerr_word(e3, 2))});
+    timed_parerr('{e1, e2}, '{3, 3}, '{OP_WRITE, OP_READ, OP_READ}, '{1, 0, 0}, '{-4, 5, 9}, answers);
+    log_case("consecutive errors after the reset", answers,
+             '{z, 16'(parerr_word(e1, 0, 1)), 16'(parerr_word(e1, 0, 1))});
+
+    if (stepping_c && (log_set_ones != 7'h7F || log_set_zeros != 7'h7F))
+      bench_error($sformatf("parity_log: SET bits read as 1: %07b, as 0: %07b; every bit must be seen in both values",
+                            log_set_ones, log_set_zeros));
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
-    string stepping;
-
     period_ns     = 1.25;
     error_limit   = ERROR_LIMIT;
     test_name     = "workload";
@@ -2579,16 +2776,23 @@ module sandnes_ild_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("groups=%d", random_groups));
     void'($value$plusargs("stepping=%s", stepping));
-    verbose    = $test$plusargs("verbose");
-    stepping_b = (stepping == "b" || stepping == "B");
+    verbose       = $test$plusargs("verbose");
+    stepping      = stepping.toupper();
+    stepping_b    = (stepping == "B" || stepping == "C");
+    stepping_c    = (stepping == "C");
     write_monitor = $test$plusargs("write_monitor");
+    if (stepping != "A" && stepping != "B" && stepping != "C") begin
+      bench_error({"unknown stepping ", stepping, ": give +stepping=a, b or c"});
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, stepping %s, period %0.3f ns%s%s", test_name, seed,
-             stepping_b ? "B" : "A", period_ns,
+             stepping, period_ns,
              $test$plusargs("array_or_writes") ? ", arrays OR their writes" : "",
              write_monitor ? ", array writes monitored" : "");
 
-    sb        = new(stepping_b, $test$plusargs("array_or_writes"));
+    sb        = new(stepping_b, stepping_c, $test$plusargs("array_or_writes"));
     fill_drv  = new();
     fetch_drv = new();
     builder   = new();
@@ -2640,6 +2844,7 @@ module sandnes_ild_tb;
       "reset":    test_reset();
       "reset_flight": test_reset_flight();
       "parity":   test_parity();
+      "parity_log": test_parity_log();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_bench();
