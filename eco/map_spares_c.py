@@ -179,8 +179,10 @@ def band_of(point, rows, columns, array_size):
             if x >= max(xs) + width:
                 return "east edge"
             return "channels"
-    if y < min(rows) or y >= max(rows) + height:
-        return "outer rows"
+    if y < min(rows):
+        return "south edge"
+    if y >= max(rows) + height:
+        return "north edge"
     return "lower band" if y < sorted(rows)[1] else "upper band"
 
 
