@@ -20,7 +20,7 @@ from types import SimpleNamespace
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist, liberty_files, read_liberty, read_placement  # noqa: E402
 from map_spares import (SPARE_MASTERS, Base, Builder, Pool, Signal, Signatures, assign,  # noqa: E402
-                        buffer_far_base_inputs, buffer_long_nets, check, clock_check, connections, distance)
+                        buffer_far_base_inputs, buffer_long_nets, centroid, check, clock_check, connections, distance)
 
 SET_W = 7
 RESPONSE_SET_LSB = 7
@@ -124,7 +124,7 @@ def build_log(base, builder, pool, signatures, delayed=()):
     # OVERFLOW: an error of the fetch that left F3 while VALID was kept
     builder.function = "OVERFLOW"
     # Random states seldom hold a clearing write, so the keep and answer nets
-    # are taken by name from the parent's respin, and their copies by function
+    # are taken by name from the parent's respin
     keep_n = nearest_net(signatures.values["eco_parerr_keep_n"], True, config_point, "eco_parerr_keep_n")
     if keep_n is None:
         raise SystemExit("map_spares_c: the parent has no PARERR keep net")
@@ -141,16 +141,24 @@ def build_log(base, builder, pool, signatures, delayed=()):
     stays_n = builder.nor2(overflow_p, late_kept, "parerr_overflow_stays_n")
     register("u_config.parerr_overflow_q", "parerr_overflow", builder.nor2(keep_n, stays_n, "parerr_overflow_next"))
 
-    # Response bits 6 to 13, constant in the parent: one AND at each D pin
+    # Response bits 6 to 13, constant in the parent: one AND at each D pin.
+    # They read the answer through a buffer of their own, so that the B
+    # stepping's answer buffers keep their load.
+    # The buffer stands midway between the nearest copy of the answer and the
+    # response registers, which lie 100 um south of the answer gate.
     builder.function = "PARERR answer"
-    answer = signatures.values["eco_parerr_answer"]
     fields = {RESPONSE_OVERFLOW: overflow_p}
     fields.update({RESPONSE_SET_LSB + k: set_p[k] for k in range(SET_W)})
+    response = centroid([base.where(base.flop(f"u_config.rsp_data_q[{bit}]")) for bit in fields])
+    answer_copy = nearest_net(signatures.values["eco_parerr_answer"], True, response, "eco_parerr_answer")
+    if answer_copy is None:
+        raise SystemExit("map_spares_c: the parent has no PARERR answer net")
+    answer_net = builder.xor2(answer_copy, None, "parerr_answer_c")
+    found = pool.nearest("xor2", centroid([response, base.net_point(answer_copy)]))
+    builder.gates[-1].spare = found[1]
+    pool.take("xor2", found[1])
     for bit, field in sorted(fields.items()):
         flop = base.flop(f"u_config.rsp_data_q[{bit}]")
-        answer_net = nearest_net(answer, True, base.where(flop), "eco_parerr_answer")
-        if answer_net is None:
-            raise SystemExit("map_spares_c: the parent has no PARERR answer net")
         builder.ao22(f"rsp_data_{bit}_c", answer_net, field, moves=[(flop, "D")])
     return registers
 
