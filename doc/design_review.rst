@@ -756,3 +756,114 @@ low item, row 65. One more fault, row 66, was found while the respin was redone.
      - medium
      - A buffer added on a net stays on its driver (``eco/map_spares.py``).
      - ``make endpoints``: the mark force into the write buffer +77.5 ps (+165.6 ps in release 1.2) at 900 MHz
+
+10 Review of the C stepping
+===========================
+
+Release 1.3 adds the C stepping, a metal-only respin of the B stepping's routed layout in which PARERR
+becomes an error log with the set of the first error and an overflow flag (``doc/plan.rst`` section 10).
+The plan was reviewed against the requirements, with the interface, the B stepping's patch, the respin
+notes, the spare map and the run records read for facts. Its first draft had a chicken bit that turns the
+chain stop off and PARERR.OVERFLOW. Three findings were made (rows 67 to 69), and the plan carries
+PARERR.SET in place of the chicken bit. Seven more faults were found while the stepping was built (rows
+70 to 76). Figures come from record ``runs/r23_release_13.rst``.
+
+.. list-table:: Findings of the review of the C stepping
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 67
+     - The chicken bit cannot save the refill it was meant for. With base chaining, a line that starts
+       with five 66h prefixes and a one-byte opcode (length 6) gets begin marks at 0 and 16 and none at
+       6. A loop over bytes 0 to 9 fetches at 0 and gets a wrong start at 16 with good parity, and a fetch
+       at 6 finds no start, so the line is refilled from 6, byte 0 becomes unresolved and the next pass
+       refills from 0 again. A code-0 step of 16 never equals a real length.
+     - high
+     - The bit is left out of release 1.3 (``doc/plan.rst`` section 10).
+     - None needed. The model's cases of a chain stop (``stop in beat 0`` and ``stop in chained beat 0``
+       in ``tests/test_model.py``) show the marks of both chainings.
+   * - 68
+     - The chicken bit's gate would land in the mark-force path and the loop. The lost-carry tree and the
+       unresolved prefix are built from the same 32 hit NOR2s, so a gate on their overflow input lengthens
+       the paths into the write buffer (+77.5 ps at 900 MHz) and the loop (+223.6 ps) by a spare stage and
+       a buffer level, 160 to 320 ps at SS from clusters more than 30 um away.
+     - high
+     - The bit is left out (row 67). A later change of the stop would cut at the D pins of the P4
+       overflow registers, from the P3 copy, where a plain register copy has about 1 ns of slack.
+     - None in this release
+   * - 69
+     - OVERFLOW from the registered error is set by the first error. An error of a fetch presented in
+       cycle n sets VALID at edge n+3, and at edge n+4 the registered error of F3 meets VALID set. A
+       delayed copy of VALID alone fails at a clear: a clear at edge c with an error in F3 leaves VALID
+       clear but sets OVERFLOW at c+1. The registered error also holds through idle cycles.
+     - medium
+     - ``parerr_kept_q`` holds "VALID was set and no clear executed" from the edge before, the error of F3
+       is qualified by its read flag, and OVERFLOW takes no clear and (OVERFLOW or that error and the kept
+       flag). Two flip-flops and seven gates, off the PARERR capture path.
+     - Model tests of one error, consecutive errors and clears around a capture; bench run
+       ``parity_log`` in the C stepping; the mutant ``fetch_parity_late_no_read`` (error without its read
+       flag) fails ``parity_log`` (``make bench-mutants``)
+   * - 70
+     - The map of the C stepping named its nets as the B stepping's map does (``eco_far_0`` and on), so
+       the first connection list put new pins on the B stepping's own nets. The next-state check found
+       write-buffer registers differing from the C netlist.
+     - high
+     - The map reserves every net name of the parent before it names a net (``eco/map_spares_c.py``).
+     - Next-state check of the map on 1,024 random states; netlist audit; equivalence of the respun
+       netlist (``make eco-c-equivalence``)
+   * - 71
+     - Random states seldom hold a clearing write, so a net found by its function on random states could
+       stand for the B stepping's keep or answer net without its clear term. The first map took such a
+       copy, and the check found ``parerr_kept_q`` and ``parerr_overflow_q`` differing.
+     - medium
+     - The keep and answer nets are taken by name from the parent's respin and their copies by function
+       (``eco/map_spares_c.py``).
+     - Next-state check; the equivalence proof of the respun netlist, which covers every input state
+   * - 72
+     - VALID drove the B stepping's readers and nine new loads across the pocket from the QN of one
+       SDFHx1. The first sign-off of the C stepping found 14 pins of that net at 350 ps against the 320 ps
+       limit at SS. The respin has no fix stage, since no cell may be swapped.
+     - high
+     - VALID reaches the new readers through one XOR2 buffer beside its flip-flop. The respin's slew check
+       lists every pin over 97% of the limit and fails on any that the B stepping does not list at the
+       same slew or more.
+     - Sign-off's electrical check of both C configurations; ``make eco-c-slew-selftest`` fails the
+       comparison on a list with an added pin
+   * - 73
+     - The abstract written from a respun database lists the supply pins first, so the C stepping's LEF
+       was not the base's byte for byte although its lines are the same (the B stepping's LEF of release
+       1.2.1 has the same order).
+     - low
+     - The C stepping's hand-off carries the base's LEF once the sorted lines of the written abstract are
+       shown to equal the base's (``make eco-c-handoff``).
+     - ``cmp`` of the two hand-off LEF files
+   * - 74
+     - The testbench cleared PARERR when reset was first driven (cycle k), but the block clears it at edge
+       k+2, so a read executing at edge k or k+1 would have been judged against 0. No run read PARERR
+       there before.
+     - low
+     - The scoreboard clears PARERR at the edge at which the reset acts.
+     - ``parity_log`` reads PARERR one cycle before reset and again in the first cycle after it
+   * - 75
+     - The plan counted about 20 gates. The spare flip-flop has only QN, so each held SET bit needs an
+       inverter for its hold term, and VALID in true polarity needs one more, which the count left out.
+     - low
+     - The RTL carries the set inverted in F1 and holds SET inverted, so the set carry needs no gate and
+       the response reads SET from the QN. The change takes 23 flip-flops, 32 gates (two of them buffers
+       that keep the B stepping's VALID and answer nets at their loads) and 9 buffers on long nets, 64 of
+       the 540 spares that the B stepping left.
+     - Spare report of the map (``build/sandnes_ild_c/eco/spares.rpt``)
+   * - 76
+     - The second map hung the eight new response gates on the B stepping's answer buffer, the copy
+       nearest their registers, which then drove 11 loads. Its sign-off passed, but the B stepping's
+       configuration response of bits 0 to 5 fell from +248.4 ps to +197.9 ps at 900 MHz.
+     - medium
+     - The new bits read the answer through a buffer of their own, midway between that buffer and their
+       registers, 100 um south of the answer gate (``eco/map_spares_c.py``).
+     - ``make endpoints`` on both C runs: bits 0 to 5 at +237.0 ps at 900 MHz, bits 6 to 13 at +146.1 ps
+       (``runs/r23_release_13.rst`` section 4)

@@ -2,10 +2,12 @@
 Sandnes-ILD integration notes
 ==============================
 
-Sandnes-ILD is delivered as one hard block in two steppings, the base and the B stepping, with the same
-outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it only.
-This is release 1.2.1, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has
-one layout, signed off at both grades. Release 1.2 gates the clock of each way's two arrays by their access,
+Sandnes-ILD is delivered as one hard block in three steppings, the base, the B stepping and the C
+stepping, with the same outline, pins and supply straps. The B stepping differs from the base in V1 and the
+metals above it only, and the C stepping from the B stepping in the same layers (section 8). This is
+release 1.3, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has one layout,
+signed off at both grades. The base and the B stepping are those of release 1.2.1, and the C stepping adds
+PARERR's SET and OVERFLOW. Release 1.2 gates the clock of each way's two arrays by their access,
 which takes the workload's power from 96.4 mW to 73.1 mW at 800 MHz. Release 1.2.1 rebuilds the register
 clock tree of the base for setup margin at 900 MHz, and the B stepping's respin was redone on it. Both
 layouts are new, on the outline of release 1.1, and the LEF abstract is byte for byte that of release 1.2:
@@ -18,8 +20,11 @@ that of releases 1.0 and 1.0.1.
 1 Views
 =======
 
-Each stepping has the views in the following table, built by ``make handoff`` for the base and
-``make eco-handoff`` for the B stepping.
+Each stepping has the views in the following table, built by ``make handoff`` for the base,
+``make eco-handoff`` for the B stepping and ``make eco-c-handoff`` for the C stepping. The C stepping's
+views have the B stepping's names under ``build/sandnes_ild_c/handoff/``, its LEF is the base's file (the
+abstract written from its database has the same lines, with the supply pins first), and
+``sandnes_ild_spares_free.txt`` lists the spares left after it by type, band and place.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -75,7 +80,8 @@ shows it failing on five broken copies. The slacks it reports differ from sign-o
 SPEF is the layout tool's extraction, not sign-off's. In mode ``shift`` the kit's clock-gate model passes
 no rising clock edge with its scan enable held high, so a timer that reads the kit's Liberty leaves the
 registers and arrays behind clock gates untimed in shift (7,202 endpoints in the base, 7,511 in the B
-stepping). Sign-off times them.
+stepping, 7,518 in the C stepping). Sign-off times them. The C stepping's files read +149.0 ps (+166.4)
+and +10.0 ps (+27.4) of setup at 800 and 900 MHz and +8.2 ps (+7.9) of hold.
 
 .. list-table:: Hand-off SDC read back, worst slack (sign-off in brackets)
    :header-rows: 1
@@ -139,11 +145,11 @@ block's power mesh, and the supply pins are its M9 straps, so the top routes no 
 VDD and VSS are eleven M9 straps each, 1.6 um wide, that run the height of the block. The top connects them
 from its own grid at every strap. With ideal supplies at the straps, the block's own static drop is at most
 0.75% on VDD and 0.95% on VSS (B stepping at 900 MHz; 0.72% and 0.84% for the base at 800 MHz), with 3 mW on
-each array. The 3% limit is shared between the levels, so the top's drop down to the block's straps must
-stay below 2.05%.
+each array. The C stepping's worse rail reads 0.96% at 900 MHz (run ``sandnes_ild_c_900``). The 3% limit
+is shared between the levels, so the top's drop down to the block's straps must stay below 2.04%.
 
-The power of the workload run at TT is 73.09 mW for the base and 73.30 mW for the B stepping at 800 MHz,
-and 75.96 mW and 76.20 mW at 900 MHz, with the same 3 mW an array (73.13, 73.37, 76.01 and 76.28 mW in
+The power of the workload run at TT is 73.09 mW for the base, 73.30 mW for the B stepping and 73.36 mW for
+the C stepping at 800 MHz, and 75.96 mW, 76.20 mW and 76.27 mW at 900 MHz, with the same 3 mW an array (73.13, 73.37, 76.01 and 76.28 mW in
 release 1.2, and 96.4, 96.6, 102.2 and 102.4 mW in release 1.1.1). The table splits the base's figures by
 cell class before and after the array clock gates of release 1.2, from the
 sign-off's power folders (``make power-split POWER_RUN=build/signoff/<run>``). Each array carries the
@@ -298,7 +304,8 @@ miss.
 The block has 16 scan chains of 264 and 265 flip-flops from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable of every flip-flop and the test enable of every clock gate. The shift mode
 runs ``clk`` at 10 ns, and ``sandnes_ild.shift.sdc`` holds its constraints. The spare flip-flops lie in the
-chains, so the B stepping's seven PARERR registers are scanned where the spares stand. The chain order is
+chains, so the B stepping's seven PARERR registers and the C stepping's 23 are scanned where the spares
+stand. The chain order is
 traced from the netlist by ``scripts/scan_chains.py``.
 
 7 B stepping
@@ -308,3 +315,13 @@ The B stepping is built from the base's routed database by ``make eco``, which m
 spares of the spare map and reroutes only the changed nets. ``make xor`` compares the two GDS and must find
 every layer through M1 identical. The B stepping's views replace the base's one for one, with the same
 pins and power straps.
+
+8 C stepping
+============
+
+The C stepping is built from the B stepping's routed database by ``make eco-c``, which maps the change
+onto the spares that the B stepping left and reroutes only the changed nets. ``make xor-c`` compares its
+GDS with the base's and must find every layer through M1 identical, and ``make xor-c-layers`` reports the
+layers that differ from the B stepping: V1 to M7, twelve masks. Its views replace the B stepping's one for
+one, with the same pins and power straps. In the workload at TT it takes 0.06 mW more than the B stepping
+at 800 MHz and 0.07 mW more at 900 MHz.

@@ -7,8 +7,8 @@ instructions in every 64-byte line filled into the 64 KB, 8-way instruction cach
 and parity marks for every byte in sixteen fakeram_256x64 arrays beside the cache data arrays, and returns
 the marks and the first four instruction starts of each 32-byte fetch window to the decoders five cycles
 after the request. It is one flat level in ASAP7 at 800 MHz, about 50,000 cells. The B stepping is a
-metal-only change of the routed base database that uses spare cells. Ports, registers and behaviour are
-specified in ``doc/interface.rst``.
+metal-only change of the routed base database that uses spare cells, and the C stepping a metal-only change
+of the B stepping's. Ports, registers and behaviour are specified in ``doc/interface.rst``.
 
 1 Targets
 =========
@@ -136,7 +136,9 @@ recorded in section 6.
 The block has one clock. Clock gates (``ild_clock_gate`` around an ICGx1_ASAP7_75t_R) enable the data
 registers of each pipeline stage by its valid bit, the write buffer entries by their write enable, the
 configuration registers by their write strobe, and the two arrays of each way by their access (section
-3.2). Their test enable is ``scan_en``. Valid bits and control state stay on the free clock.
+3.2). Their test enable is ``scan_en``. Valid bits and control state stay on the free clock. The
+registers of the B and C steppings are spare flip-flops on ungated leaves of the tree, so they see every
+edge, and their enables are multiplexers (sections 7 and 10).
 
 The arrays' clock pins are tapped about 50 ps ahead of the registers that drive them, so that their 50 ps
 hold needs few buffers and the read path gains the same time. The register tree is held to 62.5 ps of skew
@@ -484,6 +486,17 @@ out, because rows narrower than a spare cluster strand port registers beyond the
 channels are kept and tapped like any other row. ASAP7 needs a tap within 30 um of every cell. The arrays
 obstruct M1 to M4 only, so write data and read data cross them on M5 to M7.
 
+The figure shows the field and bands on the routed layout, drawn without its wires by
+``make floorplan-picture``.
+
+.. figure:: floorplan.png
+   :width: 360
+
+   Floorplan of the routed layout, wires left out. The sixteen arrays (cyan) stand in three rows, most of
+   them in abutted pairs, with the standard cells (grey) in the channels between the pairs and in the two
+   bands between the rows. The length unit (magenta) fills the pocket of the two empty slots on the west
+   side of the middle row. The pins sit on the west and east edges on M4 and on the south edge on M5.
+
 5.3 Power grid
 --------------
 
@@ -566,15 +579,17 @@ fill_cycles_per_line``, ``FIGURE fetch_cycles_per_window`` and ``FIGURE fetch_la
 ``reset_flight`` resets the block with a line in each fill stage in turn and checks that the line is
 dropped (``doc/interface.rst`` section 1.2): at the ports in every run, and at the arrays' write enables
 and write data in the project's own runs, which bind a write monitor to the arrays (``make
-bench-monitor``). Sign-off is the ``signoff`` command on ``sandnes_ild`` and ``sandnes_ild_b``, at both
-grades.
+bench-monitor``). Sign-off is the ``signoff`` command on ``sandnes_ild``, ``sandnes_ild_b`` and
+``sandnes_ild_c``, at both grades. The C stepping's run ``parity_log`` checks PARERR's SET and OVERFLOW at
+the ports, edge by edge, against the rules of the interface.
 
 9 RTL freeze
 ============
 
 The RTL is frozen at commit 6ff32a3, after the first full sign-off's runs asked for no RTL change. From
 there an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the
-B stepping changes the frozen RTL only through ``eco/b_stepping.patch``. Coverage (100% of lines and
+B stepping changes the frozen RTL only through ``eco/b_stepping.patch``, and the C stepping the B
+stepping's RTL only through ``eco/c_stepping.patch``. Coverage (100% of lines and
 branches) runs in continuous integration from the freeze on.
 
 The frozen RTL has changed twice since. The second review (``doc/design_review.rst`` section 2) changed
@@ -584,3 +599,158 @@ it in commit 5d76b48: the row pick and the mark force of section 7, which keep t
 netlist was proved equivalent to the RTL before it) and let the respin meet 1.25 ns
 (``runs/r08_b_closure.rst``). The 1.3:1 floorplan (section 5) changed no RTL. The layout and both sign-offs
 were run again from commit 4a03553 (``runs/r14_release_base.rst``).
+
+10 C stepping (release 1.3)
+===========================
+
+The C stepping turns PARERR into an error log. It is a metal-only respin of the B stepping's routed
+layout of release 1.2.1 on the spares that the B stepping left, so the base's placement, front end and M1
+stay frozen and the B stepping's cells and wires are held except where the change needs them. Every target
+of section 1 holds for it at both grades with the same locked limits. The base and the B stepping of
+release 1.2.1 do not change.
+
+10.1 Function
+-------------
+
+PARERR gains SET (bits 13:7), the set of the fetch whose error it holds, and OVERFLOW (bit 6), which
+records an error seen while VALID already held an earlier one (``doc/interface.rst`` section 7.4). SET is
+captured at the same edge as VALID, WAY and QUARTER and under the same rules, so every read shows one
+consistent entry. The base holds a fetch's set in F0 only, so the set is carried to F2 in two registers
+on the ungated clock, beside a fetch pipeline that never stalls. SET follows the set of the fetch in F3
+while the registered VALID is clear and holds while it is set, which gives the same entry as the capture
+of WAY and QUARTER with a registered select. The B stepping's worst path, the PARERR capture from F2, so
+gains no load.
+
+OVERFLOW reads the registered parity error of F3 qualified by its read flag, since that register holds
+through idle cycles, and a registered copy of "VALID was set and no clear executed" from the edge before,
+since a comparison with VALID alone is set by a single error (``doc/design_review.rst`` row 69). A clear
+clears both, and wins at its own edge.
+
+The spare flip-flop (SDFHx1) drives QN only. The RTL therefore carries the set inverted in F1 and holds
+SET inverted, so each register of the carry takes the QN of the one before it without a gate and the
+response reads SET from the QN. A chicken bit that turns the chain stop off was considered and left out
+(rows 67 and 68 of the review): base chaining of a code-0 start gives a wrong start 16 bytes on, so the
+bit would not save the refill that the B stepping accepts.
+
+10.2 Cost and spares
+--------------------
+
+The change was counted gate by gate before the map, and the map (``eco/map_spares_c.py``) built it from
+the spares in the following table. Response bits 6 to 13 belong to no other register, so each takes one
+AND at its register's D pin and no bit gains a second multiplexer level.
+
+.. list-table:: Spares of the C stepping by function
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Function
+     - NOR2
+     - INV
+     - AO22
+     - XOR2
+     - Flip-flop
+   * - Set carry, F1 and F2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 14
+   * - SET capture (hold multiplexer, held value, VALID in both polarities)
+     - 0
+     - 8
+     - 7
+     - 1
+     - 7
+   * - OVERFLOW and the kept copy of VALID
+     - 5
+     - 2
+     - 0
+     - 0
+     - 2
+   * - Response bits 6 to 13 and their answer buffer
+     - 0
+     - 0
+     - 8
+     - 1
+     - 0
+   * - Buffers on long nets
+     - 0
+     - 0
+     - 0
+     - 9
+     - 0
+
+The stepping takes 64 of the 540 spares that the B stepping left, against the plan's estimate of about
+23 flip-flops and 20 gates with buffers under 60. The held SET bits need an inverter each, which the
+estimate left out, and the response registers of bits 6 to 13 stand about 100 um south of the answer gate.
+The map lets a spare drive 100 um of new net, where the B stepping's map allowed 60 um, because every new
+net is a register copy or a response bit with at least 140 ps of setup slack at 900 MHz. At 60 um the first
+map needed 22 buffers. The respin's slew check holds the result to the B stepping's slew at every pin. The
+following table gives the spares by type.
+
+.. list-table:: Spares before and after the C stepping
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Type
+     - Base
+     - Left by B
+     - Used by C
+     - Left after C
+     - Master
+   * - NAND2
+     - 154
+     - 70
+     - 0
+     - 70
+     - NAND2x2
+   * - NOR2
+     - 154
+     - 54
+     - 5
+     - 49
+     - NOR2x2
+   * - INV
+     - 154
+     - 83
+     - 10
+     - 73
+     - INVx3
+   * - AO22
+     - 154
+     - 108
+     - 15
+     - 93
+     - AO22x2
+   * - XOR2
+     - 154
+     - 78
+     - 11
+     - 67
+     - XOR2x2
+   * - Flip-flop
+     - 154
+     - 147
+     - 23
+     - 124
+     - SDFHx1
+
+10.3 Timing
+-----------
+
+The new flip-flops are spares on ungated clock leaves, so they see every edge (section 3). Hold at FF
+cannot be repaired with new cells and no cell may be swapped, since a threshold swap changes the front
+end, so the copies between flip-flops must meet hold as placed, with spares as delay where needed. The
+least hold of a new flip-flop is +18.6 ps at FF (the F1 set carry from F0, with the respin's own
+extraction), so no delay was needed. The B stepping's paths keep their slack within 5 ps, except the
+configuration response of bits 3 to 5, which loses 10.4 to 11.4 ps to the new answer buffer's branch on
+the B stepping's answer buffer net. The new response bits keep +146.1 ps at 900 MHz, and take 244.3 ps of
+the base's +390.4 ps there, more than the 180 ps that the base holds for a respin.
+
+10.4 Layers
+-----------
+
+Every layer through M1 must equal the base's (``make xor-c``). The respin reports which of V1 to M7
+differ from the B stepping (``make xor-c-layers``), since each changed layer is a mask. The C stepping
+changes all twelve, V1 to M7, because the router takes every signal layer for its 116 nets. V7 to M9 are
+unchanged.

@@ -1,6 +1,6 @@
-============================
-B stepping metal-only respin
-============================
+===========================================
+Metal-only respins of the B and C steppings
+===========================================
 
 1 Design
 ========
@@ -232,7 +232,7 @@ are included from ``eco.mk``.
      - ``build/sandnes_ild_b/equivalence/synth/verdict.txt`` and
        ``.../respin/verdict.txt``
 
-``b_stepping.tcl`` reads the base from its DEF, applies the connection list
+``respin.tcl`` reads the parent (the base, for the B stepping) from its DEF, applies the connection list
 (new nets and pins moved between nets, no cell added, moved or removed) and
 destroys the wiring of every net whose pins changed. Every other net is held:
 its wire is detached and its shapes stand as special wires of the same net,
@@ -698,3 +698,146 @@ The respin uses 384 of 924 spares (NAND2 84, NOR2 100, INV 71, AO22 46, XOR2 76,
 1,213 pins and reroutes 850 nets in two rounds with no router violation, and leaves every layer through M1
 identical (``make xor``). It is equivalent to the B RTL in two steps (``make eco-equivalence``).
 
+10 C stepping on the B stepping
+===============================
+
+The C stepping (``doc/plan.rst`` section 10) is the B stepping's RTL with ``c_stepping.patch`` on top, and
+its respin takes the B stepping's routed layout as its parent. ``respin.tcl`` is the same script: it reads
+the parent named by ``BASE_DEF``, applies a connection list and holds every other wire. The map,
+``map_spares_c.py``, reads the parent's netlist, DEF and register map (the B stepping's seven spare
+flip-flops), takes as free every spare whose inputs all stand on its own tie net, and builds the change
+with the classes of ``map_spares.py``. New nets never take a name that the parent gave, and the PARERR
+keep and answer nets of the B stepping are taken by name, because random states seldom hold a clearing
+write and a net found by its function alone may lack the clear term. VALID reaches the new readers through
+one buffer beside its flip-flop, and the response bits through a buffer of their own, so that the B
+stepping's nets keep their loads. The table lists the targets.
+
+.. list-table:: Targets of the C stepping
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``eco-c``
+     - map, respin, netlist audit against the B stepping and the slew check against it
+       (``build/sandnes_ild_c/final``)
+   * - ``eco-c-gds``, ``xor-c``, ``xor-c-layers``
+     - GDS, the XOR against the base through M1, and the layers that differ from the B stepping
+   * - ``xor-c-selftest``, ``eco-c-slew-selftest``
+     - an M1 rectangle added to the C stepping's GDS must fail the XOR, and a pin added to its slew list
+       must fail the comparison with the parent
+   * - ``eco-c-equivalence``
+     - the C RTL against its synthesized netlist, then that netlist against the respun one
+   * - ``eco-c-flop-timing``
+     - worst hold at FF and setup at SS at every spare flip-flop in use
+   * - ``eco-c-handoff``
+     - hand-off views, with the base's LEF once the written abstract's lines equal it, and the spares
+       left after the C stepping (``sandnes_ild_spares_free.txt``)
+
+The respin moves 147 pins, reroutes 116 nets with 31,563 held, routes in one round with no router
+violation, and leaves every layer through M1 identical to the base's. Both equivalence steps end
+EQUIVALENT. The spares used by band of the floorplan are given in the following table, as used of those
+that the B stepping left.
+
+.. list-table:: Spares used by the C stepping, by band
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Band
+     - NAND2
+     - NOR2
+     - INV
+     - AO22
+     - XOR2
+     - Flip-flop
+   * - Pocket
+     - 0/4
+     - 1/1
+     - 7/8
+     - 6/20
+     - 3/9
+     - 10/23
+   * - Channels
+     - 0/34
+     - 2/29
+     - 1/41
+     - 2/42
+     - 3/34
+     - 7/57
+   * - Lower band
+     - 0/3
+     - 2/5
+     - 0/4
+     - 4/15
+     - 0/8
+     - 1/28
+   * - Upper band
+     - 0/13
+     - 0/3
+     - 2/14
+     - 3/15
+     - 3/11
+     - 4/23
+   * - North edge
+     - 0/16
+     - 0/16
+     - 0/16
+     - 0/16
+     - 2/16
+     - 1/16
+
+The following table gives the respin's endpoints at SS with the parasitics of the sign-off runs of each
+stepping (``make endpoints``).
+
+.. list-table:: Respin endpoints at SS, B and C steppings
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint
+     - B, 800 MHz
+     - B, 900 MHz
+     - C, 800 MHz
+     - C, 900 MHz
+   * - P4 loop through the stop's spares
+     - +362.6 ps
+     - +223.6 ps
+     - +357.6 ps
+     - +218.6 ps
+   * - Configuration response, bits 0 to 5
+     - +387.4 ps
+     - +248.4 ps
+     - +376.0 ps
+     - +237.0 ps
+   * - Configuration response, bits 6 to 13
+     - none
+     - none
+     - +285.1 ps
+     - +146.1 ps
+   * - Write buffer behind the mark force
+     - +216.5 ps
+     - +77.5 ps
+     - +212.2 ps
+     - +73.2 ps
+   * - Array gate enables
+     - +396.5 ps
+     - +257.5 ps
+     - +392.4 ps
+     - +253.4 ps
+
+No pin of the B stepping's paths in these groups gains a load except the answer buffer's net of bits 3 to
+5, which takes the new answer buffer's input and about 40 um of wire, so those bits lose 10.4 to 11.4 ps.
+The other losses, 4.1 to 5.0 ps, come from the new wires beside the B stepping's: the extraction lumps
+their coupling into each net's ground capacitance, which rises by 0.1 to 0.9 fF on the nets of the P4 loop
+and the mark force. The PARERR capture keeps its cells, pins and loads, and reads +27.4 ps at 900 MHz
+against +27.2 ps.
+
+The first map attached the eight response gates to the B stepping's answer buffer and drove VALID's new
+readers from its flip-flop. Its sign-off found 14 pins of the VALID net at 350 ps against the 320 ps slew
+limit, and the configuration response of bits 0 to 5 at +197.9 ps at 900 MHz. Both were cured by the
+buffers above, and the respin's slew check now fails on any pin over 97% of the limit that the B stepping
+does not list at the same slew or more.
+
+Open points: the new response bits take 244.3 ps of the base's +390.4 ps at the configuration response,
+beyond the 180 ps that the base holds for a respin, so a further stepping that adds response logic behind
+these bits has about 146 ps at 900 MHz. All twelve layers from V1 to M7 change against the B stepping. A
+respin limited to fewer layers was not tried.

@@ -269,6 +269,17 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 30,534 / 30,550
      - 4,182 / 4,182
 
-Run records: ``r22_release_121.rst``, ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+   * - r23
+     - 9732490
+     - release 1.3, the C stepping as a respin of the B stepping (PARERR SET and OVERFLOW), sign-off with the record of its two configurations, PASS
+     - +27.4 at 900 MHz, +166.4 at 800 MHz (C)
+     - 0
+     - +7.9 (C)
+     - 0
+     - 0
+     - 30,534 (C)
+     - 4,182 (C)
+
+Run records: ``r23_release_13.rst``, ``r22_release_121.rst``, ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
 ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.

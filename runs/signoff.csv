@@ -59,3 +59,33 @@ sandnes_ild_b_900,setup_slack_ns,0.027205
 sandnes_ild_b_900,synth_cells,26034
 sandnes_ild_b_900,timed_endpoints,19372
 sandnes_ild_b_900,wire_length_um,338042
+sandnes_ild_c,bench_fetch_cycles_per_window,1
+sandnes_ild_c,bench_fetch_latency_cycles,5
+sandnes_ild_c,bench_fill_cycles_per_line,2
+sandnes_ild_c,cell_area_um2,4182.19
+sandnes_ild_c,core_area_um2,18200.2
+sandnes_ild_c,die_area_um2,19394.6
+sandnes_ild_c,excepted_endpoints,0
+sandnes_ild_c,exceptions,2
+sandnes_ild_c,hold_slack_ns,0.007912
+sandnes_ild_c,period_ns,1.25
+sandnes_ild_c,power_mw,73.3625
+sandnes_ild_c,setup_slack_ns,0.166392
+sandnes_ild_c,synth_cells,26163
+sandnes_ild_c,timed_endpoints,19434
+sandnes_ild_c,wire_length_um,340487
+sandnes_ild_c_900,bench_fetch_cycles_per_window,1
+sandnes_ild_c_900,bench_fetch_latency_cycles,5
+sandnes_ild_c_900,bench_fill_cycles_per_line,2
+sandnes_ild_c_900,cell_area_um2,4182.19
+sandnes_ild_c_900,core_area_um2,18200.2
+sandnes_ild_c_900,die_area_um2,19394.6
+sandnes_ild_c_900,excepted_endpoints,0
+sandnes_ild_c_900,exceptions,2
+sandnes_ild_c_900,hold_slack_ns,0.007912
+sandnes_ild_c_900,period_ns,1.111
+sandnes_ild_c_900,power_mw,76.2708
+sandnes_ild_c_900,setup_slack_ns,0.027392
+sandnes_ild_c_900,synth_cells,26163
+sandnes_ild_c_900,timed_endpoints,19434
+sandnes_ild_c_900,wire_length_um,340487
