@@ -381,7 +381,8 @@ The review found the faults below. None of them changes the layout, and release 
        view's clock-pin energy (charged on every edge, since the view has no condition on ``ce_in``) and
        11.5 mW the logic.
      - low
-     - The README (section 1.2) and ``doc/integration.rst`` give the split by cell class from the
+     - The release notes (``doc/release_notes.rst`` sections 2.4 and 3.2, formerly the README) and
+       ``doc/integration.rst`` give the split by cell class from the
        sign-off's power folder of the named run. ``make power-split`` prints it and fails where the
        classes and the allowance do not add up to the sign-off figure.
      - ``make power-split`` on runs ``full5`` and ``r101_base``
@@ -389,7 +390,8 @@ The review found the faults below. None of them changes the layout, and release 
      - At the README's size the routed picture shows only wires. The three rows of arrays, the pocket of
        the length unit, the channels and the pin edges cannot be told apart.
      - low
-     - The README shows ``doc/floorplan.png`` (``make floorplan-picture``): array outlines, placed cells
+     - ``doc/plan.rst`` section 5.2 (the README until release 1.3) shows ``doc/floorplan.png`` (``make
+       floorplan-picture``): array outlines, placed cells
        with the length unit marked, and the pins, without wires. The routed picture stays in
        ``doc/layout.png``.
      - ``doc/floorplan.png``
@@ -405,7 +407,7 @@ The review found the faults below. None of them changes the layout, and release 
        die's windows.
      - low
      - The row states that the deck ran on 42 of the die's 208 windows, as sign-off does for a die of more
-       than 36 windows.
+       than 36 windows (now in ``doc/release_notes.rst`` section 2.2).
      - sign-off drc of ``r101_base``
    * - 43
      - ``.ci/run`` required ``yosys`` and ``openroad``, which the test command does not call, and not the

@@ -28,4 +28,4 @@ The arrays of each column now stand one grid step (2.16 um, common to the rows a
      - 63.6%
 
 The narrower west band costs setup margin but leaves 54 ps at SS. The full sign-off of this layout is
-recorded in the README.
+recorded in ``runs/r05_signoff_pass.rst``.

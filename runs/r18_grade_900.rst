@@ -147,4 +147,4 @@ The first 900 MHz runs failed their power and IR checks: the workload ran its cl
 configuration named the workload in a form the command does not take. Both were configuration errors
 (``doc/design_review.rst`` finding 45), fixed in ``signoff/*_900.toml``, and the runs above are the reruns.
 The B stepping's control mutant at ``rtl/ild_length_unit.sv`` line 211 survives in all B runs, as it did
-in ``full_b5`` (README section 4).
+in ``full_b5`` (``doc/design_review.rst`` finding 55).
