@@ -20,8 +20,11 @@ with 64 of the 540 spares that the B stepping left. Every layer through M1 equal
 differ from the B stepping. The base and the B stepping are those of release 1.2.1.
 
 The table gives the C stepping's sign-off runs of commit 9732490, each ending in ``SIGNOFF PASS`` and
-recorded, with the B stepping's of release 1.2.1 in brackets. The record is ``runs/r23_release_13.rst``,
-and the review of the change is ``doc/design_review.rst`` section 10.
+recorded, with the B stepping's of release 1.2.1 in brackets. The release commit is d2af571. ``make
+signoff`` with the release bars from a clean checkout of it took 75 minutes, passed all six configurations
+with the same figures and rebuilt the same netlists, GDS files and hand-off views, the base's and the B
+stepping's as in release 1.2.1. The record is ``runs/r23_release_13.rst``, and the review of the change is
+``doc/design_review.rst`` section 10. Release 1.2.1 stays buildable from commit ba713ca.
 
 =====================  ============  ================  ===============  ================  ============
 Configuration          Verdict       Setup at SS (ps)  Hold at FF (ps)  Power at TT (mW)  Checks

@@ -19,6 +19,87 @@ mid-traffic with a fetch and a packet in the first cycle after it. Section 8 gai
 answers of reads at named edges for every case of the tables (``python3 -m pytest -q tests``: 247 passed).
 Twelve wrong rules tried on copies of the model each failed between 1 and 17 of them.
 
+The table repeats the specification's edges of VALID and OVERFLOW for the C stepping (errors in fetches
+presented in the cycles given, VALID clear before cycle *n*, a read executing at an edge answers the value
+before it) and names the model test and the ``parity_log`` case that check each row. Every row passes in
+both.
+
+.. list-table:: Edges of VALID and OVERFLOW and their checks
+   :header-rows: 1
+   :widths: 22 9 9 10 10 10 30
+
+   * - Case
+     - Errors
+     - Clear
+     - VALID set, first read
+     - OVERFLOW set
+     - First read of OVERFLOW
+     - Model test, ``parity_log`` case
+   * - One error alone
+     - *n*
+     - none
+     - *n+3*, *n+4*
+     - never
+     - never
+     - ``test_parerr_one_error_alone``, the single errors of cases 7 and 8
+   * - Two consecutive errors
+     - *n*, *n+1*
+     - none
+     - *n+3*, *n+4*
+     - *n+5*
+     - *n+6*
+     - ``test_parerr_errors_in_consecutive_fetches``, case 1 (three errors)
+   * - Two errors far apart
+     - *n*, *n+10*
+     - none
+     - *n+3*, *n+4*
+     - *n+14*
+     - *n+15*
+     - ``test_parerr_errors_far_apart``, case 2 (20 cycles apart)
+   * - Clear one edge before a second capture
+     - *n*, *n+4*
+     - *n+6*
+     - again *n+7*, *n+8*
+     - never
+     - never
+     - ``test_parerr_clear_around_a_capture[before]``, case 3
+   * - Clear at a second capture
+     - *n*, *n+4*
+     - *n+7*
+     - *n+3*, *n+4*
+     - never
+     - never
+     - ``test_parerr_clear_around_a_capture[at]``, case 4
+   * - Clear one edge after a second capture
+     - *n*, *n+4*
+     - *n+8*
+     - *n+3*, *n+4*
+     - never
+     - never
+     - ``test_parerr_clear_around_a_capture[after]``, case 5
+   * - Clear at the capture of a first error
+     - *n*, *n+1*
+     - *n+3*
+     - *n+4* (fetch *n+1*), *n+5*
+     - never
+     - never
+     - ``test_parerr_clear_at_the_capture_of_a_first_error``, run ``parity`` (clear at the capture edge,
+       another error one fetch behind)
+   * - Reads around both edges
+     - *n*, *n+1*
+     - none
+     - read at *n+3* answers 0
+     - *n+5*
+     - read at *n+5* answers 0
+     - ``test_parerr_read_around_a_capture``, ``test_parerr_read_around_overflow``, cases 1 and 2
+   * - Reset in mid-traffic, access in the first cycle after
+     - every cycle
+     - reset
+     - cleared where reset acts
+     - cleared
+     - read answers 0
+     - ``test_parerr_reset_in_mid_traffic``, ``test_parerr_reset_at_the_overflow_edge``, case 8
+
 2 RTL and testbench
 ===================
 
@@ -27,7 +108,11 @@ true in F2, SET held inverted, OVERFLOW and the kept copy of VALID (``make eco-r
 testbench takes ``+stepping=c``, judges SET and OVERFLOW at the edge at which each read executes, and
 stops on an unknown stepping. Its run ``parity_log`` covers the cases of section 1 at the ports in the C
 stepping, and every SET bit must be read as 0 and as 1. The C design file has the ten runs of the B
-stepping and ``parity_log``. The runs of the base and the B stepping print the same lines as before.
+stepping and ``parity_log``, and its run ``parity`` checks the C stepping's answers with SET and OVERFLOW.
+``parity_log``'s cases are numbered as in the table above: 1 three consecutive errors, 2 two errors 20
+cycles apart, 3 to 6 clears one edge before, at and one edge after a capture and after a first capture, 7
+a clear at the OVERFLOW edge, 8 reset in mid-traffic. The runs of the base and the B stepping print the
+same lines as before.
 
 .. code-block:: text
 
@@ -230,9 +315,36 @@ carries the base's file (``cmp`` equal). ``make check-handoff-sdc`` reads the C 
 back: +149.0 ps setup and +8.2 ps hold at 800 MHz, +10.0 ps and +8.2 ps at 900 MHz, no unconstrained
 endpoint in ``func``.
 
-7 Not run
+7 Clean checkout and continuous integration
+===========================================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit d2af571, placed beside
+the locked folder, took 4,477.5 s (74.6 minutes) and exited 0. It rebuilt the three steppings and signed
+off the six configurations under the release bars, three runs at a time, with the lock and the record
+checks passing (17 of 17 figures within 2% of ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   SIGNOFF PASS sandnes_ild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_b_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_c_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones to the digits given here, and it rebuilt the synthesized and final
+netlists, the GDS files, the hand-off SDC files and the LEF of all three steppings byte for byte as in the
+working checkout. The base's and the B stepping's GDS files are release 1.2.1's (md5 87bc6f9b... and
+0bb7f315...), and the C stepping's is 9bb55d12.... ``.ci/run`` on a clean clone of d2af571 with an empty
+HOME passed in 1,018 s, while the sign-off above ran beside it.
+
+8 Not run
 =========
 
-The gate census and the kit's array model were not run on the C stepping. The trial of a respin limited to
-fewer layers, and a map that keeps the B stepping's configuration response within 5 ps and the new bits
-above +180 ps at once, were not made.
+The gate census and the kit's array model were not run on the C stepping. A map that keeps the B
+stepping's configuration response within 5 ps and the new bits above +180 ps at once was not found: a
+variant that fed the new bits' buffer from the answer gate itself cost bits 3 to 5 as much (11.6 ps with
+the respin's own extraction). One trial limited the new nets to M2 to M5, a change of the layer range in
+the respin script that was not kept. It released 47 of the B stepping's held nets in a second routing
+round, and the flow's worst setup at 900 MHz fell from +8.7 ps to +5.3 ps and its worst hold at FF from
++4.3 ps to +2.5 ps, so it was not carried to sign-off.

@@ -271,7 +271,7 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
 
    * - r23
      - 9732490
-     - release 1.3, the C stepping as a respin of the B stepping (PARERR SET and OVERFLOW), sign-off with the record of its two configurations, PASS
+     - release 1.3, the C stepping as a respin of the B stepping (PARERR SET and OVERFLOW), sign-off with the record of its two configurations, and ``make signoff`` of the six configurations from a clean checkout of d2af571 with the release bars, PASS
      - +27.4 at 900 MHz, +166.4 at 800 MHz (C)
      - 0
      - +7.9 (C)
