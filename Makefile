@@ -133,11 +133,14 @@ ci: check-tools
 	$(MAKE) bench-mutants
 	$(MAKE) gate-census BENCH_STEPPING=a
 	$(MAKE) gate-census BENCH_STEPPING=b
+	$(MAKE) gate-census BENCH_STEPPING=c
 	$(MAKE) gate-census-all BENCH_STEPPING=a
 	$(MAKE) gate-census-all BENCH_STEPPING=b
+	$(MAKE) gate-census-all BENCH_STEPPING=c
 	$(MAKE) gate-assertion-selftest
 	$(MAKE) bench-kit-array BENCH_STEPPING=a
 	$(MAKE) bench-kit-array BENCH_STEPPING=b
+	$(MAKE) bench-kit-array BENCH_STEPPING=c
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(B_DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(C_DESIGN)_900

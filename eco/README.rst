@@ -841,4 +841,4 @@ Open points: the new response bits take 244.3 ps of the base's +390.4 ps at the 
 beyond the 180 ps that the base holds for a respin, so a further stepping that adds response logic behind
 these bits has about 146 ps at 900 MHz. All twelve layers from V1 to M7 change against the B stepping. A
 trial that limited the new nets to M2 to M5 released 47 of the B stepping's nets and lost 3.4 ps of setup
-and 1.8 ps of hold in the flow's timer, and was not kept (``runs/r23_release_13.rst`` section 7).
+and 1.8 ps of hold in the flow's timer, and was not kept (``runs/r23_release_13.rst`` section 8).

@@ -338,10 +338,13 @@ working checkout. The base's and the B stepping's GDS files are release 1.2.1's 
 0bb7f315...), and the C stepping's is 9bb55d12.... ``.ci/run`` on a clean clone of d2af571 with an empty
 HOME passed in 1,018 s, while the sign-off above ran beside it.
 
-8 Not run
-=========
+8 Not run and after the release
+===============================
 
-The gate census and the kit's array model were not run on the C stepping. A map that keeps the B
+The gate census and the kit's array model were run on the C stepping after the release commit, and CI now
+runs them too (``make gate-census``, ``gate-census-all`` and ``bench-kit-array`` with ``BENCH_STEPPING=c``:
+BENCH PASS in every run, no access outside an open gate). A
+map that keeps the B
 stepping's configuration response within 5 ps and the new bits above +180 ps at once was not found: a
 variant that fed the new bits' buffer from the answer gate itself cost bits 3 to 5 as much (11.6 ps with
 the respin's own extraction). One trial limited the new nets to M2 to M5, a change of the layer range in
