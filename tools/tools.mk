@@ -48,19 +48,26 @@ EQUIV_LIB_FILES := $(LIB_FILES) \
 # -----------------------------------------------------------------------------
 SYNTH_DIR    := $(BUILD)/synth
 SIGNOFF_SDC  := /opt/signoff/sdc.tcl
-SYNTH_INPUTS  = $(RTL) $(SDC_FUNC) $(SIGNOFF_SDC) tools/synth.tcl $(LIB_FILES)
+SYNTH_SCRIPT   ?= tools/synth.tcl
+SYNTH_SETTINGS ?=
+SYNTH_INPUTS    = $(RTL) $(SDC_FUNC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIB_FILES)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) CALCS_PER_PASS=$(CALCS_PER_PASS))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) CALCS_PER_PASS=$(CALCS_PER_PASS)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	DESIGN=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) CALCS_PER_PASS=$(CALCS_PER_PASS) \
-	RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FUNC) LIB_FILES="$(LIB_FILES)" \
-	$(TIMED) $(SYNTH_DIR)/runtime.txt $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FUNC) LIB_FILES="$(LIB_FILES)" $(SYNTH_SETTINGS) \
+	$(TIMED) $(SYNTH_DIR)/runtime.txt $(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep '^units:' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.rpt
+
+# The D stepping is synthesized by a script of its own, without the hard
+# borders and kept taps that served the respins of the base
+D_SYNTH_SCRIPT   := tools/synth_d.tcl
+D_SYNTH_SETTINGS ?= SYNTH_GOAL=balanced SYNTH_EFFORT=medium SYNTH_LATE_DERATE=1.05
 
 # -----------------------------------------------------------------------------
 # Reference for equivalence
@@ -105,6 +112,7 @@ endef
 
 $(eval $(call equivalence_rules,synth,$(SYNTH_NETLIST)))
 $(eval $(call equivalence_rules,place,$(PLACED_NETLIST)))
+$(eval $(call equivalence_rules,final,$(FINAL_NETLIST)))
 
 .PHONY: eqcheck eqcheck-place
 eqcheck: equivalence
