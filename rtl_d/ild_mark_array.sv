@@ -1,0 +1,27 @@
+// -----------------------------------------------------------------------------
+// ild_mark_array.sv  Mark array wrapper, one 256x64 macro
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module ild_mark_array (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
+
+`default_nettype wire
