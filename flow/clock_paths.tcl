@@ -31,6 +31,7 @@ set free_register_stages {
     u_fetch        fetch_free
     u_start_extract F3_free
     u_config       config_free
+    u_parerr       PARERR
 }
 
 # Report groups, by the capture register's stage
@@ -42,6 +43,7 @@ set clock_path_groups {
     WB write_buffer WB_free write_buffer
     F0 fetch F1 fetch F2 fetch F3 fetch F3_free fetch fetch_free fetch array fetch
     config_mode configuration config_chicken configuration config_free configuration
+    PARERR configuration
 }
 
 # Clock-tree instances from the root down to a clock pin

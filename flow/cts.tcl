@@ -20,45 +20,7 @@ read_sdc $::env(SDC)
 # Port buffers
 # =============================================================================
 
-# Every port that switches gets a buffer of its own at its pin, where its net
-# still meets other logic. The clock gets its tree and the scan enable has its
-# own buffer tree from placement.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set core [[block] getCoreArea]
-set buffered 0
-foreach bterm [[block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-    }
-    if {!$bare} continue
-
-    # The port keeps its net, whose name is the port's, so the netlist needs no
-    # assign between two names; the logic moves to a new inner net
-    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    set buffer [odb::dbInst_create [block] $port_buffer port_buffer_$name]
-    set inner  [odb::dbNet_create [block] port_inner_$name]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    }
-    set pin [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yMin]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr buffered
-}
-stage_figure port_buffers $buffered
+stage_figure port_buffers [buffer_ports]
 
 # =============================================================================
 # Register tree
@@ -93,9 +55,11 @@ dict for {gate members} $gates {
 # A gate cell cannot drive two array clock pins within the arrays' 227 ps
 # transition limit, so a clock buffer between the two pins drives them. The
 # gate is swapped to LVT, because gate and buffer must fit between the root of
-# the tree and the arrays' edge, 50 ps ahead of their registers.
-set gate_cell  [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-set drive_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# the tree and the arrays' edge, 50 ps ahead of their registers. At 1 GHz the
+# registers' tree is no deeper, so the D stepping takes SLVT gates and drives.
+set array_clock_vt [expr {[info exists ::env(ARRAY_CLOCK_VT)] ? $::env(ARRAY_CLOCK_VT) : "L"}]
+set gate_cell  [[ord::get_db] findMaster ICGx2_ASAP7_75t_$array_clock_vt]
+set drive_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$array_clock_vt]
 set drives     {}
 dict for {gate members} $gates {
     $gate swapMaster $gate_cell
@@ -137,9 +101,9 @@ report_cts -out_file $stage_dir/tree.rpt
 # the mean of the registers that drive the arrays (at the slow corner). Setup
 # into the arrays pays those 50 ps, and the arrays' 50 ps of hold and the read
 # path gain them. The gate takes the place of a tap buffer, and the drive
-# buffer's size tunes the arrival.
-set array_lead     50.0
-set drive_buffers  {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# buffer's size tunes the arrival. The D stepping aims its own lead.
+set array_lead     [expr {[info exists ::env(ARRAY_LEAD_PS)] ? $::env(ARRAY_LEAD_PS) : 50.0}]
+set drive_buffers  [lmap size {x4f x5 x6f x8 x10 x12f x16f} { format BUF%s_ASAP7_75t_%s $size $array_clock_vt }]
 set gate_delay     100.0
 set source_reach   150.0
 set source_tries   6
@@ -427,8 +391,10 @@ proc array_leads {arrays corner} {
 }
 
 # Each gate is held to its lead at SS and kept above release 1.2's least lead
-# at FF, which the slow corner alone does not ensure
-set fast_lead_floor 23.7
+# at FF, which the slow corner alone does not ensure. The D stepping's SLVT
+# gates and drives gain less at FF than at SS, so it sets a floor of its own
+# and its hold buffers on the array inputs are counted against the base's.
+set fast_lead_floor [expr {[info exists ::env(ARRAY_FAST_LEAD_FLOOR)] ? $::env(ARRAY_FAST_LEAD_FLOOR) : 23.7}]
 set fast_lead_guard 1.0
 proc tap_targets {gate} {
     set drivers [array_drivers [lindex [dict get $::gates $gate] 0]]
@@ -482,6 +448,12 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
             [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
     }
     if {(!$misses || $round == $tap_rounds) && [tcl::mathfunc::min {*}$fast_leads] < $fast_lead_floor} {
+        set report [open $stage_dir/array_leads_failed.rpt w]
+        foreach inst $arrays slow $slow_leads fast $fast_leads {
+            puts $report [format "%-40s slow %6.1f fast %6.1f" [$inst getName] $slow $fast]
+        }
+        close $report
+        stage_save
         error [format "round %d: an array's lead at FF is %.1f ps, below %.1f ps" $round \
             [tcl::mathfunc::min {*}$fast_leads] $fast_lead_floor]
     }
@@ -596,6 +568,7 @@ stage_figure hold_buffer_budget $hold_buffer_budget
 # =============================================================================
 
 repair_timing -setup -setup_margin $setup_margin
+if {[restore_port_buffers]} { stage_figure port_buffers_restored [buffer_ports _repaired] }
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/placement.rpt

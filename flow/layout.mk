@@ -7,6 +7,7 @@ LAYOUT_DESIGN  := sandnes_ild
 LAYOUT_BUILD   ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC     ?= constraints/$(LAYOUT_DESIGN)_900.func.sdc
+LAYOUT_SETTINGS ?=
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 THREADS        ?= 4
 OPENROAD       ?= openroad
@@ -21,7 +22,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # $(call layout_stage,STAGE,BUILD_DIR[,SETTINGS[,SCRIPT]])
 layout_tool  = $(if $(PNR),$(PNR),$(error PNR is not set; include tools/tools.mk))
-layout_stage = mkdir -p $(2)/logs && $(3) \
+layout_stage = mkdir -p $(2)/logs && $(3) $(LAYOUT_SETTINGS) \
                PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(2) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
                THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
                $(layout_tool) -exit -no_init -log $(2)/logs/$(1).log $(if $(4),$(4),flow/$(1).tcl)
@@ -119,15 +120,22 @@ $(LAYOUT_HANDOFF)/logs/%.done: $(LAYOUT_GDS) $(LAYOUT_SDC) flow/handoff.tcl
 	    -log $(LAYOUT_HANDOFF)/logs/$*.log flow/handoff.tcl
 	touch $@
 
-# The abstract is written in the slow corner's session
+# The abstract is written in the slow corner's session. A layout that must be
+# a drop-in for another names that one's abstract, which its own must equal.
+HANDOFF_GRADES   ?= 800 900
+HANDOFF_STEPPING ?= base
+HANDOFF_LEF_SAME ?=
+
 $(LAYOUT_HANDOFF)/logs/views.done: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(LAYOUT_HANDOFF)/logs/$(corner).done) \
-		constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN)_900.func.sdc \
-		constraints/$(LAYOUT_DESIGN).shift.sdc flow/handoff_sdc.tcl
+		$(foreach grade,$(HANDOFF_GRADES),constraints/$(LAYOUT_DESIGN)$(if $(filter 800,$(grade)),,_$(grade)).func.sdc) \
+		constraints/$(LAYOUT_DESIGN).shift.sdc flow/handoff_sdc.tcl $(HANDOFF_LEF_SAME)
 	cp $(LAYOUT_GDS) $(LAYOUT_FINAL)/$(LAYOUT_DESIGN).v $(LAYOUT_HANDOFF)/
-	for grade in 800 900; do for mode in func shift; do \
+	$(if $(HANDOFF_LEF_SAME),cmp $(LAYOUT_HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDOFF_LEF_SAME) \
+	  || { echo "the abstract differs from $(HANDOFF_LEF_SAME)"; diff $(LAYOUT_HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDOFF_LEF_SAME) | head -n 20; exit 1; })
+	for grade in $(HANDOFF_GRADES); do for mode in func shift; do \
 	  name=$(LAYOUT_DESIGN)$$([ $$grade = 800 ] || echo _$$grade).$$mode.sdc; \
 	  source=constraints/$$([ $$mode = shift ] && echo $(LAYOUT_DESIGN).shift.sdc || echo $$name); \
-	  SDC=$$source HANDOFF_SDC=$(LAYOUT_HANDOFF)/$$name GRADE_MHZ=$$grade STEPPING=base \
+	  SDC=$$source HANDOFF_SDC=$(LAYOUT_HANDOFF)/$$name GRADE_MHZ=$$grade STEPPING=$(HANDOFF_STEPPING) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(TIMED) $(LAYOUT_HANDOFF)/logs/$$name.runtime $(layout_tool) -exit -no_init \
 	      -log $(LAYOUT_HANDOFF)/logs/$$name.log flow/handoff_sdc.tcl > /dev/null \
@@ -144,8 +152,10 @@ $(LAYOUT_FINAL)/layout.png: $(LAYOUT_GDS) flow/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_FINAL)/$(LAYOUT_DESIGN).def PICTURE_PNG=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_picture.tcl
 
+FLOORPLAN_LIMITS ?= signoff/$(LAYOUT_DESIGN)_900.limits.toml
+
 check-floorplan: $(LAYOUT_PLACE)
-	$(PYTHON) flow/check_floorplan.py --lef $(LAYOUT_LEFS) --limits signoff/$(LAYOUT_DESIGN)_900.limits.toml \
+	$(PYTHON) flow/check_floorplan.py --lef $(LAYOUT_LEFS) --limits $(FLOORPLAN_LIMITS) \
 	    --floorplan $(LAYOUT_BUILD)/floorplan/$(LAYOUT_DESIGN).def \
 	    --placed $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def
 

@@ -62,16 +62,20 @@ foreach miss $sdc_misses { puts "constraint matches nothing: $miss" }
 
 # The respin patches the row pick and the mark force at these gates, so repair
 # must not rebuild them into the logic around them. They keep their synthesized
-# cells, and their nets may still be buffered.
-set last_gates 0
-foreach inst [[block] getInsts] {
-    if {[regexp {^u_(mark_gen\.u_mark_force|resolver\.u_row_pick)\.} [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr last_gates
+# cells, and their nets may still be buffered. The D stepping has the chain
+# stop in its RTL and no such gates.
+set keep_last_gates [expr {[info exists ::env(KEEP_LAST_GATES)] ? $::env(KEEP_LAST_GATES) : 1}]
+if {$keep_last_gates} {
+    set last_gates 0
+    foreach inst [[block] getInsts] {
+        if {[regexp {^u_(mark_gen\.u_mark_force|resolver\.u_row_pick)\.} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr last_gates
+        }
     }
+    stage_figure last_gates_kept $last_gates
+    if {!$last_gates} { error "no cell of the row pick or the mark force was found" }
 }
-stage_figure last_gates_kept $last_gates
-if {!$last_gates} { error "no cell of the row pick or the mark force was found" }
 
 # =============================================================================
 # Scan flops
@@ -133,6 +137,27 @@ stage_figure scan_inverters $inverted
 # Global placement
 # =============================================================================
 
+# PARERR beside the parity tree
+# The D stepping's error log takes its error from the fetch unit's parity tree
+# in the east, so its registers are held in a box there and the crossing to
+# the west falls on the response read.
+if {[info exists ::env(PARERR_REGION)]} {
+    lassign [split $::env(PARERR_REGION) ,] x0 y0 x1 y1
+    set region [odb::dbRegion_create [block] parerr]
+    set parerr_box [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    odb::dbBox_create $region {*}$parerr_box
+    set parerr_group [odb::dbGroup_create $region parerr]
+    set members 0
+    foreach inst [[block] getInsts] {
+        if {[string match u_parerr.* [$inst getName]]} {
+            $parerr_group addInst $inst
+            incr members
+        }
+    }
+    stage_figure parerr_cells $members
+    if {!$members} { error "no cell of u_parerr was found" }
+}
+
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : "uniform"}]
 global_placement -timing_driven -density $density
 
@@ -141,6 +166,25 @@ global_placement -timing_driven -density $density
 # =============================================================================
 
 insert_spares
+
+# Legalization keeps cells of no group out of the PARERR box, so the spare
+# clusters that start in it join its group
+if {[info exists parerr_group]} {
+    lassign $parerr_box x0 y0 x1 y1
+    set joined 0
+    foreach inst [[block] getInsts] {
+        if {![regexp {^(spare_\d+)_tie$} [$inst getName] -> cluster]} continue
+        lassign [$inst getLocation] x y
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+        foreach member [[block] getInsts] {
+            if {[string match ${cluster}_* [$member getName]]} {
+                $parerr_group addInst $member
+                incr joined
+            }
+        }
+    }
+    stage_figure parerr_spare_cells $joined
+}
 
 # The cells that drove a net left without loads go, back through their inputs
 proc sweep_dangling {net} {

@@ -9,5 +9,6 @@
 # cost moves by about 40 ps from one base to the next. Layout therefore times
 # those registers 180 ps early, on top of the 38 ps setup uncertainty of both
 # grades' constraints. Sign-off judges the grade's own constraints.
-set respin_reserve_ps 180
+# The D stepping sets its own reserve.
+set respin_reserve_ps [expr {[info exists ::env(RESPIN_RESERVE_PS)] ? $::env(RESPIN_RESERVE_PS) : 180}]
 set_clock_uncertainty -setup [expr {38 + $respin_reserve_ps}] [get_pins {u_config.rsp_data_q*/CLK}]

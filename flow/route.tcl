@@ -58,6 +58,7 @@ report_stage_pairs fast hold $stage_dir/pairs_hold_global.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+if {[restore_port_buffers]} { stage_figure port_buffers_restored [buffer_ports _global] }
 repair_timing -hold  -hold_margin  10
 detailed_placement
 global_route -end_incremental -allow_congestion

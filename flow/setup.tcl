@@ -172,3 +172,53 @@ proc stage_end {} {
 proc read_stage {name} {
     read_db $::build_dir/$name/$::design.odb
 }
+
+# Port buffers
+# Every port that switches gets a buffer of its own at its pin, where its net
+# still meets other logic. The clock gets its tree and the scan enable has its
+# own buffer tree from placement.
+proc buffer_ports {{suffix {}}} {
+    set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set core [[block] getCoreArea]
+    set buffered 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+
+        # The port keeps its net, whose name is the port's, so the netlist needs no
+        # assign between two names; the logic moves to a new inner net
+        set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        set buffer [odb::dbInst_create [block] $port_buffer port_buffer_$name$suffix]
+        set inner  [odb::dbNet_create [block] port_inner_$name$suffix]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set pin [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yMin]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffered
+    }
+    return $buffered
+}
+
+# Setup repair may take a port's buffer out and leave logic on the port. The D
+# stepping's 1 GHz repair did so on fill_valid, so it buffers such ports again
+# after each setup repair, under new names.
+proc restore_port_buffers {} {
+    expr {[info exists ::env(RESTORE_PORT_BUFFERS)] && $::env(RESTORE_PORT_BUFFERS)}
+}
