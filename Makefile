@@ -17,8 +17,9 @@ SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 
 SYNTH_NETLIST  := $(BUILD)/synth/$(DESIGN).v
 PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+FINAL_NETLIST  ?= $(BUILD)/final/$(DESIGN).v
 
-.PHONY: all synth equivalence equivalence-place FORCE
+.PHONY: all synth equivalence equivalence-place equivalence-final FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -53,6 +54,8 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(BUILD)/equivalence/synth/verdict.txt
 
 equivalence-place: $(BUILD)/equivalence/place/verdict.txt
+
+equivalence-final: $(BUILD)/equivalence/final/verdict.txt
 
 # -----------------------------------------------------------------------------
 # B stepping RTL
@@ -100,16 +103,78 @@ synth-c: eco-rtl-c
 	$(MAKE) synth BUILD=build/$(C_DESIGN) RTL_DIR=$(C_SOURCE)/rtl
 
 # -----------------------------------------------------------------------------
+# D stepping
+# -----------------------------------------------------------------------------
+# An all-layer revision with the C stepping's function, kept as RTL of its own
+# in rtl_d/. It is synthesized and laid out for 1 GHz in the base's outline and
+# signed off at 1 GHz and 800 MHz.
+D_DESIGN  := $(DESIGN)_d
+D_BUILD   := build/$(D_DESIGN)
+D_RTL_DIR := rtl_d
+D_SDC     := constraints/$(DESIGN)_1000.func.sdc
+# The layout keeps no gates for a respin's patch, holds no setup reserve at the
+# response, and puts PARERR's registers at the east end of the lower band,
+# beside the parity tree. The arrays' clock gates and drives are SLVT, so that
+# they reach their lead under a tree that is no deeper at 1 GHz. SLVT gains
+# less at FF than at SS, so the lead at SS is aimed 5 ps higher, which the
+# paths into the arrays can pay at 1 GHz, and the lead at FF is held above
+# 20 ps. A port whose buffer setup repair takes out is buffered again. Its
+# abstract must be the base's.
+D_LAYOUT_SETTINGS ?= KEEP_LAST_GATES=0 RESPIN_RESERVE_PS=0 PARERR_REGION=90,44.16,120.42,56.16 \
+                     ARRAY_CLOCK_VT=SL ARRAY_LEAD_PS=55 ARRAY_FAST_LEAD_FLOOR=20.0 RESTORE_PORT_BUFFERS=1
+D_LAYOUT   = LAYOUT_BUILD=$(D_BUILD) LAYOUT_SDC=$(D_SDC) LAYOUT_SETTINGS='$(D_LAYOUT_SETTINGS)' \
+             HANDOFF_GRADES='800 1000' HANDOFF_STEPPING=D HANDOFF_LEF_SAME=build/$(DESIGN)/handoff/$(DESIGN).lef \
+             FLOORPLAN_LIMITS=signoff/$(DESIGN)_1000.limits.toml
+
+.PHONY: synth-d scan-area-d floorplan-d place-d cts-d route-d final-d handoff-d
+
+synth-d:
+	$(MAKE) synth $(D_SYNTH_VARS)
+
+# Equivalence of the D RTL with its synthesized netlist, and with the final one
+D_SYNTH_VARS = BUILD=$(D_BUILD) RTL_DIR=$(D_RTL_DIR) SDC_FUNC=$(D_SDC) \
+               SYNTH_SCRIPT=$(D_SYNTH_SCRIPT) SYNTH_SETTINGS='$(D_SYNTH_SETTINGS)'
+
+.PHONY: equivalence-d equivalence-d-final
+equivalence-d: synth-d
+	$(MAKE) equivalence $(D_SYNTH_VARS)
+
+equivalence-d-final: final-d
+	$(MAKE) equivalence-final $(D_SYNTH_VARS)
+
+# Scan netlist area by unit against 53% of the frozen core outside the arrays
+scan-area-d: synth-d
+	$(PYTHON) scripts/scan_area.py $(D_BUILD)/synth/$(DESIGN).v --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) \
+	  $(addprefix --compare ,$(wildcard build/$(DESIGN)/synth/$(DESIGN).v)) | tee $(D_BUILD)/synth/scan_area.txt
+
+# The project's checks on the D layout, the clock skew against 5% of 1 ns
+checks-d:
+	$(MAKE) checks check-clock-skew check-floorplan MAX_SKEW_PS=50 BUILD=$(D_BUILD) RTL_DIR=$(D_RTL_DIR) \
+	  CLOCK_SDC=$(D_SDC) VT_DESIGN=$(D_BUILD)/final/$(DESIGN).def $(D_LAYOUT)
+
+floorplan-d place-d cts-d route-d final-d handoff-d: synth-d
+	$(MAKE) $(subst -d,,$@) $(D_LAYOUT)
+
+# The D stepping's routed layout and the congestion of its placement, for the documents
+.PHONY: pictures-d
+pictures-d: synth-d
+	$(MAKE) layout-picture congestion-picture $(D_LAYOUT)
+	convert $(D_BUILD)/final/layout.png -resize 360x -colors 64 doc/layout_d.png
+	convert $(D_BUILD)/place/congestion.png -resize 480x -colors 64 doc/congestion_d.png
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Model tests, the function checks of the three steppings, the project's own
+# Model tests, the function checks of the four steppings, the project's own
 # bench runs with the array write monitor, on the mutated copies of
 # tests/cases/mutants/, with the gate census and with the kit's array model,
-# the configurations of the 900 MHz grade, the flow through global placement
-# with its checks, equivalence of the placed netlist and the early sign-off of
-# the base at both grades and of the B and C netlists. Each sign-off run gets a
-# folder of its own. The goals are left to the full sign-off, because the
-# die-area goal needs the layout.
+# the configurations of the 900 MHz and 1 GHz grades, the flow through global
+# placement with its checks, equivalence of the placed netlist and the early
+# sign-off of the base at both grades and of the B and C netlists, and the D
+# netlist's area, equivalence and early sign-off at 1 GHz. The frozen
+# steppings' mutants run only when their content stamp has changed. Each
+# sign-off run gets a folder of its own. The goals are left to the full
+# sign-off, because the die-area goal needs the layout.
 SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CI_PLACE := $(BUILD)/place
@@ -122,28 +187,33 @@ check-tools:
 	done
 	@echo "tools found: $(SIGNOFF) $(PYTHON) patch sha256sum cmp /usr/bin/time $(CI_TOOLS)"
 
-.PHONY: ci ci-function-base ci-function-b ci-function-c
+.PHONY: ci ci-function-base ci-function-b ci-function-c ci-function-d
 ci: check-tools
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) eco-rtl eco-rtl-c
-	$(MAKE) -j 3 ci-function-base ci-function-b ci-function-c
+	$(MAKE) -j 4 ci-function-base ci-function-b ci-function-c ci-function-d
 	$(MAKE) bench-monitor BENCH_STEPPING=a
 	$(MAKE) bench-monitor BENCH_STEPPING=b
 	$(MAKE) bench-monitor BENCH_STEPPING=c
+	$(MAKE) bench-monitor BENCH_STEPPING=d
 	$(MAKE) bench-mutants
 	$(MAKE) gate-census BENCH_STEPPING=a
 	$(MAKE) gate-census BENCH_STEPPING=b
 	$(MAKE) gate-census BENCH_STEPPING=c
+	$(MAKE) gate-census BENCH_STEPPING=d
 	$(MAKE) gate-census-all BENCH_STEPPING=a
 	$(MAKE) gate-census-all BENCH_STEPPING=b
 	$(MAKE) gate-census-all BENCH_STEPPING=c
+	$(MAKE) gate-census-all BENCH_STEPPING=d
 	$(MAKE) gate-assertion-selftest
 	$(MAKE) bench-kit-array BENCH_STEPPING=a
 	$(MAKE) bench-kit-array BENCH_STEPPING=b
 	$(MAKE) bench-kit-array BENCH_STEPPING=c
+	$(MAKE) bench-kit-array BENCH_STEPPING=d
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(B_DESIGN)_900
 	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --only lock,design --out build/signoff/ci_$(C_DESIGN)_900
+	$(SIGNOFF_RUN) signoff/$(D_DESIGN)_1000.toml --only lock,design --out build/signoff/ci_$(D_DESIGN)_1000
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
 	$(MAKE) faulty-floorplan
@@ -154,16 +224,51 @@ ci: check-tools
 	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)_900
 	$(MAKE) synth-c
 	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --early build/$(C_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(C_DESIGN)_900
+	$(MAKE) scan-area-d equivalence-d
+	$(SIGNOFF_RUN) signoff/$(D_DESIGN)_1000.toml --early $(D_BUILD)/synth/$(DESIGN).v --out build/signoff/ci_early_$(D_DESIGN)_1000
 
-# The function checks of the three steppings, side by side
+# Content stamp of the frozen steppings
+# The base, B and C steppings are frozen, so while their RTL, patches,
+# testbench, test cases and configurations keep the content of this stamp,
+# their mutant runs are left to the release's sign-off and CI says so. A
+# changed stamp runs them again.
+FROZEN_STAMP  ?= signoff/frozen_steppings.sha256
+FROZEN_INPUTS := $(sort $(wildcard rtl/*.sv)) eco/b_stepping.patch eco/c_stepping.patch \
+                 $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tests/cases/*.hex)) \
+                 $(foreach name,$(DESIGN) $(B_DESIGN) $(C_DESIGN),designs/$(name).json signoff/$(name).toml) \
+                 signoff/$(DESIGN).limits.toml
+frozen_stamp   = { echo '\# Frozen steppings, written by make frozen-stamp'; sha256sum $(FROZEN_INPUTS); $(SIGNOFF) --version; }
+
+.PHONY: frozen-stamp
+frozen-stamp:
+	$(frozen_stamp) > $(FROZEN_STAMP)
+	cat $(FROZEN_STAMP)
+
+# $(call frozen_function_checks,CONFIGURATION)
+define frozen_function_checks
+	@if $(frozen_stamp) | cmp -s - $(FROZEN_STAMP); then \
+	  echo "$(1): the frozen steppings' content stamp $(FROZEN_STAMP) matches, so the mutant runs are left to the release's sign-off"; \
+	  checks=lock,design,bench,coverage; \
+	else \
+	  echo "$(1): the frozen steppings' content stamp $(FROZEN_STAMP) does not match, so the mutants run"; \
+	  checks=lock,design,bench,coverage,mutants; \
+	fi; \
+	echo "$(SIGNOFF_RUN) signoff/$(1).toml --only $$checks --out build/signoff/ci_$(1)"; \
+	$(SIGNOFF_RUN) signoff/$(1).toml --only $$checks --out build/signoff/ci_$(1)
+endef
+
+# The function checks of the four steppings, side by side
 ci-function-base:
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+	$(call frozen_function_checks,$(DESIGN))
 
 ci-function-b:
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(B_DESIGN)
+	$(call frozen_function_checks,$(B_DESIGN))
 
 ci-function-c:
-	$(SIGNOFF_RUN) signoff/$(C_DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(C_DESIGN)
+	$(call frozen_function_checks,$(C_DESIGN))
+
+ci-function-d:
+	$(SIGNOFF_RUN) signoff/$(D_DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(D_DESIGN)
 
 # Power of a sign-off run by cell class, with the arrays' allowance
 POWER_RUN ?= build/signoff/$(DESIGN)
@@ -184,14 +289,17 @@ array-power:
 # equivalence and views, runs the project's own checks and then the sign-off
 # command on each stepping at each grade, three runs at a time, each in a
 # folder of its own. Runs outside CI.
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_900 $(B_DESIGN) $(B_DESIGN)_900 $(C_DESIGN) $(C_DESIGN)_900
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_900 $(B_DESIGN) $(B_DESIGN)_900 $(C_DESIGN) $(C_DESIGN)_900 \
+                   $(D_DESIGN) $(D_DESIGN)_1000
 
-.PHONY: signoff
+.PHONY: signoff checks-d
 signoff:
 	$(MAKE) synth final handoff
 	$(MAKE) eco eco-gds xor xor-selftest eco-equivalence eco-handoff
 	$(MAKE) eco-c eco-c-gds xor-c xor-c-layers xor-c-selftest eco-c-equivalence eco-c-handoff eco-c-flop-timing
+	$(MAKE) final-d handoff-d scan-area-d equivalence-d equivalence-d-final
 	$(MAKE) checks check-clock-skew MAX_SKEW_PS=62.5
+	$(MAKE) checks-d
 	$(MAKE) check-handoff-sdc
 	$(MAKE) -k -j 3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 

@@ -237,7 +237,7 @@ faulty-clock-skew:
 # delay or a missing slack fails it. The slacks and the count of unconstrained
 # endpoints go to sdc_check.txt in each folder.
 STA              ?= sta
-HANDOFF_SDC_DIRS ?= build/$(DESIGN)/handoff build/$(DESIGN)_b/handoff build/$(DESIGN)_c/handoff
+HANDOFF_SDC_DIRS ?= build/$(DESIGN)/handoff build/$(DESIGN)_b/handoff build/$(DESIGN)_c/handoff build/$(DESIGN)_d/handoff
 
 .PHONY: check-handoff-sdc check-handoff-sdc-selftest
 
@@ -337,14 +337,18 @@ BENCH_MONITOR  ?= 1
 BENCH_PERIOD   ?= 1.25
 C_BENCH_MUTANT ?= fetch_parity_late_no_read
 C_BENCH_TEST   ?= parity_log
+D_BENCH_MUTANT ?= d_fetch_parity_late_no_read
 BENCH_SUFFIX    = $(if $(filter b c,$(BENCH_STEPPING)),_$(BENCH_STEPPING))
-BENCH_RTL_DIR   = $(if $(BENCH_SUFFIX),build/$(DESIGN)$(BENCH_SUFFIX)/source/rtl,rtl)
+BENCH_RTL_DIR   = $(if $(filter d,$(BENCH_STEPPING)),rtl_d,$(if $(BENCH_SUFFIX),build/$(DESIGN)$(BENCH_SUFFIX)/source/rtl,rtl))
 BENCH_RTL_RULE  = $(if $(filter c,$(BENCH_STEPPING)),eco-rtl-c,eco-rtl)
-BENCH_JSON     := designs/$(DESIGN)$(if $(filter c,$(BENCH_STEPPING)),_c).json
+BENCH_JSON     := designs/$(DESIGN)$(if $(filter c d,$(BENCH_STEPPING)),_$(BENCH_STEPPING)).json
+# The D stepping has files of its own and runs the testbench as stepping C
+BENCH_RTL_NAMES = $(if $(filter d,$(BENCH_STEPPING)),$(notdir $(filter %.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["files"]))'))),$(notdir $(RTL)))
+BENCH_TB_STEPPING = $(if $(filter d,$(BENCH_STEPPING)),c,$(BENCH_STEPPING))
 BENCH_TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["files"]))')
 BENCH_RUNS     := $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
 BENCH_SOURCES   = tests/fakeram_256x64.v $(if $(filter 1,$(BENCH_MONITOR)),tb/ild_tb_array_monitor.sv) $(BENCH_TB_FILES)
-BENCH_FLAGS     = +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD) $(if $(filter 1,$(BENCH_MONITOR)),+write_monitor)
+BENCH_FLAGS     = +stepping=$(BENCH_TB_STEPPING) +period_ns=$(BENCH_PERIOD) $(if $(filter 1,$(BENCH_MONITOR)),+write_monitor)
 BENCH_TAG       = $(BENCH_STEPPING)$(if $(filter 1,$(BENCH_MONITOR)),_monitor)
 MONITOR_DIR     = build/bench_monitor/$(BENCH_STEPPING)
 BENCH_DIR       = build/bench_mutants/$(BENCH_MUTANT)/$(BENCH_TEST)_$(BENCH_TAG)
@@ -353,7 +357,7 @@ BENCH_DIR       = build/bench_mutants/$(BENCH_MUTANT)/$(BENCH_TEST)_$(BENCH_TAG)
 
 # $(call bench_list,FOLDER,RTL_FOLDER): the simulator's file list
 define bench_list
-	printf '%s\n' $(addprefix $(2)/,$(notdir $(RTL))) $(BENCH_SOURCES) > $(1).f
+	printf '%s\n' $(addprefix $(2)/,$(BENCH_RTL_NAMES)) $(BENCH_SOURCES) > $(1).f
 endef
 
 # $(call bench_run,LOG_STEM,FILE_LIST,PLUSARGS): status into LOG_STEM.status
@@ -367,7 +371,7 @@ bench_verdict = $$(grep -E '^BENCH (PASS|FAIL)' $(1).log | tail -n 1 | grep . ||
 
 # The stepping is one the bench knows, and its RTL is built
 define bench_rtl_check
-	@case "$(BENCH_STEPPING)" in a|b|c) ;; *) echo "BENCH_STEPPING is $(BENCH_STEPPING): give a, b or c"; exit 1;; esac
+	@case "$(BENCH_STEPPING)" in a|b|c|d) ;; *) echo "BENCH_STEPPING is $(BENCH_STEPPING): give a, b, c or d"; exit 1;; esac
 	@test -f $(BENCH_RTL_DIR)/ild_pkg.sv || { echo "$(BENCH_RTL_DIR) is missing: run make $(BENCH_RTL_RULE)"; exit 1; }
 endef
 
@@ -396,6 +400,10 @@ bench-mutants:
 	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=0
 	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=1 BENCH_MUTANT=$(C_BENCH_MUTANT) BENCH_TEST=$(C_BENCH_TEST)
 	$(MAKE) bench-mutant BENCH_STEPPING=c BENCH_MONITOR=0 BENCH_MUTANT=$(C_BENCH_MUTANT) BENCH_TEST=$(C_BENCH_TEST)
+	$(MAKE) bench-mutant BENCH_STEPPING=d BENCH_MONITOR=1
+	$(MAKE) bench-mutant BENCH_STEPPING=d BENCH_MONITOR=0
+	$(MAKE) bench-mutant BENCH_STEPPING=d BENCH_MONITOR=1 BENCH_MUTANT=$(D_BENCH_MUTANT) BENCH_TEST=$(C_BENCH_TEST)
+	$(MAKE) bench-mutant BENCH_STEPPING=d BENCH_MONITOR=0 BENCH_MUTANT=$(D_BENCH_MUTANT) BENCH_TEST=$(C_BENCH_TEST)
 
 bench-mutant:
 	@test -f tests/cases/mutants/$(BENCH_MUTANT).txt || { echo "no mutant tests/cases/mutants/$(BENCH_MUTANT).txt"; exit 1; }
@@ -437,13 +445,13 @@ bench-mutant:
 # in two states at zero; the rest of the design stays in four states.
 CENSUS_RTL_DIR ?= $(BENCH_RTL_DIR)
 CENSUS_DIR      = build/census/$(BENCH_STEPPING)
-CENSUS_FLAGS    = +test=workload +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD)
+CENSUS_FLAGS    = +test=workload +stepping=$(BENCH_TB_STEPPING) +period_ns=$(BENCH_PERIOD)
 CENSUS_LINES   := cycles init_cycles ce_arrays open_arrays idle_cycles idle_gates
 
 KIT_ARRAY_RTL_DIR ?= $(BENCH_RTL_DIR)
 KIT_ARRAY_TEST    ?= workload
 KIT_ARRAY_DIR      = build/bench_kit_array/$(BENCH_STEPPING)
-KIT_ARRAY_FLAGS    = +test=$(KIT_ARRAY_TEST) +stepping=$(BENCH_STEPPING) +period_ns=$(BENCH_PERIOD) +array_or_writes \
+KIT_ARRAY_FLAGS    = +test=$(KIT_ARRAY_TEST) +stepping=$(BENCH_TB_STEPPING) +period_ns=$(BENCH_PERIOD) +array_or_writes \
                      $(SIM_ARRAY_ZERO_START)
 
 .PHONY: gate-census bench-kit-array
@@ -452,7 +460,7 @@ gate-census:
 	@test -f $(CENSUS_RTL_DIR)/ild_pkg.sv || { echo "$(CENSUS_RTL_DIR) is missing: run make eco-rtl"; exit 1; }
 	rm -rf $(CENSUS_DIR)
 	mkdir -p $(CENSUS_DIR)
-	printf '%s\n' $(addprefix $(CENSUS_RTL_DIR)/,$(notdir $(RTL))) tests/fakeram_256x64.v $(BENCH_TB_FILES) \
+	printf '%s\n' $(addprefix $(CENSUS_RTL_DIR)/,$(BENCH_RTL_NAMES)) tests/fakeram_256x64.v $(BENCH_TB_FILES) \
 	  tests/ild_gate_census.sv > $(CENSUS_DIR)/census.f
 	$(call bench_run,$(CENSUS_DIR)/census,$(CENSUS_DIR)/census.f,$(CENSUS_FLAGS))
 	@verdict=$(call bench_verdict,$(CENSUS_DIR)/census); status=$$(cat $(CENSUS_DIR)/census.status); \
@@ -473,7 +481,7 @@ bench-kit-array:
 	@test -f $(ARRAY_MODEL) || { echo "$(ARRAY_MODEL) is missing"; exit 1; }
 	rm -rf $(KIT_ARRAY_DIR)
 	mkdir -p $(KIT_ARRAY_DIR)
-	printf '%s\n' $(addprefix $(KIT_ARRAY_RTL_DIR)/,$(notdir $(RTL))) $(ARRAY_MODEL) $(BENCH_TB_FILES) \
+	printf '%s\n' $(addprefix $(KIT_ARRAY_RTL_DIR)/,$(BENCH_RTL_NAMES)) $(ARRAY_MODEL) $(BENCH_TB_FILES) \
 	  > $(KIT_ARRAY_DIR)/bench.f
 	$(call bench_run,$(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST),$(KIT_ARRAY_DIR)/bench.f,$(KIT_ARRAY_FLAGS))
 	@verdict=$(call bench_verdict,$(KIT_ARRAY_DIR)/$(KIT_ARRAY_TEST)); \
@@ -537,7 +545,7 @@ gate-census-all:
 	@test -n "$(strip $(CENSUS_ALL_RUNS))" || { echo "gate-census-all: no bench run given"; exit 1; }
 	rm -rf $(CENSUS_ALL_DIR)
 	mkdir -p $(CENSUS_ALL_DIR)
-	printf '%s\n' $(addprefix $(CENSUS_RTL_DIR)/,$(notdir $(RTL))) $(BENCH_SOURCES) $(CENSUS_FILE) \
+	printf '%s\n' $(addprefix $(CENSUS_RTL_DIR)/,$(BENCH_RTL_NAMES)) $(BENCH_SOURCES) $(CENSUS_FILE) \
 	  > $(CENSUS_ALL_DIR)/census.f
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(CENSUS_JOBS) \
 	  $(addprefix census-all-run-,$(CENSUS_ALL_INDEX))
