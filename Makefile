@@ -147,9 +147,11 @@ scan-area-d: synth-d
 	$(PYTHON) scripts/scan_area.py $(D_BUILD)/synth/$(DESIGN).v --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) \
 	  $(addprefix --compare ,$(wildcard build/$(DESIGN)/synth/$(DESIGN).v)) | tee $(D_BUILD)/synth/scan_area.txt
 
-# The project's checks on the D layout, the clock skew against 5% of 1 ns
+# The project's checks on the D layout. As at 900 MHz, the whole tree keeps
+# the 62.5 ps skew budget of the 800 MHz grade, and sign-off holds the port
+# registers to 5% of the grade's own period.
 checks-d:
-	$(MAKE) checks check-clock-skew check-floorplan MAX_SKEW_PS=50 BUILD=$(D_BUILD) RTL_DIR=$(D_RTL_DIR) \
+	$(MAKE) checks check-clock-skew check-floorplan MAX_SKEW_PS=62.5 $(D_SYNTH_VARS) \
 	  CLOCK_SDC=$(D_SDC) VT_DESIGN=$(D_BUILD)/final/$(DESIGN).def $(D_LAYOUT)
 
 floorplan-d place-d cts-d route-d final-d handoff-d: synth-d

@@ -306,3 +306,27 @@ $(C_FINAL)/flop_timing_%.txt: $(C_DATABASE) eco/flop_timing.tcl
 	$(layout_tool) -exit -no_init eco/flop_timing.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 	grep '^flop_' $@.log > $@
 	cat $@
+
+# -----------------------------------------------------------------------------
+# D stepping as a parent
+# -----------------------------------------------------------------------------
+# A trial respin on the D stepping's routed layout, with the 1 GHz
+# constraints. The list moves the input of a spare inverter beside PARERR onto
+# VALID's net (_2447_, the QN of u_parerr.valid_q), which changes no function,
+# since the inverter drives nothing.
+D_TRIAL_BUILD := build/sandnes_ild_d/respin_trial
+D_TRIAL_LIST  := tests/cases/d_respin_trial.txt
+
+.PHONY: respin-d-trial
+respin-d-trial:
+	@test -f build/sandnes_ild_d/final/sandnes_ild.def || { echo "run make final-d first"; exit 1; }
+	rm -rf $(D_TRIAL_BUILD) && mkdir -p $(D_TRIAL_BUILD)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(D_TRIAL_BUILD) THREADS=$(ECO_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	SDC=constraints/sandnes_ild_1000.func.sdc BASE_DEF=build/sandnes_ild_d/final/sandnes_ild.def \
+	ECO_CONNECTIONS=$(D_TRIAL_LIST) \
+	$(TIMED) $(D_TRIAL_BUILD)/logs/eco.runtime $(layout_tool) -exit -no_init -log $(D_TRIAL_BUILD)/logs/eco.log \
+	    eco/respin.tcl > $(D_TRIAL_BUILD)/logs/eco.out 2>&1 || { tail -n 20 $(D_TRIAL_BUILD)/logs/eco.out; exit 1; }
+	$(PYTHON) eco/audit_netlist.py --base build/sandnes_ild_d/final/sandnes_ild.v \
+	    --respin $(D_TRIAL_BUILD)/final/sandnes_ild.v --connections $(D_TRIAL_LIST) \
+	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM | tee $(D_TRIAL_BUILD)/final/audit.txt
+	cat $(D_TRIAL_BUILD)/final/figures.txt
