@@ -381,7 +381,7 @@ The review found the faults below. None of them changes the layout, and release 
        view's clock-pin energy (charged on every edge, since the view has no condition on ``ce_in``) and
        11.5 mW the logic.
      - low
-     - The release notes (``doc/release_notes.rst`` sections 2.4 and 3.2, formerly the README) and
+     - The release notes (``doc/release_notes.rst`` sections 3.4 and 4.2, formerly the README) and
        ``doc/integration.rst`` give the split by cell class from the
        sign-off's power folder of the named run. ``make power-split`` prints it and fails where the
        classes and the allowance do not add up to the sign-off figure.
@@ -407,7 +407,7 @@ The review found the faults below. None of them changes the layout, and release 
        die's windows.
      - low
      - The row states that the deck ran on 42 of the die's 208 windows, as sign-off does for a die of more
-       than 36 windows (now in ``doc/release_notes.rst`` section 2.2).
+       than 36 windows (now in ``doc/release_notes.rst`` section 3.2).
      - sign-off drc of ``r101_base``
    * - 43
      - ``.ci/run`` required ``yosys`` and ``openroad``, which the test command does not call, and not the
@@ -869,3 +869,92 @@ PARERR.SET in place of the chicken bit. Seven more faults were found while the s
        registers, 100 um south of the answer gate (``eco/map_spares_c.py``).
      - ``make endpoints`` on both C runs: bits 0 to 5 at +237.0 ps at 900 MHz, bits 6 to 13 at +146.1 ps
        (``runs/r23_release_13.rst`` section 4)
+
+11 Review of the D stepping
+===========================
+
+Release 2.0 adds the D stepping, an all-layer revision with the C stepping's function, laid out anew for a
+1 GHz grade in the base's outline (``doc/plan.rst`` section 11). The plan was reviewed against the
+requirements, with the run records, the stage-pair tables, the RTL, the patches, the testbench, the sign-off
+configurations and the Makefile read for facts. The cases worked without a fault were the
+register-to-register slacks at 1 GHz recomputed from the 900 MHz table, the port budgets at 1 GHz (worst
+port path +84.8 ps), the P4 loop with the chain stop (+112.6 ps), the mark force into the write buffer, the
+array gate enables and array init, the reset distribution, the 800 MHz grade of the same layout, the
+locked 1 GHz limits and their name, the locked testbench (stepping C, ports only, the write monitor bound
+to the arrays), cycle-for-cycle function when logic moves between P1 and P3, the hand-off LEF, IR drop, the
+SLVT share, scan shift and the RTL kept beside the released RTL and patches. Five faults were shown (rows
+77 to 81).
+
+.. list-table:: Findings of the review of the D stepping
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 77
+     - The D netlist does not fit the frozen outline at 53%. The core leaves 6,964.4 um2 outside the
+       arrays, so 53.0% allows 3,691.1 um2 of scan netlist, and the base's holds 3,681.6 um2. The 30
+       flip-flops of the B and C steppings alone take about 11 um2, the B stepping's netlist had about 450
+       cells more than the base's, and synthesis for 900 MHz added 42 um2 over 800 MHz, so the D netlist
+       lands near 3,740 to 3,830 um2 and the floorplan stops. One more site column breaks the die goal of
+       19,400 um2 and the base's LEF.
+     - high
+     - The C RTL is synthesized for 1 GHz first and its scan area reported by unit against 3,691.1 um2.
+       The excess is recovered from the provisions that served only the respins, by synthesis for area
+       with the timing closed by placement-based sizing and SLVT, and on cones with slack. The outline
+       holds, and a starting utilization over 53.0% after three attempts is a listed miss
+       (``doc/plan.rst`` section 11.5).
+     - The C RTL synthesized for 1 GHz with the released script takes 3,711.6 um2 (53.29%), 20.5 um2
+       over. Without the provisions the D RTL takes
+       3,704.1 um2, and synthesized at sign-off's late derate 3,685.0 um2 (52.91%), which fits. The D
+       floorplan starts at 52.91% (``runs/r24_release_20.rst`` section 2).
+   * - 78
+     - The 1 GHz budget left out the B and C logic, since its stage pairs came from the base. The C
+       stepping's worst path at 900 MHz is the PARERR capture from F2 (+27.4 ps), about -83.6 ps at 1 GHz
+       on the released layout. The base part alone, from the F2 clock to the parity error's OR, takes
+       708.5 ps, which leaves about 190 ps for the AND, the hold term, an eleven-way select and the wire,
+       where the spares spent 275 ps.
+     - medium
+     - The paths that only the B and C logic makes are budgeted: the PARERR capture, the P4 loop through
+       the stop, P4 to the write buffer through the stop's mask and response bits 0 to 13. PARERR's
+       registers stand in the east band beside the parity tree, so the crossing to the west falls on the
+       response read, which keeps +146.1 ps at 900 MHz through spares (``doc/plan.rst`` section 11.4).
+     - At sign-off at 1 GHz the PARERR capture keeps
+       +248.4 ps, the P4 loop through the stop +125.2 ps, P4 to the write buffer +207.1 ps and the
+       response bits +290.8 ps. At the tree stage before repair they held +70.5, -31.7, +88.1 and
+       +134.4 ps (``runs/r24_release_20.rst`` section 3).
+   * - 79
+     - The room for moving work into P1 was overstated. The draft quoted P0 to P1 at +229.1 ps, but the
+       P1 window also reads the held beat, and the P0 hold register to P1 keeps +208.5 ps at 900 MHz.
+       The four boundaries from P0 to P4 then hold about +127 ps at 1 GHz, +32 ps each when balanced,
+       under the 50 ps repair margin of release 1.2.1.
+     - low
+     - The plan quotes the path from the P0 hold register and states that moving work cannot close the
+       calculators alone, so SLVT and the clock tree supply the rest (``doc/plan.rst`` section 11.3).
+     - Every boundary from P0 to P4 keeps more than +35 ps at
+       global route and +66 ps at sign-off, so no work was moved. The table at the tree stage, at global
+       route and at sign-off, and each trial of placement and clock tree, are in
+       ``runs/r24_release_20.rst`` section 3.
+   * - 80
+     - Continuous integration would overrun its aim of 20 minutes. It took 794 s in release 1.2.1 and
+       1,018 s in release 1.3, about 224 s more for the C stepping's checks, and the same checks of the D
+       stepping at two grades give about 1,240 s before any placement.
+     - low
+     - The D stepping runs every check. The frozen steppings leave their mutant runs to the release's
+       sign-off while a committed content stamp of their RTL, patches and testbench matches, and CI's log
+       says so in every run (``doc/plan.rst`` section 11.10).
+     - CI on a clean clone of 09ba601 passed in 885.8 s, with two sign-off runs beside it. The release
+       commit's CI and a run with the stamp changed are in ``runs/r24_release_20.rst`` section 8.
+   * - 81
+     - The new lock breaks the sign-off of earlier commits. The lock check needs every locked file of the
+       project, so a clean-checkout ``make signoff`` of release 1.3's commit beside a lock that holds the
+       1 GHz limits fails its lock check in all six configurations, although it still rebuilds byte for
+       byte.
+     - low
+     - Commit 611c102 copies the 1 GHz limits in unchanged, and the release notes state that an earlier
+       release signs off beside the lock of its own time (``doc/release_notes.rst`` section 1).
+     - ``signoff lock`` passes on release 2.0 with 11 locked files, and fails on a
+       checkout of release 1.3's commit d2af571 beside the same lock (one locked file missing).

@@ -2,18 +2,19 @@
 Sandnes-ILD integration notes
 ==============================
 
-Sandnes-ILD is delivered as one hard block in three steppings, the base, the B stepping and the C
-stepping, with the same outline, pins and supply straps. The B stepping differs from the base in V1 and the
-metals above it only, and the C stepping from the B stepping in the same layers (section 8). This is
-release 1.3, with two speed grades, 800 MHz and 900 MHz, of the same silicon: each stepping has one layout,
-signed off at both grades. The base and the B stepping are those of release 1.2.1, and the C stepping adds
-PARERR's SET and OVERFLOW. Release 1.2 gates the clock of each way's two arrays by their access,
-which takes the workload's power from 96.4 mW to 73.1 mW at 800 MHz. Release 1.2.1 rebuilds the register
-clock tree of the base for setup margin at 900 MHz, and the B stepping's respin was redone on it. Both
-layouts are new, on the outline of release 1.1, and the LEF abstract is byte for byte that of release 1.2:
-outline, pins, layers and obstructions are unchanged. The netlist, Liberty, SPEF, hand-off SDC files and
-spare map differ, since the clock tree, the cells and the wires changed. The figures below come from
-sign-off runs ``sandnes_ild`` and ``sandnes_ild_b`` (800 MHz) and ``sandnes_ild_900`` and
+Sandnes-ILD is delivered as one hard block in four steppings, the base and the B, C and D steppings, with the
+same outline, pins and supply straps. The B stepping differs from the base in V1 and the metals above it
+only, and the C stepping from the B stepping in the same layers (section 8). This is release 2.0, which adds
+the D stepping, a new layout with the C stepping's function, graded at 800 MHz and 1 GHz (section 9). The
+base, B and C steppings are those of release 1.3, with two speed grades, 800 MHz and 900 MHz, of the same
+silicon: each of them has one layout, signed off at both grades. The base and the B stepping are those of
+release 1.2.1, and the C stepping adds PARERR's SET and OVERFLOW. Release 1.2 gates the clock of each way's
+two arrays by their access, which takes the workload's power from 96.4 mW to 73.1 mW at 800 MHz. Release
+1.2.1 rebuilds the register clock tree of the base for setup margin at 900 MHz, and the B stepping's respin
+was redone on it. Both layouts are new, on the outline of release 1.1, and the LEF abstract is byte for byte
+that of release 1.2: outline, pins, layers and obstructions are unchanged. The netlist, Liberty, SPEF,
+hand-off SDC files and spare map differ, since the clock tree, the cells and the wires changed. The figures
+below come from sign-off runs ``sandnes_ild`` and ``sandnes_ild_b`` (800 MHz) and ``sandnes_ild_900`` and
 ``sandnes_ild_b_900`` (900 MHz) of release 1.2.1 (``runs/r22_release_121.rst``). The outline differs from
 that of releases 1.0 and 1.0.1.
 
@@ -325,3 +326,119 @@ GDS with the base's and must find every layer through M1 identical, and ``make x
 layers that differ from the B stepping: V1 to M7, twelve masks. Its views replace the B stepping's one for
 one, with the same pins and power straps. In the workload at TT it takes 0.06 mW more than the B stepping
 at 800 MHz and 0.07 mW more at 900 MHz.
+
+9 D stepping
+============
+
+The D stepping is a new layout, from synthesis on, with the C stepping's function (``doc/interface.rst``). It
+takes the base's outline, pins and supply straps, and its LEF abstract is the base's, so it is a drop-in
+replacement for the base. It is an all-layer revision with masks of its own. One layout is signed off at
+800 MHz and at a 1 GHz grade, in the configurations ``sandnes_ild_d`` and ``sandnes_ild_d_1000``.
+
+9.1 Port budgets
+----------------
+
+At 1 GHz each port budget keeps its share of the period. The budgets count from the mean clock arrival at
+the registers, as at the other grades (section 4). The following table gives them at both grades of the D
+stepping.
+
+.. list-table:: Port budgets of the D stepping (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Port group
+     - 800 MHz
+     - 1 GHz
+   * - Fill and configuration inputs, and ``fill_ready``
+     - 560
+     - 448
+   * - Fetch inputs
+     - 620
+     - 496
+   * - Decoder outputs
+     - 500
+     - 400
+   * - Response outputs
+     - 560
+     - 448
+   * - Reset and scan
+     - 560
+     - 448
+
+Inputs and outputs keep a minimum delay of 0 at both grades, and hold does not depend on the grade.
+
+9.2 Views
+---------
+
+``make handoff-d`` builds the D stepping's views in ``build/sandnes_ild_d/handoff/`` under the base's
+names. The table lists them.
+
+.. list-table:: Hand-off views of the D stepping
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - File in ``build/sandnes_ild_d/handoff/``
+   * - GDS
+     - ``sandnes_ild.gds``
+   * - LEF abstract
+     - ``sandnes_ild.lef``, the base's file
+   * - Liberty at SS, TT, FF
+     - ``sandnes_ild_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - SPEF at SS, TT, FF
+     - ``sandnes_ild_ss.spef``, ``_tt.spef``, ``_ff.spef``
+   * - Netlist
+     - ``sandnes_ild.v``
+   * - SDC, 800 MHz
+     - ``sandnes_ild.func.sdc``, ``sandnes_ild.shift.sdc``
+   * - SDC, 1 GHz
+     - ``sandnes_ild_1000.func.sdc``, ``sandnes_ild_1000.shift.sdc``
+   * - Spare map
+     - ``sandnes_ild_spares.txt``
+
+The hand-off SDC files stand alone as the other steppings' do (section 1), with a named reference pin in
+place of the mean arrival. The abstract written from the D database must equal the base's.
+
+``make handoff-d`` compares the abstract written from the D database with the base's hand-off LEF by
+``cmp`` and stops on any difference. The two files are equal byte for byte, so the D stepping's LEF is the
+base's.
+
+9.3 Results
+-----------
+
+The following table gives the D stepping's figures that a top depends on.
+
+.. list-table:: D stepping at the hand-off
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 800 MHz
+     - 1 GHz
+   * - Setup at SS, sign-off
+     - +258.1 ps
+     - +66.5 ps
+   * - Hold at FF, sign-off
+     - +8.6 ps
+     - +8.6 ps
+   * - Setup at SS and hold at FF, hand-off SDC read back
+     - +255.4 ps, +8.3 ps
+     - +56.0 ps, +8.3 ps
+   * - Mean clock arrival at the registers, SS, TT and FF
+     - 229.5, 166.0, 131.1 ps
+     - 229.5, 166.0, 131.1 ps
+   * - Port-register skew, sign-off
+     - 32.7 ps
+     - 32.7 ps
+   * - Power, workload at TT
+     - 73.35 mW
+     - 79.15 mW
+   * - Static IR drop, VDD and VSS
+     - 0.74%, 0.81%
+     - 0.82%, 0.90%
+   * - Scan chains
+     - 16 of 267 or 268 flip-flops
+     - the same
+
+The read-back uses the flow's own parasitics (``_ss.spef``, ``_ff.spef``), and sign-off extracts its own,
+so the 1 GHz setup differs by 10.5 ps between the two.

@@ -8,10 +8,12 @@ each fetch with the marks of a 32-byte window and its first four instruction sta
 what is seen at the ports and in the configuration registers, cycle by cycle where it matters, so that the
 block can be verified from it alone. The plan, floorplan and budgets are in ``doc/plan.rst``.
 
-The block exists in three steppings, the base stepping and the B and C steppings. The B stepping stops the
-start chain at a start whose length code is 0 (section 6.4) and adds the PARERR register. The C stepping is
-a metal-only respin of the B stepping and behaves as it does, except that PARERR also records the set of
-the first error and an overflow (section 7.4).
+The block exists in four steppings, the base stepping and the B, C and D steppings. The B stepping stops
+the start chain at a start whose length code is 0 (section 6.4) and adds the PARERR register. The C
+stepping is a metal-only respin of the B stepping and behaves as it does, except that PARERR also records
+the set of the first error and an overflow (section 7.4). The D stepping is a new layout with the C
+stepping's function and behaves as the C stepping at every port and in every register, so whatever this
+document states for the C stepping holds for the D stepping too.
 
 1 Clock, reset and modes
 ========================
@@ -373,13 +375,13 @@ The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - PARERR
      - [5:0]
      - 0
-     - Base stepping: reads 0, writes ignored. B and C steppings: VALID, WAY and QUARTER of the first
+     - Base stepping: reads 0, writes ignored. B, C and D steppings: VALID, WAY and QUARTER of the first
        parity error (section 7.4)
    * - 3
      - PARERR
      - [13:6]
      - 0
-     - Base and B steppings: read 0, writes ignored. C stepping: OVERFLOW and SET (section 7.4)
+     - Base and B steppings: read 0, writes ignored. C and D steppings: OVERFLOW and SET (section 7.4)
 
 5.4 Array init
 --------------
@@ -592,23 +594,23 @@ bits do.
      - Function
    * - 0
      - VALID
-     - B, C
+     - B, C, D
      - A parity error has been captured
    * - 3:1
      - WAY
-     - B, C
+     - B, C, D
      - Way of the first error
    * - 5:4
      - QUARTER
-     - B, C
+     - B, C, D
      - Quarter of the line holding the first bad byte
    * - 6
      - OVERFLOW
-     - C
+     - C, D
      - An error was seen while VALID was set
    * - 13:7
      - SET
-     - C
+     - C, D
      - Set of the first error
 
 The whole register reads 0 while VALID is clear. A read or a write of PARERR answers with the register as

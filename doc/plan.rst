@@ -8,7 +8,8 @@ and parity marks for every byte in sixteen fakeram_256x64 arrays beside the cach
 the marks and the first four instruction starts of each 32-byte fetch window to the decoders five cycles
 after the request. It is one flat level in ASAP7 at 800 MHz, about 50,000 cells. The B stepping is a
 metal-only change of the routed base database that uses spare cells, and the C stepping a metal-only change
-of the B stepping's. Ports, registers and behaviour are specified in ``doc/interface.rst``.
+of the B stepping's. The D stepping is a new layout with the C stepping's function in the base's outline,
+for a 1 GHz grade (section 11). Ports, registers and behaviour are specified in ``doc/interface.rst``.
 
 1 Targets
 =========
@@ -16,7 +17,8 @@ of the B stepping's. Ports, registers and behaviour are specified in ``doc/inter
 The block is held to the targets below. Those that sign-off measures stand in
 ``signoff/sandnes_ild.limits.toml`` and, for the 900 MHz grade, ``signoff/sandnes_ild_900.limits.toml``,
 which are the specification's and are never edited. The 900 MHz grade is the same silicon sorted by speed,
-so each stepping has one layout that must meet both grades.
+so each stepping has one layout that must meet both grades. The D stepping is graded at 800 MHz and 1 GHz
+instead, and its 1 GHz grade is held to ``signoff/sandnes_ild_1000.limits.toml``.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -28,6 +30,8 @@ so each stepping has one layout that must meet both grades.
      - 1.25 ns at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
    * - Clock ``clk``, mode ``func``, 900 MHz grade
      - 1.111 ns at the same corner and derates, on the same layout
+   * - Clock ``clk``, mode ``func``, 1 GHz grade (D stepping)
+     - 1.0 ns at the same corner and derates, on the layout that also meets 800 MHz
    * - Clock ``clk``, mode ``shift``
      - 10 ns, every port 5 ns outside
    * - Uncertainty
@@ -37,6 +41,8 @@ so each stepping has one layout that must meet both grades.
        decoder outputs out 500 ps
    * - Port budgets in ``func``, 900 MHz grade
      - the same shares of the period: 498 ps, 498 ps, 551 ps and 444 ps
+   * - Port budgets in ``func``, 1 GHz grade
+     - the same shares of the period (``doc/integration.rst`` section 9)
    * - Fetch latency
      - five cycles from the west pins to the east pins
    * - Start-chain loop
@@ -754,3 +760,394 @@ Every layer through M1 must equal the base's (``make xor-c``). The respin report
 differ from the B stepping (``make xor-c-layers``), since each changed layer is a mask. The C stepping
 changes all twelve, V1 to M7, because the router takes every signal layer for its 116 nets. V7 to M9 are
 unchanged.
+
+11 D stepping (release 2.0)
+===========================
+
+The D stepping is an all-layer revision with the C stepping's function. It is a new layout from synthesis
+on, in the base's outline and with the base's pins, so that it can take the base's place unchanged. It is
+signed off at 800 MHz and at a new 1 GHz grade. The base, B and C steppings of release 1.3 do not change
+and rebuild byte for byte. The following table names the parts of the D stepping.
+
+.. list-table:: Parts of the D stepping
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - RTL
+     - ``rtl_d/``, a full tree with one module per file
+   * - Synthesis
+     - ``make synth-d`` with ``tools/synth_d.tcl``, and ``make scan-area-d`` for the scan area by unit
+   * - Constraints at 1 GHz
+     - ``constraints/sandnes_ild_1000.func.sdc``
+   * - Layout and views
+     - ``make final-d`` and ``make handoff-d``, in ``build/sandnes_ild_d/``
+   * - Design file
+     - ``designs/sandnes_ild_d.json``, which runs the testbench as stepping C
+   * - Sign-off at 800 MHz
+     - ``signoff/sandnes_ild_d.toml``, limits ``signoff/sandnes_ild.limits.toml``
+   * - Sign-off at 1 GHz
+     - ``signoff/sandnes_ild_d_1000.toml``, limits ``signoff/sandnes_ild_1000.limits.toml``
+
+11.1 Reasons
+------------
+
+A 1 GHz grade needs new masks. At 900 MHz the base's layout keeps only 84.0 ps of setup and the B and C
+steppings 27.2 and 27.4 ps, while the period at 1 GHz is 111 ps shorter. With new masks the late changes
+of the B and C steppings become ordinary logic, synthesized and placed with the rest, and the spares are
+replenished for the next late change.
+
+11.2 Function and RTL
+---------------------
+
+At the ports the D stepping is the C stepping cycle for cycle. This covers the registers (PARERR with SET
+and OVERFLOW), the chain stop, the fetch latency of five cycles, and every edge that the ports can see from
+the fill stages, the write buffer and the stale compare, such as the stale window, the edges of a reset in
+flight and the credits. No stage is added or removed. Logic may move between stages where the ports cannot
+see it. The testbench of release 1.3 is locked and runs the D stepping as stepping C, and the model does not
+change.
+
+The D RTL stands in ``rtl_d/`` beside the base RTL in ``rtl/`` and the patches ``eco/b_stepping.patch`` and
+``eco/c_stepping.patch``, which stay as released. It differs from the C stepping's RTL (``rtl/`` with both
+patches) wherever that RTL took a form to suit spare cells:
+
+* PARERR's set is carried plain, not inverted.
+* ``ild_row_pick`` and ``ild_mark_force`` are removed, and their logic is written inline in
+  ``ild_resolver`` and ``ild_mark_gen``.
+* PARERR's registers (VALID, WAY, QUARTER, SET, OVERFLOW and the kept copy of VALID, which is set one edge
+  after VALID) form the module ``ild_parerr``, instance ``u_parerr``, which is placed in the east band
+  beside the fetch unit's parity tree (section 11.4).
+* The response register keeps only the bits that can be non-zero.
+
+``tools/synth_d.tcl`` keeps no hard borders around the row pick and the mark force and no P4 overflow
+taps, since they served only the respins of the base's database.
+
+11.3 Timing at 1 GHz
+--------------------
+
+The 1 GHz grade has a period of 1,000 ps with the uncertainty (38 ps setup, 8 ps hold), the OCV and the
+scan shift of the other grades. Its port budgets keep their share of the period
+(``doc/integration.rst`` section 9). The D stepping has one layout, which must meet 1 GHz and 800 MHz, so
+synthesis and layout aim at the 1 GHz constraints.
+
+The budget starts from the worst path between each pair of stages in release 1.2.1 at 900 MHz (run
+``sandnes_ild_900``). The period is 111 ps shorter at 1 GHz, and the table takes that from each path. P1
+reads the held beat as well as the new one, so the path into P1 is counted from the P0 hold register
+(P0 alone keeps +229.1 ps).
+
+.. list-table:: Worst path between stages, release 1.2.1 (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stages
+     - 900 MHz
+     - 1 GHz, the same logic
+   * - P0 hold register to P1
+     - +208.5
+     - +97.5
+   * - P1 to P2
+     - +84.8
+     - -26.2
+   * - P2 to P3
+     - +83.3
+     - -27.7
+   * - P3 to P4
+     - +194.7
+     - +83.7
+   * - Write buffer to the arrays
+     - +109.7
+     - -1.3
+   * - F2 to F3
+     - +115.3
+     - +4.3
+   * - F0 to the arrays
+     - +122.2
+     - +11.2
+   * - P3 to the arrays
+     - +138.0
+     - +27.0
+   * - P4 loop
+     - +260.1
+     - +149.1
+
+The four boundaries from P0 to P4 then hold about +127 ps between them, about +32 ps each if perfectly
+balanced. That is less than the 50 ps setup margin of repair at the tree stage in release 1.2.1, so moving
+work between stages cannot close the calculators alone. SLVT and the clock tree supply the rest. The levers
+are taken in this order:
+
+1. Work is moved between P1, P2 and P3, and none is taken into the P4 loop.
+2. SLVT is used on the critical cones. The base has 10.5% SLVT cells against the limit of 35%, and a
+   threshold swap leaves the area as it is.
+3. Placement and the register clock tree are planned from the table at 1 GHz.
+
+Each lever is judged at placement and after global route. The start-chain loop stays one cycle per beat
+with the chain stop in it, and the 800 MHz grade of the same layout must pass too. The following table
+gives the worst path of each pair at 1 GHz as the levers are applied.
+
+.. list-table:: Worst path between stages at SS (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stages
+     - Release 1.2.1, 900 MHz
+     - D, tree stage before repair
+     - D, global route
+     - D, sign-off at 1 GHz
+   * - P0 hold register to P1
+     - +208.5
+     - +158.4
+     - +194.3
+     - +209.1
+   * - P1 to P2
+     - +84.8
+     - +19.7
+     - +55.2
+     - +76.3
+   * - P2 to P3
+     - +83.3
+     - -20.3
+     - +35.8
+     - +66.3
+   * - P3 to P4
+     - +194.7
+     - +59.6
+     - +108.5
+     - +141.3
+   * - Write buffer to the arrays
+     - +109.7
+     - -45.9
+     - +78.9
+     - +105.7
+   * - F2 to F3
+     - +115.3
+     - -20.8
+     - +47.9
+     - +74.9
+   * - F0 to the arrays
+     - +122.2
+     - -75.8
+     - +61.0
+     - +93.9
+   * - P3 to the arrays
+     - +138.0
+     - -77.9
+     - +68.0
+     - +113.7
+   * - P4 loop, through the chain stop
+     - +260.1
+     - -31.7
+     - +96.5
+     - +125.2
+   * - P4 to the write buffer, through the stop's mask
+     - +256.9
+     - +88.1
+     - +192.8
+     - +207.1
+   * - PARERR capture from F2
+     - none
+     - +70.5
+     - +224.2
+     - +248.4
+   * - PARERR clear from the packet decode
+     - none
+     - +4.6
+     - +355.7
+     - +353.2
+   * - Response bits 0 to 13
+     - +351.8
+     - +134.4
+     - +280.1
+     - +290.8
+
+Moving work between P1, P2 and P3 was not needed, because after repair every boundary from P0 to P4 keeps
+more than +35 ps at global route and +66 ps at sign-off. SLVT comes from the repair's threshold swaps and
+takes 14.0% of the routed cells. Placement and the register clock tree took four changes, each judged at
+the tree stage or at global route. PARERR's registers stand in a box at the east end of the lower band,
+and the spare clusters that start in the box join it. The arrays' clock gates and drives are SLVT. Their
+lead is aimed at 55 ps at SS, 5 ps above the base's aim, because SLVT gains less at FF than at SS, and it
+is held above 20 ps at FF. A port buffer that setup repair takes out is put back. ``runs/r24_release_20.rst``
+section 3 lists each trial with its figures.
+
+11.4 Paths of the B and C logic
+-------------------------------
+
+The base's table does not hold the paths that only the B and C logic makes, so they are budgeted from their
+base parts. They are the PARERR capture from F2, the P4 loop through the chain stop, P4 to the write buffer
+through the stop's mask, and response bits 0 to 13.
+
+The PARERR capture is the tightest. The C stepping's capture keeps +27.4 ps at 900 MHz, about -83.6 ps at
+1 GHz on the released layout. The base part alone, from the F2 clock to the parity error's OR, takes
+708.5 ps. That leaves about 190 ps at 1 GHz for the read flag's AND, the hold term, the select of eleven
+hold multiplexers and the wire, where the C stepping's spares spent 275 ps. PARERR's registers therefore
+stand in the east band beside the parity tree, and the crossing to the west falls on the response read,
+which keeps +146.1 ps at 900 MHz even through spares. The capture edge does not move, since the ports see
+it.
+
+The P4 loop through the stop keeps +223.6 ps at 900 MHz through the B stepping's spares, about +112.6 ps
+at 1 GHz. P4 to the write buffer and the response bits are budgeted as rows of the table of section 11.3.
+
+11.5 Area
+---------
+
+The outline is frozen (section 5.1). Its core leaves 6,964.4 um2 outside the arrays, so 53.0% starting
+utilization allows 3,691.1 um2 of scan netlist, and the base's scan netlist holds 3,681.6 um2 (52.86%). The
+B and C steppings add 30 flip-flops (about 11 um2) and their gates, the B stepping's synthesized netlist had
+about 450 cells more than the base's, and synthesis for 900 MHz added 42 um2 over 800 MHz. The D netlist
+was therefore expected at 3,740 to 3,830 um2 (53.7% to 55.0%). The first step was a synthesis of the C RTL
+for 1 GHz with the released synthesis script, before any timing work. Its scan netlist holds 3,711.6 um2
+(53.29%), 20.5 um2 over the limit, so the floorplan's check stops it.
+
+The excess is recovered in the following order:
+
+1. The provisions that served only the respins are dropped. These are the response registers that can only
+   hold 0, the kept P4 overflow registers, the hard borders of the row pick and the mark force, and the
+   names kept for the respin.
+2. The netlist is synthesized for area, and the 1 GHz paths are closed by placement-based sizing and SLVT.
+3. Area is recovered on the cones that have slack.
+
+The outline does not grow. One more site column would break the die goal of 19,400 um2 and the base's
+LEF, and the D stepping must keep both to take the base's place. If three different, well-founded attempts
+still leave the scan netlist over 53.0%, the starting utilization is a listed miss with its figure and
+cause. The floorplan's check then keeps its 53.0% and fails for the D stepping, the D layout is built on
+the base's outline regardless, and the rest of the release goes on.
+
+The scan area of the D synthesis is given by unit in the following table.
+
+.. list-table:: Scan netlist area at 1 GHz
+   :header-rows: 1
+   :widths: 46 16 14 24
+
+   * - Attempt
+     - Scan area (um2)
+     - Share
+     - Result
+   * - C RTL, released synthesis script
+     - 3,711.6
+     - 53.29%
+     - over by 20.5 um2
+   * - D RTL, without the respins' provisions
+     - 3,704.1
+     - 53.19%
+     - over by 13.0 um2
+   * - D RTL, late derate at sign-off's 1.05 in place of 1.10
+     - 3,685.0
+     - 52.91%
+     - fits, taken
+
+The second attempt drops the provisions of step 1. The third synthesizes without the 5% of late derate
+that the released script holds above sign-off's, so placement sizing and SLVT close the 1 GHz paths (step 2).
+Step 3 was not needed. The D floorplan starts at 52.91%, and ``make check-floorplan`` passes. By unit, the
+D netlist differs from the base's mostly where the mark force's logic joined the write buffer (+55.2 and
+-55.1 um2) and in the byte predecode (-19.8 um2). PARERR's module takes 8.3 um2.
+
+11.6 Hold
+---------
+
+SLVT and a faster tree shorten the early paths as well, and hold repair must make up for them. Hold at FF
+is repaired by class (``runs/r13_hold_classes.rst``), and the buffer count is compared with the base's
+1,078.
+
+Hold repair at the tree stage added 1,042 buffers: 477 behind ports (770 in the base), 89 on scan paths
+(69), 299 on direct copies (230), 177 on other functional paths (9) and none on array inputs. SLVT and the
+shorter paths leave more register pairs under the margin at FF, while the ports need fewer. Sign-off's
+worst hold at FF is +8.6 ps at both grades.
+
+11.7 Floorplan
+--------------
+
+The D stepping takes the base's outline and pins. The hand-off LEF equals the base's, the die stays within
+the locked 19,400 um2, and starting utilization stays at most 53.0% (section 11.5 gives the case of a
+miss). Array slots and bands (section 5.2) change only with the report that shows why. The scan enable
+tree and the clock tree are built to meet slew without the fix stage's swaps where the new layout allows,
+and any swap left is listed.
+
+The fix stage found no pin over 97% of its slew limit on the routed D layout, so no swap is left. The scan
+enable tree has 140 buffers in two levels. Array slots and bands are the base's.
+
+11.8 Spares
+-----------
+
+Spares are again about 3% of instances, under the base's rules (section 6.2). Each of the six types lies
+within 15 um of any logic cell, and the spare flip-flops hang on ungated leaves and sit in the scan chains.
+The D stepping has a spare map of its own, and the respin script accepts the D database as a parent.
+
+The D layout has 152 clusters, 912 spares or 3.34% of the logic cells, with every logic cell within
+9.08 um of a spare of each type. The 152 spare flip-flops sit on ungated leaves and in the chains. The
+hand-off's ``sandnes_ild_spares.txt`` is the spare map, and ``make respin-d-trial`` runs the respin script on
+the D layout as its parent (``eco/README.rst`` section 11).
+
+11.9 Power
+----------
+
+Power is reported at TT at both grades, with the SLVT share and the split by cell class, against the C
+stepping's 73.36 mW at 800 MHz. A faster grade costs power, so the figure is recorded, not targeted. The
+static IR drop stays within 3% on each rail at both grades.
+
+The following table gives the workload's power at TT by cell class (``make power-split``) and the static
+IR drop of each rail.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - C, 800 MHz
+     - D, 800 MHz
+     - D, 1 GHz
+   * - Arrays, from their tables
+     - 13.41 mW
+     - 13.41 mW
+     - 16.24 mW
+   * - Buffers and inverters
+     - 5.21 mW
+     - 5.23 mW
+     - 6.54 mW
+   * - Flip-flops and clock gates
+     - 4.43 mW
+     - 4.44 mW
+     - 5.55 mW
+   * - Other logic
+     - 2.32 mW
+     - 2.27 mW
+     - 2.82 mW
+   * - Arrays' allowance
+     - 48.00 mW
+     - 48.00 mW
+     - 48.00 mW
+   * - Total
+     - 73.36 mW
+     - 73.35 mW
+     - 79.15 mW
+   * - IR drop, VDD and VSS
+     - 0.86% (worse rail)
+     - 0.74%, 0.81%
+     - 0.82%, 0.90%
+
+SLVT takes 14.0% of the routed D cells, against 10.5% in the base.
+
+11.10 Sign-off and continuous integration
+-----------------------------------------
+
+Sign-off has eight configurations, the six of release 1.3 unchanged and ``sandnes_ild_d`` and
+``sandnes_ild_d_1000``. The D stepping's runs include mutants, coverage, equivalence of the D netlist with
+the D RTL, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, and the SDC of each grade and mode).
+The 1 GHz limits join the locked files. A commit made before release 2.0 therefore passes the lock check
+only beside the lock of its own time, as ``doc/release_notes.rst`` section 1 states.
+
+Continuous integration keeps its aim of 20 minutes. It took 794 s in release 1.2.1 and 1,018 s in release
+1.3, about 224 s more for the C stepping's checks, and the same checks of the D stepping at two grades would
+take it to about 1,240 s before any placement. The D stepping runs every check. The frozen steppings, whose
+inputs do not change, leave their mutant runs to the release's sign-off as long as a committed content
+stamp of their RTL, patches and testbench still matches, and CI's log states this in every run.
+
+CI on a clean clone of 09ba601 passed in 885.8 s, with two sign-off runs beside it on the same machine.
+The release commit's CI, and a run with the stamp changed that runs the frozen steppings' mutants, are
+recorded in ``runs/r24_release_20.rst`` section 8.
+
+11.11 Not in this release
+-------------------------
+
+The address and write-data pins of an array that is not accessed are still not held. They take 4.04 mW in
+the view's tables at 800 MHz, which no sign-off figure charges (section 3.1). Holding them is left to a
+power change with its own review.

@@ -2,14 +2,77 @@
 Sandnes-ILD release notes
 =========================
 
-Sandnes-ILD is released as a base stepping, a B stepping and, from release 1.3, a C stepping. The B
-stepping is a metal-only respin of the routed base on its spare cells, and the C stepping one of the B
-stepping's layout. Since release 1.1 each stepping has one layout, signed off at 800 MHz
-and at the 900 MHz grade. Each release is built from one commit, its sign-off runs write their figures to
-``runs/signoff.csv``, and its record in ``runs/`` gives the runs in full. ``runs/runs.rst`` lists every run
-with its commit.
+Sandnes-ILD is released as a base stepping, a B stepping, from release 1.3 a C stepping and from release
+2.0 a D stepping. The B stepping is a metal-only respin of the routed base on its spare cells, and the C
+stepping one of the B stepping's layout. The D stepping is a new layout with the C stepping's function in
+the base's outline. Since release 1.1 the base, B and C steppings each have one layout, signed off at
+800 MHz and at the 900 MHz grade, and the D stepping's layout is signed off at 800 MHz and 1 GHz. Each
+release is built from one commit, its sign-off runs write their figures to ``runs/signoff.csv``, and its
+record in ``runs/`` gives the runs in full. ``runs/runs.rst`` lists every run with its commit.
 
-1 Release 1.3
+1 Release 2.0
+=============
+
+Release 2.0 adds the D stepping, an all-layer revision with the C stepping's function, laid out anew from
+synthesis on in the base's outline and with the base's pins, so that it can take the base's place
+(``doc/plan.rst`` section 11). Its layout is signed off at 800 MHz and at a new 1 GHz grade, whose limits
+stand in ``signoff/sandnes_ild_1000.limits.toml``. Its RTL is a full tree in ``rtl_d/``, in which the
+changes of the B and C steppings are written as ordinary logic (``doc/plan.rst`` section 11.2), and the
+testbench runs it as stepping C. The base, B and C steppings are those of release 1.3, and the patches
+``eco/b_stepping.patch`` and ``eco/c_stepping.patch`` stay as released.
+
+The table gives the D stepping's sign-off runs, with the C stepping's of release 1.3 in brackets at
+800 MHz.
+
+.. list-table:: Sign-off of the D stepping, release 2.0
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Configuration
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Power at TT (mW)
+     - Checks
+   * - ``sandnes_ild_d``
+     - ``SIGNOFF PASS``
+     - +258.1 (+166.4)
+     - +8.6 (+7.9)
+     - 73.35 (73.36)
+     - 29 (29)
+   * - ``sandnes_ild_d_1000``
+     - ``SIGNOFF PASS``
+     - +66.5
+     - +8.6
+     - 79.15
+     - 29
+
+The scan netlist of the D stepping takes 3,685.0 um2 (52.91%) against the
+3,691.1 um2 that 53.0% of the frozen core allows, and the C RTL synthesized for 1 GHz with the released
+synthesis script took 3,711.6 um2 (53.29%). Its SLVT share is 14.0%,
+hold repair added 1,042 buffers against the base's 1,078, and the
+worse rail's static IR drop is 0.81% at 800 MHz and
+0.90% at 1 GHz. Equivalence of the D netlist with the
+D RTL gives EQUIVALENT for both the synthesized and the final netlist, and the LEF written from the D
+database compared with the base's gives equal files, byte for byte.
+
+The figures come from commit 8c4385c. The release commit, and ``make signoff`` with the release bars
+from a clean checkout of it, are recorded in ``runs/r24_release_20.rst`` section 8.
+The record is ``runs/r24_release_20.rst``, and the review of the change is
+``doc/design_review.rst`` section 11.
+
+An earlier release signs off beside the lock of its own time. The 1 GHz limits joined the locked limits
+(commit 611c102), and the lock check needs every locked file, so a checkout of release 1.3's commit
+d2af571 beside the newer lock fails it (``signoff lock``: one of 11 locked files missing,
+``signoff/sandnes_ild_1000.limits.toml``), and so does each of its six sign-off runs. Release 1.3 still
+builds from commit d2af571, and release 2.0 rebuilds its three steppings byte for byte.
+
+The address and write-data pins of an array that is not accessed are still not held (``doc/plan.rst``
+section 11.11). The D stepping has no listed miss: its starting utilization is 52.91%, and the fix stage
+left no swap. Its layout holds no setup reserve at the response for a later respin, which the base keeps
+(180 ps), and its arrays lead at FF by 22.9 ps at least, against the base's floor of 23.7 ps.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds the C stepping, a metal-only respin of the B stepping's routed layout in which PARERR
@@ -37,10 +100,10 @@ The B stepping's configuration response of bits 3 to 5 loses 11.4 ps at 900 MHz 
 answer buffer's branch on its net, and the new response bits keep +146.1 ps. Every other figure of the B
 stepping moves by 5 ps or less and 0.1 mW or less.
 
-2 Release 1.2.1
+3 Release 1.2.1
 ===============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.2.1 rebuilds the base's register clock tree for timing margin at 900 MHz (``doc/plan.rst``
@@ -53,7 +116,7 @@ The fill stages P1 to P4 now share a trunk of the tree down to their clock gates
 calculators' paths nearly doubles. P1, P3 and F2 are clocked early or late on purpose where the paths on
 both sides allow it. The base's worst setup at 900 MHz rises from +69.6 ps to +84.0 ps, with 30,534 cells
 against 30,643, and its power falls by 0.05 mW. The worst hold falls from +9.3 ps to +6.7 ps, and the B
-stepping's worst setup at 900 MHz from +43.7 ps to +27.2 ps (section 2.5).
+stepping's worst setup at 900 MHz from +43.7 ps to +27.2 ps (section 3.5).
 
 The RTL, the netlists, the outline and the floorplan are those of release 1.2, and the B stepping's respin
 was redone on the new base. The figures come from commit 1aa8284 and runs ``sandnes_ild``,
@@ -63,7 +126,7 @@ took 57 minutes, passed all four configurations with the same figures and rebuil
 files and hand-off SDC files. The record is ``runs/r22_release_121.rst``, and the review of the change is
 ``doc/design_review.rst`` section 9. Release 1.2 stays buildable from commit f576bd9.
 
-2.2 Base
+3.2 Base
 --------
 
 The table compares the targets with the base's results at both grades, release 1.2 in brackets. Figures
@@ -168,7 +231,7 @@ come from runs ``sandnes_ild`` and ``sandnes_ild_900`` unless the source names a
 Both base configurations passed sign-off with 28 checks, and with 29 in the clean checkout under the
 release bars (``runs/r22_release_121.rst`` section 13).
 
-2.3 B stepping
+3.3 B stepping
 --------------
 
 The B stepping adds the chain stop on a prefix overflow and PARERR. Its RTL for reference is
@@ -244,7 +307,7 @@ and ``sandnes_ild_b_900`` unless the source names another, release 1.2 in bracke
 Both B configurations passed sign-off with 29 checks, and with 30 in the clean checkout under the
 release bars.
 
-2.4 Power
+3.4 Power
 ---------
 
 Release 1.2.1 changes the clock tree and the logic that repair sized, and the arrays' view stays at
@@ -265,7 +328,7 @@ Total                                        73.09 (73.13)  75.96 (76.01)
 Sign-off's clock network power is 1.882 mW and 2.117 mW, 0.003 mW over release 1.2's 1.879 mW and
 2.114 mW. The B stepping takes 73.30 mW and 76.20 mW.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The arrays have a typical timing view only, so every path through them, their power and the IR drop are
@@ -320,10 +383,10 @@ The flow's timer underestimates slew on long nets with many loads (181 ps where 
 takes the workload's activity alone, while ``make gate-census-all`` shows way gates open with ``ce_in`` low
 in seven of the ten bench runs.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.2 is a power recovery of both steppings. Each way's two arrays now hang on one clock gate, opened
@@ -350,7 +413,7 @@ Configuration          Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power a
 ``sandnes_ild_b_900``  30             +43.7             +8.6             76.28             30,659
 =====================  =============  ================  ===============  ================  =============
 
-3.2 Power by cell class
+4.2 Power by cell class
 -----------------------
 
 The table splits the base's power in the workload at TT by cell class, before and after the array clock
@@ -387,7 +450,7 @@ on ``addr_in`` and ``wd_in`` that sign-off's power run does not charge, 4.04 mW 
 That share is the same before and after the gates, since those inputs still toggle on arrays that are not
 accessed.
 
-4 Release 1.1.1
+5 Release 1.1.1
 ===============
 
 Release 1.1.1 changed the testbench only. Its run ``reset_flight`` resets the block with a line in each fill
@@ -396,7 +459,7 @@ release also answered the review of release 1.1 in that section. Its RTL and lay
 1.1, buildable from commit e47dc74. ``make signoff`` with the record ran at commit fed2929, and a clean
 checkout of commit 53db8f9 passed all four configurations in 3,278 s. The record is
 ``runs/r20_release_111.rst``. Setup, hold, power and every other recorded figure equal release 1.1's
-(section 5). The table gives the checks of the recording runs and of the release runs, and the static IR
+(section 6). The table gives the checks of the recording runs and of the release runs, and the static IR
 drop of the worse rail.
 
 =====================  ====================  =====================  =======================
@@ -408,7 +471,7 @@ Configuration          Checks, ``--record``  Checks, ``--release``  IR drop, wor
 ``sandnes_ild_b_900``  29                    30                     1.33
 =====================  ====================  =====================  =======================
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 added a 900 MHz grade. It is the same silicon sorted by speed, so each stepping has one layout,
@@ -432,7 +495,7 @@ Configuration          Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power a
 ``sandnes_ild_b_900``  30             +50.4             +8.9             102.41            30,173
 =====================  =============  ================  ===============  ================  =============
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
 Release 1.0.1 (commit 5b2feb9) kept the layout of release 1.0. It made the hand-off SDC files stand alone,
@@ -447,7 +510,7 @@ Configuration  Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power at TT (mW
 ``r101_b``     30             +76.0             +8.8             96.49             29,323
 =============  =============  ================  ===============  ================  =============
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 (commit be2bb94) had the layout of commit 4a03553, signed off at 800 MHz in runs ``full5`` and
@@ -462,7 +525,7 @@ Configuration  Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power at TT (mW
 ``full_b5``    29             +76.0             +8.8             96.49             29,323
 =============  =============  ================  ===============  ================  =============
 
-8 Floorplan and RTL
+9 Floorplan and RTL
 ===================
 
 The floorplan holds the arrays upright in three rows (``runs/r12_three_rows.rst``), after turned arrays

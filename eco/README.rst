@@ -842,3 +842,26 @@ beyond the 180 ps that the base holds for a respin, so a further stepping that a
 these bits has about 146 ps at 900 MHz. All twelve layers from V1 to M7 change against the B stepping. A
 trial that limited the new nets to M2 to M5 released 47 of the B stepping's nets and lost 3.4 ps of setup
 and 1.8 ps of hold in the flow's timer, and was not kept (``runs/r23_release_13.rst`` section 8).
+
+11 The D stepping as a parent
+=============================
+
+The D stepping (``doc/plan.rst`` section 11) is a new layout, so a later metal-only change starts from its
+routed database. ``respin.tcl`` takes it as it takes the base or the B stepping: ``BASE_DEF`` names
+``build/sandnes_ild_d/final/sandnes_ild.def``, ``SDC`` the 1 GHz constraints, and the connection list is
+built on the D netlist. The D layout differs from the base as a parent in the following ways.
+
+* The chain stop, PARERR and the response are ordinary logic with their own names (``u_parerr.*``
+  and the chain stop's nets inside ``u_resolver``, such as ``carry_lost`` and ``restart``), and the
+  row pick and the mark force have no hard borders, so a map finds its taps by function or by the
+  register names of ``registers.tsv``.
+* The layout holds no setup reserve at the configuration response. At sign-off at 1 GHz the response bits
+  keep +290.8 ps and the PARERR capture +248.4 ps.
+* The spares are the hand-off's ``sandnes_ild_spares.txt``, 152 clusters of the six types. Six of them
+  stand in PARERR's box at the east end of the lower band and belong to its placement group.
+
+``make respin-d-trial`` runs the script on the D layout with ``tests/cases/d_respin_trial.txt``, a list
+that moves the input of the spare inverter ``spare_53_inv`` onto VALID's net and so changes no function.
+It moves one pin, reroutes two nets with 31,843 held, routes in one round with no violation, leaves no M1
+shape outside the pins, and keeps the flow's setup at +55.9 ps and hold at +8.3 ps at 1 GHz. The netlist
+audit against the D layout is part of the target.

@@ -89,3 +89,33 @@ sandnes_ild_c_900,setup_slack_ns,0.027392
 sandnes_ild_c_900,synth_cells,26163
 sandnes_ild_c_900,timed_endpoints,19434
 sandnes_ild_c_900,wire_length_um,340487
+sandnes_ild_d,bench_fetch_cycles_per_window,1
+sandnes_ild_d,bench_fetch_latency_cycles,5
+sandnes_ild_d,bench_fill_cycles_per_line,2
+sandnes_ild_d,cell_area_um2,4229.54
+sandnes_ild_d,core_area_um2,18200.2
+sandnes_ild_d,die_area_um2,19394.6
+sandnes_ild_d,excepted_endpoints,0
+sandnes_ild_d,exceptions,2
+sandnes_ild_d,hold_slack_ns,0.008584
+sandnes_ild_d,period_ns,1.25
+sandnes_ild_d,power_mw,73.3478
+sandnes_ild_d,setup_slack_ns,0.258137
+sandnes_ild_d,synth_cells,25981
+sandnes_ild_d,timed_endpoints,19482
+sandnes_ild_d,wire_length_um,331013
+sandnes_ild_d_1000,bench_fetch_cycles_per_window,1
+sandnes_ild_d_1000,bench_fetch_latency_cycles,5
+sandnes_ild_d_1000,bench_fill_cycles_per_line,2
+sandnes_ild_d_1000,cell_area_um2,4229.54
+sandnes_ild_d_1000,core_area_um2,18200.2
+sandnes_ild_d_1000,die_area_um2,19394.6
+sandnes_ild_d_1000,excepted_endpoints,0
+sandnes_ild_d_1000,exceptions,2
+sandnes_ild_d_1000,hold_slack_ns,0.008584
+sandnes_ild_d_1000,period_ns,1
+sandnes_ild_d_1000,power_mw,79.1519
+sandnes_ild_d_1000,setup_slack_ns,0.066489
+sandnes_ild_d_1000,synth_cells,25981
+sandnes_ild_d_1000,timed_endpoints,19482
+sandnes_ild_d_1000,wire_length_um,331013
