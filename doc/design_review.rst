@@ -883,7 +883,7 @@ array gate enables and array init, the reset distribution, the 800 MHz grade of 
 locked 1 GHz limits and their name, the locked testbench (stepping C, ports only, the write monitor bound
 to the arrays), cycle-for-cycle function when logic moves between P1 and P3, the hand-off LEF, IR drop, the
 SLVT share, scan shift and the RTL kept beside the released RTL and patches. Five faults were shown (rows
-77 to 81).
+77 to 81), and one of the project's own scripts was found at fault after the release commit (row 82).
 
 .. list-table:: Findings of the review of the D stepping
    :header-rows: 1
@@ -958,3 +958,11 @@ SLVT share, scan shift and the RTL kept beside the released RTL and patches. Fiv
        release signs off beside the lock of its own time (``doc/release_notes.rst`` section 1).
      - ``signoff lock`` passes on release 2.0 with 11 locked files, and fails on a
        checkout of release 1.3's commit d2af571 beside the same lock (one locked file missing).
+   * - 82
+     - The stage-pair script could hide a lost row. ``scripts/stage_pairs.py`` took any table without
+       PARERR rows for a table of a stepping without PARERR, so a D table that lost those rows printed
+       dashes and passed.
+     - low
+     - A column that may lack them is now named with ``--base``; every other table must hold every row.
+     - ``tests/test_stage_pairs.py`` (six tests, run by ``make ci``); its test of a D table without the
+       PARERR rows fails against the first form (``runs/r24_release_20.rst`` section 9).

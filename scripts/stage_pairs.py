@@ -4,10 +4,12 @@
 """Reads stage-pair tables (flow/clock_paths.tcl, report_stage_pairs) and prints
 the budget rows of the 1 GHz plan for each, one column a table.
 
-    python3 scripts/stage_pairs.py NAME=FILE [NAME=FILE ...]
+    python3 scripts/stage_pairs.py [--base NAME ...] NAME=FILE [NAME=FILE ...]
 
-Exits 1 when a row that names a pair is missing from a table that should hold
-it, or when a file cannot be read.
+Every table must hold every row. A column named with --base is a table of a
+stepping without PARERR's registers, and may lack the PARERR rows only. Exits 1
+when a row is missing from a table that should hold it, or when a file cannot
+be read, and 2 on a bad command line.
 """
 
 import sys
@@ -57,8 +59,24 @@ def worst(pairs, launches, captures):
 
 
 def main(args):
+    bases = set()
+    rest = []
+    while args:
+        arg = args.pop(0)
+        if arg == "--base":
+            if not args:
+                print(__doc__)
+                return 2
+            bases.add(args.pop(0))
+        else:
+            rest.append(arg)
+    args = rest
     if not args or any("=" not in arg for arg in args):
         print(__doc__)
+        return 2
+    names = {arg.split("=", 1)[0] for arg in args}
+    if not bases <= names:
+        print(f"error: --base names no column: {' '.join(sorted(bases - names))}")
         return 2
     columns = []
     for arg in args:
@@ -76,9 +94,8 @@ def main(args):
         cells = []
         for name, pairs in columns:
             value = worst(pairs, launches, captures)
-            has_parerr = any("PARERR" in pair for pair in pairs)
             if value is None:
-                if title not in D_ONLY or has_parerr:
+                if title not in D_ONLY or name not in bases:
                     missing.append(f"{name}: {title}")
                 cells.append(f"{'-':>14}")
             else:
