@@ -56,8 +56,10 @@ worse rail's static IR drop is 0.81% at 800 MHz and
 D RTL gives EQUIVALENT for both the synthesized and the final netlist, and the LEF written from the D
 database compared with the base's gives equal files, byte for byte.
 
-The figures come from commit 8c4385c. The release commit, and ``make signoff`` with the release bars
-from a clean checkout of it, are recorded in ``runs/r24_release_20.rst`` section 8.
+The figures come from commit 8c4385c, and the release commit is 175b0bf. ``make signoff`` with the
+release bars from a clean checkout of it passed in 8,622 s: all eight configurations end in
+``SIGNOFF PASS``, and the four GDS files equal those of release 1.3 and of the D layout
+(``runs/r24_release_20.rst`` section 8).
 The record is ``runs/r24_release_20.rst``, and the review of the change is
 ``doc/design_review.rst`` section 11.
 

@@ -222,8 +222,10 @@ flow's own parasitics.
 6 Sign-off, power and IR drop
 =============================
 
-Both D configurations end in ``SIGNOFF PASS`` with 29 checks at commit 8c4385c, recorded with
-``--record``. The table gives them beside the C stepping of release 1.3.
+Both D configurations were recorded with ``--record`` on the layout of commit 8c4385c
+(``runs/signoff.csv``). In the clean-checkout run of section 8 each ends in ``SIGNOFF PASS`` with 29
+checks, and its record check matches those rows, 17 of 17 items. The table gives them beside the C stepping
+of release 1.3.
 
 .. list-table:: D stepping, sign-off
    :header-rows: 1
@@ -293,5 +295,76 @@ of the three:
    sandnes_ild: the frozen steppings' content stamp signoff/frozen_steppings.sha256 matches, so the mutant runs are left to the release's sign-off
 
 ``.ci/run`` on a clean clone of commit 09ba601 with an empty HOME passed in 885.8 s, with the two D sign-off
-runs beside it. A clone of commit 8c4385c with one character of the stamp changed printed "does not match,
-so the mutants run" for all three and ran their mutants.
+runs beside it. The release commit's CI and a run with the stamp changed are in section 8.
+
+8 Release commit and clean checkout
+===================================
+
+The release commit is 175b0bf. It was cloned into a new folder beside the locked folder, with an empty
+build folder, and three runs were made from it on this machine (15 cores, four threads a layout stage).
+
+``make signoff SIGNOFF_FLAGS=--release`` passed in 8,622 s (2 h 24 min), the two CI runs below beside it
+for its first 46 minutes. It built the four steppings from synthesis to GDS, ran the project's checks, and
+signed off the eight configurations three at a time with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS sandnes_ild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_b_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_c_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sandnes_ild_d_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each record check passed 17 of 17 items against ``runs/signoff.csv``. The GDS files of the clean build
+equal those of release 1.3 and of the D layout of commit 8c4385c (md5):
+
+.. code-block:: text
+
+   base  build/sandnes_ild/final/sandnes_ild.gds     87bc6f9bd5519f439d5ebbcb21e08aa2
+   B     build/sandnes_ild_b/final/sandnes_ild.gds   0bb7f3150943385ec9760380d8c1fcf7
+   C     build/sandnes_ild_c/final/sandnes_ild.gds   9bb55d125b1fa241eea862786de298de
+   D     build/sandnes_ild_d/final/sandnes_ild.gds   48e247d65ae37869d3d67632eda3b8c6
+
+The run changed no committed file (``git status`` clean afterwards).
+
+``.ci/run`` on a second clean clone of 175b0bf with an empty HOME passed in 1,181 s, inside the aim of
+1,200 s, with the build of ``make signoff`` beside it. Its log names the stamp for each frozen stepping:
+
+.. code-block:: text
+
+   sandnes_ild: the frozen steppings' content stamp signoff/frozen_steppings.sha256 matches, so the mutant runs are left to the release's sign-off
+   sandnes_ild_b: the frozen steppings' content stamp signoff/frozen_steppings.sha256 matches, so the mutant runs are left to the release's sign-off
+   sandnes_ild_c: the frozen steppings' content stamp signoff/frozen_steppings.sha256 matches, so the mutant runs are left to the release's sign-off
+
+A third clone of 175b0bf with one character of ``signoff/frozen_steppings.sha256`` changed ran ``.ci/run``
+in the same way and passed in 1,532 s, over the aim, as expected when the mutants run. Its log printed
+"does not match, so the mutants run" for all three frozen steppings, and their mutant checks passed, 2 of
+2 items each, in 417 to 515 s. CI's time on an idle machine was not measured.
+
+9 Not run, and open
+===================
+
+* The first lever, moving work between P1, P2 and P3, was not tried: every boundary kept over +35 ps at
+  global route without it (section 3).
+* The register offsets of release 1.2.1 were not all reached (P1 232.1 ps against 218.7, P3 261.5 against
+  250.7 ps at the tree stage).
+* The arrays lead at FF by 22.9 ps at least, under the base's floor of 23.7 ps; the D flow holds a floor of
+  20 ps (section 3).
+* Hold repair puts 177 buffers on functional paths against the base's 9 (section 4).
+* The D layout holds no setup reserve at the configuration response for a later respin. Only the one-pin
+  trial respin was run on it (section 5).
+* The D netlist synthesized with effort ``high`` (3,653.1 um2, 52.45%) was not laid out to the end: its
+  tree stage stopped at an FF lead of 19.6 ps.
+* The D RTL was compared with the C stepping's RTL by hand only; that comparison is not a make target.
+* The surviving mutant (``rtl_d/ild_predecode.sv:84``, the base's) and the B stepping's five-prefix loop
+  refill carry over from earlier releases.
+
+A fault of the project's own script was found and mended after the release commit.
+``scripts/stage_pairs.py`` took any table with no PARERR rows for a base table, so a D table that lost
+those rows would have printed dashes instead of failing. A base column is now named with ``--base``, and
+``tests/test_stage_pairs.py`` shows a D table without the PARERR rows failing; one of its tests fails
+against the first form. Rerun on the clean checkout's tree and global-route tables of the D layout, the
+script gives the same D columns as section 3.
