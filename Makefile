@@ -175,7 +175,8 @@ pictures-d: synth-d
 # sign-off of the base at both grades and of the B and C netlists, and the D
 # netlist's area, equivalence and early sign-off at 1 GHz. The frozen
 # steppings' mutants run only when their content stamp has changed. Each
-# sign-off run gets a folder of its own. The goals are left to the full
+# sign-off run gets a folder of its own, and the five early sign-offs run three
+# at a time once the netlists are built. The goals are left to the full
 # sign-off, because the die-area goal needs the layout.
 SIGNOFF  ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
@@ -220,13 +221,28 @@ ci: check-tools
 	$(MAKE) check-floorplan
 	$(MAKE) faulty-floorplan
 	$(MAKE) equivalence-place PLACED_NETLIST=$(CI_PLACE)/$(DESIGN).v
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)_900
 	$(MAKE) synth-b
-	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)_900
 	$(MAKE) synth-c
-	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --early build/$(C_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(C_DESIGN)_900
 	$(MAKE) scan-area-d equivalence-d
+	$(MAKE) -j 3 --output-sync=target $(CI_EARLY)
+
+# The early sign-offs, three at a time, each with its output in one piece
+CI_EARLY := ci-early-base ci-early-base-900 ci-early-b ci-early-c ci-early-d
+
+.PHONY: $(CI_EARLY)
+ci-early-base:
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)
+
+ci-early-base-900:
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_900.toml --early $(CI_PLACE)/$(DESIGN).def --out build/signoff/ci_early_$(DESIGN)_900
+
+ci-early-b:
+	$(SIGNOFF_RUN) signoff/$(B_DESIGN)_900.toml --early build/$(B_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(B_DESIGN)_900
+
+ci-early-c:
+	$(SIGNOFF_RUN) signoff/$(C_DESIGN)_900.toml --early build/$(C_DESIGN)/synth/$(DESIGN).v --out build/signoff/ci_early_$(C_DESIGN)_900
+
+ci-early-d:
 	$(SIGNOFF_RUN) signoff/$(D_DESIGN)_1000.toml --early $(D_BUILD)/synth/$(DESIGN).v --out build/signoff/ci_early_$(D_DESIGN)_1000
 
 # Content stamp of the frozen steppings
