@@ -946,8 +946,9 @@ SLVT share, scan shift and the RTL kept beside the released RTL and patches. Fiv
      - The D stepping runs every check. The frozen steppings leave their mutant runs to the release's
        sign-off while a committed content stamp of their RTL, patches and testbench matches, and CI's log
        says so in every run (``doc/plan.rst`` section 11.10).
-     - CI on a clean clone of 09ba601 passed in 885.8 s, with two sign-off runs beside it. The release
-       commit's CI and a run with the stamp changed are in ``runs/r24_release_20.rst`` section 8.
+     - CI on clean clones: 1,181 s at the release commit, 1,428 s at 56560a7 on an idle machine, and
+       1,054 s at 23fcd76 with the early sign-offs three at a time. A run with the stamp changed ran the
+       frozen steppings' mutants (``runs/r24_release_20.rst`` section 8).
    * - 81
      - The new lock breaks the sign-off of earlier commits. The lock check needs every locked file of the
        project, so a clean-checkout ``make signoff`` of release 1.3's commit beside a lock that holds the

@@ -1141,9 +1141,10 @@ take it to about 1,240 s before any placement. The D stepping runs every check. 
 inputs do not change, leave their mutant runs to the release's sign-off as long as a committed content
 stamp of their RTL, patches and testbench still matches, and CI's log states this in every run.
 
-CI on a clean clone of 09ba601 passed in 885.8 s, with two sign-off runs beside it on the same machine.
-The release commit's CI, and a run with the stamp changed that runs the frozen steppings' mutants, are
-recorded in ``runs/r24_release_20.rst`` section 8.
+The five early sign-offs run three at a time once the B, C and D netlists are built; one after another
+they took 10.5 to 12.1 minutes. CI on clean clones passed in 885.8 s (09ba601), 1,181 s (the release
+commit), 1,428 s (56560a7, early sign-offs one after another) and 1,054 s (23fcd76, three at a time), and
+a run with the stamp changed ran the frozen steppings' mutants (``runs/r24_release_20.rst`` section 8).
 
 11.11 Not in this release
 -------------------------

@@ -342,7 +342,15 @@ The run changed no committed file (``git status`` clean afterwards).
 A third clone of 175b0bf with one character of ``signoff/frozen_steppings.sha256`` changed ran ``.ci/run``
 in the same way and passed in 1,532 s, over the aim, as expected when the mutants run. Its log printed
 "does not match, so the mutants run" for all three frozen steppings, and their mutant checks passed, 2 of
-2 items each, in 417 to 515 s. CI's time on an idle machine was not measured.
+2 items each, in 417 to 515 s.
+
+CI on a clean clone of 56560a7 (the record and a script fix after the release commit), with nothing else
+running, passed in 1,428 s, over the aim. Every stage took 20 to 50% longer than in the release commit's
+run (the D mutants 372 s against 277 s, the base's early sign-off 177 s against 129 s), so the time of one
+CI run here varies by about that much. The five early sign-offs had run one after another for 12.1
+minutes. Commit 23fcd76 runs them three at a time once the B, C and D netlists are built, and CI on a
+clean clone of it, with nothing else running, passed in 1,054 s, with the early sign-offs taking 4.7
+minutes.
 
 9 Not run, and open
 ===================
