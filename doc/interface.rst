@@ -6,7 +6,9 @@ Sandnes-ILD finds the instruction boundaries of every 64-byte line filled into t
 instruction cache, stores begin, end, prefix and parity marks for each byte in sixteen arrays, and answers
 each fetch with the marks of a 32-byte window and its first four instruction starts. This document specifies
 what is seen at the ports and in the configuration registers, cycle by cycle where it matters, so that the
-block can be verified from it alone. The plan, floorplan and budgets are in ``doc/plan.rst``.
+block can be verified from it alone. The plan, floorplan and budgets are in ``doc/plan.rst``. Cycle figures
+are for 32 length calculators per pass, and sections 4.5, 5.2 and 5.4 give those that change with 16
+(``CALCS_PER_PASS``, ``doc/plan.rst`` section 2.3).
 
 The block exists in four steppings, the base stepping and the B, C and D steppings. The B stepping stops
 the start chain at a start whose length code is 0 (section 6.4) and adds the PARERR register. The C
@@ -248,11 +250,11 @@ the next line in address order.
 -------------------
 
 Each beat is decoded with the 14 bytes that follow it, so every instruction that starts in the beat is
-decoded whole. Beat 0 uses bytes 0 to 13 of its beat 1, so it is decoded only when beat 1 has arrived. A
-beat 1 with ``fill_seq`` high uses bytes 0 to 13 of the next line and waits until that line's beat 0 has
-arrived. A beat 1 with ``fill_seq`` low is decoded with nothing past byte 63. If a beat 1 with ``fill_seq``
-high is followed by a configuration packet or by anything other than a beat 0, it is decoded as if
-``fill_seq`` were low.
+decoded whole, and it waits for them in the window register. Beat 0 uses bytes 0 to 13 of its beat 1, so it
+is decoded only when beat 1 has arrived. A beat 1 with ``fill_seq`` high uses bytes 0 to 13 of the next line
+and waits until that line's beat 0 has arrived. A beat 1 with ``fill_seq`` low is decoded with nothing past
+byte 63. If a beat 1 with ``fill_seq`` high is followed by a configuration packet or by anything other than
+a beat 0, it is decoded as if ``fill_seq`` were low.
 
 Note that the marks of a line whose beat 1 carries ``fill_seq`` are not written until the next line
 arrives, and until then every fetch of it is answered stale.
@@ -283,10 +285,21 @@ write accepted before a beat therefore applies to it, and one accepted after it 
 -------------------------------
 
 The block keeps eight credits for data beats. A beat holds a credit from the cycle it is accepted until it
-is written to its arrays. ``fill_ready`` is high only while fewer than eight beats would be held after the
-current cycle, no configuration packet blocks the channel (section 5.4), and the block is out of reset. A
-beat that is not delayed by fetches is written seven cycles after it is accepted, so eight credits sustain
-one beat per cycle, which is one line every two cycles.
+is written to its arrays. ``fill_ready`` in cycle *c* is high exactly when fewer than eight beats are held
+after edge *c-1*, no array init blocks the channel (section 5.4), and the block is out of reset. With 16
+calculators it is also low in cycle *c* when a beat entered the calculators at edge *c-1* and the input
+register and the window register both hold a transfer after that edge.
+
+Unless fetches delay it, a beat accepted at edge *a* is written at edge *a+7*. A beat 0, and a beat 1 with
+``fill_seq``, wait for a later transfer (section 4.2) and are written at the later of *a+7* and *t+6*, where
+*t* is the edge at which the transfer that completes the window is accepted. From that edge on the buffer
+writes the oldest beat first. Eight credits therefore sustain one beat per cycle, which is one line every two
+cycles.
+
+With 16 calculators a beat takes the calculators for two cycles and is written one edge later, at *a+8* or
+at the later of *a+8* and *t+7*, but no earlier than two edges after the beat ahead of it is written. A
+beat 1 is therefore written at the earliest nine cycles after it is accepted, and the channel sustains one
+beat every two cycles, which is one line every four.
 
 Written beats leave a write buffer of eight entries. Each cycle the buffer writes the oldest beat whose way
 is not read by a fetch in that cycle. Order is kept only within a way. A beat for a way that is read by a
@@ -324,12 +337,13 @@ ignored for a packet.
 
 Every packet is answered by exactly one response, and responses come in packet order. A response is one
 cycle of ``rsp_valid`` high with ``rsp_data``. For a write, ``rsp_data`` is the register's value after the
-write. For a read it is the register's value. For an array init it is STATUS after the init has completed.
-A reserved OP or an unused ADDR gives ``rsp_data`` = 0 and changes nothing. PARERR answers as section 7.4
-states. A write or read packet accepted at edge *a* executes at edge *a+1* and is answered in the cycle
-after it, so ``rsp_valid`` is sampled high at edge *a+2*. A
-packet that follows a beat still waiting in the window register (a protocol violation, section 4.2) waits
-until that beat has been decoded, and is answered later by the same number of cycles.
+write. For a read it is the register's value. For an array init, which ignores ADDR and WDATA, it is
+STATUS after the init has completed. A reserved OP, or a write or read of an unused ADDR, gives
+``rsp_data`` = 0 and changes nothing. PARERR answers as section 7.4 states. A write, read or reserved packet
+accepted at edge *a* executes at edge *a+1* and is answered in the cycle after it, so ``rsp_valid`` is
+sampled high at edge *a+2*. With 16 calculators a packet accepted at the edge at which the beat 0 ahead of
+it enters the calculators, as every packet right behind a beat 1 is, executes at *a+2* and ``rsp_valid``
+is sampled high at *a+3*.
 
 5.3 Registers
 -------------
@@ -365,7 +379,7 @@ The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - CHICKEN
      - [2] NO_VEX
      - 0
-     - C4, C5 and 62 always decode as LES, LDS and BOUND, never as VEX or EVEX
+     - C4, C5 and 62 never start a VEX or EVEX prefix and decode as section 6.1 gives
    * - 2
      - STATUS
      - [0] MARKS_VALID
@@ -387,27 +401,29 @@ The registers are 16 bits wide. Bits not listed read 0 and ignore writes.
 --------------
 
 An array-init packet clears MARKS_VALID when it executes, which is at edge *a+1* for a packet accepted at
-edge *a* unless a beat is still waiting for its window (section 4.2). From then on every fetch is answered
-stale and reads no array, so beats accepted before the packet are written even to ways that software keeps
-fetching. The init waits until every data beat accepted before it has been written, then writes the zero
-mark word to all sixteen arrays at once at addresses 0 to 255, one address per cycle. The zero word has
-good parity. After the last address the init sets MARKS_VALID at the edge that raises ``rsp_valid`` for its
-response. A fetch accepted at the edge at which the packet executes, or later, is stale until MARKS_VALID is
-set again, and a fetch accepted in the cycle before the response reads the arrays.
+edge *a*, or at *a+2* where section 5.2 delays a packet with 16 calculators. From then on every fetch is
+answered stale and reads no array, so beats accepted before the packet are written even to ways that
+software keeps fetching. The init waits until every data beat accepted before it has been written, then
+writes the zero mark word to all sixteen arrays at once at addresses 0 to 255, one address per cycle. The
+zero word has good parity. After the last address the init sets MARKS_VALID at the edge that raises
+``rsp_valid`` for its response. A fetch accepted at the edge at which the packet executes, or later, is
+stale until MARKS_VALID is set again, and a fetch accepted in the cycle before the response reads the
+arrays.
 
 With nothing to drain, ``rsp_valid`` for an init accepted at edge *a* is sampled high at edge *a+259*,
-which is one edge to execute, 256 writes and two edges for the response. Earlier beats add the cycles they
-take to be written, at most 15 with eight beats in flight. A packet held behind an init executes
-at the edge after that init's response, and a beat 1 with ``fill_seq`` waiting for its window does not
-delay the packet (section 4.2).
+which is one edge to execute, 256 writes and two edges for the response. Earlier beats written after edge
+*a+1* move it to edge *L+258*, where *L* is the edge at which the last of them is written (section 4.5),
+and at the latest to *a+266* (*a+267* with 16 calculators). A packet held behind an init executes at the
+edge at which the init's ``rsp_valid`` is sampled high and, unless it is an init itself, is answered in the
+next cycle. A beat 1 with ``fill_seq`` waiting for its window does not delay the packet (section 4.2).
 
 Every fetch is stale while MARKS_VALID is clear, so the array init that follows a reset is sent by the
 front end's reset sequence on the fill channel, not by code that is fetched through this block.
 
-For a packet accepted at edge *a*, ``fill_ready`` is low from edge *a+1* until the response has been given,
-and can be high again in the cycle after the response. Since ``fill_ready`` is registered, one transfer can
-be accepted at edge *a+1*, right behind the packet. That transfer is held at the input and processed after
-the init has answered.
+For an array-init packet accepted at edge *a*, ``fill_ready`` is low from edge *a+1* until the response
+has been given, and can be high again in the cycle after the response. Since ``fill_ready`` is registered,
+one transfer can be accepted at edge *a+1*, right behind the packet. That transfer is held at the input and
+processed after the init has answered.
 
 6 Length decoding and marks
 ===========================
@@ -434,8 +450,9 @@ CPUs*, chapter "The Pentium Pro, II and III pipeline", sections "Instruction len
   byte and EVEX from bits 2:0, where 1 is 0F, 2 is 0F38, 3 is 0F3A and other values decode as 0F38.
 * Without VEX or EVEX, 0F selects map 0F, 0F 38 map 0F38 and 0F 3A map 0F3A, and the opcode follows.
 * The operand size for the size-dependent immediates (z below) is 2 bytes in 16-bit code and 4 with 66,
-  and 4 bytes in 32 and 64-bit code and 2 with 66. The address size is 16 in 16-bit code (32 with 67), 32 in
-  32-bit code (16 with 67) and 64 in 64-bit code (32 with 67).
+  and 4 bytes in 32 and 64-bit code and 2 with 66, and 4 with REX.W in 64-bit code, whatever 66. The
+  address size is 16 in 16-bit code (32 with 67), 32 in 32-bit code (16 with 67) and 64 in 64-bit code (32
+  with 67).
 * With 16-bit addressing, ModRM mod 00 with rm 110 and mod 10 add 2 bytes of displacement and mod 01 adds
   1. With 32 or 64-bit addressing, rm 100 with mod other than 11 adds a SIB byte, mod 00 with rm 101 or with
   SIB base 101 adds 4 bytes, mod 01 adds 1 and mod 10 adds 4.
@@ -472,10 +489,10 @@ VEX and EVEX opcodes follow the same table for their map. 40 to 4F are one-byte 
 16 and 32-bit code. In 64-bit code, 62 that does not start an EVEX prefix (behind a REX, or with
 CHICKEN.NO_VEX set) is an invalid opcode and is decoded with no ModRM and no immediate.
 
-A byte past the end of the line is never taken as a prefix. The far flag is set when the prefix scan, an
-escape byte, the opcode, the ModRM or SIB byte, or the byte that tells VEX from LES, LDS or BOUND lies past
-the available data. Displacement and immediate bytes past the line do not set it. With far set the length
-code is 15.
+A byte past the available data (section 4.2) is never taken as a prefix. The far flag is set when the
+prefix scan, an escape byte, the opcode, the ModRM or SIB byte, or the byte that tells VEX from LES, LDS or
+BOUND lies past the available data. Displacement and immediate bytes past the line do not set it. With far
+set the length code is 15.
 
 6.2 Start chain
 ---------------
@@ -538,10 +555,11 @@ from E(way) and bits 16 to 31 from O(way).
 7.2 Starts and parity
 ---------------------
 
-A window byte is a start when its begin mark is set and it does not carry the unresolved code.
-``dec_start[5k+4:5k]`` is the window position of the *k*-th start at or after byte ``fetch_offset[4:0]``
-(*k* = 0 to 3), and ``dec_start_valid[k]`` is set when that start exists. Unused positions are 0.
-``dec_parity_err`` is set when any of the 32 window bytes has odd parity over its four mark bits.
+A window byte is a start when its begin mark is set and its end and prefix marks are not both set, whatever
+its parity. ``dec_start[5k+4:5k]`` is the window position of the *k*-th start at or after byte
+``fetch_offset[4:0]`` (*k* = 0 to 3), and ``dec_start_valid[k]`` is set when that start exists. Unused
+positions are 0. ``dec_parity_err`` is set when any of the 32 window bytes has odd parity over its four mark
+bits.
 
 The marks of a line follow the chain from the line's entry or carry, which need not pass through the
 byte that the decoders fetch from. A line filled from another entry, a line filled alone after an
