@@ -147,12 +147,12 @@ scan-area-d: synth-d
 	$(PYTHON) scripts/scan_area.py $(D_BUILD)/synth/$(DESIGN).v --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) \
 	  $(addprefix --compare ,$(wildcard build/$(DESIGN)/synth/$(DESIGN).v)) | tee $(D_BUILD)/synth/scan_area.txt
 
-# The project's checks on the D layout. As at 900 MHz, the whole tree keeps
-# the 62.5 ps skew budget of the 800 MHz grade, and sign-off holds the port
-# registers to 5% of the grade's own period.
+# The project's checks on the D layout as handed off, and the scan check's
+# self-test on its netlist. As at 900 MHz, the whole tree keeps the 62.5 ps
+# skew budget of the 800 MHz grade, and sign-off holds the port registers to
+# 5% of the grade's own period.
 checks-d:
-	$(MAKE) checks check-clock-skew check-floorplan MAX_SKEW_PS=62.5 $(D_SYNTH_VARS) \
-	  CLOCK_SDC=$(D_SDC) VT_DESIGN=$(D_BUILD)/final/$(DESIGN).def $(D_LAYOUT)
+	$(MAKE) checks $(CHECKS_STEPPING) check-floorplan $(D_SYNTH_VARS) CLOCK_SDC=$(D_SDC) $(D_LAYOUT)
 
 floorplan-d place-d cts-d route-d final-d handoff-d: synth-d
 	$(MAKE) $(subst -d,,$@) $(D_LAYOUT)
@@ -310,13 +310,34 @@ array-power:
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_900 $(B_DESIGN) $(B_DESIGN)_900 $(C_DESIGN) $(C_DESIGN)_900 \
                    $(D_DESIGN) $(D_DESIGN)_1000
 
-.PHONY: signoff checks-d
+# The project's checks on each stepping as handed off: scan shift through the
+# chains of its hand-off netlist, with the self-test that a tied-off scan
+# enable fails, four-state reset of its RTL and hand-off netlist, and the Vt
+# share, free spares and clock tree of its final layout. A respin's spares
+# that carry logic count as logic cells, and the B and C steppings' spare
+# reach is a miss listed in signoff/pending.
+.PHONY: signoff checks-base checks-b checks-c checks-d
+CHECKS_STEPPING := check-clock-skew faulty-scan-shift MAX_SKEW_PS=62.5
+
+checks-base:
+	$(MAKE) checks $(CHECKS_STEPPING)
+
+checks-b: eco-rtl
+	$(MAKE) checks-respin $(CHECKS_STEPPING) BUILD=build/$(B_DESIGN) RTL_DIR=$(B_SOURCE)/rtl \
+	  SPARE_PENDING_KEY=checks-b:spare-reach
+
+checks-c: eco-rtl-c
+	$(MAKE) checks-respin $(CHECKS_STEPPING) BUILD=build/$(C_DESIGN) RTL_DIR=$(C_SOURCE)/rtl \
+	  SPARE_PENDING_KEY=checks-c:spare-reach
+
 signoff:
 	$(MAKE) synth final handoff
 	$(MAKE) eco eco-gds xor xor-selftest eco-equivalence eco-handoff
 	$(MAKE) eco-c eco-c-gds xor-c xor-c-layers xor-c-selftest eco-c-equivalence eco-c-handoff eco-c-flop-timing
 	$(MAKE) final-d handoff-d scan-area-d equivalence-d equivalence-d-final
-	$(MAKE) checks check-clock-skew MAX_SKEW_PS=62.5
+	$(MAKE) checks-base
+	$(MAKE) checks-b
+	$(MAKE) checks-c
 	$(MAKE) checks-d
 	$(MAKE) check-handoff-sdc
 	$(MAKE) -k -j 3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))

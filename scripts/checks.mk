@@ -27,14 +27,24 @@ CHECK_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # $(call require,FILE,HOW)
 require = test -f $(1) || { echo "$(1) is missing: $(2)"; exit 1; }
 
+# Each check judges the stepping as it is handed off: the hand-off netlist, and
+# the final DEF with the hand-off parasitics of each corner. BUILD names the
+# stepping's folder (build/sandnes_ild_b for the B stepping, and so on).
+CHECK_NETLIST ?= $(BUILD)/handoff/$(DESIGN).v
+CHECK_DEF     ?= $(BUILD)/final/$(DESIGN).def
+CHECK_SPEF    ?= $(BUILD)/handoff/$(DESIGN)_%s.spef
+CHECK_HOW     ?= run the stepping's layout and hand-off (make signoff builds every stepping)
+
 # $(call update,FILE): replace FILE by FILE.new only when the content differs
 update = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 
-.PHONY: checks checks-faulty CHECK_FORCE check-scan-shift check-four-state check-four-state-netlist check-vt-share \
+.PHONY: checks checks-respin checks-faulty CHECK_FORCE check-scan-shift check-four-state check-four-state-netlist check-vt-share \
         check-spares check-clock-skew faulty-scan-shift faulty-four-state faulty-vt-share faulty-spares \
         faulty-clock-skew
 
 checks: check-scan-shift check-four-state check-four-state-netlist check-vt-share check-spares
+
+checks-respin: check-scan-shift check-four-state check-four-state-netlist check-vt-share check-spares-listed
 
 CHECK_FORCE:
 
@@ -43,7 +53,7 @@ CHECK_FORCE:
 # -----------------------------------------------------------------------------
 # The chains are traced from the netlist, then a testbench shifts random bits
 # through all of them at once, on the kit's cell models without timing.
-SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_DIR     ?= $(CHECKS_DIR)/scan_shift
 SCAN_SEED    ?= 1
 SCAN_MODELS  := $(CHECKS_DIR)/models/vt_models.v
@@ -55,7 +65,7 @@ $(SCAN_MODELS): scripts/vt_aliases.py
 
 # The trace runs every time, and its outputs change only with their content
 $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh &: CHECK_FORCE
-	@$(call require,$(SCAN_NETLIST),run make place)
+	@$(call require,$(SCAN_NETLIST),$(CHECK_HOW))
 	mkdir -p $(@D)
 	$(TIMED) $(@D)/trace_runtime.txt $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) \
 	  --header $(@D)/scan_chains.svh.new --simulation-copy $(@D)/netlist.v.new > $(@D)/chains.txt; \
@@ -76,10 +86,10 @@ check-scan-shift: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_chains.svh $(SCAN_MODEL
 # Four-state reset and idle check
 # -----------------------------------------------------------------------------
 # From power-up X, through reset and idle inputs, a stale fetch and a
-# configuration read, then a scan flush. The RTL and the synthesized netlist
-# run the same testbench.
+# configuration read, then a scan flush. The RTL and the hand-off netlist run
+# the same testbench.
 FOUR_STATE_RTL      ?= $(RTL)
-FOUR_STATE_NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
+FOUR_STATE_NETLIST  ?= $(CHECK_NETLIST)
 FOUR_STATE_DIR      ?= $(CHECKS_DIR)/four_state
 FOUR_STATE_PLUSARGS ?=
 
@@ -104,17 +114,17 @@ $(FOUR_STATE_DIR)/vt_models.v: scripts/vt_aliases.py
 	$(PYTHON) scripts/vt_aliases.py --models $(KIT_CELL_MODELS) --out $@
 
 check-four-state-netlist: $(FOUR_STATE_DIR)/vt_models.v
-	@$(call require,$(FOUR_STATE_NETLIST),run make synth)
+	@$(call require,$(FOUR_STATE_NETLIST),$(CHECK_HOW))
 	$(call four_state,netlist,$(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)/vt_models.v)
 
 # -----------------------------------------------------------------------------
 # Threshold-voltage mix
 # -----------------------------------------------------------------------------
-VT_DESIGN    ?= $(BUILD)/place/$(DESIGN).def
+VT_DESIGN    ?= $(CHECK_DEF)
 MAX_SLVT_PCT ?= 35
 
 check-vt-share:
-	@$(call require,$(VT_DESIGN),run make place)
+	@$(call require,$(VT_DESIGN),$(CHECK_HOW))
 	mkdir -p $(CHECKS_DIR)
 	$(TIMED) $(CHECKS_DIR)/vt_share_runtime.txt $(PYTHON) scripts/vt_share.py $(VT_DESIGN) \
 	  --max-slvt-pct $(MAX_SLVT_PCT); status=$$?; echo "runtime: $$(tail -n 1 $(CHECKS_DIR)/vt_share_runtime.txt)"; \
@@ -123,29 +133,58 @@ check-vt-share:
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
-SPARE_DEF      ?= $(BUILD)/place/$(DESIGN).def
+SPARE_DEF      ?= $(CHECK_DEF)
 SPARE_REACH_UM ?= 15
 
 check-spares:
-	@$(call require,$(SPARE_DEF),run make place)
+	@$(call require,$(SPARE_DEF),$(CHECK_HOW))
 	mkdir -p $(CHECKS_DIR)
 	$(TIMED) $(CHECKS_DIR)/spares_runtime.txt $(PYTHON) scripts/spare_coverage.py --def $(SPARE_DEF) \
 	  --lef $(CHECK_LEFS) --types-from flow/spares.tcl --reach-um $(SPARE_REACH_UM); \
 	  status=$$?; echo "runtime: $$(tail -n 1 $(CHECKS_DIR)/spares_runtime.txt)"; exit $$status
 
+# A respin takes spares into its logic and can add none, so the free spares of
+# a respun stepping may not keep the reach. Its check still runs, and a reach
+# failure is a listed miss only while signoff/pending holds the row
+# SPARE_PENDING_KEY. A pass with the row still there fails, as does any other
+# failure.
+PENDING_FILE      ?= signoff/pending
+SPARE_PENDING_KEY ?=
+
+.PHONY: check-spares-listed
+check-spares-listed:
+	@test -n "$(SPARE_PENDING_KEY)" || { echo "check-spares-listed: give SPARE_PENDING_KEY"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares > $(CHECKS_DIR)/spares.log 2>&1; \
+	  then status=0; else status=1; fi; \
+	  cat $(CHECKS_DIR)/spares.log; \
+	  listed=0; grep -q '^$(SPARE_PENDING_KEY) ' $(PENDING_FILE) && listed=1; \
+	  if [ $$status -eq 0 ] && [ $$listed -eq 1 ]; then \
+	    echo "check-spares-listed: the spares pass, so the row $(SPARE_PENDING_KEY) must leave $(PENDING_FILE)"; exit 1; \
+	  elif [ $$status -eq 0 ]; then \
+	    exit 0; \
+	  elif ! grep -q '^FAIL: .* spare within' $(CHECKS_DIR)/spares.log || grep -v '^FAIL: .* spare within' $(CHECKS_DIR)/spares.log | grep -q '^FAIL'; then \
+	    echo "check-spares-listed: the check failed for a cause other than the reach"; exit 1; \
+	  elif [ $$listed -eq 0 ]; then \
+	    echo "check-spares-listed: the reach fails and $(PENDING_FILE) has no row $(SPARE_PENDING_KEY)"; exit 1; \
+	  else \
+	    echo "MISS: spare reach, listed in $(PENDING_FILE) as $(SPARE_PENDING_KEY)"; \
+	  fi
+
 # -----------------------------------------------------------------------------
 # Clock tree skew and insertion delay
 # -----------------------------------------------------------------------------
 # MAX_SKEW_PS has no default and must be given, e.g. make check-clock-skew MAX_SKEW_PS=70.
-# CLOCK_SPEF takes the parasitics of a routed DEF; without it they are estimated.
-CLOCK_DEF        ?= $(BUILD)/cts/$(DESIGN).def
-CLOCK_SPEF       ?=
+# The tree is timed on the final DEF with the hand-off SPEF of each corner;
+# CLOCK_SPEF= (empty) estimates the parasitics from placement instead.
+CLOCK_DEF        ?= $(CHECK_DEF)
+CLOCK_SPEF       ?= $(CHECK_SPEF)
 CLOCK_SDC        ?= constraints/$(DESIGN).func.sdc
 MAX_INSERTION_PS ?=
 CLOCK_LOG        ?= $(CHECKS_DIR)/clock_skew.log
 
 check-clock-skew:
-	@$(call require,$(CLOCK_DEF),run make cts)
+	@$(call require,$(CLOCK_DEF),$(CHECK_HOW))
 	@test -n "$(MAX_SKEW_PS)" || { echo "check-clock-skew: give the skew bound, e.g. MAX_SKEW_PS=70"; exit 1; }
 	mkdir -p $(dir $(CLOCK_LOG))
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -174,7 +213,7 @@ endef
 
 # One scan flop with its scan enable tied low
 faulty-scan-shift:
-	@$(call require,$(SCAN_NETLIST),run make place)
+	@$(call require,$(SCAN_NETLIST),$(CHECK_HOW))
 	mkdir -p $(FAULTY_DIR)
 	$(PYTHON) scripts/make_faulty.py tie-scan-enable --netlist $(SCAN_NETLIST) --out $(FAULTY_DIR)/scan_enable.v
 	$(call expect_failure,faulty-scan-shift,SCAN SHIFT FAIL|chain +[0-9]+: FAIL,check-scan-shift \
@@ -192,7 +231,7 @@ faulty-four-state:
 
 # Every RVT cell swapped to SLVT
 faulty-vt-share:
-	@$(call require,$(VT_DESIGN),run make place)
+	@$(call require,$(VT_DESIGN),$(CHECK_HOW))
 	mkdir -p $(FAULTY_DIR)
 	$(PYTHON) scripts/make_faulty.py swap-to-slvt --design $(VT_DESIGN) --out $(FAULTY_DIR)/slvt$(suffix $(VT_DESIGN))
 	$(call expect_failure,faulty-vt-share,FAIL: SLVT share,check-vt-share \
@@ -200,7 +239,7 @@ faulty-vt-share:
 
 # The XOR2 spares of a 40 um square at the die centre removed
 faulty-spares:
-	@$(call require,$(SPARE_DEF),run make place)
+	@$(call require,$(SPARE_DEF),$(CHECK_HOW))
 	mkdir -p $(FAULTY_DIR)
 	$(PYTHON) scripts/make_faulty.py remove-spares --def $(SPARE_DEF) --type xor2 --square-um 40 \
 	  --out $(FAULTY_DIR)/spares.def
@@ -219,14 +258,16 @@ faulty-floorplan:
 	$(call expect_failure,faulty-floorplan,over the 53% target,floorplan \
 	  LAYOUT_BUILD=$(FAULTY_DIR)/floorplan_build LAYOUT_NETLIST=$(FAULTY_DIR)/added_cells.v)
 
-# One leaf buffer of the clock tree moved to the far corner of the die
+# One leaf buffer of the clock tree moved to the far corner of the die. The
+# extracted parasitics belong to the buffer's real place, so the faulty copy's
+# wires are estimated from placement.
 faulty-clock-skew:
-	@$(call require,$(CLOCK_DEF),run make cts)
+	@$(call require,$(CLOCK_DEF),$(CHECK_HOW))
 	mkdir -p $(FAULTY_DIR)
 	$(PYTHON) scripts/make_faulty.py move-clock-buffer --def $(CLOCK_DEF) --pattern clkbuf_leaf_ \
 	  --out $(FAULTY_DIR)/clock.def
 	$(call expect_failure,faulty-clock-skew,FAIL: .*skew,check-clock-skew CLOCK_DEF=$(FAULTY_DIR)/clock.def \
-	  CLOCK_LOG=$(FAULTY_DIR)/clock_skew.log)
+	  CLOCK_SPEF= CLOCK_LOG=$(FAULTY_DIR)/clock_skew.log)
 
 # -----------------------------------------------------------------------------
 # Hand-off SDC

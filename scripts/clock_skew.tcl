@@ -41,9 +41,20 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # =============================================================================
 
+# CLOCK_SPEF names one file for every corner, or a pattern in which %s stands
+# for the corner's tag in lower case (ss, tt, ff)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    foreach corner [dict keys $corners] { read_spef -corner $corner $::env(CLOCK_SPEF) }
-    set parasitics "SPEF $::env(CLOCK_SPEF)"
+    set parasitics {}
+    dict for {corner tag} $corners {
+        set spef [string map [list %s [string tolower $tag]] $::env(CLOCK_SPEF)]
+        if {![file exists $spef]} {
+            puts "FAIL: $spef is missing"
+            exit 1
+        }
+        read_spef -corner $corner $spef
+        lappend parasitics "$corner SPEF $spef"
+    }
+    set parasitics [join $parasitics ", "]
 } else {
     # Clock wires are estimated on M5, as the layout flow estimates them
     source $platform_dir/setRC.tcl
