@@ -381,7 +381,7 @@ The review found the faults below. None of them changes the layout, and release 
        view's clock-pin energy (charged on every edge, since the view has no condition on ``ce_in``) and
        11.5 mW the logic.
      - low
-     - The release notes (``doc/release_notes.rst`` sections 3.4 and 4.2, formerly the README) and
+     - The release notes (``doc/release_notes.rst`` sections 4.4 and 5.2, formerly the README) and
        ``doc/integration.rst`` give the split by cell class from the
        sign-off's power folder of the named run. ``make power-split`` prints it and fails where the
        classes and the allowance do not add up to the sign-off figure.
@@ -407,7 +407,7 @@ The review found the faults below. None of them changes the layout, and release 
        die's windows.
      - low
      - The row states that the deck ran on 42 of the die's 208 windows, as sign-off does for a die of more
-       than 36 windows (now in ``doc/release_notes.rst`` section 3.2).
+       than 36 windows (now in ``doc/release_notes.rst`` section 4.2).
      - sign-off drc of ``r101_base``
    * - 43
      - ``.ci/run`` required ``yosys`` and ``openroad``, which the test command does not call, and not the
@@ -956,7 +956,7 @@ SLVT share, scan shift and the RTL kept beside the released RTL and patches. Fiv
        byte.
      - low
      - Commit 611c102 copies the 1 GHz limits in unchanged, and the release notes state that an earlier
-       release signs off beside the lock of its own time (``doc/release_notes.rst`` section 1).
+       release signs off beside the lock of its own time (``doc/release_notes.rst`` section 2).
      - ``signoff lock`` passes on release 2.0 with 11 locked files, and fails on a
        checkout of release 1.3's commit d2af571 beside the same lock (one locked file missing).
    * - 82
@@ -967,3 +967,16 @@ SLVT share, scan shift and the RTL kept beside the released RTL and patches. Fiv
      - A column that may lack them is now named with ``--base``; every other table must hold every row.
      - ``tests/test_stage_pairs.py`` (six tests, run by ``make ci``); its test of a D table without the
        PARERR rows fails against the first form (``runs/r24_release_20.rst`` section 9).
+   * - 83
+     - The project's checks judged intermediate data. ``make signoff`` shifted the chains of the base's
+       and the D stepping's placed netlists, ran four-state on the synthesized netlist, took the Vt share
+       and the spare reach from the placed DEF and timed the tree on the tree-stage DEF. Hold repair puts
+       buffers on SI pins after placement (89 in the D stepping), the respins rewire spare flip-flops in
+       the chains, and no target checked the B and C steppings.
+     - medium
+     - Every check defaults to the hand-off netlist and the final DEF with the hand-off SPEF, and
+       ``make signoff`` runs them on all four steppings. A spare wired into the logic counts as a logic
+       cell, and the B and C steppings' spare reach is a listed miss.
+     - All chains of the four hand-off netlists shift, and each stepping's tied-off scan enable fails;
+       the B and C respins leave 540 and 476 free spares, 55.66 and 59.38 um from the farthest logic
+       cell (``runs/r25_handoff_checks.rst``).

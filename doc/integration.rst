@@ -219,12 +219,12 @@ either grade.
 
 ``clk`` enters on the west edge. The table gives the mean clock arrival at the registers, from the pin,
 and the skew among the port registers, from sign-off's clock check (run ``sandnes_ild``). The clock tree is
-the same at both grades. The skew among all flip-flops is 44.8 ps (30.9 ps in release 1.2) at SS (``make check-clock-skew`` on the
-routed DEF with sign-off's SS parasitics), within the block's budget of 62.5 ps, and the port registers are
+the same at both grades. The skew among all flip-flops is 41.4 ps at SS (``make checks-base``, on the final
+DEF with the hand-off SPEF), within the block's budget of 62.5 ps, and the port registers are
 within 5% of the 900 MHz period (55.5 ps) at every corner. The fill stages are skewed on purpose inside the
 block: P1 about 10 ps before P2 and P3 about 20 ps after it, F2 about 9 ps before F3 (``doc/plan.rst``
 section 3.3). Each way's two arrays are clocked through one clock gate and a clock buffer, and their clock
-pins arrive 49.0 to 60.6 ps ahead of the mean of the registers that drive them at SS.
+pins arrive 51.3 to 60.7 ps ahead of the mean of the registers that drive them at SS (the same check).
 
 .. list-table:: Clock tree, base
    :header-rows: 1

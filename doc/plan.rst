@@ -149,7 +149,7 @@ edge, and their enables are multiplexers (sections 7 and 10).
 The arrays' clock pins are tapped about 50 ps ahead of the registers that drive them, so that their 50 ps
 hold needs few buffers and the read path gains the same time. The register tree is held to 62.5 ps of skew
 between flip-flops at every corner, the 5% of the 800 MHz period that sign-off allows at the port
-registers, which ``make check-clock-skew MAX_SKEW_PS=62.5`` tests on the tree. The 900 MHz grade keeps that
+registers, which ``make check-clock-skew MAX_SKEW_PS=62.5`` tests on each stepping's final layout. The 900 MHz grade keeps that
 budget for the whole tree. Sign-off's own bound at the port registers is then 55.5 ps, and they are held to
 it at both grades.
 
@@ -553,7 +553,10 @@ SDFHx1 scan flip-flop. The double drive and the fast threshold let one spare dri
 clusters at 800 MHz, where x1 LVT spares needed chains of buffers. Every type lies within 15 um
 of any logic cell, so clusters stand at most about 21 um apart on a grid, and at least 300 spares lie over
 the resolver and P5. Spare flip-flops hang on ungated clock leaves, so that they see every edge, and sit in
-the scan chains.
+the scan chains. On the final base layout every logic cell has a free spare of each type within 9.45 um.
+A metal-only respin wires spares into its logic and can add none. The B and C steppings leave 540 and 476
+spares free, which no longer reach every logic cell within 15 um (55.66 and 59.38 um at worst), a miss
+listed in ``signoff/pending``.
 
 7 B stepping
 ============
@@ -1073,7 +1076,7 @@ within 15 um of any logic cell, and the spare flip-flops hang on ungated leaves 
 The D stepping has a spare map of its own, and the respin script accepts the D database as a parent.
 
 The D layout has 152 clusters, 912 spares or 3.34% of the logic cells, with every logic cell within
-9.08 um of a spare of each type. The 152 spare flip-flops sit on ungated leaves and in the chains. The
+9.08 um of a spare of each type at placement and 10.80 um on the final layout. The 152 spare flip-flops sit on ungated leaves and in the chains. The
 hand-off's ``sandnes_ild_spares.txt`` is the spare map, and ``make respin-d-trial`` runs the respin script on
 the D layout as its parent (``eco/README.rst`` section 11).
 
@@ -1133,7 +1136,7 @@ Sign-off has eight configurations, the six of release 1.3 unchanged and ``sandne
 ``sandnes_ild_d_1000``. The D stepping's runs include mutants, coverage, equivalence of the D netlist with
 the D RTL, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, and the SDC of each grade and mode).
 The 1 GHz limits join the locked files. A commit made before release 2.0 therefore passes the lock check
-only beside the lock of its own time, as ``doc/release_notes.rst`` section 1 states.
+only beside the lock of its own time, as ``doc/release_notes.rst`` section 2 states.
 
 Continuous integration keeps its aim of 20 minutes. It took 794 s in release 1.2.1 and 1,018 s in release
 1.3, about 224 s more for the C stepping's checks, and the same checks of the D stepping at two grades would

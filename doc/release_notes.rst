@@ -10,7 +10,84 @@ the base's outline. Since release 1.1 the base, B and C steppings each have one 
 release is built from one commit, its sign-off runs write their figures to ``runs/signoff.csv``, and its
 record in ``runs/`` gives the runs in full. ``runs/runs.rst`` lists every run with its commit.
 
-1 Release 2.0
+1 Release 2.0.1
+===============
+
+Release 2.0.1 changes no design. The project's checks in ``make signoff`` now judge each of the four
+steppings as it is handed off, where they took the base's and the D stepping's placed netlist and DEF
+before: scan shift runs through the chains of the hand-off netlist, the four-state check runs on the
+hand-off netlist, the Vt share and the spare reach are taken from the final DEF, and the clock tree is
+timed on the final DEF with the hand-off SPEF of each corner. The B and C steppings, which no make target
+checked before, get the same checks (``make checks-b`` and ``checks-c``). A spare that a respin has wired
+into the logic is no longer counted as a spare.
+
+The table gives what the checks report for each stepping in the clean-checkout ``make signoff`` of commit
+dfdc1e0.
+
+.. list-table:: Project checks on the hand-off data, release 2.0.1
+   :header-rows: 1
+   :widths: 28 24 12 12 12 12
+
+   * - Check and data judged
+     - Target
+     - Base
+     - B
+     - C
+     - D
+   * - Scan shift, hand-off netlist
+     - every chain, full scan
+     - 16 chains, 4,248 flops
+     - 16 chains, 4,248 flops
+     - 16 chains, 4,248 flops
+     - 16 chains, 4,274 flops
+   * - Four-state reset, RTL and hand-off netlist
+     - no unknown output
+     - pass
+     - pass
+     - pass
+     - pass
+   * - SLVT share, final DEF
+     - at most 35%
+     - 10.51%
+     - 10.51%
+     - 10.51%
+     - 14.02%
+   * - Spares free and in use, final DEF
+     - about 3%
+     - 924, 0
+     - 540, 384
+     - 476, 448
+     - 912, 0
+   * - Free spare of each type, final DEF
+     - within 15 um
+     - 9.45 um
+     - 55.66 um (miss)
+     - 59.38 um (miss)
+     - 10.80 um
+   * - Flip-flop skew at SS, final DEF and SPEF
+     - at most 62.5 ps
+     - 41.4 ps
+     - 47.4 ps
+     - 45.5 ps
+     - 60.9 ps
+   * - Least array lead at FF, final DEF and SPEF
+     - recorded
+     - 24.7 ps
+     - 23.4 ps
+     - 23.5 ps
+     - 22.2 ps
+
+Each stepping's tied-off scan enable fails the scan check. A metal-only respin can add no spare, and the
+B and C steppings took 384 and 448 of the base's 924 spares into their logic, so their free spares leave
+up to 19,244 logic cells without a NOR2 within 15 um. ``signoff/pending`` lists both as misses of the
+project's own checks. The D stepping's skew of 60.9 ps at SS is 6.5 ps above the 54.4 ps that the check
+estimated on its tree-stage DEF.
+
+``make signoff`` with the release bars from a clean checkout of commit dfdc1e0 passed in 4,470.8 s. The
+four GDS files equal those of release 2.0, and all eight configurations end in ``SIGNOFF PASS`` with the
+figures of release 2.0. The record is ``runs/r25_handoff_checks.rst``.
+
+2 Release 2.0
 =============
 
 Release 2.0 adds the D stepping, an all-layer revision with the C stepping's function, laid out anew from
@@ -72,9 +149,10 @@ builds from commit d2af571, and release 2.0 rebuilds its three steppings byte fo
 The address and write-data pins of an array that is not accessed are still not held (``doc/plan.rst``
 section 11.11). The D stepping has no listed miss: its starting utilization is 52.91%, and the fix stage
 left no swap. Its layout holds no setup reserve at the response for a later respin, which the base keeps
-(180 ps), and its arrays lead at FF by 22.9 ps at least, against the base's floor of 23.7 ps.
+(180 ps), and its arrays lead at FF by 22.9 ps at least at the tree stage, against the base's floor of
+23.7 ps.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds the C stepping, a metal-only respin of the B stepping's routed layout in which PARERR
@@ -102,10 +180,10 @@ The B stepping's configuration response of bits 3 to 5 loses 11.4 ps at 900 MHz 
 answer buffer's branch on its net, and the new response bits keep +146.1 ps. Every other figure of the B
 stepping moves by 5 ps or less and 0.1 mW or less.
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.2.1 rebuilds the base's register clock tree for timing margin at 900 MHz (``doc/plan.rst``
@@ -128,7 +206,7 @@ took 57 minutes, passed all four configurations with the same figures and rebuil
 files and hand-off SDC files. The record is ``runs/r22_release_121.rst``, and the review of the change is
 ``doc/design_review.rst`` section 9. Release 1.2 stays buildable from commit f576bd9.
 
-3.2 Base
+4.2 Base
 --------
 
 The table compares the targets with the base's results at both grades, release 1.2 in brackets. Figures
@@ -233,7 +311,7 @@ come from runs ``sandnes_ild`` and ``sandnes_ild_900`` unless the source names a
 Both base configurations passed sign-off with 28 checks, and with 29 in the clean checkout under the
 release bars (``runs/r22_release_121.rst`` section 13).
 
-3.3 B stepping
+4.3 B stepping
 --------------
 
 The B stepping adds the chain stop on a prefix overflow and PARERR. Its RTL for reference is
@@ -309,7 +387,7 @@ and ``sandnes_ild_b_900`` unless the source names another, release 1.2 in bracke
 Both B configurations passed sign-off with 29 checks, and with 30 in the clean checkout under the
 release bars.
 
-3.4 Power
+4.4 Power
 ---------
 
 Release 1.2.1 changes the clock tree and the logic that repair sized, and the arrays' view stays at
@@ -330,7 +408,7 @@ Total                                        73.09 (73.13)  75.96 (76.01)
 Sign-off's clock network power is 1.882 mW and 2.117 mW, 0.003 mW over release 1.2's 1.879 mW and
 2.114 mW. The B stepping takes 73.30 mW and 76.20 mW.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The arrays have a typical timing view only, so every path through them, their power and the IR drop are
@@ -385,10 +463,10 @@ The flow's timer underestimates slew on long nets with many loads (181 ps where 
 takes the workload's activity alone, while ``make gate-census-all`` shows way gates open with ``ce_in`` low
 in seven of the ten bench runs.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.2 is a power recovery of both steppings. Each way's two arrays now hang on one clock gate, opened
@@ -415,7 +493,7 @@ Configuration          Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power a
 ``sandnes_ild_b_900``  30             +43.7             +8.6             76.28             30,659
 =====================  =============  ================  ===============  ================  =============
 
-4.2 Power by cell class
+5.2 Power by cell class
 -----------------------
 
 The table splits the base's power in the workload at TT by cell class, before and after the array clock
@@ -452,7 +530,7 @@ on ``addr_in`` and ``wd_in`` that sign-off's power run does not charge, 4.04 mW 
 That share is the same before and after the gates, since those inputs still toggle on arrays that are not
 accessed.
 
-5 Release 1.1.1
+6 Release 1.1.1
 ===============
 
 Release 1.1.1 changed the testbench only. Its run ``reset_flight`` resets the block with a line in each fill
@@ -473,7 +551,7 @@ Configuration          Checks, ``--record``  Checks, ``--release``  IR drop, wor
 ``sandnes_ild_b_900``  29                    30                     1.33
 =====================  ====================  =====================  =======================
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 added a 900 MHz grade. It is the same silicon sorted by speed, so each stepping has one layout,
@@ -497,7 +575,7 @@ Configuration          Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power a
 ``sandnes_ild_b_900``  30             +50.4             +8.9             102.41            30,173
 =====================  =============  ================  ===============  ================  =============
 
-7 Release 1.0.1
+8 Release 1.0.1
 ===============
 
 Release 1.0.1 (commit 5b2feb9) kept the layout of release 1.0. It made the hand-off SDC files stand alone,
@@ -512,7 +590,7 @@ Configuration  Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power at TT (mW
 ``r101_b``     30             +76.0             +8.8             96.49             29,323
 =============  =============  ================  ===============  ================  =============
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 (commit be2bb94) had the layout of commit 4a03553, signed off at 800 MHz in runs ``full5`` and
@@ -527,8 +605,8 @@ Configuration  Checks passed  Setup at SS (ps)  Hold at FF (ps)  Power at TT (mW
 ``full_b5``    29             +76.0             +8.8             96.49             29,323
 =============  =============  ================  ===============  ================  =============
 
-9 Floorplan and RTL
-===================
+10 Floorplan and RTL
+====================
 
 The floorplan holds the arrays upright in three rows (``runs/r12_three_rows.rst``), after turned arrays
 failed at their pins (``runs/r11_turned_arrays.rst``). The scan chains are stitched within clock groups

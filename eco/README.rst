@@ -489,7 +489,7 @@ review and the buffers on far base reads (``doc/design_review.rst`` finding 25),
 The worst setup path of the respin is the base's own calculator path in P2, and the respin's own paths
 have more slack than it. Of the new nets, 163 are still longer than 60 um, and none breaks a limit. The scan
 chains of the respun netlist shift through all 16 chains, the seven PARERR flip-flops included
-(``make check-scan-shift`` on that netlist).
+(``make checks-b``, which ``make signoff`` runs on the B stepping's hand-off netlist).
 
 6 Respin on the 1.3:1 base
 ==========================

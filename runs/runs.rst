@@ -289,7 +289,17 @@ own report at the named stage (slow corner SS for setup, fast corner FF for hold
      - 0
      - 31,085 (D)
      - 4,230 (D)
+   * - r25
+     - dfdc1e0
+     - release 2.0.1, the project's checks on each stepping's hand-off netlist and final layout, and ``make signoff`` of the eight configurations from a clean checkout with the release bars, PASS; the B and C steppings' spare reach is a listed miss
+     - +66.5 at 1 GHz, +258.1 at 800 MHz (D)
+     - 0
+     - +8.6 (D)
+     - 0
+     - 0
+     - 31,085 (D)
+     - 4,230 (D)
 
-Run records: ``r24_release_20.rst``, ``r23_release_13.rst``, ``r22_release_121.rst``, ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
+Run records: ``r25_handoff_checks.rst``, ``r24_release_20.rst``, ``r23_release_13.rst``, ``r22_release_121.rst``, ``r21_release_12.rst``, ``r20_release_111.rst``, ``r19_release_11.rst``, ``r18_grade_900.rst``, ``r17_grade_900_measure.rst``, ``r16_release_101.rst``, ``r15_release.rst``, ``r14_release_base.rst``, ``r13_hold_classes.rst``, ``r12_three_rows.rst``, ``r11_turned_arrays.rst``,
 ``r09_third_review.rst``, ``r08_b_closure.rst``, ``r07_review_fixes.rst``, ``r06_eco_trial.rst``, ``r05_signoff_pass.rst``, ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_first_route.rst`` and
 ``r04_array_gap.rst``. ``signoff.csv`` holds the figures of recorded sign-off runs.
