@@ -159,6 +159,11 @@ the B stepping's spare report.
 The same release run took 8,622 s for release 2.0, with the same layout flow and sign-off configurations.
 The difference was not analysed, and the two times do not compare the flows.
 
+CI (``.ci/run`` with an empty ``HOME``) on a clean clone of the release commit bdb1b57 passed in 702.9 s
+with nothing else running. Its model and script tests ran 257 tests, the four of
+``tests/test_spare_coverage.py`` among them, and the frozen steppings' content stamp matched, so their
+mutant runs were left to the release's sign-off.
+
 5 Open
 ======
 
