@@ -297,9 +297,9 @@ writes the oldest beat first. Eight credits therefore sustain one beat per cycle
 cycles.
 
 With 16 calculators a beat takes the calculators for two cycles and is written one edge later, at *a+8* or
-at the later of *a+8* and *t+7*, but no earlier than two edges after the beat ahead of it is written. A
-beat 1 is therefore written at the earliest nine cycles after it is accepted, and the channel sustains one
-beat every two cycles, which is one line every four.
+at the later of *a+8* and *t+7*, but no earlier than two edges after the edge from which the beat ahead of
+it can be written. A beat 1 is therefore written at the earliest nine cycles after it is accepted, and the
+channel sustains one beat every two cycles, which is one line every four.
 
 Written beats leave a write buffer of eight entries. Each cycle the buffer writes the oldest beat whose way
 is not read by a fetch in that cycle. Order is kept only within a way. A beat for a way that is read by a
